@@ -379,3 +379,9 @@ rounded to nearest with ties away from zero, and saturated to the range
 A coefficient leaves every cycle while east_ready is high. A path of 2,048
 tones ends every 2,100 cycles or fewer in a sustained run with east_ready
 held high, measured between the last coefficients of consecutive paths.
+
+The search of a path takes 32 x ceil(64 / L) cycles, with L the number of
+search lanes in PARAM. Where that exceeds 2,048 (L = 1), the interpolator
+waits for the next path's search after each path, and east_valid falls
+between the last coefficient of one path and the first of the next for the
+difference, about 40 cycles. With L of 2 or more there is no such pause.

@@ -1,5 +1,5 @@
 .. =============================================================================
-.. plan.rst : specification of the block, its units, floorplan and clocking
+.. plan.rst : units, budgets, floorplan and clocking of the block
 .. =============================================================================
 
 =====================
@@ -15,7 +15,8 @@ then searched for its delay over 64 candidates, de-rotated, interpolated
 linearly to every tone, re-rotated, rounded and sent to the precoder's
 coefficient memory at one coefficient a cycle. The ports, registers and
 arithmetic are specified in the XTE interface specification. This document
-gives the structure that implements them.
+gives the structure that implements them, with the throughput, timing, area
+and floorplan budgets that the structure is built to.
 
 1. Units
 ========
@@ -93,8 +94,8 @@ The seven macros and their contents are given in the following table.
 
 A read issued in cycle c (the request is sampled by the macro at the end of
 cycle c) is in the bank port's capture register, and usable, in cycle c+2.
-The macro's clock-to-output of 5.26 ns (5.52 ns derated) leaves no room for
-logic before the capture register.
+The macro's clock-to-output leaves no room for logic before the capture
+register (section 7.1).
 
 3. Datapath
 ===========
@@ -138,7 +139,7 @@ ingest or clear, which do not run during estimation.
 The interpolator starts a path once the search has finished it. It reads the
 result word, then A(0) and A(1), and de-rotates them with W((d k) modulo 64)
 as the search does. During gap k it reads and de-rotates A(k+1). Its complex
-accumulator V holds six fraction bits: at j = 0 it loads 64 B(k) and the
+accumulator V holds six fraction bits. At j = 0 it loads 64 B(k) and the
 step B(k+1) - B(k) (zero for k = 31), and each further tone adds the step.
 The phase accumulator loads zero at the start of a path and adds phase_step
 each tone. Each accumulator has one adder and one pre-decoded select of
@@ -159,7 +160,7 @@ rounds and saturates as the interface specification gives.
 3.5 Output stage
 ----------------
 
-The two coefficient buffers form one queue of 512 words: word w lies in
+The two coefficient buffers form one queue of 512 words. Word w lies in
 buffer w[8] at address w[7:0], so each 512-tone segment alternates between
 them. Writes take even cycles and reads odd cycles, and a word may be
 written as soon as it has been read, so a buffer is handed over word by word.
@@ -189,21 +190,26 @@ output stage's last acceptance.
 ---------------------------------
 
 A register access crosses from axi_clk to core_clk as a four-phase
-handshake: u_axi raises a request with the address, data and strobes held
-steady; u_regs performs the access and raises an acknowledge with the read
-data and response; u_axi drops the request; u_regs drops the acknowledge.
+handshake in these steps:
+
+1. u_axi raises a request with the address, data and strobes held steady.
+2. u_regs performs the access and raises an acknowledge with the read data
+   and response.
+3. u_axi drops the request.
+4. u_regs drops the acknowledge.
+
 Every path between the domains is timed at one core_clk period.
 
-The reset of one domain must not disturb the other. Registers that the
-other domain samples (request, address, data and strobes on the AXI side;
-acknowledge, read data, response and the interrupt level on the core side)
-therefore have no asynchronous reset. Each domain learns of the other's
-reset through a plain two-stage synchronizer of the other reset pin, and
-from then on ignores the handshake. Its own crossing registers are cleared
-synchronously only after a longer chain (three axi_clk stages on the AXI
-side, six core_clk stages on the core side), by which time the other domain
-has stopped sampling them. The handshake is cleared on both sides by either
-reset, so no access is replayed, lost unanswered or invented.
+The reset of one domain must not disturb the other. Registers that the other
+domain samples therefore have no asynchronous reset. These are the request,
+address, data and strobes on the AXI side, and the acknowledge, read data,
+response and interrupt level on the core side. Each domain learns of the
+other's reset through a plain two-stage synchronizer of the other reset pin,
+and from then on ignores the handshake. Its own crossing registers are cleared
+synchronously only after a longer chain (three axi_clk stages on the AXI side,
+six core_clk stages on the core side), by which time the other domain has
+stopped sampling them. The handshake is cleared on both sides by either reset,
+so no access is replayed, lost unanswered or invented.
 
 5. Clocks and modes
 ===================
@@ -223,3 +229,357 @@ functional constraints.
 axi_clk enters as its own port and is defined with the same rising edges as
 every other core_clk rising edge, so every path between the two is timed at
 one core period.
+
+6. Throughput
+=============
+
+A path must end every 2,100 cycles or fewer in a sustained run with
+east_ready held high, counted between the east beats with last set. The
+search runs ahead of the interpolator. It starts each path on the cycle after
+the last read of the path before, and its results wait in u_result until the
+interpolator takes them. The path period is therefore the longer of the two
+sides, not their sum.
+
+The budget of one path at L = 1 is given in the following table.
+
+.. table:: Cycles per path at L = 1
+
+   ============  ===========================================================  ======
+   Side          Item                                                         Cycles
+   ============  ===========================================================  ======
+   interpolator  2,048 tones at one a cycle                                    2,048
+   interpolator  path switch (result word, A(0) and A(1)) fetched during          0
+                 the last gap of the path before
+   interpolator  rotator refill, hidden because the next path's parameters        0
+                 are ready before its first tone
+   interpolator  coefficient buffer handed over word by word                      0
+   search        accumulator reads, 32 ceil(64 / L)                             2,048
+   search        slots lost to the interpolator in a shared bank                  32
+   search        prefetch of the next path's A(0) and A(1)                         2
+   search        lane drain and result write, overlapped with the next path       8
+   ============  ===========================================================  ======
+
+The interpolator side totals 2,048 cycles and the search side at most 2,090.
+The drain is counted in full although it overlaps the next path, so 2,090 is
+an upper bound. Slots are lost only when the interpolator and the search work
+in the same bank, which happens when the path being searched and the path
+being interpolated have equal slot bits 1:0 (slots 0 and 4, for example).
+
+Each zero row is a requirement on the design, not an estimate. At L of 2 or
+more the interpolator sets the period, so the sustained testbench run must
+measure 2,048 cycles per path, and a cycle lost in any zero row shows there.
+At L = 1 the search sets the period, and the interpolator waits for it. The
+east stream then pauses between paths for the difference, about 40 cycles.
+
+The period for each accepted lane count is given in the following table.
+
+.. table:: Path period by lane count
+
+   ===  =============  ===========  ======  ================
+   L    Search reads   Search side  Period  East idle cycles
+   ===  =============  ===========  ======  ================
+   1    2,048          2,090        2,090   42
+   2    1,024          1,066        2,048   0
+   3    704            746          2,048   0
+   4    512            554          2,048   0
+   ===  =============  ===========  ======  ================
+
+7. Timing budgets
+=================
+
+7.1 Ports and macros
+--------------------
+
+Budgets are taken at the slow corner (1.08 V, 125 C) with a 5% derate early
+and late and a setup uncertainty of 0.22 ns. Hold is taken at the slow and
+fast corners with an uncertainty of 0.05 ns. The SRAM clock-to-output is
+5.26 ns at the slow corner, or 5.52 ns with the late derate. The budgets that
+fix the structure at the block edges and around the macros are given in the
+following table.
+
+.. table:: Edge and macro budgets
+
+   ===============================  =======================  =========  ==========================================
+   Path                             Derivation               Budget     Structure
+   ===============================  =======================  =========  ==========================================
+   SRAM A_DOUT to capture register  7.27 - 0.22 - 5.52       1.53 ns    capture register at the macro edge with
+                                                                        no logic in front
+   west_* to first register         7.27 - 3.3 - 0.22        3.75 ns    register at the west edge
+   east register to east_*          7.27 - 4.7 - 0.22        2.35 ns    register at the east edge with no logic
+                                                                        after it
+   east_ready to skid buffer        7.27 - 4.7 - 0.22        2.35 ns    seen by the output stage only, about
+                                                                        130 loads
+   s_axi_* in and out               14.54 - 5.8 - 0.22       8.52 ns    axi_clk registers at the north edge
+   irq_done                         14.54 - 7.3 - 0.22       7.02 ns    axi_clk register
+   ===============================  =======================  =========  ==========================================
+
+About 1.3 ns of the SRAM budget is left after the setup time of the capture
+register. It is kept for the wire from the macro pin and for clock skew.
+
+7.2 SRAM hold
+-------------
+
+The SRAM hold requirements at the slow corner are 0.85 ns on A_ADDR and 1.05
+to 1.09 ns on A_DIN, well above the clock-to-output of a register driving the
+pin. The repair is planned as two delay cells on each data input and one on
+each address, enable and write input, as given in the following table.
+
+.. table:: Hold repair estimate
+
+   ========================  ====================  ==============  ===========
+   Inputs                    Count                 Cells per pin   Delay cells
+   ========================  ====================  ==============  ===========
+   A_DIN                     4 x 48 + 64 + 2 x 64  2               768
+   A_ADDR                    4 x 8 + 6 + 2 x 8     1               54
+   A_MEN, A_WEN, A_REN       7 x 3                 1               21
+   total                                                           843
+   ========================  ====================  ==============  ===========
+
+The alternative is to delay the SRAM clocks, which is allowed only within the
+slack of the read path in section 7.1. In both cases the repair is sized from
+each pin's Liberty value at both corners, not from one figure for all pins.
+
+7.3 Single-cycle loops
+----------------------
+
+The complex step accumulator and the phase accumulator of the interpolator
+close in one cycle. Each reloads at segment and path boundaries and holds on a
+stall. They are built as described in section 3.3, so the loop holds one adder
+and one select. The stall that reaches them is the output stage's registered
+buffer-full signal. east_ready, which arrives at 65% of the period, reaches
+only the skid buffer and the east register.
+
+7.4 Placement gate
+------------------
+
+Timing after global placement, at the slow corner with scan flops, clock
+gates, derates and uncertainty, must be within about 5% of the period (a WNS
+no worse than -0.36 ns) before the flow goes further. Paths that miss this
+are cut in the RTL.
+
+8. Floorplan
+============
+
+8.1 Area and outline
+--------------------
+
+The core area follows from the standard-cell estimate, the macro area and
+the 53% utilization, as given in the following table. The outline is fixed at
+RTL freeze from the measured standard-cell area.
+
+.. table:: Area estimate
+
+   ==========================  ==========================================  ============
+   Item                        Derivation                                  Area
+   ==========================  ==========================================  ============
+   standard cells              31,000 x 17 um2 (with scan)                 0.527 mm2
+   placed standard cells       plus 15% for the clock tree and repair      0.606 mm2
+   banks                       4 x 596.48 x 118.78 um2                     0.283 mm2
+   u_result                    784.48 x 64.36 um2                          0.050 mm2
+   coefficient buffers         2 x 784.48 x 118.78 um2                     0.186 mm2
+   macros                                                                  0.520 mm2
+   core                        (0.606 + 0.520) / 0.53                      2.125 mm2
+   ==========================  ==========================================  ============
+
+At 2:1 with the long side east-west the core is about 2,060 by 1,030 um.
+These are the plan's estimates, and the run records give the measured area.
+
+8.2 Macro placement
+-------------------
+
+Data flows from west to east. The macros lie in two rows along the north and
+south core edges with the logic between them. They keep R0 or MX, so that
+Metal5 straps can cross their upright Metal4 supply pins, and the pin edge of
+every macro faces open logic. The placement is given in the following table.
+
+.. table:: Macro placement
+
+   ========  ===========  ========  ====================================================
+   Instance  Orientation  Pin edge  Place
+   ========  ===========  ========  ====================================================
+   u_bank0   R0           south     north row, west end
+   u_bank1   R0           south     north row, east of u_bank0
+   u_coeff0  R0           south     north row, east end, after the gap
+   u_bank2   MX           north     south row, west end
+   u_bank3   MX           north     south row, east of u_bank2
+   u_coeff1  MX           north     south row, east end, after the gap
+   u_result  MX           north     east band, low, 60 um above u_coeff1
+   ========  ===========  ========  ====================================================
+
+The banks face the accumulate and search logic between the rows, so the four
+read buses converge without crossing a macro. The SRAM strips close Metal1 to
+Metal4, and only Metal5 can cross them. The coefficient buffers face the
+output stage in the east part. The channel of about 60 um between u_result and
+u_coeff1 holds the port logic of u_coeff1, which reaches the middle band
+through the gap column and through a corridor of about 80 um along the east
+edge, where the output stage and the east pins sit. Every pin edge has a halo
+of 20 um.
+
+Each row is 2 x 596.48 + 784.48 = 1,977 um of macros, and with a gap of about
+40 um it needs a core at least 2,020 um wide. At 2:1 that core is 2.040 mm2,
+of which 53% is 1.081 mm2. Less the macros, the placed standard-cell area
+must be at least 0.56 mm2.
+
+East of u_bank1 and u_bank3 the band is 2,060 - 1,193 = 867 um wide at the
+estimated core. u_result takes 784 um of it, which leaves about 80 um for the
+corridor. u_result must not reach west of the east end of u_bank3, where it
+would close Metal1 to Metal4 between the gap column and the middle band. The
+corridor therefore narrows with the core, to about 40 um at the minimum
+width, and is checked when the outline is fixed.
+
+The first arrangement is sketched below (not to scale).
+
+::
+
+                      s_axi_*, irq_done
+                              |
+   +-----------+-----------+-----+-----------------------+
+   | u_bank0   | u_bank1   |     | u_coeff0              |
+   +-----------+-----------+     +-----------------------+
+   |                                                      |
+   | ingest      accumulate, search    interpolator,      |
+   |                                   rotator, output    |
+   |                        +----------------------+      |
+   |                        | u_result             |      |
+   |                        +----------------------+      |
+   |                          u_coeff1 port logic         |
+   +-----------+-----------+     +-----------------------+
+   | u_bank2   | u_bank3   |     | u_coeff1              |
+   +-----------+-----------+-----+-----------------------+
+                              |
+                  clocks, resets, test pins
+
+8.3 Second arrangement
+----------------------
+
+If the measured placed area is below 0.56 mm2, u_coeff1 leaves the south row.
+It lies in the east band back to back with u_result, with its pins facing
+north to u_coeff0 across the output stage, and u_result then faces south. The
+south row keeps only u_bank2 and u_bank3, which opens the south edge east of
+them. The arrangement is chosen at RTL freeze from the measured area and
+recorded in the run record.
+
+::
+
+                      s_axi_*, irq_done
+                              |
+   +-----------+-----------+-----+-----------------------+
+   | u_bank0   | u_bank1   |     | u_coeff0              |
+   +-----------+-----------+     +-----------------------+
+   |                                 output stage         |
+   | ingest      accumulate, search  +-------------------+|
+   |                                 | u_coeff1          ||
+   |                                 +-------------------+|
+   |                                 | u_result          ||
+   +-----------+-----------+         +-------------------+|
+   | u_bank2   | u_bank3   |          interpolator        |
+   +-----------+-----------+------------------------------+
+                              |
+                  clocks, resets, test pins
+
+The north row is the same in both arrangements, so the second one still needs
+a core wider than the 1,977 um of that row. At 53% and 2:1 this is a placed
+standard-cell area of about 0.52 mm2, below which the outline itself must be
+reconsidered.
+
+8.4 Pins
+--------
+
+The pins are placed by interface as given in the following table.
+
+.. table:: Pin placement
+
+   ===========================================  ======  ========================================
+   Pins                                         Edge    Place
+   ===========================================  ======  ========================================
+   west_*, scan_in                              west    middle band
+   east_*, scan_out                             east    east corridor
+   s_axi_*, irq_done                            north   gap column between u_bank1 and u_coeff0
+   core_clk, axi_clk, core_rst_n, axi_rst_n,    south   gap between u_bank3 and u_coeff1
+   scan_en, test_mode
+   ===========================================  ======  ========================================
+
+9. Power grid
+=============
+
+The standard-cell rails on Metal1 are strapped by TopMetal1 (vertical) and
+TopMetal2 (horizontal). Each SRAM has its VDD!, VDDARRAY! and VSS! pins
+upright on Metal4. Metal5 straps cross them over the macro and rise to
+TopMetal1. The pitch of these straps leaves Metal5 tracks free for the signals
+that cross the macro. The block supply pins are on TopMetal2.
+
+Static IR drop must stay within 3% on each rail. This is the limit of the
+specification for the block alone. In the chip the block's share and the
+drop in the top-level grid add up.
+
+10. Clock tree and scan
+=======================
+
+10.1 Clock tree
+---------------
+
+core_clk enters in the south gap. Its tree feeds the SRAM clock pins from the
+same tree as the registers, so each macro is balanced against its capture
+registers. axi_clk enters beside it, and its small tree is balanced against
+core_clk because the paths between the two domains are timed at one core
+period. The Liberty fanout limit of 8 applies to the tree as well as to the
+logic.
+
+10.2 Clock gating
+-----------------
+
+Every clock gate is an instance of the wrapper xte_clock_gate around
+sg13g2_slgcp_1, with scan_en on its test input. scan_en forces every gate
+open, so the whole block shifts.
+
+10.3 Scan
+---------
+
+Every flop is a mux-D scan flop. The flops are swapped to their scan
+equivalents after the floorplan and stitched by location after global
+placement into eight chains, seven on core_clk and one on axi_clk. No chain
+ends on the first stage of a synchronizer. test_mode bypasses the reset
+synchronizers, so that both resets are controlled from their pins in test.
+
+11. Size
+========
+
+The planned cell counts of the units are given in the following table. They
+are the plan's estimates. The measured counts of each synthesis are kept in
+the run records.
+
+.. table:: Cell estimates
+
+   ===========================  ======
+   Unit                         Cells
+   ===========================  ======
+   register file                7,000
+   AXI slave                    800
+   ingest                       4,000
+   bank ports (4)               1,200
+   interpolator                 3,000
+   rotator                      6,500
+   sequencer                    600
+   output stage                 1,500
+   total without the search     24,600
+   search, per lane             5,800
+   ===========================  ======
+
+The block size for each lane count is given in the following table, with
+the placed area taken at 17 um2 a cell plus 15%.
+
+.. table:: Size by lane count
+
+   ===  ======  ============  ===============
+   L    Cells   Placed area   Period (cycles)
+   ===  ======  ============  ===============
+   1    30,400  0.594 mm2     2,090
+   2    36,200  0.708 mm2     2,048
+   3    42,000  0.821 mm2     2,048
+   4    47,800  0.934 mm2     2,048
+   ===  ======  ============  ===============
+
+L is set after the first synthesis to the value that brings the block nearest
+31,000 cells. On these estimates that is L = 1, against the two lanes first
+planned. Every value from 1 to 4 meets the throughput of section 6 and the
+minimum area of the first floorplan arrangement.

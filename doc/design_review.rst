@@ -1,0 +1,107 @@
+.. =============================================================================
+.. design_review.rst : failing cases found in the plan and their fixes
+.. =============================================================================
+
+======================
+XTE design plan review
+======================
+
+The XTE design plan was reviewed before design work began. The review was
+independent of the plan and worked from the requirements and the plan alone.
+A second review of the plan found the further cases S1 to S5.
+
+1. Cases
+========
+
+Each case, its fix and the testbench or flow run that covers it are given in
+the following table.
+
+.. table:: Review cases
+
+   ====  ========  ============================================  ============================================  ==============================
+   Case  Severity  Failing case                                  Fix                                           Covered by
+   ====  ========  ============================================  ============================================  ==============================
+   R1    high      The search of path p+1 started with the       The search runs ahead. It starts each path    Sustained testbench run
+                   interpolation of path p, so at L = 1 the      on the cycle after the last read of the path  (figure path_cycles) at L = 1
+                   period was the sum of both. With slots 0 and  before and keeps its results in u_result.     and at the chosen L, with two
+                   4 enabled in one bank, 2,048 reads, 32 lost   The period is the longer of search and        consecutive enabled paths in
+                   slots, the drain and a 20-cycle switch came   interpolation, at most 2,090 cycles at        one bank. Run record to come.
+                   to about 2,107 cycles. The budget was also    L = 1, and the path switch is prefetched.
+                   summed wrongly.
+
+   R2    high      The toggle handshake between the clocks kept  Either reset clears both sides of the         Testbench runs test=core_reset
+                   state on both sides, each reset by its own    handshake. The AXI ready outputs rise only    and test=axi_reset.
+                   domain. A core reset alone made the core      once both domains are out of reset. An
+                   replay the last access, and an AXI reset      access in flight at core reset is not
+                   alone made it perform an access from          performed and is answered SLVERR.
+                   reset-valued address and data. An access in
+                   flight at core reset was lost but answered
+                   OKAY.
+
+   R3    medium    clear and start_est did not wait for the      A command takes effect only after the ingest  Testbench run test=commands.
+                   ingest. A sample accepted just before         has drained, with west_ready low meanwhile.
+                   start_est still had read-modify-writes in     clear is refused during estimation.
+                   flight, so the 64 candidate scores were
+                   computed on different data. After a clear
+                   during accumulation a held write could still
+                   land.
+
+   R4    medium    Handing over a whole coefficient buffer at a  Each buffer is written and read on alternate  east_valid assertion of the
+                   time lost about 24 cycles a path.             cycles and handed over word by word, which    testbench, and path_cycles of
+                                                                 is a zero row of the throughput budget.       the sustained run.
+
+   R5    medium    The two macro rows need a placed              The plan states the minimum and a second      The first full pass records
+                   standard-cell area of at least 0.56 mm2 at    arrangement, chosen at RTL freeze from the    the placed area and the
+                   53% and 2:1. A smaller netlist closes the     measured area.                                arrangement. The floorplan
+                   only north-south channel.                                                                   check holds macro places,
+                                                                                                               orientations, halos and pin
+                                                                                                               sides.
+
+   R6    medium    u_result with an east corridor of 150 um did  u_result lies low in the east band above      First placement, with its
+                   not fit in the east band and crossed the gap  u_coeff1, with a channel of 60 um and a       congestion map and layout
+                   column, closing Metal1 to Metal4 there.       corridor of 80 um.                            picture in a run record.
+
+   R7    low       SRAM hold was budgeted at the address         Hold repair is sized from each pin's Liberty  Routed hold at both corners in
+                   figure. The data inputs need 1.05 to 1.09     value at both corners, or the SRAM clocks     the first full pass.
+                   ns, so about 840 delay cells are needed, not  are delayed within the read slack.
+                   460.
+
+   S1    high      The accumulation window was not held to       The ingest selects samples by sync-symbol     Model test of the window
+                   whole 32-symbol pilot periods, so a start in  count. The window opens on the first sample   alignment, and testbench run
+                   mid-period let other disturbers leak in.      after start_acc whose count is a multiple of  test=window.
+                   With hA = 10 and hB = 300, tones 1,024 to     32 and closes after acc_periods whole
+                   1,984 held 33 symbols and path A summed to    periods, the same for every tone and line.
+                   630 or 30 instead of 320.                     start_est is taken only after the window has
+                                                                 closed.
+
+   S2    high      Asynchronous assertion of one reset changed   Registers sampled across the boundary have    Testbench runs test=core_reset
+                   crossing registers within the setup window    no asynchronous reset. Each domain sees the   and test=axi_reset, and the
+                   of the other domain, which was still          other reset through a plain synchronizer and  crossing check of the sign-off
+                   running, so a register word could capture a   stops sampling. The source registers are      run.
+                   mix of old and new bits.                      cleared synchronously only after a longer
+                                                                 chain of three axi_clk or six core_clk
+                                                                 stages.
+
+   S3    medium    start_acc was not refused during estimation,  Both start commands are refused during        Testbench run test=commands.
+                   so new samples could change the accumulators  estimation and set STATUS.refused. start_acc
+                   being searched. start_acc during a clear was  during a clear is held until the clear ends.
+                   undefined.                                    The full command table is in the XTE
+                                                                 interface specification, section 5.3.
+
+   S4    medium    A path enable changed during estimation made  start_est copies the 32 enables and           Testbench run test=reconfig.
+                   the interpolator use a missing search result  out_shift, and the search, interpolator and
+                   or wait forever.                              output stage use only the copies. Later
+                                                                 writes apply to the next job.
+
+   S5    medium    done was not defined against the east port,   done, and the end of the busy state, is the   Testbench runs test=reconfig
+                   so software could enable the new              acceptance of the last coefficient of the     and test=window (empty job).
+                   coefficients while up to 1,024 tones were     last enabled path at the east port. A job
+                   still inside the block.                       with no path enabled sets done at once.
+   ====  ========  ============================================  ============================================  ==============================
+
+2. Requirements
+===============
+
+No case was closed by relaxing a requirement. Each fix changes the design or
+the plan, and every requirement of the specification stands as it was
+written.
