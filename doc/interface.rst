@@ -251,9 +251,10 @@ whose count is a multiple of 32. From then on the block keeps the relative
 symbol number r, which is 0 for the opening sample and grows by
 (count - previous count) modulo 256 at each sample. A sample with r below
 32 x acc_periods is in the window. The first sample with r at or above that
-bound closes the window, is itself left out, and sets STATUS.acc_done. The
-window therefore holds whole 32-symbol pilot periods, the same for every
-tone and line.
+bound closes the window, is itself left out and counted in DROPPED, sets
+STATUS.acc_done and returns the block to idle. The opening sample may have
+any tone and line. The window therefore holds whole 32-symbol pilot periods,
+the same for every tone and line.
 
 A sample in the window is accumulated when its tone is a multiple of 64. It
 is then added into every path p for which all of these hold: PATH[p].enable
@@ -265,13 +266,16 @@ count. Samples outside the window are accepted, dropped and counted in
 DROPPED.
 
 Accumulators are 24-bit two's complement values for each component. With
-acc_periods at most 127 they cannot overflow.
+acc_periods at most 127 and each line reporting each tone at most once a
+symbol they cannot overflow. A line that repeats a tone within a symbol can
+overflow an accumulator, which then wraps.
 
 5.3 Commands
 ------------
 
 A write to CMD with exactly one bit set is a command. A write with more than
-one bit set is refused. A write of zero does nothing. The outcome of each
+one bit set is refused, and so is start_acc while CTRL.acc_periods is zero.
+A write of zero does nothing. The outcome of each
 command in each state is given in the following table. A refused command
 sets STATUS.refused and changes nothing else.
 
