@@ -1,0 +1,48 @@
+# =============================================================================
+# tools.mk : command lines of the synthesis, layout and check tools
+# =============================================================================
+
+GATESYN  ?= gatesyn
+EQCHECK  ?= eqcheck
+LAYPNR   ?= /usr/local/bin/laypnr
+POPPY    ?= poppy
+
+# Versions go into the stamps, so that a new tool reruns its stages
+TOOL_VERSIONS := $(shell for tool in $(GATESYN) $(EQCHECK) $(LAYPNR); do \
+                           $$tool --version 2>/dev/null | head -1; done)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# Settings reach the script through SYNTH_* variables (see the Makefile)
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# tools/equiv.sh NETLIST FOLDER [HINTS], with EQUIV_* variables
+EQUIVALENCE = tools/equiv.sh
+
+# -----------------------------------------------------------------------------
+# Lint
+# -----------------------------------------------------------------------------
+
+# Rules for hand-written RTL, also as tools that keep all logic read it. The
+# kit's SRAMs and clock gate are declared by their simulation models.
+LINT_RULES = $(GATESYN) lint --top $(TOP) --rules chip --portable \
+               $(foreach model,$(SRAM_MODELS) $(CELL_MODELS),--ours $(model))
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# The stock flow runs on laypnr, which takes OpenROAD's command line
+FLOW_TOOL = OPENROAD_EXE=$(LAYPNR)
+
+# -----------------------------------------------------------------------------
+# Four-state simulation
+# -----------------------------------------------------------------------------
+
+SIMULATE_4STATE = $(POPPY) sim --threads $(THREADS)
