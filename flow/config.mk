@@ -1,0 +1,113 @@
+# =============================================================================
+# config.mk : layout flow settings of the xte block
+# =============================================================================
+
+export DESIGN_NAME  = xte
+export PLATFORM     = ihp-sg13g2
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export DESIGN_DIR   := $(PROJECT_ROOT)/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+export WORK_HOME    ?= $(PROJECT_ROOT)/build/flow
+export NUM_CORES    ?= 4
+export YOSYS_EXE    ?= $(shell command -v yosys)
+
+# =============================================================================
+# Netlist, constraints and libraries
+# =============================================================================
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/xte.v
+export VERILOG_FILES        = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            ?= $(firstword $(wildcard $(PROJECT_ROOT)/build/synth/xte.sdc) \
+                                          $(PROJECT_ROOT)/constraints/xte.sdc)
+
+# The tree stage reads the SDC again, when SDC_FILE is no longer set
+export BLOCK_SDC_FILE := $(SDC_FILE)
+
+SRAM_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist \
+              RM_IHPSG13_1P_64x64_c2_bm_bist \
+              RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS  = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# Outline from the synthesized cell area (CELL_AREA_UM2 stands in for it)
+SYNTH_REPORT ?= $(wildcard $(PROJECT_ROOT)/build/synth/cells.txt)
+OUTLINE := $(shell python3 $(DESIGN_DIR)/core_size.py \
+             --netlist $(SYNTH_NETLIST_FILES) \
+             $(if $(SYNTH_REPORT),--report $(SYNTH_REPORT)) \
+             --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                   $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+             $(if $(CELL_AREA_UM2),--cell-area $(CELL_AREA_UM2)))
+export DIE_AREA  = $(wordlist 1,4,$(OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(OUTLINE))
+
+export MAKE_TRACKS        = $(DESIGN_DIR)/tracks.tcl
+export FASTROUTE_TCL      = $(DESIGN_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+
+# Synthesis leaves few buffers (about 5% of the cells), so the floorplan
+# stage keeps them and sizes instead
+export REMOVE_ABC_BUFFERS = 0
+
+# The floorplan hook places and fixes the macros, so the macro placer finds
+# none to move and must add no halo of its own
+export MACRO_PLACE_HALO = 0 0
+
+export MACRO_HALO_UM         = 20
+export PIN_LAYER_EAST_WEST   = Metal3
+export PIN_LAYER_NORTH_SOUTH = Metal2 Metal4
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+# Timing-driven placement stays off on this kit with scan flops; setup is
+# repaired after the resizer and after legalization instead
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(DESIGN_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(DESIGN_DIR)/place_repair.tcl
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# The Liberty fanout limit of 8 binds the tree's leaves too
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
+
+# Hold into the SRAM inputs needs the margin
+export HOLD_SLACK_MARGIN      = 0.1
+
+# =============================================================================
+# Routing and finishing
+# =============================================================================
+
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# No decap cells: they break rule M1.b of the kit's deck
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL          = 1
