@@ -5,7 +5,7 @@
 module xte
   import xte_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        core_clk,
   input  logic        axi_clk,

@@ -50,4 +50,7 @@ package xte_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h5854_4501;
 
+  // Rotator
+  localparam int ROTATOR_LATENCY = 5;
+
 endpackage
