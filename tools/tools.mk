@@ -38,11 +38,17 @@ LINT_RULES = $(GATESYN) lint --top $(TOP) --rules chip --portable \
 # Layout
 # -----------------------------------------------------------------------------
 
-# The stock flow runs on laypnr, which takes OpenROAD's command line
-FLOW_TOOL = OPENROAD_EXE=$(LAYPNR)
+# The stock flow runs on laypnr, which takes OpenROAD's command line. Its
+# tree builder takes the skew bound of flow/config.mk as -max_skew.
+FLOW_TOOL = OPENROAD_EXE=$(LAYPNR) CTS_SKEW_OPTION=-max_skew
 
 # -----------------------------------------------------------------------------
 # Four-state simulation
 # -----------------------------------------------------------------------------
 
 SIMULATE_4STATE = $(POPPY) sim --threads $(THREADS)
+
+# Gate netlists in the four-state simulator, with the cells' specify blocks
+# off. The scan and reset scripts fill in {top} and {files} and add plusargs.
+SIMULATE_NETLIST = $(POPPY) sim --threads $(THREADS) -nospecify --timescale 1ns/1ps --seed 1 \
+                     --top {top} -f {files}
