@@ -17,7 +17,7 @@ export PDK_ROOT FLOW_HOME
 include tools/tools.mk
 
 .PHONY: all help synth equiv equiv-place lint cases cases-check test-model sim sim-4state \
-        signoff-ci signoff early ci FORCE
+        scan-shift reset-xcheck signoff-ci signoff early ci FORCE
 
 all: synth
 
@@ -30,7 +30,15 @@ help:
 	@echo "make test-model        tests of the reference model"
 	@echo "make sim               testbench runs in Verilator"
 	@echo "make sim-4state        testbench runs in the four-state simulator"
+	@echo "make scan-shift        shift through every scan chain of the placed netlist"
+	@echo "make reset-xcheck      control outputs known after reset, synthesized netlist"
 	@echo "make signoff-ci        sign-off of the design files and the bench"
+	@echo "make place             floorplan and placement into build/flow, placed DEF and netlist"
+	@echo "make check-floorplan   placed design against the floorplan and scan plan"
+	@echo "make cts               clock tree and repair at both corners"
+	@echo "make route             global route, route check and detailed route"
+	@echo "make final             fill, final DEF, netlist and parasitics, merged GDS"
+	@echo "make picture           layout pictures of the placed and routed design"
 	@echo "make early             sign-off of the constraints on the placed design"
 	@echo "make signoff           full sign-off"
 	@echo "make ci                every CI step, in order"
@@ -118,22 +126,150 @@ $(EQUIV_DIR)/synth/passed: $(EQUIV_DIR)/synth/inputs.hash
 # Layout
 # -----------------------------------------------------------------------------
 
-# The flow's targets follow here. place writes the placed design, after global
-# placement and the scan stitch, as DEF and as a Verilog netlist.
-FLOW_RESULTS   ?= build/flow/results/ihp-sg13g2/$(TOP)/base
-PLACED_DEF     ?= $(FLOW_RESULTS)/placed.def
-PLACED_NETLIST ?= $(FLOW_RESULTS)/placed.v
+# The stock flow runs stage by stage on its own copy of the netlist, so that a
+# new synthesis during a run changes nothing under it. Each stage starts from
+# the database of the one before and reruns only when the content of its
+# inputs changes.
+FLOW_THREADS ?= 8
+FLOW_DIR     := build/flow
+FLOW_INPUTS  := $(FLOW_DIR)/inputs
+FLOW_STAMPS  := $(FLOW_DIR)/stamps
+FLOW_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/base
+FLOW_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/base
+FLOW_LOGS    := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/base
 
-# Flow steps that CI runs after synthesis, in order (place, equiv-place, early
-# and the floorplan check, once the flow's targets stand above)
-CI_FLOW_STEPS ?=
+FLOW = env $(FLOW_TOOL) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+         NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(FLOW_INPUTS)/$(TOP).v \
+         SYNTH_REPORT=$(CURDIR)/$(FLOW_INPUTS)/cells.txt
 
-early: $(PLACED_DEF)
+# Runs the flow's goals $(1) with the log $(2), whose tail is shown on failure.
+# A step that runs past the limit is stopped and fails.
+FLOW_STEP_LIMIT_S ?= 3600
+
+define flow_run
+	@mkdir -p $(FLOW_DIR)
+	@echo "flow: $(strip $(1)) (log $(strip $(2)))"
+	@start=$$(date +%s); \
+	timeout --kill-after=60 $(FLOW_STEP_LIMIT_S) $(FLOW) $(1) > $(2) 2>&1 \
+	  || { tail -30 $(2); echo "flow: $(strip $(1)) failed"; exit 1; }; \
+	echo "flow: done in $$(( $$(date +%s) - start )) s"
+endef
+
+FLOW_COMMON := flow/config.mk flow/common.tcl $(SDC) /opt/signoff/sdc.tcl tools/tools.mk
+
+PLACED_DEF     := $(FLOW_RESULTS)/placed.def
+PLACED_NETLIST := $(FLOW_RESULTS)/placed.v
+
+.PHONY: place check-floorplan picture cts route final
+
+# Placement: floorplan, macros, pins, grid, scan swap, placement and scan
+# stitch, then the placed timing report, DEF and netlist
+PLACE_SCRIPTS := flow/core_size.py flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl \
+                 flow/tracks.tcl flow/pdn.tcl flow/fastroute.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
+                 flow/placed.tcl
+
+place: $(FLOW_STAMPS)/place.done
+
+$(FLOW_STAMPS)/place.hash: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt $(FLOW_COMMON) $(PLACE_SCRIPTS),$(TOOL_VERSIONS))
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash
+	rm -f $@
+	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
+	mkdir -p $(FLOW_INPUTS)
+	cp $(SYNTH_NETLIST) $(FLOW_INPUTS)/$(TOP).v
+	cp $(SYNTH_DIR)/cells.txt $(FLOW_INPUTS)/cells.txt
+	$(call flow_run,do-yosys-canonicalize do-yosys do-1_synth do-floorplan do-place,$(FLOW_DIR)/place.log)
+	$(call flow_run,run RUN_SCRIPT=$(CURDIR)/flow/placed.tcl RUN_LOG_NAME_STEM=3_6_placed,$(FLOW_DIR)/placed.log)
+	touch $@
+
+$(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_STAMPS)/place.done ;
+
+check-floorplan: $(FLOW_STAMPS)/place.done
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --config flow/config.mk
+
+# Clock tree with a skew bound, the SRAM clock check, and setup and hold
+# repair at both corners
+CTS_SCRIPTS := flow/sram_clocks.tcl flow/post_cts.tcl flow/report.tcl flow/stage_report.tcl
+
+cts: $(FLOW_STAMPS)/cts.done
+
+$(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.done FORCE
+	$(call stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_COMMON) $(CTS_SCRIPTS),$(TOOL_VERSIONS))
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash
+	rm -f $@
+	$(call flow_run,do-cts,$(FLOW_DIR)/cts.log)
+	$(call flow_run,run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=4_2_cts_report \
+	  STAGE_DB=4_cts.odb STAGE_SDC=4_cts.sdc STAGE_NAME=cts,$(FLOW_DIR)/cts_report.log)
+	touch $@
+
+# Routing: global route with repair and antenna diodes, a check of overflow
+# and slack, then detailed routing and the routed DEF
+ROUTE_SCRIPTS := flow/post_global_route.tcl flow/report.tcl flow/stage_report.tcl scripts/check_route.py
+
+route: $(FLOW_STAMPS)/route.done
+
+$(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/cts.done FORCE
+	$(call stamp,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_COMMON) $(ROUTE_SCRIPTS),$(TOOL_VERSIONS))
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
+	rm -f $@
+	$(call flow_run,do-5_1_grt,$(FLOW_DIR)/global_route.log)
+	$(PYTHON) scripts/check_route.py global $(FLOW_REPORTS)/grt_summary.txt $(FLOW_LOGS)/5_1_grt.log
+	$(call flow_run,do-5_2_route,$(FLOW_DIR)/detail_route.log)
+	$(PYTHON) scripts/check_route.py detail $(FLOW_LOGS)/5_2_route.log $(FLOW_REPORTS)/5_route_drc.rpt
+	$(call flow_run,run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_4_route_report \
+	  STAGE_DB=5_2_route.odb STAGE_SDC=5_1_grt.sdc STAGE_NAME=route STAGE_DEF=routed.def,$(FLOW_DIR)/route_report.log)
+	touch $@
+
+# Finishing: filler cells, metal fill, the final database, DEF, netlist and
+# parasitics, then the GDS merged with the cells' and SRAMs' layouts
+FINAL_DEF := $(FLOW_RESULTS)/6_final.def
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+
+final: $(FLOW_STAMPS)/final.done
+
+$(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/route.done FORCE
+	$(call stamp,$(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_COMMON) flow/report.tcl \
+	  flow/stage_report.tcl,$(TOOL_VERSIONS))
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash
+	rm -f $@ $(FINAL_DEF) $(FINAL_GDS)
+	$(call flow_run,do-5_3_fillcell do-5_route do-5_route.sdc do-finish,$(FLOW_DIR)/final.log)
+	$(call flow_run,do-gds,$(FLOW_DIR)/gds.log)
+	$(call flow_run,run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_2_final_report \
+	  STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc STAGE_NAME=final,$(FLOW_DIR)/final_report.log)
+	@test -s $(FINAL_DEF) && test -s $(FINAL_GDS) && test -s $(FLOW_RESULTS)/6_final.v
+	touch $@
+
+# Pictures of the placed layout, and of the routed one once it exists. The
+# open OpenROAD draws them from the DEF.
+PICTURES := placed $(if $(wildcard $(FLOW_STAMPS)/route.done),routed)
+
+picture: $(foreach name,$(PICTURES),$(FLOW_REPORTS)/$(name).png)
+
+.PRECIOUS: $(FLOW_STAMPS)/picture-%.hash
+
+$(FLOW_STAMPS)/picture-%.hash: $(FLOW_STAMPS)/place.done FORCE
+	$(call stamp,$(FLOW_RESULTS)/$*.def flow/picture.tcl,)
+
+$(FLOW_REPORTS)/%.png: $(FLOW_STAMPS)/picture-%.hash
+	$(call flow_run,OPENROAD_EXE=$(shell command -v openroad) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	  RUN_LOG_NAME_STEM=picture_$* DEF_FILE=$(CURDIR)/$(FLOW_RESULTS)/$*.def IMAGE_FILE=$(CURDIR)/$@,\
+	  $(FLOW_DIR)/picture_$*.log)
+	@test -s $@ && echo "picture: $@"
+
+# Flow steps that CI runs after synthesis, in order
+CI_FLOW_STEPS ?= place check-floorplan early equiv-place
+
+early: $(FLOW_STAMPS)/place.done
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
 equiv-place: $(EQUIV_DIR)/place/passed
 
-$(EQUIV_DIR)/place/inputs.hash: $(PLACED_NETLIST) FORCE
+$(EQUIV_DIR)/place/inputs.hash: $(FLOW_STAMPS)/place.done FORCE
 	$(call stamp,$(PLACED_NETLIST) $(RTL) tools/equiv.sh tools/remove_ports.py,LANES=$(LANES) $(TOOL_VERSIONS))
 
 $(EQUIV_DIR)/place/passed: $(EQUIV_DIR)/place/inputs.hash
@@ -240,6 +376,48 @@ $(SIM4_DIR)/passed: $(SIM4_DIR)/inputs.hash
 	rm -f $@
 	$(call run_bench,$(SIMULATE_4STATE) -DFUNCTIONAL --timescale $(TIMESCALE) --top $(BENCH_TOP) --seed 1 \
 	  $(SRAM_MODELS) $(CELL_MODELS) $(RTL) $(BENCH),$(SIM4_DIR))
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Gate-level scan and reset checks
+# -----------------------------------------------------------------------------
+
+CELL_LIBERTY    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# Cells are modelled from Liberty, so the clock gate comes from CELL_MODELS.
+# SCAN_NETLIST can name the routed netlist instead.
+SCAN_DIR     := build/scan
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+
+scan-shift: $(SCAN_DIR)/passed
+
+$(SCAN_DIR)/inputs.hash: $(SCAN_NETLIST) FORCE
+	$(call stamp,$(SCAN_NETLIST) scripts/scan_shift.py tests/scan/scan_shift_tb.sv \
+	  $(CELL_LIBERTY) $(SRAM_MODELS) $(CELL_MODELS),$(SIMULATE_NETLIST) $(shell $(POPPY) --version))
+
+$(SCAN_DIR)/passed: $(SCAN_DIR)/inputs.hash
+	rm -f $@
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --liberty $(CELL_LIBERTY) \
+	  --models $(SRAM_MODELS) $(CELL_MODELS) --simulator '$(SIMULATE_NETLIST)' \
+	  --work $(SCAN_DIR) | tee $(SCAN_DIR)/result.txt
+	touch $@
+
+# The kit's own cell models, which keep an unknown reset unknown
+RESET_DIR     := build/reset
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+
+reset-xcheck: $(RESET_DIR)/passed
+
+$(RESET_DIR)/inputs.hash: $(RESET_NETLIST) FORCE
+	$(call stamp,$(RESET_NETLIST) scripts/reset_xcheck.py scripts/scan_shift.py \
+	  tests/reset/reset_xcheck_tb.sv $(CELL_KIT_MODELS) $(SRAM_MODELS),$(SIMULATE_NETLIST) $(shell $(POPPY) --version))
+
+$(RESET_DIR)/passed: $(RESET_DIR)/inputs.hash
+	rm -f $@
+	$(PYTHON) scripts/reset_xcheck.py $(RESET_NETLIST) --models $(CELL_KIT_MODELS) $(SRAM_MODELS) \
+	  --simulator '$(SIMULATE_NETLIST)' --work $(RESET_DIR) | tee $(RESET_DIR)/result.txt
 	touch $@
 
 # -----------------------------------------------------------------------------

@@ -31,11 +31,23 @@ SRAM_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist \
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_GDS  = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
 
+# The flow times the SRAMs by run-time copies of their views. The kit gives
+# the A_DOUT load limit as 6.4e-14, which the timer reads in pF as nothing at
+# all and sign-off as 64 fF. The copies state 0.064 pF, so that repair meets
+# the limit that sign-off checks.
+SRAM_LIB_DIR := $(WORK_HOME)/objects/sram_lib
+SRAM_LIBS     = $(foreach macro,$(SRAM_MACROS),$(macro)_slow_1p08V_125C.lib $(macro)_fast_1p32V_m55C.lib)
+$(shell mkdir -p $(SRAM_LIB_DIR) && for lib in $(SRAM_LIBS); do \
+          sed 's/max_capacitance *: "6.4e-14"/max_capacitance : 0.064/' $(PLATFORM_DIR)/lib/$$lib \
+            > $(SRAM_LIB_DIR)/$$lib.new; \
+          if cmp -s $(SRAM_LIB_DIR)/$$lib.new $(SRAM_LIB_DIR)/$$lib; then rm $(SRAM_LIB_DIR)/$$lib.new; \
+          else mv $(SRAM_LIB_DIR)/$$lib.new $(SRAM_LIB_DIR)/$$lib; fi; done)
+
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(macro)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(macro)_fast_1p32V_m55C.lib)
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
 # =============================================================================
@@ -88,26 +100,58 @@ export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(DESIGN_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(DESIGN_DIR)/place_repair.tcl
 
+# Setup repair keeps the synthesized logic and pin order in every stage. The
+# cones that it rebuilt gained 2 ps at placement and left the equivalence
+# check of the placed netlist undecided after 7 minutes.
+export SKIP_PIN_SWAP = 1
+
+# Load limits are met with 10% in hand. Without it two long SRAM output nets
+# that the estimates kept under 64 fF came out at 66 and 70 fF once extracted.
+export CAP_MARGIN = 10
+
 # =============================================================================
 # Clock tree
 # =============================================================================
 
-# The Liberty fanout limit of 8 binds the tree's leaves too
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# The Liberty fanout limit of 8 binds the tree's leaves too. The skew bound
+# CTS_MAX_SKEW (ns) reaches a tree builder that takes one through the option
+# name in CTS_SKEW_OPTION. The SRAM clock pins stay on the clock net, where
+# the builder gives each a leaf buffer of the register tree and the bound
+# holds them to their capture registers (checked by flow/sram_clocks.tcl).
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW     = 0.12
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
+                          -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                          $(if $(CTS_SKEW_OPTION),$(CTS_SKEW_OPTION) $(CTS_MAX_SKEW))
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
 
 # Hold into the SRAM inputs needs the margin
-export HOLD_SLACK_MARGIN      = 0.1
+export HOLD_SLACK_MARGIN = 0.1
 
 # =============================================================================
-# Routing and finishing
+# Routing
 # =============================================================================
 
-export MIN_ROUTING_LAYER = Metal1
+# Signals on Metal2 to Metal5, the kit's own choice. Metal1 holds the rails
+# and the cell pins: opened to signals it took 3% of the wire and gave the
+# router 55 times the violations of its first pass, with no gain at global
+# route. The floorplan stores these layers and the adjustments of
+# FASTROUTE_TCL, so placement sees the same capacity as the router.
+export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/post_global_route.tcl
+
+# Detailed routing ends after this many passes, with the violations left in
+# the report, so that a route that does not converge stops the run
+export DETAILED_ROUTE_END_ITERATION = 20
+
+# =============================================================================
+# Finishing
+# =============================================================================
+
 # No decap cells: they break rule M1.b of the kit's deck
-export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
-export USE_FILL          = 1
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL   = 1

@@ -6,7 +6,9 @@
 # repaired after the resizer and once more after legalization, which moves
 # cells by up to a few rows.
 estimate_parasitics -placement
-repair_timing_helper -setup
+
+# The placement stages drop SKIP_PIN_SWAP, so the hook passes it on
+repair_timing_helper -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -122,6 +122,25 @@ proc port_net { name } {
   return [$bterm getNet]
 }
 
+# The stock port buffers come before the stitch, when scan_in drives nothing,
+# so each scan_in gets its buffer here, inside the core at its pin
+proc buffered_input { name } {
+  set net [port_net $name]
+  set index [regsub -all {\D} $name ""]
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_1] "scan_in_buffer_$index"]
+  set output [odb::dbNet_create $::block "scan_in_buffered_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+
+  set box [[$::block findBTerm $name] getBBox]
+  lassign [core_box] x0 y0 x1 y1
+  set x [expr { min(max([um [$box xMin]], $x0), $x1 - 2.0) }]
+  set y [expr { min(max([um [$box yMin]], $y0), $y1 - 4.0) }]
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 # -----------------------------------------------------------------------------
 # Scan flops by clock
 # -----------------------------------------------------------------------------
@@ -199,7 +218,7 @@ dict set chains $axi_chain [safe_end [serpentine [dict get $flops axi_clk] $colu
 # -----------------------------------------------------------------------------
 
 dict for {chain members} $chains {
-  set previous [port_net "scan_in\[$chain\]"]
+  set previous [buffered_input "scan_in\[$chain\]"]
   set length 0.0
   set last_place ""
   foreach flop $members {

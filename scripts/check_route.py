@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+# =============================================================================
+# check_route.py : global route gate and detailed route result
+# =============================================================================
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+# Detailed routing starts only from a global route that is nearly met: setup
+# within 5% of the 7.27 ns period at the slow corner, as at placement, and
+# hold met at both corners but for a few picoseconds
+SETUP_WNS_LIMIT_NS = -0.36
+HOLD_WNS_LIMIT_NS = -0.02
+CORNERS = ("slow", "fast")
+
+
+def read_summary(path):
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        parts = line.split()
+        if len(parts) == 2:
+            figures[parts[0]] = parts[1]
+    return figures
+
+
+def check_global(summary_path, log_path):
+    problems = []
+    log = Path(log_path).read_text()
+    if not re.search(r"GRT-0014\] Routed nets: \d+", log):
+        problems.append("the log holds no finished global route")
+
+    # The router tells the edges over their adjusted capacity after each
+    # route; overflow remains only where such edges have no free tracks
+    overflow = 0
+    edges = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks;(.*)", log)
+    if edges and "all have free tracks" not in edges[-1][2]:
+        overflow = int(edges[-1][1])
+        problems.append(f"overflow of {overflow} tracks")
+
+    figures = read_summary(summary_path)
+    rows = []
+    for corner in CORNERS:
+        for check, limit in (("setup", SETUP_WNS_LIMIT_NS), ("hold", HOLD_WNS_LIMIT_NS)):
+            if check == "setup" and corner == "fast":
+                continue
+            name = f"{check}_wns_{corner}_ns"
+            if name not in figures:
+                problems.append(f"{name} missing from {summary_path}")
+                continue
+            value = float(figures[name])
+            rows.append(f"{check} WNS {corner} {value:+.3f} ns (limit {limit:+.2f})")
+            if value < limit:
+                problems.append(f"{check} WNS at the {corner} corner {value:+.3f} ns")
+
+    print(f"global route: overflow {overflow}, " + ", ".join(rows))
+    return problems
+
+
+def check_detail(log_path, drc_path):
+    problems = []
+    log = Path(log_path).read_text()
+    counts = re.findall(r"Number of violations = (\d+)", log)
+    if not counts:
+        problems.append("the log holds no violation count")
+    elif int(counts[-1]) > 0:
+        problems.append(f"{counts[-1]} violations left")
+    if "Complete detail routing" not in log:
+        problems.append("the log holds no finished detailed route")
+
+    drc = Path(drc_path)
+    if not drc.exists():
+        problems.append(f"{drc_path} is missing")
+        markers = "?"
+    else:
+        markers = len(re.findall(r"violation type", drc.read_text(), re.I))
+        if markers:
+            problems.append(f"{markers} markers in {drc_path}")
+    print(f"detailed route: {counts[-1] if counts else '?'} violations, {markers} markers in the report")
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("stage", choices=["global", "detail"])
+    parser.add_argument("first", help="summary (global) or log (detail)")
+    parser.add_argument("second", help="log (global) or violation report (detail)")
+    args = parser.parse_args()
+
+    try:
+        if args.stage == "global":
+            problems = check_global(args.first, args.second)
+        else:
+            problems = check_detail(args.first, args.second)
+    except OSError as error:
+        problems = [str(error)]
+
+    for problem in problems:
+        print(f"FAIL  {problem}")
+    print(f"{args.stage} route check {'failed' if problems else 'passed'}")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
