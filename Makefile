@@ -427,7 +427,10 @@ $(RESET_DIR)/passed: $(RESET_DIR)/inputs.hash
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench
 
-signoff:
+# The whole sign-off: the layout to GDS, the project's own scan and reset
+# checks on the routed netlist, then every check of the sign-off command
+signoff: final reset-xcheck
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	signoff run signoff/$(TOP).toml
 
 # -----------------------------------------------------------------------------

@@ -55,3 +55,9 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Decks
+# The extra rules are left out above 10,000 cells at a release too; they
+# take over an hour on a die of this size.
+[decks]
+extra_rules = false
