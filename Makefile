@@ -262,7 +262,7 @@ $(FLOW_REPORTS)/%.png: $(FLOW_STAMPS)/picture-%.hash
 	@test -s $@ && echo "picture: $@"
 
 # Flow steps that CI runs after synthesis, in order
-CI_FLOW_STEPS ?= place check-floorplan early equiv-place
+CI_FLOW_STEPS ?= place check-floorplan early equiv-place scan-shift
 
 early: $(FLOW_STAMPS)/place.done
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
@@ -425,7 +425,7 @@ $(RESET_DIR)/passed: $(RESET_DIR)/inputs.hash
 # -----------------------------------------------------------------------------
 
 signoff-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff-ci
 
 # The whole sign-off: the layout to GDS, the project's own scan and reset
 # checks on the routed netlist, then every check of the sign-off command
@@ -437,7 +437,7 @@ signoff: final reset-xcheck
 # CI
 # -----------------------------------------------------------------------------
 
-CI_STEPS := signoff-ci lint test-model cases-check sim-4state synth equiv $(CI_FLOW_STEPS)
+CI_STEPS := signoff-ci lint test-model cases-check sim-4state synth reset-xcheck equiv $(CI_FLOW_STEPS)
 CI_DIR   := build/ci
 
 # Every step runs, in order, with its time. A later step that needs a failed
