@@ -5,6 +5,9 @@
 include = "signoff/xte.limits.toml"
 design  = "design.json"
 
+# axi_clk is core_clk divided by two outside the block, with coincident rising edges
+related_clocks = [["core_clk", "axi_clk"]]
+
 [files]
 synth = "build/synth/xte.v"
 def   = "build/flow/results/ihp-sg13g2/xte/base/6_final.def"
@@ -61,3 +64,37 @@ output_ns = [0.0, 2.0]
 # take over an hour on a die of this size.
 [decks]
 extra_rules = false
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stages", "u_core_late.stages", "u_core_seen.stages"]
+modes  = ["func"]
+reason = "the core reset pin is asynchronous; it reaches only its own synchronizer and the chains that tell the AXI side"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+to     = ["u_axi_reset.stages", "u_axi_late.stages", "u_axi_seen.stages"]
+modes  = ["func"]
+reason = "the AXI reset pin is asynchronous; it reaches only its own synchronizer and the chains that tell the core side"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the resets are held inactive while the chains shift"
+
+# Structure
+[[allow]]
+what   = "constant_output"
+names  = ["east_data[49]", "east_data[50]", "east_data[51]", "east_data[52]", "east_data[53]",
+          "east_data[54]", "east_data[55]", "east_data[56]", "east_data[57]", "east_data[58]",
+          "east_data[59]", "east_data[60]", "east_data[61]", "east_data[62]", "east_data[63]"]
+reason = "bits 63 to 49 of the coefficient word are zero by the interface specification"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are words, and address bits 1 and 0 are ignored by the interface specification"
