@@ -23,7 +23,7 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 # -----------------------------------------------------------------------------
 
 # tools/equiv.sh NETLIST FOLDER [HINTS], with EQUIV_* variables
-EQUIVALENCE = tools/equiv.sh
+EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equiv.sh
 
 # -----------------------------------------------------------------------------
 # Lint
@@ -47,6 +47,9 @@ FLOW_TOOL = OPENROAD_EXE=$(LAYPNR) CTS_SKEW_OPTION=-max_skew
 # -----------------------------------------------------------------------------
 
 SIMULATE_4STATE = $(POPPY) sim --threads $(THREADS)
+
+# The four-state simulator's version goes into the stamps of its checks
+SIMULATOR_VERSION := $(shell $(POPPY) --version 2>/dev/null | head -1)
 
 # Gate netlists in the four-state simulator, with the cells' specify blocks
 # off. The scan and reset scripts fill in {top} and {files} and add plusargs.
