@@ -110,7 +110,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 
 EQUIV_DIR := build/equiv
 EQUIV_ENV  = EQUIV_TOP=$(TOP) EQUIV_RTL="$(RTL)" EQUIV_LANES=$(LANES) \
-             EQUIV_THREADS=$(THREADS) EQUIV_WALL_S=900 GATESYN=$(GATESYN) EQCHECK=$(EQCHECK)
+             EQUIV_THREADS=$(THREADS) EQUIV_WALL_S=900
 
 equiv: $(EQUIV_DIR)/synth/passed
 
@@ -140,8 +140,7 @@ FLOW_LOGS    := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/base
 
 FLOW = env $(FLOW_TOOL) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
-         NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(FLOW_INPUTS)/$(TOP).v \
-         SYNTH_REPORT=$(CURDIR)/$(FLOW_INPUTS)/cells.txt
+         NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(FLOW_INPUTS)/$(TOP).v
 
 # Runs the flow's goals $(1) with the log $(2), whose tail is shown on failure.
 # A step that runs past the limit is stopped and fails.
@@ -165,7 +164,7 @@ PLACED_NETLIST := $(FLOW_RESULTS)/placed.v
 
 # Placement: floorplan, macros, pins, grid, scan swap, placement and scan
 # stitch, then the placed timing report, DEF and netlist
-PLACE_SCRIPTS := flow/core_size.py flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl \
+PLACE_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl \
                  flow/tracks.tcl flow/pdn.tcl flow/fastroute.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
                  flow/placed.tcl
 
@@ -370,7 +369,7 @@ sim-4state: $(SIM4_DIR)/passed
 
 $(SIM4_DIR)/inputs.hash: FORCE
 	$(call stamp,$(RTL) $(BENCH) $(CELL_MODELS) $(SRAM_MODELS) $(call data_files,$(BENCH_DATA)),\
-	  $(call design,["bench"]["plusargs"]) $(PERIOD) $(shell $(POPPY) --version))
+	  $(call design,["bench"]["plusargs"]) $(PERIOD) $(SIMULATOR_VERSION))
 
 $(SIM4_DIR)/passed: $(SIM4_DIR)/inputs.hash
 	rm -f $@
@@ -395,7 +394,7 @@ scan-shift: $(SCAN_DIR)/passed
 
 $(SCAN_DIR)/inputs.hash: $(SCAN_NETLIST) FORCE
 	$(call stamp,$(SCAN_NETLIST) scripts/scan_shift.py tests/scan/scan_shift_tb.sv \
-	  $(CELL_LIBERTY) $(SRAM_MODELS) $(CELL_MODELS),$(SIMULATE_NETLIST) $(shell $(POPPY) --version))
+	  $(CELL_LIBERTY) $(SRAM_MODELS) $(CELL_MODELS),$(SIMULATE_NETLIST) $(SIMULATOR_VERSION))
 
 $(SCAN_DIR)/passed: $(SCAN_DIR)/inputs.hash
 	rm -f $@
@@ -412,7 +411,7 @@ reset-xcheck: $(RESET_DIR)/passed
 
 $(RESET_DIR)/inputs.hash: $(RESET_NETLIST) FORCE
 	$(call stamp,$(RESET_NETLIST) scripts/reset_xcheck.py scripts/scan_shift.py \
-	  tests/reset/reset_xcheck_tb.sv $(CELL_KIT_MODELS) $(SRAM_MODELS),$(SIMULATE_NETLIST) $(shell $(POPPY) --version))
+	  tests/reset/reset_xcheck_tb.sv $(CELL_KIT_MODELS) $(SRAM_MODELS),$(SIMULATE_NETLIST) $(SIMULATOR_VERSION))
 
 $(RESET_DIR)/passed: $(RESET_DIR)/inputs.hash
 	rm -f $@
@@ -425,13 +424,16 @@ $(RESET_DIR)/passed: $(RESET_DIR)/inputs.hash
 # -----------------------------------------------------------------------------
 
 signoff-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # The whole sign-off: the layout to GDS, the project's own scan and reset
 # checks on the routed netlist, then every check of the sign-off command
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: final reset-xcheck
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
 # -----------------------------------------------------------------------------
 # CI

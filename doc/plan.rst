@@ -382,7 +382,28 @@ RTL freeze from the measured standard-cell area.
    ==========================  ==========================================  ============
 
 At 2:1 with the long side east-west the core is about 2,060 by 1,030 um.
-These are the plan's estimates, and the run records give the measured area.
+These are the plan's estimates.
+
+The outline was fixed at RTL freeze from the routed standard-cell area of the
+first full pass, fill left out, as given in the following table. The die is
+exactly 2:1, and the core lies about 20 um inside it on the site and row
+grid. The netlist came out at 41,340 cells rather than 31,000, so the core is
+larger than the estimate and the two-row arrangement holds.
+
+.. table:: Frozen outline
+
+   ==========================  ==========================================  ===============
+   Item                        Derivation                                  Value
+   ==========================  ==========================================  ===============
+   routed standard cells       49,025 cells, first full pass               0.781 mm2
+   macros                      as above                                    0.520 mm2
+   die                         smallest 2:1 die whose core holds the       2,284.00 x
+                               content at 53%, on a 1 um step              1,142.00 um
+   die area                                                                2.608 mm2
+   core                        20.16 um and 22.68 um inside the die        2,243.52 x
+                                                                           1,096.20 um
+   utilization at freeze       (0.781 + 0.520) / 2.459                     52.9%
+   ==========================  ==========================================  ===============
 
 8.2 Macro placement
 -------------------
@@ -425,7 +446,9 @@ estimated core. u_result takes 784 um of it, which leaves about 80 um for the
 corridor. u_result must not reach west of the east end of u_bank3, where it
 would close Metal1 to Metal4 between the gap column and the middle band. The
 corridor therefore narrows with the core, to about 40 um at the minimum
-width, and is checked when the outline is fixed.
+width, and is checked when the outline is fixed. The frozen core is 2,243.52
+um wide, so the band is 1,051 um wide, the corridor keeps its 80 um, and the
+gap column between the rows is 266 um wide.
 
 The first arrangement is sketched below (not to scale).
 

@@ -54,16 +54,11 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # Floorplan
 # =============================================================================
 
-# Outline from the synthesized cell area (CELL_AREA_UM2 stands in for it)
-SYNTH_REPORT ?= $(wildcard $(PROJECT_ROOT)/build/synth/cells.txt)
-OUTLINE := $(shell python3 $(DESIGN_DIR)/core_size.py \
-             --netlist $(SYNTH_NETLIST_FILES) \
-             $(if $(SYNTH_REPORT),--report $(SYNTH_REPORT)) \
-             --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-                   $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
-             $(if $(CELL_AREA_UM2),--cell-area $(CELL_AREA_UM2)))
-export DIE_AREA  = $(wordlist 1,4,$(OUTLINE))
-export CORE_AREA = $(wordlist 5,8,$(OUTLINE))
+# Outline fixed at RTL freeze: the 2:1 die that holds the routed area of the
+# first full pass at 53%, as scripts/outline.py prints it from that pass's
+# final DEF
+export DIE_AREA  = 0 0 2284.00 1142.00
+export CORE_AREA = 20.16 22.68 2263.68 1118.88
 
 export MAKE_TRACKS        = $(DESIGN_DIR)/tracks.tcl
 export FASTROUTE_TCL      = $(DESIGN_DIR)/fastroute.tcl

@@ -13,7 +13,7 @@ UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE = 2.0
 GROWTH = 1.15
 ASPECT = 2.0
-ASPECT_TOLERANCE = 0.05
+ASPECT_TOLERANCE = 0.005
 HALO_UM = 20.0
 GAP_UM = 40.0
 CHANNEL_UM = 60.0
@@ -359,7 +359,7 @@ def check_scan(design, masters, report, allow_unstitched):
 # Floorplan items
 # =============================================================================
 
-def check_floorplan(design, masters, report):
+def check_floorplan(design, masters, settings, report):
     components = design["components"]
     # The core is the extent of the rows and the macros, which stand flush
     # with its edges where the rows are cut back
@@ -371,10 +371,14 @@ def check_floorplan(design, masters, report):
             max(r[2] for r in extent), max(r[3] for r in extent))
     core_width, core_height = core[2] - core[0], core[3] - core[1]
 
-    # Outline
-    ratio = core_width / core_height
-    report.item("outline", abs(ratio - ASPECT) <= ASPECT_TOLERANCE and core_width > core_height,
-                f"core {core_width:.2f} x {core_height:.2f} um, {ratio:.3f}:1, long side east-west")
+    # Outline, frozen at 2:1 with the long side east-west
+    die_width, die_height = design["die"][2] - design["die"][0], design["die"][3] - design["die"][1]
+    ratio = die_width / die_height
+    frozen = [float(v) for v in settings.get("DIE_AREA", "").split()] if settings.get("DIE_AREA") else []
+    report.item("outline", abs(ratio - ASPECT) <= ASPECT_TOLERANCE and die_width > die_height
+                and frozen == design["die"],
+                f"die {die_width:.2f} x {die_height:.2f} um, {ratio:.3f}:1, long side east-west, "
+                f"frozen die {' '.join(f'{v:g}' for v in frozen) or 'not set'}")
 
     # Placement
     unplaced = [name for name, c in components.items() if not c["placed"]]
@@ -561,7 +565,7 @@ def main():
         return 1
 
     check_settings(settings, report)
-    check_floorplan(design, masters, report)
+    check_floorplan(design, masters, settings, report)
     check_scan(design, masters, report, args.allow_unstitched)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

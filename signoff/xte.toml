@@ -5,6 +5,10 @@
 include = "signoff/xte.limits.toml"
 design  = "design.json"
 
+# Time-outs doubled: the equivalence proof of one mutant took close to its
+# 20 s limit and was cut off while the layout checks ran beside it
+patience = 2
+
 # axi_clk is core_clk divided by two outside the block, with coincident rising edges
 related_clocks = [["core_clk", "axi_clk"]]
 
@@ -98,3 +102,18 @@ reason = "bits 63 to 49 of the coefficient word are zero by the interface specif
 what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are words, and address bits 1 and 0 are ignored by the interface specification"
+
+# Outline fixed at RTL freeze, until it joins the locked limits
+[[goal]]
+figure = "die_area_um2"
+max    = 2608328
+
+[[goal]]
+figure = "utilization"
+value  = "(cell_area_um2 + 520250) / core_area_um2"
+min    = 0.51
+max    = 0.55
+
+# Power from the sustained run, four or more paths streamed with east_ready high
+[power]
+workload = "test=sustained"
