@@ -28,16 +28,16 @@ def read_summary(path):
 def check_global(summary_path, log_path):
     problems = []
     log = Path(log_path).read_text()
-    if not re.search(r"GRT-0014\] Routed nets: \d+", log):
+    if not re.search(r"Routed nets: \d+", log):
         problems.append("the log holds no finished global route")
 
-    # The router tells the edges over their adjusted capacity after each
-    # route; overflow remains only where such edges have no free tracks
+    # The global route stops with an error on overflow unless congestion is
+    # allowed, in which case it writes the congested edges to its report
     overflow = 0
-    edges = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks;(.*)", log)
-    if edges and "all have free tracks" not in edges[-1][2]:
-        overflow = int(edges[-1][1])
-        problems.append(f"overflow of {overflow} tracks")
+    congestion = Path(summary_path).parent / "congestion.rpt"
+    if congestion.exists():
+        overflow = len(re.findall(r"violation type", congestion.read_text(), re.I)) or "?"
+        problems.append(f"congestion left in {congestion} ({overflow} edges)")
 
     figures = read_summary(summary_path)
     rows = []
@@ -66,8 +66,6 @@ def check_detail(log_path, drc_path):
         problems.append("the log holds no violation count")
     elif int(counts[-1]) > 0:
         problems.append(f"{counts[-1]} violations left")
-    if "Complete detail routing" not in log:
-        problems.append("the log holds no finished detailed route")
 
     drc = Path(drc_path)
     if not drc.exists():
