@@ -426,12 +426,16 @@ $(RESET_DIR)/passed: $(RESET_DIR)/inputs.hash
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-# The whole sign-off: the layout to GDS, the project's own scan and reset
-# checks on the routed netlist, then every check of the sign-off command
+# The whole sign-off: the layout to GDS, the project's own floorplan, scan
+# and reset checks on the routed design, then every check of the sign-off
+# command
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: final reset-xcheck
+signoff: final
+	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) --config flow/config.mk
+	$(PYTHON) scripts/outline.py $(FINAL_DEF)
+	$(MAKE) reset-xcheck RESET_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
