@@ -25,8 +25,8 @@ the following table.
                    interpolation of path p, so at L = 1 the      on the cycle after the last read of the path  (figure path_cycles) at L = 1
                    period was the sum of both. With slots 0 and  before and keeps its results in u_result.     and at the chosen L, with two
                    4 enabled in one bank, 2,048 reads, 32 lost   The period is the longer of search and        consecutive enabled paths in
-                   slots, the drain and a 20-cycle switch came   interpolation, at most 2,090 cycles at        one bank. Run record to come.
-                   to about 2,107 cycles. The budget was also    L = 1, and the path switch is prefetched.
+                   slots, the drain and a 20-cycle switch came   interpolation, at most 2,090 cycles at        one bank: 2,080 cycles (trial
+                   to about 2,107 cycles. The budget was also    L = 1, and the path switch is prefetched.     synthesis record).
                    summed wrongly.
 
    R2    high      The toggle handshake between the clocks kept  Either reset clears both sides of the         Testbench runs test=core_reset
@@ -50,21 +50,23 @@ the following table.
                    time lost about 24 cycles a path.             cycles and handed over word by word, which    testbench, and path_cycles of
                                                                  is a zero row of the throughput budget.       the sustained run.
 
-   R5    medium    The two macro rows need a placed              The plan states the minimum and a second      The first full pass records
-                   standard-cell area of at least 0.56 mm2 at    arrangement, chosen at RTL freeze from the    the placed area and the
-                   53% and 2:1. A smaller netlist closes the     measured area.                                arrangement. The floorplan
-                   only north-south channel.                                                                   check holds macro places,
-                                                                                                               orientations, halos and pin
-                                                                                                               sides.
+   R5    medium    The two macro rows need a placed              The plan states the minimum and a second      RTL freeze record: 0.781 mm2
+                   standard-cell area of at least 0.56 mm2 at    arrangement, chosen at RTL freeze from the    routed, so the two rows hold,
+                   53% and 2:1. A smaller netlist closes the     measured area.                                with a 266 um gap. The
+                   only north-south channel.                                                                   floorplan check holds macro
+                                                                                                               places, orientations, halos
+                                                                                                               and pin sides.
 
-   R6    medium    u_result with an east corridor of 150 um did  u_result lies low in the east band above      First placement, with its
-                   not fit in the east band and crossed the gap  u_coeff1, with a channel of 60 um and a       congestion map and layout
-                   column, closing Metal1 to Metal4 there.       corridor of 80 um.                            picture in a run record.
+   R6    medium    u_result with an east corridor of 150 um did  u_result lies low in the east band above      RTL freeze record: global
+                   not fit in the east band and crossed the gap  u_coeff1, with a channel of 60 um and a       route with no congestion on
+                   column, closing Metal1 to Metal4 there.       corridor of 80 um.                            any layer, and the layout
+                                                                                                               picture. The floorplan check
+                                                                                                               holds the corridor.
 
-   R7    low       SRAM hold was budgeted at the address         Hold repair is sized from each pin's Liberty  Routed hold at both corners in
-                   figure. The data inputs need 1.05 to 1.09     value at both corners, or the SRAM clocks     the first full pass.
-                   ns, so about 840 delay cells are needed, not  are delayed within the read slack.
-                   460.
+   R7    low       SRAM hold was budgeted at the address         Hold repair is sized from each pin's Liberty  RTL freeze sign-off run: the
+                   figure. The data inputs need 1.05 to 1.09     value at both corners, or the SRAM clocks     worst hold paths end at SRAM
+                   ns, so about 840 delay cells are needed, not  are delayed within the read slack.            inputs, +0.042 ns fast and
+                   460.                                                                                        +0.217 ns slow.
 
    S1    high      The accumulation window was not held to       The ingest selects samples by sync-symbol     Model test of the window
                    whole 32-symbol pilot periods, so a start in  count. The window opens on the first sample   alignment, and testbench run

@@ -38,9 +38,9 @@ The slow corner is 1.08 V and 125 C. The fast corner is 1.32 V and -40 C for
 the standard cells. The kit characterizes its SRAM fast views at -55 C, and
 these are used as they are.
 
-The outline is fixed at RTL freeze. Until then the planned core is about
-2,060 by 1,030 um, the plan's estimate, with the long side east-west. The LEF
-gives the final outline.
+The outline was fixed at RTL freeze: a die of 2,284.00 x 1,142.00 um
+(2,608,328 um2) with the long side east-west. The supply pins lie on
+TopMetal2, and the block's signal routing stays on Metal1 to Metal5.
 
 2. Clocks
 =========

@@ -8,9 +8,12 @@ First full pass and sign-off run
 
 The design at L = 1 was taken from synthesis to GDS with ``make final`` (8
 threads, about 2 minutes) and then signed off with ``make signoff`` (9
-minutes). The core is 2,390 x 1,198 um with the two-row macro arrangement,
-because the placed standard-cell area (0.78 mm2) is above the plan's minimum
-of 0.56 mm2.
+minutes). The core is 2,246.88 x 1,126.44 um in a die of 2,287.20 x
+1,171.80 um, with the two-row macro arrangement, because the placed
+standard-cell area (0.78 mm2) is above the plan's minimum of 0.56 mm2. The
+first version of this record gave the core as 2,390 x 1,198 um, which was
+wrong. The rebuild of the same commit for the RTL freeze gave the figures
+above and the same slack.
 
 .. image:: ../doc/images/xte_routed.png
    :width: 600

@@ -8,14 +8,16 @@ XTE runs
 
 Each run that decided something is listed in the following table, with its
 record. Slack is in ns at the slow corner (setup) and the worst of both
-corners (hold). Area is the placed standard-cell area.
+corners (hold). Area is the standard-cell area at that stage, fill left out.
 
 .. table:: Runs
 
-   ===  ===================  ========  ==========  ======  ======  ========  ===  =============  ==================
-   No.  Run                  Stage     WNS         TNS     Hold    Overflow  DRC  Area (um2)     Record
-   ===  ===================  ========  ==========  ======  ======  ========  ===  =============  ==================
-   1    trial synthesis      synth     (estimate)  --      --      --        --   627,128        trial_synthesis
-   2    first full pass      final     +0.401      0       +0.062  0         0    781,406        first_full_pass
-   3    first whole sign-off sign-off  +0.229      0       +0.025  0         0    781,406        first_full_pass
-   ===  ===================  ========  ==========  ======  ======  ========  ===  =============  ==================
+   ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
+   No.  Run                    Stage     WNS         TNS     Hold    Overflow  DRC  Area (um2)     Record
+   ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
+   1    trial synthesis        synth     (estimate)  --      --      --        --   627,128        trial_synthesis
+   2    first full pass        final     +0.401      0       +0.076  0         0    781,406        first_full_pass
+   3    first whole sign-off   sign-off  +0.229      0       +0.025  0         0    781,406        first_full_pass
+   4    frozen outline         final     +0.591      0       +0.083  0         0    781,170        rtl_freeze
+   5    sign-off at freeze     sign-off  +0.521      0       +0.042  0         0    781,170        rtl_freeze
+   ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================

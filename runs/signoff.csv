@@ -1,0 +1,16 @@
+name,figure,value
+xte,bench_path_cycles,2080
+xte,cell_area_um2,781170
+xte,core_area_um2,2.45935e+06
+xte,die_area_um2,2.60833e+06
+xte,excepted_endpoints,11580
+xte,exceptions,6
+xte,hold_slack_ns,0.042028
+xte,max_delays_ns,7.27
+xte,period_ns,7.27
+xte,power_mw,33.6678
+xte,setup_slack_ns,0.521128
+xte,synth_cells,41340
+xte,timed_endpoints,35265
+xte,utilization,0.529173
+xte,wire_length_um,2.73218e+06
