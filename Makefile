@@ -17,7 +17,7 @@ export PDK_ROOT FLOW_HOME
 include tools/tools.mk
 
 .PHONY: all help synth equiv equiv-place lint cases cases-check test-model sim sim-4state \
-        scan-shift reset-xcheck signoff-ci signoff early ci FORCE
+        scan-shift reset-xcheck checks-fail signoff-ci signoff early ci FORCE
 
 all: synth
 
@@ -420,6 +420,39 @@ $(RESET_DIR)/passed: $(RESET_DIR)/inputs.hash
 	touch $@
 
 # -----------------------------------------------------------------------------
+# Own checks on bad inputs
+# -----------------------------------------------------------------------------
+
+# Each of the project's own checks must fail on a damaged input: a cut scan
+# chain, an output whose reset is broken, a die off the frozen outline and a
+# global route with congestion left.
+FAIL_DIR := build/checks-fail
+
+# expect_fail(name, command): passes only where the command fails
+define expect_fail
+	@if $(2) > $(FAIL_DIR)/$(1).log 2>&1; then \
+	  echo "FAIL  $(1): the check passed a bad input ($(FAIL_DIR)/$(1).log)"; exit 1; \
+	else echo "PASS  $(1): the check failed, as it must"; fi
+endef
+
+checks-fail: $(FLOW_STAMPS)/place.done $(SYNTH_NETLIST)
+	@rm -rf $(FAIL_DIR) && mkdir -p $(FAIL_DIR)/route
+	$(call expect_fail,scan-cut,$(PYTHON) scripts/scan_shift.py $(PLACED_NETLIST) --liberty $(CELL_LIBERTY) \
+	  --models $(SRAM_MODELS) $(CELL_MODELS) --simulator '$(SIMULATE_NETLIST)' --work $(FAIL_DIR)/scan --break cut)
+	$(call expect_fail,reset-bvalid,$(PYTHON) scripts/reset_xcheck.py $(SYNTH_NETLIST) --models $(CELL_KIT_MODELS) \
+	  $(SRAM_MODELS) --simulator '$(SIMULATE_NETLIST)' --work $(FAIL_DIR)/reset --liberty $(CELL_LIBERTY) \
+	  --break s_axi_bvalid)
+	sed 's/^export DIE_AREA .*/export DIE_AREA  = 0 0 2300.00 1142.00/' flow/config.mk > $(FAIL_DIR)/config.mk
+	$(call expect_fail,floorplan-outline,$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) \
+	  --config $(FAIL_DIR)/config.mk)
+	printf 'setup_wns_slow_ns 0.1\nhold_wns_slow_ns 0.1\nhold_wns_fast_ns 0.1\n' > $(FAIL_DIR)/route/grt_summary.txt
+	printf 'violation type: Horizontal congestion\n  bbox = ( 1, 2 ) - ( 3, 4 ) on Layer Metal2\n' \
+	  > $(FAIL_DIR)/route/congestion.rpt
+	printf 'Routed nets: 10\n' > $(FAIL_DIR)/route/grt.log
+	$(call expect_fail,route-congestion,$(PYTHON) scripts/check_route.py global $(FAIL_DIR)/route/grt_summary.txt \
+	  $(FAIL_DIR)/route/grt.log)
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
@@ -443,7 +476,7 @@ signoff: final
 # CI
 # -----------------------------------------------------------------------------
 
-CI_STEPS := signoff-ci lint test-model cases-check sim-4state synth reset-xcheck equiv $(CI_FLOW_STEPS)
+CI_STEPS := signoff-ci lint test-model cases-check sim-4state synth reset-xcheck equiv $(CI_FLOW_STEPS) checks-fail
 CI_DIR   := build/ci
 
 # Every step runs, in order, with its time. A later step that needs a failed

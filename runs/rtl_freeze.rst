@@ -81,6 +81,13 @@ fanout of at most 8.
 
    SIGNOFF PASS xte: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+Each own check is also run on a damaged input by ``make checks-fail``, a CI
+step, and must fail there: a cut scan chain, BVALID's flop without its
+reset, a die off the frozen outline and a global route with congestion left.
+The reset check does not fail when irq_done's flop loses its reset, because
+axi_clk runs during reset and loads that flop with a known value before
+release, so BVALID, whose flop holds its value, is the damaged output.
+
 The project's own checks on the routed design passed: the floorplan check
 (12 of 12, utilization 52.9%), the scan shift through all eight chains
 (SCAN SHIFT PASS), and the four-state reset check, in which no control
