@@ -143,7 +143,8 @@ The effect of each reset alone is given in the following table.
    west_ready, east_valid          low                                        unchanged, the core keeps running
    AXI ready and valid outputs     low                                        low
    access in flight                not performed, answered SLVERR             abandoned, no response
-   configuration and status        return to reset values                     kept
+   configuration, status, RESULT   return to reset values                     kept
+   accumulators                    undefined until the next clear             kept
    job in progress                 abandoned                                  continues
    irq_done                        low                                        low, and high again after release if
                                                                               STATUS.done and CTRL.irq_enable are set
