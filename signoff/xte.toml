@@ -103,11 +103,8 @@ what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are words, and address bits 1 and 0 are ignored by the interface specification"
 
-# Outline fixed at RTL freeze, until it joins the locked limits
-[[goal]]
-figure = "die_area_um2"
-max    = 2608328
-
+# The die-area goal of the frozen outline is the specification's, in the
+# locked limits. The utilization stays the project's own goal.
 [[goal]]
 figure = "utilization"
 value  = "(cell_area_um2 + 520250) / core_area_um2"
