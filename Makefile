@@ -328,14 +328,30 @@ sim: $(SIM_DIR)/passed
 $(SIM_DIR)/build.hash: FORCE
 	$(call stamp,$(RTL) $(BENCH) $(CELL_MODELS) $(SRAM_MODELS),$(shell verilator --version))
 
-# The bench's process is one long function, which the compiler optimizes for
-# many minutes, so everything is compiled plainly
+# The bench's main process is one coroutine of some 50,000 lines, which
+# cannot be split and which the compiler takes minutes to optimize. Its file,
+# the largest of the root class, is moved to the plainly compiled group; the
+# rest is split and compiled at -O1, so the build takes about half a minute.
+SIM_OBJ := $(SIM_DIR)/obj
+SIM_PREFIX := V$(BENCH_TOP)
+
 $(SIM_BENCH): $(SIM_DIR)/build.hash
-	verilator --binary --timing -j $(THREADS) --timescale $(TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
+	rm -rf $(SIM_OBJ)
+	verilator --cc --main --exe --timing --timescale $(TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
-	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
-	  --Mdir $(SIM_DIR)/obj -o $(BENCH_TOP) $(SRAM_MODELS) $(CELL_MODELS) $(RTL) $(BENCH) \
+	  --output-split-cfuncs 1000 --output-groups $(THREADS) \
+	  --Mdir $(SIM_OBJ) --prefix $(SIM_PREFIX) -o $(BENCH_TOP) $(SRAM_MODELS) $(CELL_MODELS) $(RTL) $(BENCH) \
 	  > $(SIM_DIR)/build.log 2>&1 || { tail -30 $(SIM_DIR)/build.log; exit 1; }
+	largest=$$(ls -S $(SIM_OBJ)/$(SIM_PREFIX)___024root__[0-9]*.cpp | grep -v Slow | head -1); \
+	test -n "$$largest" || { echo "sim: no root class file in $(SIM_OBJ)"; exit 1; }; \
+	largest=$$(basename $$largest .cpp); \
+	sed -i -e "/^  $$largest \\\\\$$/d" -e "/^VM_CLASSES_SLOW += \\\\/a\\  $$largest \\\\" \
+	  $(SIM_OBJ)/$(SIM_PREFIX)_classes.mk; \
+	test "$$(grep -c "^  $$largest " $(SIM_OBJ)/$(SIM_PREFIX)_classes.mk)" = 1 \
+	  && grep -A1 '^VM_CLASSES_SLOW' $(SIM_OBJ)/$(SIM_PREFIX)_classes.mk | grep -q "^  $$largest " \
+	  || { echo "sim: $$largest was not moved"; exit 1; }
+	$(MAKE) -s -C $(SIM_OBJ) -f $(SIM_PREFIX).mk -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	  >> $(SIM_DIR)/build.log 2>&1 || { tail -30 $(SIM_DIR)/build.log; exit 1; }
 
 $(SIM_DIR)/runs.hash: $(SIM_BENCH) FORCE
 	$(call stamp,$(SIM_BENCH) $(call data_files,$(BENCH_DATA)),$(call design,["bench"]["plusargs"]) $(PERIOD))
