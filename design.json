@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=registers +seed=3",
-      "+test=reconfig"
+      "+test=reconfig",
+      "+test=hazards"
     ]
   },
   "spec": "doc/interface.rst",

@@ -118,7 +118,11 @@ whose value is overwritten before use (u_sequencer.clear_write), the
 capture of the result memory on a write cycle, which no reader samples
 (u_result.read_pending), a stuck first stage of the AXI reset seen from the
 core, whose effect the handshake masks, and bit 0 of BRESP while BVALID is
-low. They are listed as weaknesses of the bench.
+low. They are listed as weaknesses of the bench. The first of them was
+later shown at the ports by a directed test, in which a core reset during a
+clear leaves the clear engine running after release and its last word
+returns an armed block to idle. The mutant check then caught 27 of 30 (Mutant
+survivors at the frozen RTL, section 3).
 
 4. Runs that failed
 ===================
