@@ -20,4 +20,5 @@ corners (hold). Area is the standard-cell area at that stage, fill left out.
    3    first whole sign-off   sign-off  +0.229      0       +0.025  0         0    781,406        first_full_pass
    4    frozen outline         final     +0.591      0       +0.083  0         0    781,170        rtl_freeze
    5    sign-off at freeze     sign-off  +0.521      0       +0.042  0         0    781,170        rtl_freeze
+   6    release bars           sign-off  +0.521      0       +0.042  0         0    781,170        release_bars
    ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
