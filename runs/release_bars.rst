@@ -92,6 +92,10 @@ without optimization. The build then took 50 s on a loaded machine, and the
 eleven runs of that time 14 s in all, the same as with everything at -O1.
 Compiling everything at -O0 had given a 38 s build but 88 s of runs.
 
+The builds were timed with four compile jobs, except the one at -O0, which
+had eight, and the runs one after another. They are given in the following
+table.
+
 .. table:: Bench build of make sim
 
    ============================================  ==========  =========
