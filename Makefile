@@ -40,6 +40,11 @@ help:
 	@echo "make final             fill, final DEF, netlist and parasitics, merged GDS"
 	@echo "make picture           layout pictures of the placed and routed design"
 	@echo "make early             sign-off of the constraints on the placed design"
+	@echo "make handoff           views of the routed block for the chip top, in build/handoff"
+	@echo "make view-check        hand-off views against the RTL ports and flat timing"
+	@echo "make view-check-fail   the view check on a damaged LEF and model, which must fail"
+	@echo "make clock-figures     clock insertion delays and port-register skew, both corners"
+	@echo "make readme-picture    labelled layout picture for the README"
 	@echo "make signoff           full sign-off"
 	@echo "make ci                every CI step, in order"
 
@@ -469,6 +474,183 @@ checks-fail: $(FLOW_STAMPS)/place.done $(SYNTH_NETLIST)
 	  $(FAIL_DIR)/route/grt.log)
 
 # -----------------------------------------------------------------------------
+# Clock figures for the top
+# -----------------------------------------------------------------------------
+
+# Insertion delay of both clocks and the clock spread at the port registers
+# of each interface, from the routed design. Each corner runs in a session of
+# its own, since the timer mixes the latencies of corners loaded together.
+# The routed design is taken as it stands, so make final comes first.
+KIT_DIR     := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LEFS    := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+               $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)
+CLOCK_DIR   := build/clock_figures
+CLOCK_DEF   ?= $(FINAL_DEF)
+CLOCK_SPEF  ?= $(FLOW_RESULTS)/6_final.spef
+
+# corner_liberty(cell corner, SRAM corner): the flow's SRAM copies
+corner_liberty = $(KIT_DIR)/lib/sg13g2_stdcell_$(1).lib \
+                 $(foreach macro,$(MACROS),$(FLOW_DIR)/objects/sram_lib/$(macro)_$(2).lib)
+
+.PHONY: clock-figures
+
+clock-figures:
+	@test -s $(CLOCK_DEF) || { echo "clock-figures: no routed design $(CLOCK_DEF), make final first"; exit 1; }
+	$(PYTHON) scripts/clock_figures.py --def $(CLOCK_DEF) --spef $(CLOCK_SPEF) --sdc $(SDC) \
+	  --lefs $(KIT_LEFS) --threads $(THREADS) --out $(CLOCK_DIR) \
+	  --corner slow $(call corner_liberty,slow_1p08V_125C,slow_1p08V_125C) \
+	  --corner fast $(call corner_liberty,fast_1p32V_m40C,fast_1p32V_m55C)
+
+# -----------------------------------------------------------------------------
+# README picture
+# -----------------------------------------------------------------------------
+
+# The routed layout with each SRAM named over the routing, drawn by KLayout
+# from the final DEF. Its copy in doc/images is committed.
+README_PICTURE := build/readme_picture/xte_layout_small.png
+
+.PHONY: readme-picture
+
+readme-picture:
+	@test -s $(FINAL_DEF) || { echo "readme-picture: no routed design $(FINAL_DEF), make final first"; exit 1; }
+	$(PYTHON) scripts/readme_picture.py --def $(FINAL_DEF) --lefs $(KIT_LEFS) --macros $(MACROS) \
+	  --out $(README_PICTURE)
+	cp $(README_PICTURE) doc/images/xte_layout.png
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The views of the routed block that the chip's top level reads, in
+# build/handoff. The flow's runs keep their logs and objects in a folder of
+# their own there, so that nothing is written beside the routed design.
+HANDOFF_DIR     := build/handoff
+HANDOFF_FLOW    := $(HANDOFF_DIR)/flow
+HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/handoff_model.tcl flow/handoff_sdc.tcl
+
+# Corners as the flow and as sign-off name them. The rules hold one model,
+# so max and min RC are sign-off's factors on the extracted capacitance.
+HANDOFF_CORNER_slow := slow_1p08V_125C
+HANDOFF_CORNER_fast := fast_1p32V_m40C
+HANDOFF_RC_SCALE    := $(HANDOFF_CORNER_slow) 1.12 $(HANDOFF_CORNER_fast) 0.88
+
+handoff_spef = $(foreach corner,$(1),$(corner) $(CURDIR)/$(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_$(corner)).spef)
+
+HANDOFF_RUN = WORK_HOME=$(CURDIR)/$(HANDOFF_FLOW) NUM_CORES=$(THREADS) \
+              HANDOFF_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) run
+
+# handoff_model(loaded corners, corner, Liberty file, log): the model is
+# timed in functional mode from an SDC without set_driving_cell, which would
+# be counted into every arc
+define handoff_model
+	$(call flow_run,$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_model.tcl \
+	  RUN_LOG_NAME_STEM=$(basename $(notdir $(3))) CORNERS="$(1)" SIGNOFF_MODE=func \
+	  HANDOFF_SDC=$(CURDIR)/$(HANDOFF_FLOW)/$(TOP)_model.sdc HANDOFF_SPEF="$(call handoff_spef,$(1))" \
+	  HANDOFF_SCENE=$(2) HANDOFF_LIBRARY=$(TOP)_$(HANDOFF_CORNER_$(2)) HANDOFF_LIB=$(CURDIR)/$(3),$(4))
+endef
+
+# handoff_sdc(mode): the block's SDC with the port budgets as numbers
+define handoff_sdc
+	$(call flow_run,$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl \
+	  RUN_LOG_NAME_STEM=handoff_sdc_$(1) CORNERS="slow fast" SIGNOFF_MODE=$(1) \
+	  HANDOFF_SDC=$(CURDIR)/$(SDC) HANDOFF_SPEF="$(call handoff_spef,slow fast)" \
+	  HANDOFF_SETUP_SCENE=slow HANDOFF_HOLD_SCENE=fast HANDOFF_OUT=$(CURDIR)/$(HANDOFF_DIR)/$(TOP)_$(1).sdc,\
+	  $(HANDOFF_FLOW)/sdc_$(1).log)
+endef
+
+HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_timing.v $(TOP)_func.sdc $(TOP)_shift.sdc \
+                 $(foreach corner,slow fast,$(TOP)_$(HANDOFF_CORNER_$(corner)).spef \
+                   $(TOP)_$(HANDOFF_CORNER_$(corner)).lib)
+
+.PHONY: handoff view-check view-check-fail
+
+handoff: $(HANDOFF_DIR)/written
+
+$(HANDOFF_DIR)/inputs.hash: $(FLOW_STAMPS)/final.done FORCE
+	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(FINAL_GDS) $(FLOW_COMMON) $(HANDOFF_SCRIPTS),\
+	  $(HANDOFF_RC_SCALE) $(TOOL_VERSIONS))
+
+# Each corner's model is written in a session that loads that corner alone.
+# With both loaded, the fast model took the slow corner's minimum period.
+$(HANDOFF_DIR)/written: $(HANDOFF_DIR)/inputs.hash
+	rm -f $@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	mkdir -p $(HANDOFF_FLOW)
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	sed '/^set_driving_cell /d' $(SDC) > $(HANDOFF_FLOW)/$(TOP)_model.sdc
+	@! cmp -s $(SDC) $(HANDOFF_FLOW)/$(TOP)_model.sdc && ! grep -q set_driving_cell $(HANDOFF_FLOW)/$(TOP)_model.sdc \
+	  || { echo "handoff: no set_driving_cell line was taken out of $(SDC)"; exit 1; }
+	$(call flow_run,$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views \
+	  HANDOFF_RC_SCALE="$(HANDOFF_RC_SCALE)",$(HANDOFF_FLOW)/views.log)
+	$(call handoff_model,slow,slow,$(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_slow).lib,$(HANDOFF_FLOW)/model_slow.log)
+	$(call handoff_model,fast,fast,$(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_fast).lib,$(HANDOFF_FLOW)/model_fast.log)
+	$(call handoff_sdc,func)
+	$(call handoff_sdc,shift)
+	@for view in $(HANDOFF_VIEWS); do \
+	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $(HANDOFF_DIR)/$$view is missing"; exit 1; }; done
+	@! grep -l '^ *source\b' $(HANDOFF_DIR)/$(TOP)_*.sdc || { echo "handoff: an SDC sources a file"; exit 1; }
+	@cd $(HANDOFF_DIR) && ls -l $(HANDOFF_VIEWS)
+	touch $@
+
+# View check: ports of the abstract, models and netlists against the RTL,
+# and the models' boundary timing against flat timing of the routed block,
+# in fresh sessions of the open OpenROAD tools. A model slack may exceed the
+# flat one by 20 ps, since more would hide a miss at the top. It may fall
+# short by 50 ps, which costs only margin: the router's timer wrote the
+# models and OpenSTA times flat, and their delays differ by up to 41 ps on
+# one short port path. A model of the wrong corner is off by 2 ns or more.
+VIEW_CHECK_DIR  := build/view-check
+VIEW_TOLERANCE  := --optimistic-ps 20 --pessimistic-ps 50
+HANDOFF_KIT     := $(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_SRAMS   := $(HANDOFF_FLOW)/objects/sram_lib
+
+# view_corner(corner, SRAM corner, model): one --corner of the check
+view_corner = --corner $(1) $(3) $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_$(1)).spef \
+                $(HANDOFF_KIT)/lib/sg13g2_stdcell_$(HANDOFF_CORNER_$(1)).lib \
+                $(foreach macro,$(MACROS),$(HANDOFF_SRAMS)/$(macro)_$(2).lib)
+
+VIEW_CHECK_ARGS = --top $(TOP) --rtl $(RTL) --rtl-models $(SRAM_MODELS) $(CELL_MODELS) \
+  --tech-lef $(HANDOFF_KIT)/lef/sg13g2_tech.lef --def $(FINAL_DEF) \
+  --netlist $(HANDOFF_DIR)/$(TOP).v --timing-netlist $(HANDOFF_DIR)/$(TOP)_timing.v \
+  --sdc func $(HANDOFF_DIR)/$(TOP)_func.sdc --sdc shift $(HANDOFF_DIR)/$(TOP)_shift.sdc \
+  --obs-layers Metal1 Metal2 Metal3 Metal4 Metal5 --supply-layer TopMetal2 \
+  --reset core_rst_n core_clk --reset axi_rst_n axi_clk $(VIEW_TOLERANCE)
+
+VIEW_MODEL_slow := $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_slow).lib
+VIEW_MODEL_fast := $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_fast).lib
+
+view-check: $(VIEW_CHECK_DIR)/passed
+
+$(VIEW_CHECK_DIR)/inputs.hash: $(HANDOFF_DIR)/written FORCE
+	$(call stamp,$(filter-out %.gds,$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))) $(FINAL_DEF) $(RTL) \
+	  scripts/check_views.py scripts/check_views.tcl,$(VIEW_TOLERANCE))
+
+$(VIEW_CHECK_DIR)/passed: $(VIEW_CHECK_DIR)/inputs.hash
+	rm -f $@
+	$(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) --lef $(HANDOFF_DIR)/$(TOP).lef \
+	  $(call view_corner,slow,slow_1p08V_125C,$(VIEW_MODEL_slow)) \
+	  $(call view_corner,fast,fast_1p32V_m55C,$(VIEW_MODEL_fast)) \
+	  --work $(VIEW_CHECK_DIR) | tee $(VIEW_CHECK_DIR)/result.txt
+	touch $@
+
+# The check must fail on a LEF without west_valid and on a fast model
+# written with both corners loaded
+VIEW_FAIL_DIR := build/view-check-fail
+
+view-check-fail: FAIL_DIR := $(VIEW_FAIL_DIR)
+view-check-fail: $(HANDOFF_DIR)/written
+	@rm -rf $(VIEW_FAIL_DIR) && mkdir -p $(VIEW_FAIL_DIR)
+	awk '/^  PIN west_valid$$/ { skip = 1 } !skip { print } /^  END west_valid$$/ { skip = 0 }' \
+	  $(HANDOFF_DIR)/$(TOP).lef > $(VIEW_FAIL_DIR)/no_pin.lef
+	@! grep -q 'PIN west_valid$$' $(VIEW_FAIL_DIR)/no_pin.lef
+	$(call handoff_model,slow fast,fast,$(VIEW_FAIL_DIR)/two_corners_fast.lib,$(VIEW_FAIL_DIR)/two_corners.log)
+	$(call expect_fail,lef-pin-dropped,$(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) \
+	  --lef $(VIEW_FAIL_DIR)/no_pin.lef $(call view_corner,slow,slow_1p08V_125C,$(VIEW_MODEL_slow)) \
+	  $(call view_corner,fast,fast_1p32V_m55C,$(VIEW_MODEL_fast)) --work $(VIEW_FAIL_DIR)/lef)
+	$(call expect_fail,fast-model-two-corners,$(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) \
+	  --lef $(HANDOFF_DIR)/$(TOP).lef $(call view_corner,slow,slow_1p08V_125C,$(VIEW_MODEL_slow)) \
+	  $(call view_corner,fast,fast_1p32V_m55C,$(VIEW_FAIL_DIR)/two_corners_fast.lib) --work $(VIEW_FAIL_DIR)/model)
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
@@ -476,8 +658,8 @@ signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # The whole sign-off: the layout to GDS, the project's own floorplan, scan
-# and reset checks on the routed design, then every check of the sign-off
-# command
+# and reset checks on the routed design, the hand-off views and their check,
+# then every check of the sign-off command
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -486,6 +668,10 @@ signoff: final
 	$(PYTHON) scripts/outline.py $(FINAL_DEF)
 	$(MAKE) reset-xcheck RESET_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) handoff
+	$(MAKE) view-check
+	$(MAKE) view-check-fail
+	$(MAKE) clock-figures
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
 # -----------------------------------------------------------------------------

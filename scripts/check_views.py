@@ -1,0 +1,534 @@
+#!/usr/bin/env python3
+# =============================================================================
+# check_views.py : ports and boundary timing of the hand-off views
+# =============================================================================
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+from collections import defaultdict
+from pathlib import Path
+
+TCL = Path(__file__).with_name("check_views.tcl")
+SESSION_LIMIT_S = 900
+
+
+class CheckError(Exception):
+    pass
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def item(self, ok, name, detail):
+        print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}", flush=True)
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def bit_name(name, index):
+    return f"{name}[{index}]"
+
+
+def split_bit(name):
+    match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+    return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
+# -----------------------------------------------------------------------------
+# Sessions
+# -----------------------------------------------------------------------------
+
+def run_session(tool, role, variables, log):
+    """Runs one role of check_views.tcl; gives its VIEW lines, warnings and time."""
+    command = {"openroad": ["openroad", "-no_splash", "-no_init", "-threads", "4", "-exit", str(TCL)],
+               "sta": ["sta", "-no_splash", "-exit", str(TCL)]}[tool]
+    environment = dict(os.environ, CHECK_ROLE=role, **variables)
+    start = time.time()
+    try:
+        result = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                text=True, timeout=SESSION_LIMIT_S)
+    except FileNotFoundError:
+        raise CheckError(f"{tool} is not installed")
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"{tool} {role} ran past {SESSION_LIMIT_S} s")
+    log.write_text(result.stdout)
+    lines = result.stdout.splitlines()
+    errors = [line for line in lines if re.match(r"(\[ERROR|Error)", line)]
+    if result.returncode != 0 or errors or "CHECK DONE" not in lines:
+        detail = errors[0] if errors else (lines[-1] if lines else "no output")
+        raise CheckError(f"{tool} {role} failed (exit {result.returncode}): {detail} ({log})")
+    warnings = [line for line in lines if re.match(r"(\[WARNING|Warning)", line)]
+    views = [line.split()[1:] for line in lines if line.startswith("VIEW ")]
+    return views, warnings, time.time() - start
+
+
+# -----------------------------------------------------------------------------
+# Ports of the RTL
+# -----------------------------------------------------------------------------
+
+def rtl_ports(top, files, models, work):
+    listing = work / "rtl_ports.txt"
+    listing.unlink(missing_ok=True)
+    libraries = " ".join(f"-v {model}" for model in models)
+    script = (f"read_slang -DFUNCTIONAL --ignore-assertions --top {top} {libraries} {' '.join(files)}; "
+              f"tee -q -o {listing} portlist {top}")
+    result = subprocess.run(["yosys", "-q", "-p", script], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                            text=True, timeout=SESSION_LIMIT_S)
+    (work / "rtl_ports.log").write_text(result.stdout)
+    if result.returncode != 0 or not listing.exists():
+        raise CheckError(f"yosys could not list the ports of {top} (exit {result.returncode})")
+    ports = {}
+    lines = listing.read_text().split("\n")
+    if lines[0].strip() != f"module {top}":
+        raise CheckError(f"port list does not start with module {top}: {lines[0]!r}")
+    for line in lines[1:]:
+        if not line.strip():
+            continue
+        match = re.fullmatch(r"(input|output|inout) \[(\d+):(\d+)\] (\S+)", line.strip())
+        if not match:
+            raise CheckError(f"port list line not understood: {line!r}")
+        direction, msb, lsb, name = match.groups()
+        ports[name] = (direction, int(msb), int(lsb))
+    if not ports:
+        raise CheckError(f"no ports found for {top}")
+    return ports
+
+
+def rtl_bits(ports):
+    bits = {}
+    for name, (direction, msb, lsb) in ports.items():
+        if msb == lsb == 0:
+            bits[name] = direction
+        else:
+            for index in range(min(msb, lsb), max(msb, lsb) + 1):
+                bits[bit_name(name, index)] = direction
+    return bits
+
+
+def compare_ports(report, view, expected, found):
+    """Holds a view's port bits and directions to the RTL's."""
+    bases = {split_bit(name)[0] for name in found if split_bit(name)[1] is not None}
+    found = {name: direction for name, direction in found.items() if name not in bases}
+    problems = []
+    for name in sorted(set(expected) - set(found)):
+        problems.append(f"{name} missing")
+    for name in sorted(set(found) - set(expected)):
+        problems.append(f"{name} not in the RTL")
+    for name in sorted(set(expected) & set(found)):
+        if found[name] != expected[name]:
+            problems.append(f"{name} is {found[name]}, the RTL's is {expected[name]}")
+    if problems:
+        more = f" and {len(problems) - 8} more" if len(problems) > 8 else ""
+        report.item(False, f"ports {view}", "; ".join(problems[:8]) + more)
+    else:
+        ports = {split_bit(name)[0] for name in expected}
+        report.item(True, f"ports {view}", f"{len(ports)} ports, {len(expected)} bits, names, directions "
+                                           "and widths as in the RTL")
+
+
+# -----------------------------------------------------------------------------
+# Routed layout
+# -----------------------------------------------------------------------------
+
+def def_outline_and_grid(path):
+    """Die size in um and the layers of the supply nets' special wiring."""
+    units = None
+    die = None
+    layers = set()
+    in_special = False
+    with open(path) as source:
+        for line in source:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif die is None and line.startswith("DIEAREA"):
+                numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", line)]
+                if len(numbers) != 4:
+                    raise CheckError(f"{path}: DIEAREA is no rectangle: {line.strip()}")
+                die = numbers
+            elif line.startswith("SPECIALNETS"):
+                in_special = True
+            elif line.startswith("END SPECIALNETS"):
+                break
+            elif in_special:
+                layers.update(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)", line))
+    if units is None or die is None or not layers:
+        raise CheckError(f"{path}: units, die area or special nets not found")
+    return ((die[2] - die[0]) / units, (die[3] - die[1]) / units), layers
+
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+def tcl_statements(text):
+    """SDC statements with continued lines joined."""
+    statements = []
+    current = ""
+    for line in text.split("\n"):
+        if line.rstrip().endswith("\\"):
+            current += line.rstrip()[:-1] + " "
+            continue
+        statements.append(current + line)
+        current = ""
+    return statements
+
+
+def check_sdc_text(report, mode, path):
+    text = path.read_text()
+    problems = []
+    for number, statement in enumerate(tcl_statements(text), 1):
+        command = statement.split()[0] if statement.split() else ""
+        if command.startswith("#"):
+            continue
+        if re.search(r"\b(source|at_mean_arrival|mean_clock_arrival)\b", statement):
+            problems.append(f"statement {number} runs a helper: {statement.strip()[:80]}")
+        if "-reference_pin" in statement:
+            problems.append(f"statement {number} has a reference pin")
+        if command in ("set_input_delay", "set_output_delay"):
+            words = statement.split()
+            try:
+                float(words[1])
+            except (IndexError, ValueError):
+                problems.append(f"statement {number} has no numeric delay: {statement.strip()[:80]}")
+    delays = sum(1 for statement in tcl_statements(text)
+                 if statement.split()[:1] in (["set_input_delay"], ["set_output_delay"]))
+    if delays == 0:
+        problems.append("no port delay")
+    report.item(not problems, f"sdc {mode} text", "; ".join(problems[:5]) if problems else
+                f"{delays} port delays, all numbers, nothing sourced")
+
+
+def check_copy(sdc, resets):
+    """The hand-off SDC as the boundary timing reads it, on both sides alike.
+
+    set_driving_cell goes, as in the sessions that wrote the models. The
+    resets' bound (set_max_delay -ignore_clock_latency) leaves out the clock
+    latency, which no Liberty arc can, so they are timed for recovery against
+    their own clocks instead. Their removal stays false on both sides.
+    """
+    kept = []
+    removed = defaultdict(int)
+    for statement in tcl_statements(sdc.read_text()):
+        words = statement.split()
+        command = words[0] if words else ""
+        if command in ("set_driving_cell", "current_design"):
+            removed[command] += 1
+            continue
+        if command == "set_max_delay" \
+                and any(re.search(r"\{" + re.escape(port) + r"\}", statement) for port in resets):
+            removed[command] += 1
+            continue
+        kept.append(statement)
+    for port, clock in resets.items():
+        kept.append(f"set_input_delay 0 -clock [get_clocks {{{clock}}}] [get_ports {{{port}}}]")
+    if not removed["set_driving_cell"]:
+        raise CheckError(f"{sdc} has no set_driving_cell to take out")
+    if resets and not removed["set_max_delay"]:
+        raise CheckError(f"{sdc} has no set_max_delay on the resets")
+    return "\n".join(kept) + "\n", dict(removed)
+
+
+# -----------------------------------------------------------------------------
+# Boundary timing
+# -----------------------------------------------------------------------------
+
+def read_slacks(views, session):
+    slacks = {}
+    for words in views:
+        if words[0] != "SLACK":
+            continue
+        if len(words) != 6:
+            raise CheckError(f"{session}: line not understood: {' '.join(words)}")
+        _, port, direction, check, slack, arrival = words
+        try:
+            slacks[(port, check)] = (direction, None if slack == "none" else float(slack),
+                                     None if arrival == "none" else float(arrival))
+        except ValueError:
+            raise CheckError(f"{session}: line not understood: {' '.join(words)}")
+    if not slacks:
+        raise CheckError(f"{session}: no port slacks")
+    return slacks
+
+
+def model_periods(path, top):
+    """minimum_period of each clock pin of the Liberty cell, in ns."""
+    text = Path(path).read_text()
+    cell = re.search(r'\bcell\s*\(\s*"?' + re.escape(top) + r'"?\s*\)', text)
+    if not cell:
+        raise CheckError(f"{path}: no cell {top}")
+    starts = list(re.finditer(r'\bpin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', text[cell.end():]))
+    periods = {}
+    for number, start in enumerate(starts):
+        end = starts[number + 1].start() if number + 1 < len(starts) else len(text) - cell.end()
+        group = text[cell.end() + start.end():cell.end() + end]
+        check = re.search(r'timing_type\s*:\s*minimum_period\s*;(.*?)\}\s*\}', group, re.S)
+        if not check:
+            continue
+        values = re.findall(r'values\s*\(\s*"([^"]+)"\s*\)', check.group(1))
+        try:
+            periods[start.group(1)] = max(float(value) for entry in values for value in entry.split(","))
+        except ValueError:
+            raise CheckError(f"{path}: minimum_period of {start.group(1)} not understood")
+    return periods
+
+
+def compare_periods(report, corner, views, model_file, top, optimistic_ps, pessimistic_ps):
+    """The model's minimum_period against the flat block's shortest period."""
+    flat = {}
+    for words in views:
+        if words[0] == "PERIOD":
+            try:
+                flat[words[1]] = float(words[2])
+            except (IndexError, ValueError):
+                raise CheckError(f"flat {corner}: line not understood: {' '.join(words)}")
+    if not flat:
+        raise CheckError(f"flat {corner}: no clock periods")
+    model = model_periods(model_file, top)
+    for clock, period in sorted(flat.items()):
+        name = f"timing {corner} period {clock}"
+        if clock not in model:
+            report.item(False, name, f"no minimum_period in {model_file}")
+            continue
+        difference = (period - model[clock]) * 1000.0
+        report.item(-pessimistic_ps <= difference <= optimistic_ps, name,
+                    f"model {model[clock]:.3f} ns, flat {period:.3f} ns, model-flat {-difference:+.1f} ps")
+
+
+def compare_timing(report, corner, flat, model, optimistic_ps, pessimistic_ps):
+    """Model slack against flat slack, port by port, grouped by bus."""
+    worst = {}
+    untimed = []
+    for key in sorted(set(flat) | set(model)):
+        port, check = key
+        base = split_bit(port)[0]
+        if key not in flat or key not in model:
+            report.item(False, f"timing {corner} {check} {port}", "reported on one side only")
+            continue
+        direction, flat_slack, flat_arrival = flat[key]
+        _, model_slack, model_arrival = model[key]
+        if flat_slack is None and model_slack is None:
+            untimed.append(f"{port} {check}")
+            continue
+        group = worst.setdefault((base, direction, check), {"bits": [], "difference": None})
+        group["bits"].append(port)
+        if flat_slack is None or model_slack is None:
+            group["one_sided"] = port
+            continue
+        difference = (model_slack - flat_slack) * 1000.0
+        if group["difference"] is None or abs(difference) > abs(group["difference"]):
+            group.update(difference=difference, port=port, flat=flat_slack, model=model_slack,
+                         flat_arrival=flat_arrival, model_arrival=model_arrival)
+
+    largest = 0.0
+    for (base, direction, check), group in sorted(worst.items()):
+        indices = sorted(split_bit(bit)[1] for bit in group["bits"] if split_bit(bit)[1] is not None)
+        label = f"{base}[{indices[-1]}:{indices[0]}]" if indices else base
+        name = f"timing {corner} {check} {label}"
+        if "one_sided" in group:
+            report.item(False, name, f"{group['one_sided']} is timed on one side only")
+            continue
+        difference = group["difference"]
+        if abs(difference) > abs(largest):
+            largest = difference
+        detail = (f"slack model {group['model']:+.3f} ns, flat {group['flat']:+.3f} ns, model-flat "
+                  f"{difference:+.1f} ps at {group['port']}")
+        if direction == "output":
+            detail += (f"; clock to output {group['model_arrival']:.3f} ns in the model, "
+                       f"{group['flat_arrival']:.3f} ns flat")
+        report.item(-pessimistic_ps <= difference <= optimistic_ps, name, detail)
+    report.item(True, f"timing {corner} untimed",
+                f"{len(untimed)} port checks without a path on either side ({', '.join(untimed[:6])}"
+                f"{' ...' if len(untimed) > 6 else ''})")
+    return largest
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks the hand-off views against the RTL and the routed block.")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--rtl", nargs="+", required=True)
+    parser.add_argument("--rtl-models", nargs="+", default=[])
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--def", dest="routed_def", required=True)
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--netlist", required=True, help="routed netlist, with physical cells")
+    parser.add_argument("--timing-netlist", required=True, help="routed netlist without physical cells")
+    parser.add_argument("--sdc", nargs=2, action="append", metavar=("MODE", "FILE"), required=True)
+    parser.add_argument("--corner", nargs="+", action="append", required=True,
+                        metavar="NAME MODEL SPEF LIBERTY", help="corner name, model, SPEF and cell Liberty")
+    parser.add_argument("--obs-layers", nargs="+", required=True)
+    parser.add_argument("--supply-layer", required=True)
+    parser.add_argument("--reset", nargs=2, action="append", default=[], metavar=("PORT", "CLOCK"))
+    parser.add_argument("--optimistic-ps", type=float, required=True,
+                        help="largest model slack over the flat slack")
+    parser.add_argument("--pessimistic-ps", type=float, required=True,
+                        help="largest model slack under the flat slack")
+    parser.add_argument("--work", required=True)
+    arguments = parser.parse_args()
+
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    report = Report()
+    started = time.time()
+    modes = dict(arguments.sdc)
+    corners = {}
+    for entry in arguments.corner:
+        if len(entry) < 4:
+            parser.error(f"--corner {' '.join(entry)}: name, model, SPEF and at least one Liberty file")
+        corners[entry[0]] = {"model": entry[1], "spef": entry[2], "liberty": entry[3:]}
+    if "func" not in modes:
+        parser.error("--sdc func FILE is needed")
+
+    try:
+        # Files
+        files = [arguments.lef, arguments.netlist, arguments.timing_netlist, arguments.routed_def,
+                 arguments.tech_lef, *modes.values(), *arguments.rtl, *arguments.rtl_models]
+        for corner in corners.values():
+            files += [corner["model"], corner["spef"], *corner["liberty"]]
+        missing = [path for path in files if not Path(path).is_file() or Path(path).stat().st_size == 0]
+        report.item(not missing, "files", f"missing or empty: {' '.join(missing)}" if missing
+                    else f"{len(files)} files present")
+        if missing:
+            raise CheckError("views are missing")
+
+        # RTL
+        ports = rtl_ports(arguments.top, arguments.rtl, arguments.rtl_models, work)
+        expected = rtl_bits(ports)
+        report.item(True, "ports rtl", f"{len(ports)} ports, {len(expected)} bits, from {arguments.top}")
+
+        # Abstract and models
+        views, warnings, seconds = run_session("openroad", "views", {
+            "CHECK_TOP": arguments.top, "CHECK_TECH_LEF": arguments.tech_lef, "CHECK_LEF": arguments.lef,
+            "CHECK_MODELS": " ".join(f"{name} {corner['model']}" for name, corner in corners.items()),
+        }, work / "views.log")
+        lef_pins = {}
+        obstructions = defaultdict(list)
+        size = None
+        liberty_pins = defaultdict(dict)
+        for words in views:
+            if words[0] == "SIZE":
+                size = (float(words[1]), float(words[2]))
+            elif words[0] == "LEF_PIN":
+                lef_pins[words[1]] = (words[2].lower(), words[3], words[4:])
+            elif words[0] == "LEF_OBS":
+                obstructions[words[1]].append([float(value) for value in words[2:6]])
+            elif words[0] == "LIB_PIN":
+                liberty_pins[words[1]][words[2]] = words[3]
+        if size is None or not lef_pins:
+            raise CheckError(f"{arguments.lef}: no outline or pins read")
+
+        outline, grid_layers = def_outline_and_grid(arguments.routed_def)
+        report.item(all(abs(a - b) < 0.001 for a, b in zip(size, outline)), "lef outline",
+                    f"{size[0]:.2f} x {size[1]:.2f} um, routed die {outline[0]:.2f} x {outline[1]:.2f} um")
+
+        signals = {name: direction for name, (direction, use, layers) in lef_pins.items()
+                   if use not in ("POWER", "GROUND")}
+        compare_ports(report, "lef", expected, signals)
+
+        for use in ("POWER", "GROUND"):
+            pins = {name: layers for name, (direction, kind, layers) in lef_pins.items() if kind == use}
+            good = pins and all(arguments.supply_layer in layers for layers in pins.values())
+            report.item(bool(good), f"lef supply {use.lower()}",
+                        ", ".join(f"{name} on {' '.join(layers)}" for name, layers in pins.items())
+                        if pins else "no pin")
+
+        needed = sorted(set(arguments.obs_layers) | grid_layers)
+        for layer in needed:
+            boxes = obstructions.get(layer, [])
+            whole = any(box[0] <= 0 and box[1] <= 0 and box[2] >= size[0] and box[3] >= size[1] for box in boxes)
+            why = "signal layer" if layer in arguments.obs_layers else ""
+            why += (" and " if why else "") + "supply grid" if layer in grid_layers else ""
+            report.item(bool(boxes), f"lef obstruction {layer}",
+                        f"{why}, {len(boxes)} rectangles{', whole die' if whole else ''}" if boxes
+                        else f"{why}, no obstruction")
+
+        for name in corners:
+            if not liberty_pins.get(name):
+                report.item(False, f"ports liberty {name}", "no pins of the cell read")
+            else:
+                compare_ports(report, f"liberty {name}", expected, liberty_pins[name])
+
+        # Netlists and constraints, each read alone
+        design = json.loads(Path(arguments.design).read_text())
+        periods = {clock["port"]: float(clock["period_ns"]) for clock in design["clocks"]}
+        first = next(iter(corners.values()))
+        for netlist, mode in ((arguments.netlist, "func"), (arguments.timing_netlist, "shift")):
+            if mode not in modes:
+                continue
+            check_sdc_text(report, mode, Path(modes[mode]))
+            views, warnings, seconds = run_session("sta", "netlist", {
+                "CHECK_TOP": arguments.top, "CHECK_LIBERTY": " ".join(first["liberty"]),
+                "CHECK_NETLIST": netlist, "CHECK_SDC": modes[mode],
+            }, work / f"netlist_{mode}.log")
+            found = {words[1]: words[2] for words in views if words[0] == "NET_PORT"}
+            compare_ports(report, f"netlist {Path(netlist).name}", expected, found)
+            clocks = {words[1]: float(words[2]) for words in views if words[0] == "SDC_CLOCK"}
+            if mode == "func":
+                good = clocks == periods
+                detail = f"clocks {clocks}, design.json {periods}"
+            else:
+                good = set(clocks) == set(periods)
+                detail = f"clocks {clocks}"
+            report.item(good and not warnings, f"sdc {mode} read alone",
+                        f"{detail}; {len(warnings)} warnings {warnings[:2]}, {seconds:.0f} s on {Path(netlist).name}")
+
+        # Boundary timing
+        resets = dict(arguments.reset)
+        text, removed = check_copy(Path(modes["func"]), resets)
+        check_sdc = work / "func_check.sdc"
+        check_sdc.write_text(text)
+        report.item(True, "sdc timing copy", f"taken out {removed}; resets {', '.join(resets)} timed for "
+                                             "recovery against their clocks")
+        ports_line = ", ".join(f".{name}({name})" for name in ports)
+        declarations = "\n".join(f"  {direction} {'' if msb == lsb == 0 else f'[{msb}:{lsb}] '}{name};"
+                                 for name, (direction, msb, lsb) in ports.items())
+        wrapper = work / "wrapper.v"
+        wrapper.write_text(f"module {arguments.top}_wrapper ({', '.join(ports)});\n{declarations}\n"
+                           f"  {arguments.top} u_{arguments.top} ({ports_line});\nendmodule\n")
+
+        largest = {}
+        for name, corner in corners.items():
+            flat_views, warnings, flat_seconds = run_session("sta", "flat", {
+                "CHECK_TOP": arguments.top, "CHECK_LIBERTY": " ".join(corner["liberty"]),
+                "CHECK_NETLIST": arguments.netlist, "CHECK_SDC": str(check_sdc), "CHECK_SPEF": corner["spef"],
+            }, work / f"flat_{name}.log")
+            report.item(not warnings, f"timing {name} flat session",
+                        f"{len(warnings)} warnings {warnings[:2]}, {flat_seconds:.0f} s")
+            flat = read_slacks(flat_views, f"flat {name}")
+            views, warnings, model_seconds = run_session("sta", "model", {
+                "CHECK_TOP": arguments.top, "CHECK_WRAPPER": f"{arguments.top}_wrapper",
+                "CHECK_LIBERTY": corner["model"], "CHECK_NETLIST": str(wrapper), "CHECK_SDC": str(check_sdc),
+            }, work / f"model_{name}.log")
+            report.item(not warnings, f"timing {name} model session",
+                        f"{len(warnings)} warnings {warnings[:2]}, {model_seconds:.0f} s")
+            model = read_slacks(views, f"model {name}")
+            largest[name] = compare_timing(report, name, flat, model, arguments.optimistic_ps,
+                                           arguments.pessimistic_ps)
+            compare_periods(report, name, flat_views, corner["model"], arguments.top,
+                            arguments.optimistic_ps, arguments.pessimistic_ps)
+        for name, value in largest.items():
+            print(f"INFO  largest slack difference at {name}: model-flat {value:+.1f} ps (allowed "
+                  f"{-arguments.pessimistic_ps:+.0f} to {arguments.optimistic_ps:+.0f} ps)")
+
+    except CheckError as error:
+        report.item(False, "check", str(error))
+
+    print(f"SUMMARY  {report.passed} passed, {report.failed} failed, {time.time() - started:.0f} s")
+    return 1 if report.failed or report.passed == 0 else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
