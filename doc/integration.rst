@@ -6,51 +6,111 @@
 XTE integration notes
 =========================
 
-XTE is a flat hard block on IHP SG13G2 with about 31,000 standard cells and
-seven single-port SRAM macros. It takes error samples at its west edge,
-streams crosstalk coefficients to the precoder from its east edge, and is
-controlled by software through an AXI4-Lite slave on its north edge. Its
-ports, registers and behaviour are given in the XTE interface specification.
-These notes give what the chip top level must provide to the block and what
-it receives with it.
+XTE is a flat hard block on IHP SG13G2 with seven single-port SRAM macros.
+It takes error samples at its west edge, streams crosstalk coefficients to
+the precoder from its east edge, and is controlled by software through an
+AXI4-Lite slave on its north edge. Its ports, registers and behaviour are
+given in the XTE interface specification. These notes give what the chip
+top level must provide to the block and what it receives with it. Every
+measured figure comes from the release 1.0 run (section 9), on the routed
+design that sign-off passed.
 
-1. Deliverables
-===============
+1. Block
+========
 
-The hand-off target of the Makefile (``make handoff``) writes the views below
-into build/handoff/. They are given in the following table.
+The outline was fixed at RTL freeze. The block's size is given in the
+following table.
+
+.. table:: Size of the block
+
+   ============================  ============================================
+   Item                          Value
+   ============================  ============================================
+   die                           2,284.00 x 1,142.00 um (2,608,328 um2), long
+                                 side east-west
+   core                          2,243.52 x 1,096.20 um
+   SRAM macros                   7, 520,250 um2
+   standard cells, synthesized   41,340, of which 5,763 flops
+   standard cells, routed        48,817 (fill and decap left out),
+                                 781,170 um2
+   utilization of the core       52.9%
+   ============================  ============================================
+
+The routed count includes the clock tree, the repair buffers and the scan
+multiplexers. It is about a half more than the plan's estimate of 31,000,
+and within the sign-off's size bar.
+
+2. Hand-off views
+=================
+
+``make handoff`` writes the views below into build/handoff/ from the routed
+database that sign-off checked. They are given in the following table.
 
 .. table:: Hand-off views
 
-   ===============  ============================================  =====================
-   View             Contents                                      Corners
-   ===============  ============================================  =====================
-   GDS              layout of the block, merged with the kit
-                    cells and SRAM macros
-   LEF              outline, pins, obstructions and supply pins
-   gate netlist     routed Verilog netlist with scan chains
-   Liberty          timing model of the block                     slow, fast
-   SPEF             parasitics of the routed block
-   SDC              constraints of the block
-   ===============  ============================================  =====================
+   ===========================  ==================================================
+   File                         Contents
+   ===========================  ==================================================
+   xte.gds                      layout, merged with the kit's cells and SRAMs
+   xte.lef                      abstract: outline, signal pins, supply pins on
+                                TopMetal2, obstructions on every layer in use
+   xte.v                        routed netlist with the scan chains and the
+                                physical-only cells
+   xte_timing.v                 the same without fill, decap and antenna cells,
+                                for the top's timing
+   xte_slow_1p08V_125C.spef     parasitics at maximum RC
+   xte_fast_1p32V_m40C.spef     parasitics at minimum RC
+   xte_slow_1p08V_125C.lib      timing model, 1.08 V and 125 C
+   xte_fast_1p32V_m40C.lib      timing model, 1.32 V and -40 C
+   xte_func.sdc                 constraints in functional mode
+   xte_shift.sdc                constraints in scan shift mode
+   ===========================  ==================================================
 
-The slow corner is 1.08 V and 125 C. The fast corner is 1.32 V and -40 C for
-the standard cells. The kit characterizes its SRAM fast views at -55 C, and
-these are used as they are.
+Each timing model is written in a session with its own corner alone, from
+the block's constraints in functional mode without a driving cell, so that
+no input arc carries a driver's delay. The models carry the 5% on-chip
+variation in their check arcs but not in their delay arcs, so the top must
+apply the same derate to the block instance. The kit characterizes the SRAM
+fast views at 1.32 V and -55 C, and they are used at the fast corner as
+they are. The extraction rules hold one nominal model, so the SPEF files are
+that extraction with the capacitance scaled by 1.12 and 0.88, as sign-off
+does.
 
-The outline was fixed at RTL freeze: a die of 2,284.00 x 1,142.00 um
-(2,608,328 um2) with the long side east-west. The supply pins lie on
-TopMetal2, and the block's signal routing stays on Metal1 to Metal5.
+The two SDC files read alone and source nothing. Every port budget is
+written out as a number from the clock pins. The block's own constraints
+count budgets from the mean clock arrival at its registers, so the hand-off
+files add the insertion delay to each input delay and subtract it from each
+output delay, taken at the slow corner for maximum delays and at the fast
+corner for minimum delays.
 
-2. Clocks
+The view check (``make view-check``) reads the abstract, both models and
+both netlists in a fresh session and holds their ports to the RTL top by
+name, direction and width. At each corner it then compares the models'
+setup and hold at the inputs, clock to output at the outputs and minimum
+period with flat timing of the routed block and its SPEF under the same
+budgets. A model slack may exceed the flat one by at most 20 ps and fall
+short of it by at most 50 ps. The results are given in the following
+table.
+
+.. table:: View check
+
+   ======  ==============================  ==============================  ===========================
+   Corner  Most pessimistic model slack    Most optimistic model slack     Minimum period, model/flat
+   ======  ==============================  ==============================  ===========================
+   slow    -41.3 ps (west_valid hold)      +1.1 ps                         core_clk 6.816/6.815 ns
+   fast    -16.3 ps (west_valid hold)      +0.2 ps                         core_clk 2.836/2.836 ns
+   ======  ==============================  ==============================  ===========================
+
+The check failed, as it must, on an abstract without west_valid and on a
+fast model written with both corners loaded, whose minimum periods were the
+slow corner's.
+
+3. Clocks
 =========
 
 The block has two clock pins. axi_clk must be core_clk divided by two, with
 its rising edges coincident with every other rising edge of core_clk. The
-paths between the two domains are timed at one core_clk period, so the top
-must deliver both clocks to the block pins with their rising edges aligned,
-and the skew between the pins counts against those paths. The clocks are
-given in the following table.
+clocks are given in the following table.
 
 .. table:: Clocks
 
@@ -63,51 +123,114 @@ given in the following table.
 
 In shift both clocks run at the same 25 MHz, so the divider of the top must
 be bypassed in that mode. Both clocks must also run while either reset is
-asserted (section 4).
+asserted (section 5).
 
-3. Port budgets
+The paths between the two domains are timed at one core_clk period with
+both clocks' rising edges aligned at the block pins. The top must deliver
+them so. Skew between the two pins counts in full against those paths, and
+the block's worst slack (hold, +0.042 ns at the fast corner) covers at most
+40 ps of it in either direction. The block's own trees are already in its
+timing. The insertion delays from each clock pin, measured by
+``make clock-figures`` from the mean of the early and late arrival, are
+given in the following table.
+
+.. table:: Insertion delay
+
+   ======  ========  ===========  =====  =========  =========  =========
+   Corner  Clock     Sinks        Count  Min (ns)   Mean (ns)  Max (ns)
+   ======  ========  ===========  =====  =========  =========  =========
+   slow    core_clk  flops        5,665  1.382      1.467      1.529
+   slow    core_clk  SRAM clocks  7      1.305      1.348      1.400
+   slow    axi_clk   flops        98     0.597      0.603      0.605
+   fast    core_clk  flops        5,665  0.600      0.636      0.665
+   fast    core_clk  SRAM clocks  7      0.573      0.590      0.614
+   fast    axi_clk   flops        98     0.272      0.274      0.275
+   ======  ========  ===========  =====  =========  =========  =========
+
+axi_clk clocks no SRAM. Its tree is about 0.86 ns shorter than that of
+core_clk at the slow corner and 0.36 ns shorter at the fast one. The
+spread of the clock arrival among the registers at each interface's ports
+is given in the following table.
+
+.. table:: Clock spread at the port registers
+
+   =========  ========  =========  ==================  ==================
+   Interface  Clock     Registers  Slow, spread (ns)   Fast, spread (ns)
+   =========  ========  =========  ==================  ==================
+   west       core_clk  51         0.082               0.032
+   east       core_clk  56         0.067               0.009
+   AXI        axi_clk   92         0.007               0.003
+   scan       core_clk  14         0.072               0.029
+   scan       axi_clk   2          0.006               0.002
+   =========  ========  =========  ==================  ==================
+
+4. Port budgets
 ===============
 
-The budgets the top must meet at the block pins are given in the following
-table. An input budget is the time after the clock edge by which the top must
-present the signal at the pin. An output budget is the time that the top may
-use from the pin to its capturing register, including its setup time. Every
-budget counts from the mean clock arrival at the block pins, and every
+The budgets that the top must meet at the block pins are given in the
+following table. An input budget is the time after the clock edge by which
+the top must present the signal. An output budget is the time that the top
+may use from the pin to its capturing register, including its setup time.
+The block's constraints count each budget from the mean clock arrival at its
+registers, and the hand-off SDC gives it from the pins (section 2). Every
 minimum delay is zero. The block is timed with an sg13g2_buf_4 driving each
 input and a load of 10 fF on each output.
 
-.. table:: Port budgets in functional mode
+.. table:: Port budgets
 
-   ==============================  =====  ========  ==============
-   Ports                           Dir    Clock     Top budget
-   ==============================  =====  ========  ==============
-   west_valid, west_data           in     core_clk  3.3 ns
-   east_data, east_valid           out    core_clk  4.7 ns
-   east_ready                      in     core_clk  4.7 ns
-   s_axi_* inputs                  in     axi_clk   5.8 ns
-   s_axi_* outputs                 out    axi_clk   5.8 ns
-   irq_done                        out    axi_clk   7.3 ns
-   ==============================  =====  ========  ==============
+   ==============================  =====  ========  ===========  ===========
+   Ports                           Dir    Clock     Functional   Scan shift
+   ==============================  =====  ========  ===========  ===========
+   west_valid, west_data           in     core_clk  3.3 ns       2.0 ns
+   west_ready                      out    core_clk  3.3 ns       2.0 ns
+   east_data, east_valid           out    core_clk  4.7 ns       2.0 ns
+   east_ready                      in     core_clk  4.7 ns       2.0 ns
+   s_axi_* inputs                  in     axi_clk   5.8 ns       2.0 ns
+   s_axi_* outputs                 out    axi_clk   5.8 ns       2.0 ns
+   irq_done                        out    axi_clk   7.3 ns       2.0 ns
+   scan_in                         in     core_clk  2.0 ns       2.0 ns
+   scan_out                        out    core_clk  2.0 ns       2.0 ns
+   ==============================  =====  ========  ===========  ===========
 
-west_ready has no budget in the specification. Its delay from core_clk is
-given in the Liberty views.
+The specification gives west_ready no budget. The block gives it the west
+inputs' 3.3 ns, and its clock to output from the pin, taken from the timing
+models at 10 fF, is given in the following table.
 
-scan_in and scan_out are timed against core_clk in shift mode only. scan_en
-and test_mode are held static in functional mode. core_rst_n and axi_rst_n
-are asynchronous and are synchronized inside the block.
+.. table:: west_ready clock to output
 
-4. Resets
+   ======  ==========================  ==========================
+   Corner  Max / min (ns)              Max / min with 5% derate
+   ======  ==========================  ==========================
+   slow    2.825 / 2.667               2.967 / 2.533
+   fast    1.121 / 1.062               1.177 / 1.009
+   ======  ==========================  ==========================
+
+scan_in and scan_out are timed in both modes, against core_clk. In
+functional mode scan_out is a functional register's output, and the chain
+clocked by axi_clk is timed against core_clk as well, since the two share
+their rising edges. scan_en and test_mode are held low in functional mode
+and high in shift.
+
+5. Resets
 =========
 
 Both resets are active low and asserted asynchronously. Each must be held for
 at least 16 core_clk cycles with both clocks running, and they may be
-released in either order. The AXI ready outputs rise only once both domains
-are out of reset. Either reset may also be asserted alone. The effect of each
-reset alone, and the time until the slave accepts an access after release,
-are given in the XTE interface specification, section 3.2.
+released in either order. The release is synchronized inside the block, so
+neither reset pin is timed to a clock at the top. The effect of each reset
+alone, and the time until the slave accepts an access after release, are
+given in the XTE interface specification, section 3.2.
 
-5. Pins and power
-=================
+The block's constraints bound each reset pin to one core_clk period
+(7.27 ns) from the pin to every register that it reaches, whatever the clock
+latency. A timing model cannot carry that bound, so the top must keep the
+reset net from its own synchronizer or pad to each block pin within its own
+budget, and must hold both resets inactive while the chains shift. In shift
+test_mode bypasses the synchronizers, so the tester drives both resets
+directly.
+
+6. Layout
+=========
 
 The pins are placed by interface as given in the following table.
 
@@ -123,33 +246,51 @@ The pins are placed by interface as given in the following table.
    test_mode
    ========================================================  ======
 
-The north and south pins lie in the gap column between the macros of each row,
-and the east pins lie in a corridor along the east edge. Signals use Metal1 to
+The north and south pins lie in the gap between the macros of each row, and
+the east pins lie in a corridor along the east edge. Signals use Metal2 to
 Metal5 inside the block, and its power grid uses TopMetal1 and TopMetal2.
-Every routing layer is therefore in use over the block, and top-level signals
-should be routed around it.
+The abstract blocks every layer in use over the whole die, so the top may
+route over the block on none of Metal1 to Metal5 and none of the top
+metals, and routes around it.
 
-The supply pins are on TopMetal2 and connect to the top-level grid there.
-The static IR drop inside the block is held within 3% on each rail. This is
-the share of the block alone, and the drop in the top-level grid adds to it,
-so the chip budget must allow for both.
+The supply pins are VDD (16 shapes) and VSS (17 shapes) on TopMetal2, and
+the top-level grid joins them there. The static IR drop inside the block,
+fed at those pins, is 0.092% of VDD at 33.67 mW on the sustained workload,
+against a limit of 3% a rail. That is the block's share alone, and the
+drop in the top-level grid adds to it.
 
-6. Test
+The abstract carries the antenna figures of each signal pin: the gate area
+behind each input, the diffusion area behind each output and the partial
+metal areas inside the block, on the pin's layer. The four unread address
+inputs (s_axi_awaddr[1:0] and s_axi_araddr[1:0]) reach no gate and carry
+none. The top's antenna check must read the abstract with these figures, so
+that a long top-level wire to a block input is judged against the gate that
+it charges inside the block, and must put an antenna diode (sg13g2_antennanp)
+on each net that it reports.
+
+The block contains metal fill of its own on Metal1 to Metal5, but it does
+not meet the kit's density rules alone. On the release GDS the global
+density of Activ is 29.0% and that of Metal1 to Metal5 lies between 22.7%
+and 31.4%, against a minimum of 35%, and 24 of the 800 x 800 um windows of
+Metal1 to Metal4 lie between 16.7% and 25.0%, against 25%. The chip's fill
+must therefore cover the block's area, and density is judged on the chip.
+
+7. Test
 =======
 
 Every flop of the block is a mux-D scan flop. The flops form eight chains
-between scan_in[7:0] and scan_out[7:0], seven clocked by core_clk and one by
-axi_clk. The order and length of the chains are fixed when they are stitched
-and are given with the gate netlist.
+between scan_in[7:0] and scan_out[7:0], seven of 809 or 810 flops clocked by
+core_clk and one of 98 flops clocked by axi_clk (5,763 in all). The order of
+the chains is fixed when they are stitched and is given by the routed
+netlist.
 
 In shift, scan_en and test_mode are both high and both clocks run at 25 MHz.
 scan_en forces every clock gate open and holds every SRAM disabled, so the
-memory contents are not disturbed. test_mode bypasses the reset synchronizers,
-so the tester controls both resets directly. Capture is timed with the
-functional constraints. The BIST ports of the SRAM macros are tied inactive
-inside the block and are not available at its ports.
+memory contents are not disturbed. Capture is timed with the functional
+constraints. The BIST ports of the SRAM macros are tied inactive inside the
+block and are not available at its ports.
 
-7. Software sequence
+8. Software sequence
 ====================
 
 A job follows the steps in the following table. The registers and fields are
@@ -173,9 +314,8 @@ given in the XTE interface specification, sections 4.2 and 5.
 A command that arrives in the wrong state is refused and sets STATUS.refused,
 which software should check after each command.
 
-8. Status
+9. Status
 =========
 
-The block is not signed off. No layout of it has been completed, and the
-sizes in these notes are the plan's estimates. The current sign-off state is
-kept in the project README.
+The block is signed off as release 1.0. The release run and its figures are
+recorded in Release 1.0, and the project README names its commit.
