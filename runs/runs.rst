@@ -21,4 +21,5 @@ corners (hold). Area is the standard-cell area at that stage, fill left out.
    4    frozen outline         final     +0.591      0       +0.083  0         0    781,170        rtl_freeze
    5    sign-off at freeze     sign-off  +0.521      0       +0.042  0         0    781,170        rtl_freeze
    6    release bars           sign-off  +0.521      0       +0.042  0         0    781,170        release_bars
+   7    release 1.0            sign-off  +0.521      0       +0.042  0         0    781,170        release_1_0
    ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
