@@ -178,19 +178,22 @@ input and a load of 10 fF on each output.
 
 .. table:: Port budgets
 
-   ==============================  =====  ========  ===========  ===========
-   Ports                           Dir    Clock     Functional   Scan shift
-   ==============================  =====  ========  ===========  ===========
-   west_valid, west_data           in     core_clk  3.3 ns       2.0 ns
-   west_ready                      out    core_clk  3.3 ns       2.0 ns
-   east_data, east_valid           out    core_clk  4.7 ns       2.0 ns
-   east_ready                      in     core_clk  4.7 ns       2.0 ns
-   s_axi_* inputs                  in     axi_clk   5.8 ns       2.0 ns
-   s_axi_* outputs                 out    axi_clk   5.8 ns       2.0 ns
-   irq_done                        out    axi_clk   7.3 ns       2.0 ns
-   scan_in                         in     core_clk  2.0 ns       2.0 ns
-   scan_out                        out    core_clk  2.0 ns       2.0 ns
-   ==============================  =====  ========  ===========  ===========
+   ==============================  =====  ========  ===========
+   Ports                           Dir    Clock     Top budget
+   ==============================  =====  ========  ===========
+   west_valid, west_data           in     core_clk  3.3 ns
+   west_ready                      out    core_clk  3.3 ns
+   east_data, east_valid           out    core_clk  4.7 ns
+   east_ready                      in     core_clk  4.7 ns
+   s_axi_* inputs                  in     axi_clk   5.8 ns
+   s_axi_* outputs                 out    axi_clk   5.8 ns
+   irq_done                        out    axi_clk   7.3 ns
+   scan_in                         in     core_clk  2.0 ns
+   scan_out                        out    core_clk  2.0 ns
+   ==============================  =====  ========  ===========
+
+The same budgets hold in scan shift, against the 40 ns period of both
+clocks.
 
 The specification gives west_ready no budget. The block gives it the west
 inputs' 3.3 ns, and its clock to output from the pin, taken from the timing
