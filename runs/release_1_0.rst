@@ -22,6 +22,12 @@ command refused it before any check ran, since a release compares its
 figures with the record rather than writing it. It was started again from
 an empty build folder with ``--release`` alone.
 
+runs/signoff.csv was then renewed by a second whole sign-off with
+``--record`` on the same build, since a release run may not write the
+record. It took 1,353 s and ended in SIGNOFF PASS with 29 passed (record
+not applicable, as it wrote the file). The file it wrote equals the one
+committed before, figure for figure.
+
 The layout came out as in the two runs before it, since its inputs are
 unchanged since the freeze. Global route had no overflow, with a setup WNS
 of +0.717 ns at the slow corner and a hold WNS of +0.100 ns at the fast
@@ -67,10 +73,11 @@ Mutant 23 (a condition of u_search.write_prepare stuck at 0) counted as a
 survivor in this run. In the release-bar run before it, its proof found it
 equivalent to the RTL in 12.5 s. Here the same proof was stopped at its
 19 s CPU limit while other checks ran beside it, so it had no verdict and
-counted as surviving. A proved-equivalent mutant cannot be caught by any
-test, so the bench caught every mutant that it can, and the figure of this
-run is 26 of 30 rather than 27. This leaves one mutant of margin to the
-bar.
+counted as surviving. In the record run that followed on the same build
+the proof finished again and found it equivalent, and the mutants caught
+were 27 of 30. A proved-equivalent mutant cannot be caught by any test, so
+the release figure of 26 of 30 reflects the time limit, not the bench. It
+leaves one mutant of margin to the bar.
 
 3. Own checks
 =============
