@@ -16,6 +16,7 @@ export PDK_ROOT FLOW_HOME
 
 include tools/tools.mk
 
+.PHONY: signoff-ci-eco1
 .PHONY: all help synth equiv equiv-place lint cases cases-check test-model sim sim-4state \
         scan-shift reset-xcheck checks-fail signoff-ci signoff early ci FORCE
 
@@ -40,19 +41,29 @@ help:
 	@echo "make final             fill, final DEF, netlist and parasitics, merged GDS"
 	@echo "make picture           layout pictures of the placed and routed design"
 	@echo "make early             sign-off of the constraints on the placed design"
-	@echo "make handoff           views of the routed block for the chip top, in build/handoff"
+	@echo "make eco-src           ECO 1 patches applied to a copy of the RTL, bench and model"
+	@echo "make eco-sim           testbench runs on the patched copy"
+	@echo "make eco-synth         synthesis of the patched RTL"
+	@echo "make eco-patch         logic patch of the routed 1.0 netlist"
+	@echo "make eco-layout        ECO 1 on the routed 1.0 database, to GDS"
+	@echo "make eco-equiv         equivalence of the ECO's netlist with the patched RTL"
+	@echo "make eco-tests-fail    the ECO's bench on the 1.0 RTL, which must fail"
+	@echo "make handoff           views of release 1.1 for the chip top (RELEASE=1.0 for 1.0)"
 	@echo "make view-check        hand-off views against the RTL ports and flat timing"
 	@echo "make view-check-fail   the view check on a damaged LEF and model, which must fail"
 	@echo "make clock-figures     clock insertion delays and port-register skew, both corners"
 	@echo "make readme-picture    labelled layout picture for the README"
-	@echo "make signoff           full sign-off"
+	@echo "make signoff           full sign-off of release 1.0 and of ECO 1"
 	@echo "make ci                every CI step, in order"
 
 # -----------------------------------------------------------------------------
 # Design files
 # -----------------------------------------------------------------------------
 
-design = $(shell $(PYTHON) -c 'import json; value = json.load(open("design.json"))$(1); \
+# DESIGN_JSON names another design file, such as the ECO's patched copy
+DESIGN_JSON ?= design.json
+
+design = $(shell $(PYTHON) -c 'import json; value = json.load(open("$(DESIGN_JSON)"))$(1); \
                  print(" ".join(map(str, value)) if isinstance(value, list) else value)')
 
 TOP         := $(call design,["top"])
@@ -66,7 +77,7 @@ PERIOD      := $(call design,["clocks"][0]["period_ns"])
 MACROS      := $(call design,["macros"])
 
 # The search lane count is the top's parameter; its default is the RTL's
-LANES ?= $(shell sed -n 's/^ *parameter *int *LANES *= *\([0-9]\+\).*/\1/p' rtl/$(TOP).sv | head -1)
+LANES ?= $(shell sed -n 's/^ *parameter *int *LANES *= *\([0-9]\+\).*/\1/p' $(filter %/$(TOP).sv,$(RTL)) | head -1)
 
 SRAM_MODELS := $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v) \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -126,6 +137,11 @@ $(EQUIV_DIR)/synth/passed: $(EQUIV_DIR)/synth/inputs.hash
 	rm -f $@
 	$(EQUIV_ENV) $(EQUIVALENCE) $(SYNTH_NETLIST) $(@D) $(SYNTH_DIR)/stages
 	touch $@
+
+# Any netlist against the RTL of the design file, for the ECO
+.PHONY: equiv-netlist
+equiv-netlist:
+	$(EQUIV_ENV) $(EQUIVALENCE) $(EQUIV_NETLIST) $(EQUIV_OUT) $(EQUIV_HINTS)
 
 # -----------------------------------------------------------------------------
 # Layout
@@ -365,7 +381,7 @@ $(SIM_DIR)/runs.hash: $(SIM_BENCH) FORCE
 # when its last bench line is BENCH PASS, with no BENCH FAIL and no error, as
 # in sign-off.
 define run_bench
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' \
 	| { failed=0; number=0; \
 	    while read -r arguments; do \
 	      number=$$((number + 1)); log=$(2)/run$$number.log; \
@@ -477,6 +493,18 @@ checks-fail: $(FLOW_STAMPS)/place.done $(SYNTH_NETLIST)
 # Clock figures for the top
 # -----------------------------------------------------------------------------
 
+# Views, clock figures and the README picture are of release 1.1, the ECO's
+# layout, unless RELEASE=1.0 names the released 1.0 layout. Their folders
+# then carry the release in their names.
+RELEASE         ?= 1.1
+RELEASE_BASE     = $(filter 1.0,$(RELEASE))
+RELEASE_SUFFIX   = $(if $(RELEASE_BASE),-1.0)
+RELEASE_RESULTS  = $(if $(RELEASE_BASE),$(FLOW_RESULTS),$(ECO_RESULTS))
+RELEASE_STAMP    = $(FLOW_STAMPS)/$(if $(RELEASE_BASE),final,eco1).done
+RELEASE_DEF      = $(RELEASE_RESULTS)/6_final.def
+RELEASE_RTL      = $(if $(RELEASE_BASE),$(RTL),$(addprefix $(ECO_SRC)/,$(filter-out $(ECO_SRC)/%,$(RTL))) \
+                     $(filter $(ECO_SRC)/%,$(RTL)))
+
 # Insertion delay of both clocks and the clock spread at the port registers
 # of each interface, from the routed design. Each corner runs in a session of
 # its own, since the timer mixes the latencies of corners loaded together.
@@ -484,9 +512,9 @@ checks-fail: $(FLOW_STAMPS)/place.done $(SYNTH_NETLIST)
 KIT_DIR     := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_LEFS    := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
                $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)
-CLOCK_DIR   := build/clock_figures
-CLOCK_DEF   ?= $(FINAL_DEF)
-CLOCK_SPEF  ?= $(FLOW_RESULTS)/6_final.spef
+CLOCK_DIR    = build/clock_figures$(RELEASE_SUFFIX)
+CLOCK_DEF   ?= $(RELEASE_DEF)
+CLOCK_SPEF  ?= $(RELEASE_RESULTS)/6_final.spef
 
 # corner_liberty(cell corner, SRAM corner): the flow's SRAM copies
 corner_liberty = $(KIT_DIR)/lib/sg13g2_stdcell_$(1).lib \
@@ -512,8 +540,8 @@ README_PICTURE := build/readme_picture/xte_layout_small.png
 .PHONY: readme-picture
 
 readme-picture:
-	@test -s $(FINAL_DEF) || { echo "readme-picture: no routed design $(FINAL_DEF), make final first"; exit 1; }
-	$(PYTHON) scripts/readme_picture.py --def $(FINAL_DEF) --lefs $(KIT_LEFS) --macros $(MACROS) \
+	@test -s $(RELEASE_DEF) || { echo "readme-picture: no routed design $(RELEASE_DEF)"; exit 1; }
+	$(PYTHON) scripts/readme_picture.py --def $(RELEASE_DEF) --lefs $(KIT_LEFS) --macros $(MACROS) \
 	  --out $(README_PICTURE)
 	cp $(README_PICTURE) doc/images/xte_layout.png
 
@@ -524,8 +552,8 @@ readme-picture:
 # The views of the routed block that the chip's top level reads, in
 # build/handoff. The flow's runs keep their logs and objects in a folder of
 # their own there, so that nothing is written beside the routed design.
-HANDOFF_DIR     := build/handoff
-HANDOFF_FLOW    := $(HANDOFF_DIR)/flow
+HANDOFF_DIR      = build/handoff$(RELEASE_SUFFIX)
+HANDOFF_FLOW     = $(HANDOFF_DIR)/flow
 HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/handoff_model.tcl flow/handoff_sdc.tcl
 
 # Corners as the flow and as sign-off name them. The rules hold one model,
@@ -537,7 +565,7 @@ HANDOFF_RC_SCALE    := $(HANDOFF_CORNER_slow) 1.12 $(HANDOFF_CORNER_fast) 0.88
 handoff_spef = $(foreach corner,$(1),$(corner) $(CURDIR)/$(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_$(corner)).spef)
 
 HANDOFF_RUN = WORK_HOME=$(CURDIR)/$(HANDOFF_FLOW) NUM_CORES=$(THREADS) \
-              HANDOFF_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) run
+              HANDOFF_DB=$(CURDIR)/$(RELEASE_RESULTS)/6_final.odb HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) run
 
 # handoff_model(loaded corners, corner, Liberty file, log): the model is
 # timed in functional mode from an SDC without set_driving_cell, which would
@@ -566,8 +594,8 @@ HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_timing.v $(TOP)_func.sdc 
 
 handoff: $(HANDOFF_DIR)/written
 
-$(HANDOFF_DIR)/inputs.hash: $(FLOW_STAMPS)/final.done FORCE
-	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(FINAL_GDS) $(FLOW_COMMON) $(HANDOFF_SCRIPTS),\
+$(HANDOFF_DIR)/inputs.hash: $(RELEASE_STAMP) FORCE
+	$(call stamp,$(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.gds $(FLOW_COMMON) $(HANDOFF_SCRIPTS),\
 	  $(HANDOFF_RC_SCALE) $(TOOL_VERSIONS))
 
 # Each corner's model is written in a session that loads that corner alone.
@@ -575,7 +603,7 @@ $(HANDOFF_DIR)/inputs.hash: $(FLOW_STAMPS)/final.done FORCE
 $(HANDOFF_DIR)/written: $(HANDOFF_DIR)/inputs.hash
 	rm -f $@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	mkdir -p $(HANDOFF_FLOW)
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp $(RELEASE_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	sed '/^set_driving_cell /d' $(SDC) > $(HANDOFF_FLOW)/$(TOP)_model.sdc
 	@! cmp -s $(SDC) $(HANDOFF_FLOW)/$(TOP)_model.sdc && ! grep -q set_driving_cell $(HANDOFF_FLOW)/$(TOP)_model.sdc \
 	  || { echo "handoff: no set_driving_cell line was taken out of $(SDC)"; exit 1; }
@@ -598,7 +626,7 @@ $(HANDOFF_DIR)/written: $(HANDOFF_DIR)/inputs.hash
 # short by 50 ps, which costs only margin: the router's timer wrote the
 # models and OpenSTA times flat, and their delays differ by up to 41 ps on
 # one short port path. A model of the wrong corner is off by 2 ns or more.
-VIEW_CHECK_DIR  := build/view-check
+VIEW_CHECK_DIR   = build/view-check$(RELEASE_SUFFIX)
 VIEW_TOLERANCE  := --optimistic-ps 20 --pessimistic-ps 50
 HANDOFF_KIT     := $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_SRAMS   := $(HANDOFF_FLOW)/objects/sram_lib
@@ -608,8 +636,8 @@ view_corner = --corner $(1) $(3) $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_$(1)).sp
                 $(HANDOFF_KIT)/lib/sg13g2_stdcell_$(HANDOFF_CORNER_$(1)).lib \
                 $(foreach macro,$(MACROS),$(HANDOFF_SRAMS)/$(macro)_$(2).lib)
 
-VIEW_CHECK_ARGS = --top $(TOP) --rtl $(RTL) --rtl-models $(SRAM_MODELS) $(CELL_MODELS) \
-  --tech-lef $(HANDOFF_KIT)/lef/sg13g2_tech.lef --def $(FINAL_DEF) \
+VIEW_CHECK_ARGS = --top $(TOP) --rtl $(RELEASE_RTL) --rtl-models $(SRAM_MODELS) $(CELL_MODELS) \
+  --tech-lef $(HANDOFF_KIT)/lef/sg13g2_tech.lef --def $(RELEASE_DEF) \
   --netlist $(HANDOFF_DIR)/$(TOP).v --timing-netlist $(HANDOFF_DIR)/$(TOP)_timing.v \
   --sdc func $(HANDOFF_DIR)/$(TOP)_func.sdc --sdc shift $(HANDOFF_DIR)/$(TOP)_shift.sdc \
   --obs-layers Metal1 Metal2 Metal3 Metal4 Metal5 --supply-layer TopMetal2 \
@@ -621,7 +649,7 @@ VIEW_MODEL_fast := $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_fast).lib
 view-check: $(VIEW_CHECK_DIR)/passed
 
 $(VIEW_CHECK_DIR)/inputs.hash: $(HANDOFF_DIR)/written FORCE
-	$(call stamp,$(filter-out %.gds,$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))) $(FINAL_DEF) $(RTL) \
+	$(call stamp,$(filter-out %.gds,$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))) $(RELEASE_DEF) $(RELEASE_RTL) \
 	  scripts/check_views.py scripts/check_views.tcl,$(VIEW_TOLERANCE))
 
 $(VIEW_CHECK_DIR)/passed: $(VIEW_CHECK_DIR)/inputs.hash
@@ -634,7 +662,7 @@ $(VIEW_CHECK_DIR)/passed: $(VIEW_CHECK_DIR)/inputs.hash
 
 # The check must fail on a LEF without west_valid and on a fast model
 # written with both corners loaded
-VIEW_FAIL_DIR := build/view-check-fail
+VIEW_FAIL_DIR  = build/view-check-fail$(RELEASE_SUFFIX)
 
 view-check-fail: FAIL_DIR := $(VIEW_FAIL_DIR)
 view-check-fail: $(HANDOFF_DIR)/written
@@ -651,15 +679,134 @@ view-check-fail: $(HANDOFF_DIR)/written
 	  $(call view_corner,fast,fast_1p32V_m55C,$(VIEW_FAIL_DIR)/two_corners_fast.lib) --work $(VIEW_FAIL_DIR)/model)
 
 # -----------------------------------------------------------------------------
+# ECO 1: accumulator overflow flag, release 1.1
+# -----------------------------------------------------------------------------
+
+# The frozen RTL, bench and model of release 1.0 stay as they are. The ECO's
+# changes are patches in eco/, applied to a copy in $(ECO_SRC) with its own
+# design file, whose paths point into the copy. A patch that does not apply
+# exactly stops the build.
+ECO_DIR     ?= build/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES ?= eco/rtl.patch eco/bench.patch
+ECO_TREES   := rtl tb model tests
+ECO_DESIGN  := $(ECO_SRC)/design.json
+ECO_MAKE     = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN)
+
+.PHONY: eco-src eco-sim eco-synth
+
+eco-src: $(ECO_DIR)/src.done
+
+$(ECO_DIR)/src.hash: FORCE
+	$(call stamp,$(ECO_PATCHES) design.json $(call data_files,$(ECO_TREES)),$(ECO_PATCHES))
+
+$(ECO_DIR)/src.done: $(ECO_DIR)/src.hash
+	rm -rf $@ $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREES) design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -d $(ECO_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
+	    || { echo "eco: $$patch does not apply to the release 1.0 files"; exit 1; }; \
+	done
+	$(PYTHON) -c 'import json, sys; \
+	  root = sys.argv[1]; design = json.load(open(root + "/design.json")); \
+	  local = lambda paths: [root + "/" + path for path in paths]; \
+	  design["files"] = local(design["files"]); \
+	  design["bench"]["files"] = local(design["bench"]["files"]); \
+	  design["bench"]["data"] = local(design["bench"]["data"]); \
+	  design["model"] = root + "/" + design["model"]; \
+	  json.dump(design, open(root + "/design.json", "w"), indent=2)' $(ECO_SRC)
+	touch $@
+
+$(ECO_DESIGN): $(ECO_DIR)/src.done ;
+
+# The bench and synthesis of the patched copy, in folders of their own
+eco-sim: $(ECO_DIR)/src.done
+	$(ECO_MAKE) sim SIM_DIR=$(ECO_DIR)/sim
+
+eco-synth: $(ECO_DIR)/src.done
+	$(ECO_MAKE) synth SYNTH_DIR=$(ECO_DIR)/synth
+
+# The logic patch: what the routed 1.0 netlist needs to match the
+# resynthesized patched RTL, as cells and connections for the layout
+ECO_SYNTH   := $(ECO_DIR)/synth/$(TOP).v
+ECO_PATCH   := $(ECO_DIR)/patch.tcl
+ECO_VARIANT := eco1
+ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+ECO_LOGS    := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+
+.PHONY: eco-patch eco-layout eco-equiv
+
+eco-patch: $(ECO_PATCH)
+
+# eco-synth reruns synthesis only where its inputs changed
+$(ECO_DIR)/patch.hash: eco-synth $(FLOW_STAMPS)/final.done FORCE
+	$(call stamp,$(ECO_SYNTH) $(FLOW_RESULTS)/6_final.v $(FINAL_DEF) scripts/eco_patch.py,)
+
+$(ECO_PATCH): $(ECO_DIR)/patch.hash
+	$(PYTHON) scripts/eco_patch.py --old $(FLOW_RESULTS)/6_final.v --new $(ECO_SYNTH) --def $(FINAL_DEF) \
+	  --liberty $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --macro-lef $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef) \
+	  --scan-cell sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 --scan-cell sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+	  --scan-ports 'scan_out*' --prefix $(ECO_VARIANT) --out $@ --report $(ECO_DIR)/patch.txt
+
+# The ECO layout: the patch on the routed 1.0 database, then the flow's own
+# finishing steps (metal fill, final netlist and parasitics, GDS) in a flow
+# variant of its own
+ECO_FLOW_RUN = FLOW_VARIANT=$(ECO_VARIANT)
+
+eco-layout: $(FLOW_STAMPS)/eco1.done
+
+$(FLOW_STAMPS)/eco1.hash: $(ECO_PATCH) $(FLOW_STAMPS)/final.done FORCE
+	$(call stamp,$(ECO_PATCH) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_COMMON) \
+	  flow/eco_apply.tcl flow/report.tcl flow/stage_report.tcl scripts/check_route.py,$(TOOL_VERSIONS))
+
+$(FLOW_STAMPS)/eco1.done: $(FLOW_STAMPS)/eco1.hash
+	rm -rf $@ $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_eco_start.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_0_eco_start.sdc
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call flow_run,run $(ECO_FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	  ECO_START_DB=5_0_eco_start.odb ECO_START_SDC=5_0_eco_start.sdc ECO_PATCH=$(CURDIR)/$(ECO_PATCH) \
+	  ECO_PREFIX=$(ECO_VARIANT) ECO_REPORTS=$(CURDIR)/$(ECO_REPORTS),$(FLOW_DIR)/eco1_route.log)
+	$(PYTHON) scripts/check_route.py detail $(ECO_LOGS)/5_5_eco.log $(ECO_REPORTS)/route_drc.rpt
+	$(call flow_run,$(ECO_FLOW_RUN) do-finish,$(FLOW_DIR)/eco1_final.log)
+	$(call flow_run,$(ECO_FLOW_RUN) do-gds,$(FLOW_DIR)/eco1_gds.log)
+	$(call flow_run,run $(ECO_FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_2_final_report \
+	  STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc STAGE_NAME=final,$(FLOW_DIR)/eco1_final_report.log)
+	@test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.gds && test -s $(ECO_RESULTS)/6_final.v
+	touch $@
+
+# Equivalence of the ECO's netlist with the patched RTL
+eco-equiv: $(EQUIV_DIR)/eco1/passed
+
+$(EQUIV_DIR)/eco1/inputs.hash: $(FLOW_STAMPS)/eco1.done FORCE
+	$(call stamp,$(ECO_RESULTS)/6_final.v $(ECO_DIR)/src.done tools/equiv.sh tools/remove_ports.py,$(TOOL_VERSIONS))
+
+$(EQUIV_DIR)/eco1/passed: $(EQUIV_DIR)/eco1/inputs.hash
+	rm -f $@
+	$(ECO_MAKE) --no-print-directory equiv-netlist EQUIV_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  EQUIV_OUT=$(@D) EQUIV_HINTS=$(ECO_DIR)/synth/stages
+	touch $@
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-# The whole sign-off: the layout to GDS, the project's own floorplan, scan
-# and reset checks on the routed design, the hand-off views and their check,
-# then every check of the sign-off command
+# The ECO's configuration on the patched copy
+signoff-ci-eco1: eco-src
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco1
+
+# The whole sign-off: the 1.0 layout to GDS, the project's own floorplan,
+# scan and reset checks on the routed design, the 1.0 views and their check,
+# every check of the sign-off command, and then the same for ECO 1. Both
+# sign-off runs take place even when the first fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -668,17 +815,44 @@ signoff: final
 	$(PYTHON) scripts/outline.py $(FINAL_DEF)
 	$(MAKE) reset-xcheck RESET_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
-	$(MAKE) handoff
-	$(MAKE) view-check
-	$(MAKE) view-check-fail
-	$(MAKE) clock-figures
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
+	$(MAKE) handoff view-check view-check-fail clock-figures RELEASE=1.0
+	@status=0; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+# ECO 1 after release 1.0: its layout, the same own checks on it, the new
+# tests on the 1.0 RTL, the 1.1 views, and the sign-off of its configuration
+.PHONY: eco-signoff eco-tests-fail
+
+eco-signoff: eco-layout
+	$(PYTHON) scripts/check_floorplan.py $(ECO_RESULTS)/6_final.def --config flow/config.mk
+	$(PYTHON) scripts/outline.py $(ECO_RESULTS)/6_final.def
+	$(MAKE) reset-xcheck RESET_NETLIST=$(ECO_RESULTS)/6_final.v RESET_DIR=$(ECO_DIR)/reset
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(ECO_DIR)/scan
+	$(MAKE) eco-tests-fail
+	$(MAKE) handoff view-check view-check-fail clock-figures
+	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS)
+
+# The ECO's bench on the release 1.0 RTL must fail: its new tests find the
+# missing flag
+ECO_OLD_DIR := build/eco-tests-fail
+
+eco-tests-fail:
+	@rm -rf $(ECO_OLD_DIR)/sim $(ECO_OLD_DIR)/src.done && mkdir -p $(ECO_OLD_DIR)
+	@if $(MAKE) --no-print-directory eco-sim ECO_DIR=$(ECO_OLD_DIR) ECO_PATCHES=eco/bench.patch \
+	     > $(ECO_OLD_DIR)/sim.log 2>&1; then \
+	  echo "FAIL  the ECO's bench passed on the release 1.0 RTL ($(ECO_OLD_DIR)/sim.log)"; exit 1; \
+	elif ! grep -q '^FAIL  ' $(ECO_OLD_DIR)/sim.log; then \
+	  tail -20 $(ECO_OLD_DIR)/sim.log; echo "FAIL  the ECO's bench did not run on the release 1.0 RTL"; exit 1; \
+	else grep -E '^(PASS|FAIL)  ' $(ECO_OLD_DIR)/sim.log; \
+	  echo "PASS  the ECO's bench fails on the release 1.0 RTL, as it must"; fi
 
 # -----------------------------------------------------------------------------
 # CI
 # -----------------------------------------------------------------------------
 
-CI_STEPS := signoff-ci lint test-model cases-check sim-4state synth reset-xcheck equiv $(CI_FLOW_STEPS) checks-fail
+CI_STEPS := signoff-ci signoff-ci-eco1 eco-tests-fail lint test-model cases-check sim-4state synth reset-xcheck equiv $(CI_FLOW_STEPS) checks-fail
 CI_DIR   := build/ci
 
 # Every step runs, in order, with its time. A later step that needs a failed

@@ -1,0 +1,63 @@
+.. =============================================================================
+.. README.rst : ECO 1 patches against release 1.0
+.. =============================================================================
+
+=============================
+ECO 1: accumulator overflow
+=============================
+
+Release 1.1 adds STATUS bit 11 (overflow), which is set when an accumulator
+update overflows either 24-bit component (interface specification, register
+map). It is made as an ECO on the routed database of release 1.0, whose
+RTL, bench, model and flow scripts stay unchanged, so that make still
+rebuilds that database.
+
+The changes are two patches against the release 1.0 files:
+
+.. table:: Patches
+
+   ================  ==========================================================
+   Patch             Contents
+   ================  ==========================================================
+   rtl.patch         operand-sign registers and overflow detection in the
+                     ingest, the STATUS bit in the register file, one new
+                     connection in the top
+   bench.patch       the model's flag and the bench's overflow tests
+   ================  ==========================================================
+
+``make eco-src`` copies rtl/, tb/, model/, tests/ and design.json into
+build/eco/src, applies both patches with no fuzz, and points the copy's
+design file into the copy. A patch that does not apply exactly stops the
+build. The other ECO targets start from that copy:
+
+.. table:: ECO targets
+
+   ==================  ========================================================
+   Target              Result
+   ==================  ========================================================
+   eco-sim             the bench on the patched RTL
+   eco-synth           the patched RTL synthesized, build/eco/synth
+   eco-patch           cells and connections that the routed 1.0 netlist
+                       needs to match it, build/eco/patch.tcl
+   eco-layout          the patch on the routed 1.0 database, to GDS, in the
+                       flow variant eco1
+   eco-equiv           the ECO's netlist against the patched RTL
+   eco-tests-fail      the new bench on the 1.0 RTL, which must fail
+   eco-signoff         the project's checks and the sign-off of
+                       signoff/xte_eco1.toml
+   ==================  ========================================================
+
+The logic patch is derived, not drawn. scripts/eco_patch.py simulates the
+routed 1.0 netlist and the resynthesized one from the same random values at
+their registers, inputs and macro outputs (65,536 patterns), whose names
+survive the layout. Each register or macro input whose function differs, or
+that only the new netlist has, is rebuilt from the new netlist's cells down
+to nets whose function the old netlist already has. The equivalence checks
+of the sign-off then prove the result.
+
+flow/eco_apply.tcl places each new cell where abutting filler cells give it
+room, nearest the mean of what it connects to, so that no released cell
+moves. New registers are scan registers and join the chain of the register
+whose clock net they share, just ahead of it. The nets whose pins changed
+are routed again incrementally, judged at global route, and then routed in
+detail.

@@ -1,0 +1,138 @@
+# =============================================================================
+# xte_eco1.toml : sign-off of ECO 1, the overflow flag
+# =============================================================================
+
+# The same limits as release 1.0. The design file, the bench and the RTL are
+# the patched copy that make eco-src writes.
+include = "signoff/xte.limits.toml"
+design  = "build/eco/src/design.json"
+
+# Time-outs doubled: the equivalence proof of one mutant took close to its
+# 20 s limit and was cut off while the layout checks ran beside it
+patience = 2
+
+# axi_clk is core_clk divided by two outside the block, with coincident rising edges
+related_clocks = [["core_clk", "axi_clk"]]
+
+# Equivalence proves the ECO's netlist against the resynthesized patched RTL
+[files]
+synth = "build/eco/synth/xte.v"
+def   = "build/flow/results/ihp-sg13g2/xte/eco1/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/xte/eco1/6_final.gds"
+
+# The released layout, which the ECO changes only by new cells in the places
+# of filler cells and by their wiring
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/xte/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = """New cells take the places of filler cells, which the placement check \
+does not count, so nothing is excepted. The netlist, logic and base layers \
+change with the new function, and the clock tree gains the 17 new registers \
+as sinks on existing leaf nets, so those are not kept."""
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/xte.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xte.sdc"]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into chains by the layout flow"
+
+# Port budgets that the specification leaves open
+# west_ready takes the west interface's 3.3 ns, the only figure given for it.
+[[timing.port]]
+name      = "west_ready"
+modes     = ["func"]
+output_ns = [0.0, 3.3]
+
+# Scan ports go to the chip's test controller, next to the block.
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Functional ports in shift mode
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Decks
+# The extra rules are left out above 10,000 cells at a release too; they
+# take over an hour on a die of this size.
+[decks]
+extra_rules = false
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stages", "u_core_late.stages", "u_core_seen.stages"]
+modes  = ["func"]
+reason = "the core reset pin is asynchronous; it reaches only its own synchronizer and the chains that tell the AXI side"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+to     = ["u_axi_reset.stages", "u_axi_late.stages", "u_axi_seen.stages"]
+modes  = ["func"]
+reason = "the AXI reset pin is asynchronous; it reaches only its own synchronizer and the chains that tell the core side"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the resets are held inactive while the chains shift"
+
+# Structure
+[[allow]]
+what   = "constant_output"
+names  = ["east_data[49]", "east_data[50]", "east_data[51]", "east_data[52]", "east_data[53]",
+          "east_data[54]", "east_data[55]", "east_data[56]", "east_data[57]", "east_data[58]",
+          "east_data[59]", "east_data[60]", "east_data[61]", "east_data[62]", "east_data[63]"]
+reason = "bits 63 to 49 of the coefficient word are zero by the interface specification"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are words, and address bits 1 and 0 are ignored by the interface specification"
+
+# ECO goals: no released cell moves, and the layout adds at most twice the
+# cells of the logic patch (108, from make eco-patch), so that repair cannot
+# grow it unseen. The utilization stays the project's own goal.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 216
+
+[[goal]]
+figure = "utilization"
+value  = "(cell_area_um2 + 520250) / core_area_um2"
+min    = 0.51
+max    = 0.55
+
+# Power from the sustained run, four or more paths streamed with east_ready high
+[power]
+workload = "test=sustained"
