@@ -144,6 +144,7 @@ The effect of each reset alone is given in the following table.
    AXI ready and valid outputs     low                                        low
    access in flight                not performed, answered SLVERR             abandoned, no response
    configuration, status, RESULT   return to reset values                     kept
+   STATUS.overflow (release 1.1)   0, also in the first read after release    kept
    accumulators                    undefined until the next clear             kept
    job in progress                 abandoned                                  continues
    irq_done                        low                                        low, and high again after release if
@@ -219,6 +220,8 @@ All fields reset to zero except where the table says otherwise.
    STATUS      8        done            set when a job ends (section 5.3); write 1 to clear
    STATUS      9        acc_done        set when the accumulation window closes; write 1 to clear
    STATUS      10       refused         set when a command is refused; write 1 to clear
+   STATUS      11       overflow        set when an accumulator update overflows, from release 1.1
+                                        (section 5.2); write 1 to clear
    DROPPED     15:0     count           samples accepted outside the accumulation window,
                                         saturating at 65,535; any write clears it
    PARAM       2:0      lanes           number of search lanes L
@@ -269,7 +272,37 @@ DROPPED.
 Accumulators are 24-bit two's complement values for each component. With
 acc_periods at most 127 and each line reporting each tone at most once a
 symbol they cannot overflow. A line that repeats a tone within a symbol can
-overflow an accumulator, which then wraps.
+overflow an accumulator. The sum then wraps, and from release 1.1
+STATUS.overflow is set.
+
+STATUS.overflow is set by any update of an accumulator whose exact real or
+imaginary sum lies outside -2^23 to 2^23 - 1, in any path and at any
+decimated tone. The stored sum wraps as in release 1.0, and the search uses
+the wrapped value. The bit is set in the cycle after the overflowing sum is
+written back to the accumulator memory. It is cleared by a write of 1, by a
+clear as the clear starts (section 5.3), and by core reset.
+
+The time from a sample to the bit is given in the following table for a
+sample that updates one path and meets an idle ingest. It is counted in
+core_clk cycles, from the edge on which the sample is transferred to the
+edge on which the AXI slave accepts the address of a STATUS read. At 4
+cycles the result depends on the phase of the accumulator updates, which
+read and write the accumulator memory in alternate core_clk cycles.
+
+.. table:: STATUS.overflow after an overflowing sample (release 1.1)
+
+   ===================  ====================
+   Read accepted        STATUS.overflow
+   ===================  ====================
+   3 cycles or fewer    0
+   4 cycles             0 or 1
+   5 cycles or more     1
+   ===================  ====================
+
+A write of STATUS takes effect at the same point as a read of STATUS whose
+address is accepted in the same cycle. A write of 1 to bit 11 whose address
+is accepted where such a read would still return 0 therefore meets the
+overflow no later than its write-back, and leaves the bit set.
 
 5.3 Commands
 ------------
@@ -298,7 +331,9 @@ low meanwhile, so that no sample is half accumulated. STATUS.pending is high
 while a command waits. A second command while one waits, or while a
 start_acc is held, is refused.
 
-A clear sets every accumulator to zero and takes 256 cycles. start_acc takes
+A clear sets every accumulator to zero and takes 256 cycles. From release
+1.1 it also clears STATUS.overflow in its first cycle, once the ingest has
+drained. A refused clear leaves the bit as it is. start_acc takes
 acc_periods at the moment it is taken. start_est copies the 32 path enables
 and out_shift at the moment it is taken, and the job uses only these copies.
 Later writes to PATH and CTRL apply to the next job. PATH and PILOT writes
@@ -322,6 +357,9 @@ the following table.
    AXI read and write waiting together         alternated, write first after reset (section 4.1)
    read of a register being written            the value before or after the write, by acceptance order
    write of STATUS while an event sets a bit   the event wins: the bit is set
+   overflow in the cycle of a STATUS write     the overflow wins: bit 11 stays set (release 1.1)
+   overflow against a clear                    cannot meet. The update ends before the clear starts,
+                                               and the clear then clears bit 11 (release 1.1)
    write of DROPPED while a sample is counted  the count is cleared, then the sample is counted
    RESULT read during estimation               the value before or after the search writes that path;
                                                the order is free. RESULT_LO and RESULT_HI are read
@@ -390,3 +428,18 @@ search lanes in PARAM. Where that exceeds 2,048 (L = 1), the interpolator
 waits for the next path's search after each path, and east_valid falls
 between the last coefficient of one path and the first of the next for the
 difference, about 40 cycles. With L of 2 or more there is no such pause.
+
+7. Releases
+===========
+
+The changes seen at the ports and registers are listed in the following
+table.
+
+.. table:: Releases
+
+   =======  ====================================================================
+   Release  Change
+   =======  ====================================================================
+   1.0      first release
+   1.1      STATUS.overflow (bit 11), set when an accumulator update overflows
+   =======  ====================================================================
