@@ -685,7 +685,8 @@ view-check-fail: $(HANDOFF_DIR)/written
 # The frozen RTL, bench and model of release 1.0 stay as they are. The ECO's
 # changes are patches in eco/, applied to a copy in $(ECO_SRC) with its own
 # design file, whose paths point into the copy. A patch that does not apply
-# exactly stops the build.
+# exactly stops the build. A bench argument that names the default copy is
+# pointed at this one.
 ECO_DIR     ?= build/eco
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES ?= eco/rtl.patch eco/bench.patch
@@ -715,6 +716,8 @@ $(ECO_DIR)/src.done: $(ECO_DIR)/src.hash
 	  design["files"] = local(design["files"]); \
 	  design["bench"]["files"] = local(design["bench"]["files"]); \
 	  design["bench"]["data"] = local(design["bench"]["data"]); \
+	  design["bench"]["plusargs"] = [entry.replace("build/eco/src/", root + "/") \
+	                                 for entry in design["bench"]["plusargs"]]; \
 	  design["model"] = root + "/" + design["model"]; \
 	  json.dump(design, open(root + "/design.json", "w"), indent=2)' $(ECO_SRC)
 	touch $@
@@ -834,19 +837,42 @@ eco-signoff: eco-layout
 	$(MAKE) handoff view-check view-check-fail clock-figures
 	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS)
 
-# The ECO's bench on the release 1.0 RTL must fail: its new tests find the
-# missing flag
-ECO_OLD_DIR := build/eco-tests-fail
+# The ECO's bench on the release 1.0 RTL: the runs that hold its new tests
+# fail with each test's own error, and every other run passes
+ECO_OLD_DIR     := build/eco-tests-fail
+ECO_OLD_PATCHES ?= eco/bench.patch
+
+define ECO_NEW_FAILS
+sustained|ERROR sustained: overflow after the case
+window|ERROR overflow: before start_est
+window|ERROR overflow: after a refused clear
+window|ERROR overflow: after the job
+core_reset|ERROR overflow before the resets
+hazards|ERROR banks: overflow wrong
+hazards|ERROR overflow race:
+hazards|ERROR clear: overflow wrong
+endef
+export ECO_NEW_FAILS
 
 eco-tests-fail:
-	@rm -rf $(ECO_OLD_DIR)/sim $(ECO_OLD_DIR)/src.done && mkdir -p $(ECO_OLD_DIR)
-	@if $(MAKE) --no-print-directory eco-sim ECO_DIR=$(ECO_OLD_DIR) ECO_PATCHES=eco/bench.patch \
-	     > $(ECO_OLD_DIR)/sim.log 2>&1; then \
-	  echo "FAIL  the ECO's bench passed on the release 1.0 RTL ($(ECO_OLD_DIR)/sim.log)"; exit 1; \
-	elif ! grep -q '^FAIL  ' $(ECO_OLD_DIR)/sim.log; then \
-	  tail -20 $(ECO_OLD_DIR)/sim.log; echo "FAIL  the ECO's bench did not run on the release 1.0 RTL"; exit 1; \
-	else grep -E '^(PASS|FAIL)  ' $(ECO_OLD_DIR)/sim.log; \
-	  echo "PASS  the ECO's bench fails on the release 1.0 RTL, as it must"; fi
+	@rm -rf $(ECO_OLD_DIR) && mkdir -p $(ECO_OLD_DIR)
+	@$(MAKE) --no-print-directory eco-sim ECO_DIR=$(ECO_OLD_DIR) ECO_PATCHES="$(ECO_OLD_PATCHES)" \
+	  > $(ECO_OLD_DIR)/sim.log 2>&1 || true
+	@failed=0; \
+	while IFS='|' read -r test label; do \
+	  log=$$(grep -l "^SUMMARY test=$$test " $(ECO_OLD_DIR)/sim/run*.log || true); \
+	  if [[ -n $$log ]] && grep -q '^BENCH FAIL' $$log && grep -qF "$$label" $$log; \
+	  then echo "PASS  $$test on 1.0: $$label"; \
+	  else echo "FAIL  $$test on 1.0 lacks '$$label'"; failed=1; fi; \
+	done <<< "$$ECO_NEW_FAILS"; \
+	for log in $(ECO_OLD_DIR)/sim/run*.log; do \
+	  test=$$(sed -n 's/^SUMMARY test=\([a-z_]*\) .*/\1/p' $$log); \
+	  if ! grep -q "^$$test|" <<< "$$ECO_NEW_FAILS" && ! grep -q '^BENCH PASS' $$log; then \
+	    echo "FAIL  $$log holds no new test and does not pass on 1.0"; failed=1; fi; \
+	done; \
+	runs=$$(ls $(ECO_OLD_DIR)/sim/run*.log 2>/dev/null | wc -l); \
+	if [[ $$runs != 12 ]]; then echo "FAIL  $$runs runs on 1.0, not 12 ($(ECO_OLD_DIR)/sim.log)"; failed=1; fi; \
+	test $$failed = 0
 
 # -----------------------------------------------------------------------------
 # CI

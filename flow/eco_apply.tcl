@@ -135,6 +135,20 @@ proc take_site { inst tx ty } {
   dict set ::fills $y [lsort -integer -index 0 [concat $cells $inserted]]
 }
 
+# Filler cells over the sites of a removed cell
+proc fill_gap { x y width } {
+  set single [$::db findMaster sg13g2_fill_1]
+  set inserted {}
+  for { set left $x } { $left < $x + $width } { set left [expr { $left + [$single getWidth] }] } {
+    set filler [odb::dbInst_create $::block $single "FILLER_${::prefix}_[incr ::fill_added]"]
+    $filler setOrient [dict get $::rows $y]
+    $filler setLocation $left $y
+    $filler setPlacementStatus PLACED
+    lappend inserted [list $left [expr { $left + [$single getWidth] }] $filler]
+  }
+  dict set ::fills $y [lsort -integer -index 0 [concat [dict get $::fills $y] $inserted]]
+}
+
 # -----------------------------------------------------------------------------
 # Cells and nets of the patch
 # -----------------------------------------------------------------------------
@@ -237,48 +251,66 @@ foreach entry $eco_reconnect {
 # Scan
 # -----------------------------------------------------------------------------
 
-# Each new scan register joins the chain of the register whose clock net it
-# shares, just ahead of it, with that register's scan enable
+# Each new scan register joins the chain of its nearest neighbour on the
+# same clock, just ahead of it
 set chained {}
-foreach entry $eco_cells {
-  lassign $entry name master_name x y pins
+foreach entry $eco_scan {
+  lassign $entry name neighbour
   set inst [$::block findInst $name]
-  set scan_in [$inst findITerm SCD]
-  if { $scan_in == "NULL" } {
-    continue
-  }
-  set sibling ""
-  foreach {pin kind value} $pins {
-    if { $pin == "CLK" } {
-      set sibling [$::block findInst $value]
-    }
-  }
+  set sibling [$::block findInst $neighbour]
   set sibling_in [$sibling findITerm SCD]
   set previous [$sibling_in getNet]
   if { $previous == "NULL" } {
-    utl::error FLW 306 "[$sibling getName] is on no scan chain."
+    utl::error FLW 306 "$neighbour is on no scan chain."
   }
   set output [[$inst findITerm Q] getNet]
-  $scan_in connect $previous
+  [$inst findITerm SCD] connect $previous
   $sibling_in disconnect
   $sibling_in connect $output
-  [$inst findITerm SCE] connect [[$sibling findITerm SCE] getNet]
-  foreach net [list $previous $output [[$sibling findITerm SCE] getNet]] {
+  foreach net [list $previous $output] {
     dict set touched [$net getName] $net
   }
-  lappend chained "[$inst getName] before [$sibling getName]"
+  lappend chained "$name before $neighbour"
 }
 
 # -----------------------------------------------------------------------------
 # Cells left without loads
 # -----------------------------------------------------------------------------
 
-# Logic of the released layout that the patch replaced stays in place, so
-# that no released cell moves or goes. It is listed here.
-set unloaded {}
-foreach name [unloaded_cells] {
-  if { ![dict exists $unloaded_before $name] } {
-    lappend unloaded $name
+# Logic of the released layout that drove only the replaced inputs is
+# removed, cone by cone, and filler cells take its sites. Its input nets lose
+# a load and are routed again.
+set removed {}
+set sweeping 1
+while { $sweeping } {
+  set sweeping 0
+  foreach name [unloaded_cells] {
+    if { [dict exists $unloaded_before $name] || [string match "${::prefix}_*" $name] } {
+      continue
+    }
+    set inst [$::block findInst $name]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+        lappend nets $net
+      }
+    }
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    lappend removed $name
+    odb::dbInst_destroy $inst
+    fill_gap $x $y $width
+    foreach net $nets {
+      if { [$net getITermCount] == 0 && [$net getBTermCount] == 0 } {
+        dict unset touched [$net getName]
+        odb::dbNet_destroy $net
+      } else {
+        dict set touched [$net getName] $net
+      }
+    }
+    set sweeping 1
   }
 }
 
@@ -331,13 +363,13 @@ puts $file [format "%-24s %d" cells_added [llength $new_insts]]
 puts $file [format "%-24s %d" fillers_removed [llength $::fill_removed]]
 puts $file [format "%-24s %d" fillers_added $::fill_added]
 puts $file [format "%-24s %d" nets_touched [dict size $touched]]
-puts $file [format "%-24s %d" cells_unloaded [llength $unloaded]]
+puts $file [format "%-24s %d" cells_removed [llength $removed]]
 puts $file "scan insertions"
 foreach line $chained {
   puts $file "  $line"
 }
-puts $file "cells without loads"
-foreach name $unloaded {
+puts $file "cells removed"
+foreach name $removed {
   puts $file "  $name"
 }
 close $file

@@ -225,8 +225,12 @@ def parse_nets(text):
 
 
 def plain(name):
+    """A Verilog name as the database keeps it: brackets inside an escaped
+    name are escaped, and only a bus bit keeps them bare."""
     name = name.strip()
-    return name[1:] if name.startswith("\\") else name
+    if name.startswith("\\"):
+        return name[1:].replace("[", "\\[").replace("]", "\\]")
+    return name
 
 
 # -----------------------------------------------------------------------------
@@ -365,13 +369,13 @@ def read_locations(def_path):
     section = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
     for match in re.finditer(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                              section):
-        name = match.group(1).replace("\\", "")
+        name = match.group(1)
         locations[name] = (int(match.group(3)) / units, int(match.group(4)) / units)
     pins = {}
     section = text[text.index("\nPINS"):text.index("END PINS")]
     for match in re.finditer(r"-\s+(\S+)\s+\+\s+NET.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                              section, flags=re.S):
-        pins[match.group(1).replace("\\", "")] = (int(match.group(2)) / units, int(match.group(3)) / units)
+        pins[match.group(1)] = (int(match.group(2)) / units, int(match.group(3)) / units)
     return locations, pins
 
 
@@ -393,7 +397,8 @@ class Patch:
         for net, value in old.value.items():
             self.by_value[value].append(net)
         self.realized = {}
-        self.instances = []      # name, cell, {pin: ("old"|"new", net)}
+        self.no_reuse = set()
+        self.instances = []      # name, cell, {pin: ("old", (nets, new net)) or ("new", net)}
         self.reconnect = []      # old instance, pin, ("old"|"new", net)
         self.new_registers = []
         self.counter = 0
@@ -423,13 +428,13 @@ class Patch:
         if anchor.startswith("register:") and anchor.split(":", 1)[1].split("/")[0] in self.new_names:
             register = anchor.split(":", 1)[1].split("/")[0]
             result = ("new", self.register_net(register, anchor.rsplit("/", 1)[1]))
-        elif self.candidates(value):
-            result = ("old", self.candidates(value))
-        elif self.candidates(MASK ^ value):
+        elif self.candidates(value) and net not in self.no_reuse:
+            result = ("old", (self.candidates(value), net))
+        elif self.candidates(MASK ^ value) and net not in self.no_reuse:
             name = self.fresh("inv")
             output = name + "_y"
             self.instances.append((name, self.inverter[0],
-                                   {self.inverter[1]: ("old", self.candidates(MASK ^ value)),
+                                   {self.inverter[1]: ("old", (self.candidates(MASK ^ value), net)),
                                     self.inverter[2]: ("new", output)}))
             result = ("new", output)
         else:
@@ -461,6 +466,232 @@ class Patch:
         return signal if pin == "Q" else f"{signal}_{pin.lower()}"
 
 
+def derive(patch_factory, no_reuse, added, changed, cells, new_netlist, old_netlist, new, old,
+           registers_old, scan_twins, scan_enable, locations, loads, max_fanout):
+    """One derivation of the patch, with placement targets and fanout checked."""
+    patch = patch_factory()
+    patch.new_names = set(added)
+    patch.no_reuse = set(no_reuse)
+
+    # New registers, with their scan twins
+    registers = []
+    for name in added:
+        instance = new_netlist.instances[name]
+        cell = scan_twins.get(instance.cell, instance.cell)
+        pins = {}
+        clock = None
+        for pin, net in instance.pins.items():
+            if pin == "CLK":
+                clock = net
+            elif pin in cells[instance.cell].outputs:
+                if not new.loads.get(net):
+                    raise ValueError(f"new register {name} has no load")
+                pins[pin] = ("new", patch.register_net(name, pin))
+            else:
+                pins[pin] = patch.realize(net)
+        if cell != instance.cell:
+            port, pin = scan_enable
+            pins[pin] = patch.realize(port)
+        registers.append((name, cell, pins, clock))
+    reconnect = [[name, pin, patch.realize(new_netlist.instances[name].pins[pin])] for name, pin in changed]
+
+    all_new = [[name, cell, dict(pins)] for name, cell, pins in patch.instances] + \
+              [[name, cell, pins] for name, cell, pins, _ in registers]
+    position = place_targets(patch, all_new, reconnect, cells, locations,
+                             skip={"CLK", "RESET_B", scan_enable[1]})
+
+    # Clock: each group of up to max_fanout new registers of one clock gets
+    # a leaf buffer like those of its neighbours, fed from the nearest parent
+    # net of that clock's leaf buffers that has room
+    loads_now = defaultdict(int, loads)
+    scan_cells = set(scan_twins.values())
+    registers_cell = {name: cell for name, cell, _, _ in registers}
+    scan_neighbour = {}
+    by_clock = defaultdict(list)
+    for name, cell, pins, clock in registers:
+        by_clock[clock].append(name)
+    counter = 0
+    for clock, names in sorted(by_clock.items()):
+        siblings = sorted(other for other, pin in new.loads.get(clock, [])
+                          if pin == "CLK" and other in registers_old)
+        if not siblings:
+            raise ValueError(f"no register of the old netlist shares the clock of {names[0]}")
+        leaves = {}
+        for sibling in siblings:
+            leaf = old_netlist.instances[sibling].pins["CLK"]
+            driver = old.driver.get(leaf)
+            if driver is None:
+                continue
+            buffer = old_netlist.instances[driver[0]]
+            if cells.get(buffer.cell) is None or cells[buffer.cell].sequential:
+                continue
+            inputs = [pin for pin in buffer.pins if pin not in cells[buffer.cell].outputs]
+            if len(inputs) != 1:
+                continue
+            leaves[buffer.name] = (buffer.cell, inputs[0], driver[1], buffer.pins[inputs[0]])
+        if not leaves:
+            raise ValueError(f"the clock of {names[0]} has no leaf buffers to copy")
+        for name in names:
+            if registers_cell[name] in scan_cells:
+                scan_neighbour[name] = min(siblings, key=lambda sibling: (
+                    math.dist(locations.get(sibling, (0, 0)), position[name]), sibling))
+        remaining = sorted(names, key=lambda name: position[name])
+        while remaining:
+            group = [remaining.pop(0)]
+            while remaining and len(group) < max_fanout:
+                centre = mean_point([position[name] for name in group])
+                nearest = min(remaining, key=lambda name: math.dist(position[name], centre))
+                if math.dist(position[nearest], centre) > 60.0:
+                    break
+                group.append(nearest)
+                remaining.remove(nearest)
+            centre = mean_point([position[name] for name in group])
+            options = sorted((math.dist(locations[leaf], centre), leaf) for leaf in leaves if leaf in locations)
+            parent = None
+            for _, leaf in options:
+                candidate = leaves[leaf][3]
+                if loads_now[candidate] < max_fanout:
+                    parent = (leaf, candidate)
+                    break
+            if parent is None:
+                raise ValueError(f"no parent clock net with room for {group}")
+            cell, input_pin, output_pin, _ = leaves[parent[0]]
+            loads_now[parent[1]] += 1
+            counter += 1
+            name = f"{patch.prefix}_clock_{counter}"
+            net = f"{name}_x"
+            all_new.append([name, cell, {input_pin: ("old", parent[1]), output_pin: ("new", net)}])
+            position[name] = centre
+            for register in group:
+                for entry in all_new:
+                    if entry[0] == register:
+                        entry[2]["CLK"] = ("new", net)
+
+    # Each pin on an old net takes the nearest equivalent net with room
+    full = set()
+
+    def assign(point, value):
+        candidates, source = value
+        with_room = [net for net in candidates if loads_now[net] < max_fanout]
+        if not with_room:
+            full.add(source)
+            return None
+        chosen = min(with_room, key=lambda net: (math.dist(patch.old_location(net) or point, point), net))
+        loads_now[chosen] += 1
+        return chosen
+
+    for entry in all_new:
+        name, cell, pins = entry
+        for pin in sorted(pins):
+            kind, value = pins[pin]
+            if kind == "old" and isinstance(value, tuple):
+                chosen = assign(position[name], value)
+                pins[pin] = ("old", chosen)
+    for entry in reconnect:
+        kind, value = entry[2]
+        if kind == "old":
+            entry[2] = ("old", assign(locations[entry[0]], value))
+    full.discard(None)
+    upsize(all_new, reconnect, cells, position, locations, {name for name, _, _, _ in registers})
+    return {"patch": patch, "full": full, "reconnect": reconnect, "registers": registers,
+            "scan": scan_neighbour,
+            "cells": [(name, cell, pins, position[name]) for name, cell, pins in all_new]}
+
+
+def mean_point(points):
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+# Pulls on a new cell: its neighbours in the patch hold a chain together,
+# and a changed register draws the cell that now drives it
+WEIGHT_OLD = 1.0
+WEIGHT_NEW = 2.0
+WEIGHT_ENDPOINT = 3.0
+
+
+def place_targets(patch, all_new, reconnect, cells, locations, skip):
+    """Each new cell at the weighted mean of the cells it connects to."""
+    drivers_new = {}
+    for name, cell, pins in all_new:
+        for pin, (kind, value) in pins.items():
+            if kind == "new" and pin in cells[cell].outputs:
+                drivers_new[value] = name
+    neighbours = defaultdict(list)
+    for name, cell, pins in all_new:
+        for pin, (kind, value) in pins.items():
+            if kind == "new" and value in drivers_new and drivers_new[value] != name:
+                neighbours[name].append((WEIGHT_NEW, drivers_new[value]))
+                neighbours[drivers_new[value]].append((WEIGHT_NEW, name))
+            elif kind == "old" and pin not in skip:
+                point = patch.old_location(value[0][0])
+                if point:
+                    neighbours[name].append((WEIGHT_OLD, point))
+    for old_name, pin, (kind, value) in reconnect:
+        if kind == "new":
+            neighbours[drivers_new[value]].append((WEIGHT_ENDPOINT, locations[old_name]))
+
+    def weighted_mean(items):
+        total = sum(weight for weight, _ in items)
+        return (sum(weight * x for weight, (x, _) in items) / total,
+                sum(weight * y for weight, (_, y) in items) / total)
+
+    position = {}
+    for name, _, _ in all_new:
+        fixed = [(weight, item) for weight, item in neighbours[name] if isinstance(item, tuple)]
+        if fixed:
+            position[name] = weighted_mean(fixed)
+    for _ in range(50):
+        for name, _, _ in all_new:
+            items = [(weight, item if isinstance(item, tuple) else position.get(item))
+                     for weight, item in neighbours[name]]
+            items = [(weight, point) for weight, point in items if point]
+            if items:
+                position[name] = weighted_mean(items)
+    for name, _, _ in all_new:
+        if name not in position:
+            raise ValueError(f"no placement target for {name}")
+    return position
+
+
+def upsize(all_new, reconnect, cells, position, locations, registers):
+    """Stronger cells for new nets that will be long."""
+    points = defaultdict(list)
+    drivers = {}
+    for name, cell, pins in all_new:
+        for pin, (kind, value) in pins.items():
+            if kind != "new":
+                continue
+            points[value].append(position[name])
+            if pin in cells[cell].outputs:
+                drivers[value] = name
+    for old_name, pin, (kind, value) in reconnect:
+        if kind == "new":
+            points[value].append(locations[old_name])
+    sized = {}
+    for net, net_points in points.items():
+        driver = drivers.get(net)
+        if driver is None or driver in registers:
+            continue
+        xs = [x for x, _ in net_points]
+        ys = [y for _, y in net_points]
+        length = max(xs) - min(xs) + max(ys) - min(ys)
+        strength = 4 if length > UPSIZE_UM[1] else 2 if length > UPSIZE_UM[0] else 1
+        sized[driver] = strength
+    for entry in all_new:
+        strength = sized.get(entry[0], 1)
+        match = re.fullmatch(r"(.*_)1", entry[1])
+        while match and strength > 1:
+            if f"{match.group(1)}{strength}" in cells:
+                entry[1] = f"{match.group(1)}{strength}"
+                break
+            strength //= 2
+
+
+# Wire length (um) of a new net above which its driver takes the _2, or the
+# _4, variant of its cell
+UPSIZE_UM = (100.0, 250.0)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--old", required=True, help="netlist of the routed design")
@@ -473,6 +704,9 @@ def main():
                         help="scan twin of a register cell")
     parser.add_argument("--scan-ports", nargs="*", default=[],
                         help="outputs that scan stitching rewired, left out of the comparison")
+    parser.add_argument("--scan-enable", nargs=2, default=["scan_en", "SCE"], metavar=("PORT", "PIN"),
+                        help="scan enable port and the scan registers' pin for it")
+    parser.add_argument("--max-fanout", type=int, default=8)
     parser.add_argument("--inverter", nargs=3, default=["sg13g2_inv_1", "A", "Y"])
     parser.add_argument("--out", required=True, help="Tcl file of the patch")
     parser.add_argument("--report", required=True)
@@ -494,9 +728,6 @@ def main():
                      and "Q" in cells[instance.cell].outputs}
     lost = sorted(registers_old - registers_new)
     added = sorted(registers_new - registers_old)
-
-    patch = Patch(old, new, cells, locations, port_locations, arguments.prefix, arguments.inverter)
-    patch.new_names = set(added)
 
     # Points to compare: register inputs, macro inputs and output ports. An
     # input that a new register reaches has changed, however rarely it
@@ -550,132 +781,48 @@ def main():
     if changed_ports:
         raise ValueError(f"output ports change, which the patch does not handle: {changed_ports[:5]}")
 
-    # New registers, with their scan twins
+    # The patch is derived again, with more cells copied, until every pin
+    # that takes an old net finds one with room under the fanout limit
     scan_twins = dict(arguments.scan_cell)
-    registers = []
-    for name in added:
-        instance = new_netlist.instances[name]
-        cell = scan_twins.get(instance.cell, instance.cell)
-        pins = {}
-        for pin, net in instance.pins.items():
-            if pin == "CLK":
-                siblings = sorted(other for other in new.loads.get(net, [])
-                                  if other[1] == "CLK" and other[0] in registers_old)
-                if not siblings:
-                    raise ValueError(f"no register of the old netlist shares the clock of {name}")
-                pins[pin] = ("clock", [sibling for sibling, _ in siblings])
-            elif pin in cells[instance.cell].outputs:
-                pins[pin] = ("new", patch.register_net(name, pin))
-            else:
-                pins[pin] = None
-        registers.append([name, cell, pins, instance])
-
-    for register in registers:
-        name, cell, pins, instance = register
-        for pin, net in instance.pins.items():
-            if pins[pin] is None:
-                pins[pin] = patch.realize(net)
-    reconnect = []
-    for name, pin in changed:
-        instance = new_netlist.instances[name]
-        reconnect.append((name, pin, patch.realize(instance.pins[pin])))
-
-    # Loads of the new registers in the old logic are reached through the
-    # changed points above; a new register that nothing reads is an error
-    for register in registers:
-        name, cell, pins, instance = register
-        q_net = instance.pins.get("Q")
-        if q_net is not None and not new.loads.get(q_net):
-            raise ValueError(f"new register {name} has no load")
-
-    # Placement targets: each new cell at the mean of what it connects to
-    position = {}
-    neighbours = defaultdict(list)
-    all_new = [(name, cell, pins) for name, cell, pins in patch.instances] + \
-              [(name, cell, pins) for name, cell, pins, _ in registers]
-
-    def fixed_point(kind, value):
-        if kind == "old":
-            points = [patch.old_location(net) for net in value]
-            points = [point for point in points if point]
-            return points
-        if kind == "clock":
-            return [locations[sibling] for sibling in value if sibling in locations]
-        return []
-
-    drivers_new = {}
-    for name, cell, pins in all_new:
-        for pin, (kind, value) in pins.items():
-            if kind == "new" and pin in cells[cell].outputs:
-                drivers_new[value] = name
-    for name, cell, pins in all_new:
-        for pin, (kind, value) in pins.items():
-            if kind == "new" and value in drivers_new and drivers_new[value] != name:
-                neighbours[name].append(drivers_new[value])
-                neighbours[drivers_new[value]].append(name)
-    for old_name, pin, (kind, value) in reconnect:
-        if kind == "new":
-            neighbours[drivers_new[value]].append(("fixed", locations[old_name]))
-    for name, cell, pins in all_new:
-        for pin, (kind, value) in pins.items():
-            if kind in ("old", "clock") and pin != "CLK" and pin != "RESET_B":
-                points = fixed_point(kind, value)
-                if points:
-                    neighbours[name].append(("fixed", points[0]))
-    for name, _, _ in all_new:
-        fixed = [item[1] for item in neighbours[name] if isinstance(item, tuple)]
-        if fixed:
-            position[name] = (sum(x for x, _ in fixed) / len(fixed), sum(y for _, y in fixed) / len(fixed))
-    for _ in range(50):
-        for name, _, _ in all_new:
-            points = [item[1] if isinstance(item, tuple) else position.get(item) for item in neighbours[name]]
-            points = [point for point in points if point]
-            if points:
-                position[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-    for name, _, _ in all_new:
-        if name not in position:
-            raise ValueError(f"no placement target for {name}")
-
-    # Of the equivalent old nets, each pin takes the one nearest its cell
-    def nearest_net(name, nets):
-        target = position[name]
-        scored = []
-        for net in nets:
-            point = patch.old_location(net)
-            if point is None:
-                continue
-            scored.append((math.dist(point, target), net))
-        if not scored:
-            return sorted(nets)[0]
-        return min(scored)[1]
-
-    def nearest_sibling(name, siblings):
-        target = position[name]
-        return min(siblings, key=lambda sibling: (math.dist(locations[sibling], target), sibling))
+    scan_enable = arguments.scan_enable
+    loads = defaultdict(int)
+    for net, net_loads in old.loads.items():
+        loads[net] = len(net_loads)
+    for port in old_netlist.outputs:
+        loads[port] += 1
+    no_reuse = set()
+    for attempt in range(20):
+        result = derive(patch_factory=lambda: Patch(old, new, cells, locations, port_locations,
+                                                    arguments.prefix, arguments.inverter),
+                        no_reuse=no_reuse, added=added, changed=changed, cells=cells,
+                        new_netlist=new_netlist, old_netlist=old_netlist, new=new, old=old,
+                        registers_old=registers_old, scan_twins=scan_twins, scan_enable=scan_enable,
+                        locations=locations, loads=loads, max_fanout=arguments.max_fanout)
+        if not result["full"]:
+            break
+        no_reuse |= result["full"]
+    else:
+        raise ValueError("no patch keeps every old net under the fanout limit")
+    patch = result["patch"]
+    all_new = result["cells"]
+    reconnect = result["reconnect"]
+    registers = result["registers"]
 
     with open(arguments.out, "w") as out:
         out.write("# Written by scripts/eco_patch.py; do not edit\n\n")
-        out.write(f"# {len(patch.instances)} logic cells, {len(registers)} registers, "
+        out.write(f"# {len(all_new) - len(registers)} logic and clock cells, {len(registers)} registers, "
                   f"{len(reconnect)} changed inputs\n\n")
         out.write("set eco_cells {\n")
-        for name, cell, pins in all_new:
-            x, y = position[name]
-            connections = []
-            for pin, (kind, value) in sorted(pins.items()):
-                if kind == "old":
-                    connections.append(f"{pin} old {{{nearest_net(name, value)}}}")
-                elif kind == "clock":
-                    sibling = nearest_sibling(name, value)
-                    connections.append(f"{pin} clock {{{sibling}}}")
-                else:
-                    connections.append(f"{pin} new {{{value}}}")
-            out.write(f"  {{{{{name}}} {cell} {x:.2f} {y:.2f} {{{' '.join(connections)}}}}}\n")
+        for name, cell, pins, (x, y) in all_new:
+            connections = " ".join(f"{pin} {kind} {{{value}}}" for pin, (kind, value) in sorted(pins.items()))
+            out.write(f"  {{{{{name}}} {cell} {x:.2f} {y:.2f} {{{connections}}}}}\n")
+        out.write("}\n\n")
+        out.write("set eco_scan {\n")
+        for name, neighbour in sorted(result["scan"].items()):
+            out.write(f"  {{{{{name}}} {{{neighbour}}}}}\n")
         out.write("}\n\n")
         out.write("set eco_reconnect {\n")
         for old_name, pin, (kind, value) in reconnect:
-            if kind == "old":
-                value = min(value, key=lambda net: (math.dist(patch.old_location(net) or (0, 0),
-                                                              locations[old_name]), net))
             out.write(f"  {{{{{old_name}}} {pin} {kind} {{{value}}}}}\n")
         out.write("}\n")
 
@@ -693,9 +840,11 @@ def main():
         for name, pin, _ in reconnect:
             report.write(f"  {name}/{pin}\n")
         counts = defaultdict(int)
-        for _, cell, _ in patch.instances:
-            counts[cell] += 1
-        report.write(f"logic cells added: {len(patch.instances)}\n")
+        for name, cell, _, _ in all_new:
+            if name not in {register[0] for register in registers}:
+                counts[cell] += 1
+        report.write(f"copy attempts: {attempt + 1}, nets copied for fanout: {len(no_reuse)}\n")
+        report.write(f"logic and clock cells added: {sum(counts.values())}\n")
         for cell, count in sorted(counts.items()):
             report.write(f"  {cell:24s} {count}\n")
     print(open(arguments.report).read(), end="")

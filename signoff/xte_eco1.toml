@@ -25,10 +25,14 @@ gds   = "build/flow/results/ihp-sg13g2/xte/eco1/6_final.gds"
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/xte/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = """New cells take the places of filler cells, which the placement check \
-does not count, so nothing is excepted. The netlist, logic and base layers \
-change with the new function, and the clock tree gains the 17 new registers \
-as sinks on existing leaf nets, so those are not kept."""
+except = ["_40344_", "_40345_", "_40368_", "_40369_", "_40370_", "_40371_"]
+reason = """The six excepted cells formed the release 1.0 logic of read data bit 11 \
+that drove only acknowledge_data[11]. The new read-back logic replaces them, \
+so they are removed and filler cells take their sites (the ECO's report \
+patch_summary.txt names them). New cells take the places of filler cells, \
+which the placement check does not count. The netlist, logic and base layers \
+change with the new function, and the clock tree gains five leaf buffers for \
+the 17 new registers, so those are not kept."""
 
 # Modes
 [[mode]]
@@ -117,7 +121,7 @@ names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr
 reason = "registers are words, and address bits 1 and 0 are ignored by the interface specification"
 
 # ECO goals: no released cell moves, and the layout adds at most twice the
-# cells of the logic patch (108, from make eco-patch), so that repair cannot
+# cells of the logic patch (118, from make eco-patch), so that repair cannot
 # grow it unseen. The utilization stays the project's own goal.
 [[goal]]
 figure = "cells_moved"
@@ -125,7 +129,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 216
+max    = 236
 
 [[goal]]
 figure = "utilization"
@@ -133,6 +137,9 @@ value  = "(cell_area_um2 + 520250) / core_area_um2"
 min    = 0.51
 max    = 0.55
 
-# Power from the sustained run, four or more paths streamed with east_ready high
+# Power from the sustained run, four or more paths streamed with east_ready
+# high, up to the end of that workload. The run goes on to check the overflow
+# bit with the ingest alone.
 [power]
 workload = "test=sustained"
+to_ns    = "workload_end_ns"
