@@ -101,6 +101,31 @@ the following table.
                    still inside the block.                       with no path enabled sets done at once.
    ====  ========  ============================================  ============================================  ==============================
 
+1.1 After release 1.0
+---------------------
+
+One case was found in the released interface specification. It changes one
+register bit and not the architecture, so it is made as an ECO on the
+released layout (release 1.1). It is given in the following table.
+
+.. table:: Case after release 1.0
+
+   ====  ========  ============================================  ============================================  ==============================
+   Case  Severity  Failing case                                  Fix                                           Covered by
+   ====  ========  ============================================  ============================================  ==============================
+   E1    medium    An accumulator wrapped with no sign when a    STATUS bit 11, overflow, is set by any        Testbench runs test=window
+                   line reported a tone more than once in a      accumulator update whose real or imaginary    (the failing case, bit-exact
+                   symbol. With acc_periods = 127, one line      24-bit sum overflows, in any bank and lane.   with the model's wrapped
+                   reporting tone 0 twice a symbol with          It is cleared by a write of 1, by the clear   RESULT), test=hazards (each
+                   error_re = 2047 and all pilot chips +1, the   engine and by core reset, and an overflow in  bank and end, write of 1,
+                   sum reached 2 x 4,064 x 2,047 = 16.6 million  the cycle of a write of 1 wins. The sum       clear, the race with a write),
+                   against 2^23 - 1, wrapped, and the search     still wraps. Made as an all-layer ECO on the  test=core_reset and
+                   returned a delay, score and phase from a      1.0 layout.                                   test=sustained, each seen to
+                   corrupted estimate while STATUS showed                                                      fail on the 1.0 RTL, and the
+                   nothing.                                                                                    ECO's sign-off
+                                                                                                               (runs/eco1.rst).
+   ====  ========  ============================================  ============================================  ==============================
+
 2. Requirements
 ===============
 
