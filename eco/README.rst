@@ -51,13 +51,19 @@ The logic patch is derived, not drawn. scripts/eco_patch.py simulates the
 routed 1.0 netlist and the resynthesized one from the same random values at
 their registers, inputs and macro outputs (65,536 patterns), whose names
 survive the layout. Each register or macro input whose function differs, or
-that only the new netlist has, is rebuilt from the new netlist's cells down
-to nets whose function the old netlist already has. The equivalence checks
-of the sign-off then prove the result.
+that a new register reaches, is rebuilt from the new netlist's cells down to
+nets whose function the old netlist already has. A net that is one or zero
+in fewer than 1 of 64 patterns (an address decode, say) is never matched
+this way, and its cells are copied instead. A pin takes the nearest
+equivalent net that stays within the fanout limit of 8, or its cell is
+copied. New registers are scan registers, and each group of up to eight
+gets a leaf clock buffer fed from a parent net of its clock that has room.
+The equivalence checks then prove the result.
 
 flow/eco_apply.tcl places each new cell where abutting filler cells give it
-room, nearest the mean of what it connects to, so that no released cell
-moves. New registers are scan registers and join the chain of the register
-whose clock net they share, just ahead of it. The nets whose pins changed
-are routed again incrementally, judged at global route, and then routed in
-detail.
+room, nearest the weighted mean of what it connects to, so that no released
+cell moves. Each new register joins the scan chain of its nearest neighbour
+on the same clock, just ahead of it. Released cells that drove only the
+replaced register input are removed, and filler cells take their sites. The
+nets whose pins changed are routed again incrementally, judged at global
+route, and then routed in detail.
