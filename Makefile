@@ -53,6 +53,7 @@ help:
 	@echo "make view-check-fail   the view check on a damaged LEF and model, which must fail"
 	@echo "make clock-figures     clock insertion delays and port-register skew, both corners"
 	@echo "make readme-picture    labelled layout picture for the README"
+	@echo "make eco-picture       layout with the ECO's cells marked"
 	@echo "make signoff           full sign-off of release 1.0 and of ECO 1"
 	@echo "make ci                every CI step, in order"
 
@@ -544,6 +545,17 @@ readme-picture:
 	$(PYTHON) scripts/readme_picture.py --def $(RELEASE_DEF) --lefs $(KIT_LEFS) --macros $(MACROS) \
 	  --out $(README_PICTURE)
 	cp $(README_PICTURE) doc/images/xte_layout.png
+
+# The ECO's layout with its new cells marked in white and the removed ones in
+# red, for its run record. Its copy in doc/images is committed.
+ECO_PICTURE := build/eco/eco1_cells.png
+
+.PHONY: eco-picture
+
+eco-picture: $(FLOW_STAMPS)/eco1.done
+	$(PYTHON) scripts/eco_picture.py --def $(ECO_RESULTS)/6_final.def --start-def $(FINAL_DEF) \
+	  --lefs $(KIT_LEFS) --macros $(MACROS) --out $(ECO_PICTURE)
+	cp $(ECO_PICTURE) doc/images/eco1_cells.png
 
 # -----------------------------------------------------------------------------
 # Hand-off views
