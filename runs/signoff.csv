@@ -14,3 +14,19 @@ xte,synth_cells,41340
 xte,timed_endpoints,35265
 xte,utilization,0.529173
 xte,wire_length_um,2.73218e+06
+xte_eco1,bench_path_cycles,2080
+xte_eco1,bench_workload_end_ns,175691
+xte_eco1,cell_area_um2,783160
+xte_eco1,core_area_um2,2.45935e+06
+xte_eco1,die_area_um2,2.60833e+06
+xte_eco1,excepted_endpoints,11614
+xte_eco1,exceptions,6
+xte_eco1,hold_slack_ns,0.04203
+xte_eco1,max_delays_ns,7.27
+xte_eco1,period_ns,7.27
+xte_eco1,power_mw,33.7787
+xte_eco1,setup_slack_ns,0.467476
+xte_eco1,synth_cells,41415
+xte_eco1,timed_endpoints,35367
+xte_eco1,utilization,0.529982
+xte_eco1,wire_length_um,2.74892e+06
