@@ -11,9 +11,10 @@ It takes error samples at its west edge, streams crosstalk coefficients to
 the precoder from its east edge, and is controlled by software through an
 AXI4-Lite slave on its north edge. Its ports, registers and behaviour are
 given in the XTE interface specification. These notes give what the chip
-top level must provide to the block and what it receives with it. Every
-measured figure comes from the release 1.0 run (section 9), on the routed
-design that sign-off passed.
+top level must provide to the block and what it receives with it. The
+measured figures of sections 1 to 7 come from the release 1.0 run. Release
+1.1 is an ECO on that layout, and section 10 gives what it changed for the
+top, with the figures of its own run.
 
 1. Block
 ========
@@ -44,7 +45,9 @@ and within the sign-off's size bar.
 =================
 
 ``make handoff`` writes the views below into build/handoff/ from the routed
-database that sign-off checked. They are given in the following table.
+database of release 1.1 that sign-off checked, and ``make handoff
+RELEASE=1.0`` writes those of release 1.0 into build/handoff-1.0/. They are
+given in the following table.
 
 .. table:: Hand-off views
 
@@ -309,16 +312,64 @@ given in the XTE interface specification, sections 4.2 and 5.
    3     clear the accumulators                        CMD.clear
    4     arm the accumulation window                   CMD.start_acc
    5     wait for the window to close                  STATUS.acc_done
+   5a    check that no accumulator overflowed          STATUS.overflow (1.1)
    6     start estimation                              CMD.start_est
    7     wait for the end of the job                   STATUS.done or irq_done
    8     read the search results                       RESULT_LO, RESULT_HI
    ====  ============================================  ===========================
 
 A command that arrives in the wrong state is refused and sets STATUS.refused,
-which software should check after each command.
+which software should check after each command. From release 1.1, a set
+STATUS.overflow at step 5a means that an accumulator wrapped, so the
+estimate of that window must not be used. Software then clears the
+accumulators, which also clears the bit, and accumulates again with fewer
+periods or without the line that repeats a tone.
 
 9. Status
 =========
 
-The block is signed off as release 1.0. The release run and its figures are
-recorded in Release 1.0, and the project README names its commit.
+The block is signed off as release 1.0, and as release 1.1 after ECO 1.
+The release runs and their figures are recorded in Release 1.0 and ECO 1,
+and the project README names their commits.
+
+10. Release 1.1
+===============
+
+Release 1.1 adds STATUS bit 11, overflow (XTE interface specification,
+sections 4.2 and 5.2), as an all-layer ECO on the release 1.0 layout. No
+1.0 cell moved, and the ports, pins, pin order and outline are unchanged, as
+the sign-off's frozen check confirms. The changes that the top sees are
+given in the following table, from the ECO's run (ECO 1).
+
+.. table:: Changes in release 1.1
+
+   ============================  =======================  =======================
+   Item                          Release 1.0              Release 1.1
+   ============================  =======================  =======================
+   STATUS bit 11                 0                        overflow, write 1 to
+                                                          clear
+   standard cells, routed        48,817                   48,929 (118 added,
+                                                          6 removed)
+   flops                         5,763                    5,780
+   cell area                     781,170 um2              783,160 um2
+   scan chains, core_clk         809, 809, 809, 810,      809, 817, 809, 810,
+                                 809, 809, 810            809, 818, 810
+   core_clk flops, slow corner   1.382 / 1.467 / 1.529    1.382 / 1.468 / 1.529
+   (min / mean / max, ns)
+   setup slack, slow corner      +0.521 ns                +0.467 ns
+   hold slack, fast corner       +0.042 ns                +0.042 ns
+   power, sustained run          33.67 mW                 33.78 mW
+   static IR drop                0.092%                   0.091%
+   ============================  =======================  =======================
+
+The 17 new flops are scan flops on the core_clk chains, so the top's test
+program must take the new chain lengths from the routed netlist of 1.1. The
+new flops hang on five new leaf buffers of the core_clk tree, fed from
+existing parent nets. The insertion delays of both clocks move by at most
+2 ps. The earliest west port register now sees core_clk 26 ps later at the
+slow corner and 9 ps later at the fast one, so the spread at the west
+registers falls from 0.082 to 0.056 ns and from 0.032 to 0.022 ns. The
+other interfaces' spreads are unchanged. The port budgets, the reset bound, the pins and the supply pins are
+unchanged. The views of release 1.1 passed the view check with the same
+worst differences as those of 1.0 (-41.3 ps at the slow corner and -16.3 ps
+at the fast one, 140 of 140 items).
