@@ -22,4 +22,7 @@ corners (hold). Area is the standard-cell area at that stage, fill left out.
    5    sign-off at freeze     sign-off  +0.521      0       +0.042  0         0    781,170        rtl_freeze
    6    release bars           sign-off  +0.521      0       +0.042  0         0    781,170        release_bars
    7    release 1.0            sign-off  +0.521      0       +0.042  0         0    781,170        release_1_0
+   8    ECO 1, attempt 4       sign-off  +0.013      0       +0.042  0         0    783,180        eco1
+   9    ECO 1 record           sign-off  +0.467      0       +0.042  0         0    783,160        eco1
+   10   release 1.1            sign-off  +0.467      0       +0.042  0         0    783,160        eco1
    ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
