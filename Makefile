@@ -495,16 +495,23 @@ checks-fail: $(FLOW_STAMPS)/place.done $(SYNTH_NETLIST)
 # -----------------------------------------------------------------------------
 
 # Views, clock figures and the README picture are of release 1.1, the ECO's
-# layout, unless RELEASE=1.0 names the released 1.0 layout. Their folders
-# then carry the release in their names.
+# layout, unless RELEASE=1.0 names the released 1.0 layout or RELEASE=2.0 the
+# 150 MHz grade. Their folders then carry the release in their names.
 RELEASE         ?= 1.1
 RELEASE_BASE     = $(filter 1.0,$(RELEASE))
-RELEASE_SUFFIX   = $(if $(RELEASE_BASE),-1.0)
-RELEASE_RESULTS  = $(if $(RELEASE_BASE),$(FLOW_RESULTS),$(ECO_RESULTS))
-RELEASE_STAMP    = $(FLOW_STAMPS)/$(if $(RELEASE_BASE),final,eco1).done
+RELEASE_GRADE    = $(filter 2.0,$(RELEASE))
+RELEASE_SUFFIX   = $(if $(filter 1.1,$(RELEASE)),,-$(RELEASE))
+RELEASE_RESULTS  = $(if $(RELEASE_BASE),$(FLOW_RESULTS),$(if $(RELEASE_GRADE),$(G150_RESULTS),$(ECO_RESULTS)))
+RELEASE_STAMP    = $(if $(RELEASE_BASE),$(FLOW_STAMPS)/final.done,\
+                     $(if $(RELEASE_GRADE),$(G150_STAMPS)/final.done,$(FLOW_STAMPS)/eco1.done))
 RELEASE_DEF      = $(RELEASE_RESULTS)/6_final.def
+RELEASE_SDC      = $(if $(RELEASE_GRADE),$(G150_SDC),$(SDC))
 RELEASE_RTL      = $(if $(RELEASE_BASE),$(RTL),$(addprefix $(ECO_SRC)/,$(filter-out $(ECO_SRC)/%,$(RTL))) \
                      $(filter $(ECO_SRC)/%,$(RTL)))
+
+ifeq ($(filter $(RELEASE),1.0 1.1 2.0),)
+  $(error RELEASE is 1.0, 1.1 or 2.0, not '$(RELEASE)')
+endif
 
 # Insertion delay of both clocks and the clock spread at the port registers
 # of each interface, from the routed design. Each corner runs in a session of
@@ -525,7 +532,7 @@ corner_liberty = $(KIT_DIR)/lib/sg13g2_stdcell_$(1).lib \
 
 clock-figures:
 	@test -s $(CLOCK_DEF) || { echo "clock-figures: no routed design $(CLOCK_DEF), make final first"; exit 1; }
-	$(PYTHON) scripts/clock_figures.py --def $(CLOCK_DEF) --spef $(CLOCK_SPEF) --sdc $(SDC) \
+	$(PYTHON) scripts/clock_figures.py --def $(CLOCK_DEF) --spef $(CLOCK_SPEF) --sdc $(RELEASE_SDC) \
 	  --lefs $(KIT_LEFS) --threads $(THREADS) --out $(CLOCK_DIR) \
 	  --corner slow $(call corner_liberty,slow_1p08V_125C,slow_1p08V_125C) \
 	  --corner fast $(call corner_liberty,fast_1p32V_m40C,fast_1p32V_m55C)
@@ -593,7 +600,7 @@ endef
 define handoff_sdc
 	$(call flow_run,$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl \
 	  RUN_LOG_NAME_STEM=handoff_sdc_$(1) CORNERS="slow fast" SIGNOFF_MODE=$(1) \
-	  HANDOFF_SDC=$(CURDIR)/$(SDC) HANDOFF_SPEF="$(call handoff_spef,slow fast)" \
+	  HANDOFF_SDC=$(CURDIR)/$(RELEASE_SDC) HANDOFF_SPEF="$(call handoff_spef,slow fast)" \
 	  HANDOFF_SETUP_SCENE=slow HANDOFF_HOLD_SCENE=fast HANDOFF_OUT=$(CURDIR)/$(HANDOFF_DIR)/$(TOP)_$(1).sdc,\
 	  $(HANDOFF_FLOW)/sdc_$(1).log)
 endef
@@ -607,7 +614,7 @@ HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_timing.v $(TOP)_func.sdc 
 handoff: $(HANDOFF_DIR)/written
 
 $(HANDOFF_DIR)/inputs.hash: $(RELEASE_STAMP) FORCE
-	$(call stamp,$(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.gds $(FLOW_COMMON) $(HANDOFF_SCRIPTS),\
+	$(call stamp,$(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.gds $(FLOW_COMMON) $(RELEASE_SDC) $(HANDOFF_SCRIPTS),\
 	  $(HANDOFF_RC_SCALE) $(TOOL_VERSIONS))
 
 # Each corner's model is written in a session that loads that corner alone.
@@ -616,9 +623,9 @@ $(HANDOFF_DIR)/written: $(HANDOFF_DIR)/inputs.hash
 	rm -f $@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	mkdir -p $(HANDOFF_FLOW)
 	cp $(RELEASE_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
-	sed '/^set_driving_cell /d' $(SDC) > $(HANDOFF_FLOW)/$(TOP)_model.sdc
-	@! cmp -s $(SDC) $(HANDOFF_FLOW)/$(TOP)_model.sdc && ! grep -q set_driving_cell $(HANDOFF_FLOW)/$(TOP)_model.sdc \
-	  || { echo "handoff: no set_driving_cell line was taken out of $(SDC)"; exit 1; }
+	sed '/^set_driving_cell /d' $(RELEASE_SDC) > $(HANDOFF_FLOW)/$(TOP)_model.sdc
+	@! cmp -s $(RELEASE_SDC) $(HANDOFF_FLOW)/$(TOP)_model.sdc && ! grep -q set_driving_cell $(HANDOFF_FLOW)/$(TOP)_model.sdc \
+	  || { echo "handoff: no set_driving_cell line was taken out of $(RELEASE_SDC)"; exit 1; }
 	$(call flow_run,$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views \
 	  HANDOFF_RC_SCALE="$(HANDOFF_RC_SCALE)",$(HANDOFF_FLOW)/views.log)
 	$(call handoff_model,slow,slow,$(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_slow).lib,$(HANDOFF_FLOW)/model_slow.log)
@@ -808,6 +815,181 @@ $(EQUIV_DIR)/eco1/passed: $(EQUIV_DIR)/eco1/inputs.hash
 	touch $@
 
 # -----------------------------------------------------------------------------
+# The 150 MHz grade, release 2.0
+# -----------------------------------------------------------------------------
+
+# The grade is release 1.1's RTL, bench and model (the ECO's patched copy)
+# with its own clocks and constraints, laid out anew in a flow variant of its
+# own on the same floorplan scripts. Its design file is the ECO's with the
+# grade's periods, which the bench takes as its clock.
+G150_DIR      := build/g150
+G150_VARIANT  := g150
+G150_SDC      := constraints/xte_150.sdc
+G150_DESIGN   := $(G150_DIR)/design.json
+G150_PATCHES  ?=
+G150_MAKE      = $(MAKE) --no-print-directory DESIGN_JSON=$(G150_DESIGN) SDC=$(G150_SDC)
+G150_SYNTH    := $(G150_DIR)/synth/$(TOP).v
+G150_INPUTS   := $(FLOW_DIR)/inputs-$(G150_VARIANT)
+G150_RESULTS  := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(G150_VARIANT)
+G150_REPORTS  := $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/$(G150_VARIANT)
+G150_LOGS     := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/$(G150_VARIANT)
+G150_STAMPS   := $(FLOW_STAMPS)/$(G150_VARIANT)
+
+.PHONY: g150-src g150-sim g150-synth g150-place g150-check-floorplan g150-early g150-equiv-place \
+        g150-cts g150-route g150-eco g150-final g150-equiv
+
+g150-src: $(G150_DIR)/src.done
+
+$(G150_DIR)/src.hash: $(ECO_DIR)/src.done FORCE
+	$(call stamp,$(ECO_DESIGN) $(G150_SDC) $(G150_PATCHES),)
+
+$(G150_DIR)/src.done: $(G150_DIR)/src.hash
+	rm -f $@
+	$(PYTHON) -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); \
+	  design["clocks"] = [dict(port="core_clk", period_ns=6.667, target_ns=6.667), \
+	                      dict(port="axi_clk", period_ns=13.333, target_ns=13.333)]; \
+	  design["flow"]["sdc"] = [sys.argv[3]]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_DESIGN) $(G150_DESIGN) $(G150_SDC)
+	touch $@
+
+$(G150_DESIGN): $(G150_DIR)/src.done ;
+
+g150-sim: $(G150_DIR)/src.done
+	$(G150_MAKE) sim SIM_DIR=$(G150_DIR)/sim
+
+g150-synth: $(G150_DIR)/src.done
+	$(G150_MAKE) synth SYNTH_DIR=$(G150_DIR)/synth
+
+# The flow's runs of the grade: its netlist, constraints and corner
+# parasitics (flow/corner_rc.tcl), in the variant's own folders
+G150_RUN = FLOW_VARIANT=$(G150_VARIANT) SYNTH_NETLIST_FILES=$(CURDIR)/$(G150_INPUTS)/$(TOP).v \
+           SDC_FILE=$(CURDIR)/$(G150_SDC) LAYER_PARASITICS_FILE=$(CURDIR)/flow/corner_rc.tcl \
+           CORNER_RC_SCALE="slow 1.12 fast 0.88" POST_DETAIL_PLACE_TCL=$(CURDIR)/flow/corner_place_repair.tcl \
+           POST_FLOORPLAN_TCL=$(CURDIR)/flow/floorplan_g150.tcl
+G150_COMMON := flow/config.mk flow/common.tcl flow/corner_rc.tcl flow/corner_place_repair.tcl flow/floorplan_g150.tcl $(G150_SDC) /opt/signoff/sdc.tcl tools/tools.mk
+
+g150-place: $(G150_STAMPS)/place.done
+
+# g150-synth reruns synthesis only where its inputs changed
+$(G150_STAMPS)/place.hash: g150-synth FORCE
+	$(call stamp,$(G150_SYNTH) $(G150_DIR)/synth/cells.txt $(G150_COMMON) $(PLACE_SCRIPTS),$(TOOL_VERSIONS))
+
+$(G150_STAMPS)/place.done: $(G150_STAMPS)/place.hash
+	rm -f $@
+	rm -rf $(G150_RESULTS) $(G150_REPORTS) $(G150_LOGS)
+	mkdir -p $(G150_INPUTS)
+	cp $(G150_SYNTH) $(G150_INPUTS)/$(TOP).v
+	cp $(G150_DIR)/synth/cells.txt $(G150_INPUTS)/cells.txt
+	$(call flow_run,$(G150_RUN) do-yosys-canonicalize do-yosys do-1_synth do-floorplan do-place,\
+	  $(FLOW_DIR)/g150_place.log)
+	$(call flow_run,$(G150_RUN) run RUN_SCRIPT=$(CURDIR)/flow/placed.tcl RUN_LOG_NAME_STEM=3_6_placed,\
+	  $(FLOW_DIR)/g150_placed.log)
+	touch $@
+
+g150-check-floorplan: $(G150_STAMPS)/place.done
+	$(PYTHON) scripts/check_floorplan.py $(G150_RESULTS)/placed.def --config flow/config.mk
+
+g150-early: $(G150_STAMPS)/place.done
+	signoff run signoff/$(TOP)_150.toml --early $(G150_RESULTS)/placed.def
+
+g150-equiv-place: $(EQUIV_DIR)/g150-place/passed
+
+$(EQUIV_DIR)/g150-place/inputs.hash: $(G150_STAMPS)/place.done FORCE
+	$(call stamp,$(G150_RESULTS)/placed.v $(G150_DIR)/src.done tools/equiv.sh tools/remove_ports.py,$(TOOL_VERSIONS))
+
+$(EQUIV_DIR)/g150-place/passed: $(EQUIV_DIR)/g150-place/inputs.hash
+	rm -f $@
+	$(G150_MAKE) equiv-netlist EQUIV_NETLIST=$(G150_RESULTS)/placed.v EQUIV_OUT=$(@D) \
+	  EQUIV_HINTS=$(G150_DIR)/synth/stages
+	touch $@
+
+g150-cts: $(G150_STAMPS)/cts.done
+
+$(G150_STAMPS)/cts.hash: $(G150_STAMPS)/place.done FORCE
+	$(call stamp,$(G150_RESULTS)/3_place.odb $(G150_RESULTS)/3_place.sdc $(G150_COMMON) $(CTS_SCRIPTS),$(TOOL_VERSIONS))
+
+$(G150_STAMPS)/cts.done: $(G150_STAMPS)/cts.hash
+	rm -f $@
+	$(call flow_run,$(G150_RUN) do-cts,$(FLOW_DIR)/g150_cts.log)
+	$(call flow_run,$(G150_RUN) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=4_2_cts_report \
+	  STAGE_DB=4_cts.odb STAGE_SDC=4_cts.sdc STAGE_NAME=cts,$(FLOW_DIR)/g150_cts_report.log)
+	touch $@
+
+# The grade's route gate is 5% of its period
+G150_ROUTE_LIMIT := --setup-limit -0.33
+
+g150-route: $(G150_STAMPS)/route.done
+
+$(G150_STAMPS)/route.hash: $(G150_STAMPS)/cts.done FORCE
+	$(call stamp,$(G150_RESULTS)/4_cts.odb $(G150_RESULTS)/4_cts.sdc $(G150_COMMON) $(ROUTE_SCRIPTS),$(TOOL_VERSIONS))
+
+$(G150_STAMPS)/route.done: $(G150_STAMPS)/route.hash
+	rm -f $@
+	$(call flow_run,$(G150_RUN) do-5_1_grt,$(FLOW_DIR)/g150_global_route.log)
+	$(PYTHON) scripts/check_route.py global $(G150_REPORTS)/grt_summary.txt $(G150_LOGS)/5_1_grt.log \
+	  $(G150_ROUTE_LIMIT)
+	$(call flow_run,$(G150_RUN) do-5_2_route,$(FLOW_DIR)/g150_detail_route.log)
+	$(PYTHON) scripts/check_route.py detail $(G150_LOGS)/5_2_route.log $(G150_REPORTS)/5_route_drc.rpt
+	$(call flow_run,$(G150_RUN) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_4_route_report \
+	  STAGE_DB=5_2_route.odb STAGE_SDC=5_1_grt.sdc STAGE_NAME=route STAGE_DEF=routed.def,\
+	  $(FLOW_DIR)/g150_route_report.log)
+	cp $(G150_RESULTS)/5_2_route.odb $(G150_RESULTS)/5_2_route_before_eco.odb
+	touch $@
+
+
+# The last violations of the routed grade are repaired by a scripted ECO on
+# the routed database. The route stage keeps its database beside it, as the
+# ECO's start, and the ECO writes the database that finishing reads.
+G150_ECO_SCRIPTS := flow/timing_eco.tcl flow/report.tcl flow/stage_report.tcl scripts/check_route.py
+
+g150-eco: $(G150_STAMPS)/eco.done
+
+$(G150_STAMPS)/eco.hash: $(G150_STAMPS)/route.done FORCE
+	$(call stamp,$(G150_RESULTS)/5_2_route_before_eco.odb $(G150_RESULTS)/route.spef $(G150_RESULTS)/5_1_grt.sdc \
+	  $(G150_COMMON) $(G150_ECO_SCRIPTS),$(TOOL_VERSIONS))
+
+$(G150_STAMPS)/eco.done: $(G150_STAMPS)/eco.hash
+	rm -f $@
+	$(call flow_run,$(G150_RUN) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_3_timing_eco \
+	  ECO_START_DB=5_2_route_before_eco.odb ECO_START_SDC=5_1_grt.sdc ECO_SPEF=$(CURDIR)/$(G150_RESULTS)/route.spef \
+	  ECO_REPORTS=$(CURDIR)/$(G150_REPORTS),$(FLOW_DIR)/g150_eco.log)
+	$(PYTHON) scripts/check_route.py detail $(G150_LOGS)/5_3_timing_eco.log $(G150_REPORTS)/eco_route_drc.rpt
+	$(call flow_run,$(G150_RUN) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report \
+	  STAGE_DB=5_2_route.odb STAGE_SDC=5_1_grt.sdc STAGE_NAME=eco STAGE_DEF=routed.def,$(FLOW_DIR)/g150_eco_report.log)
+	touch $@
+
+# Finishing, as for release 1.0
+G150_FINAL_DEF := $(G150_RESULTS)/6_final.def
+
+g150-final: $(G150_STAMPS)/final.done
+
+$(G150_STAMPS)/final.hash: $(G150_STAMPS)/eco.done FORCE
+	$(call stamp,$(G150_RESULTS)/5_2_route.odb $(G150_RESULTS)/5_1_grt.sdc $(G150_COMMON) flow/report.tcl \
+	  flow/stage_report.tcl,$(TOOL_VERSIONS))
+
+$(G150_STAMPS)/final.done: $(G150_STAMPS)/final.hash
+	rm -f $@ $(G150_FINAL_DEF) $(G150_RESULTS)/6_final.gds
+	$(call flow_run,$(G150_RUN) do-5_3_fillcell do-5_route do-5_route.sdc do-finish,$(FLOW_DIR)/g150_final.log)
+	$(call flow_run,$(G150_RUN) do-gds,$(FLOW_DIR)/g150_gds.log)
+	$(call flow_run,$(G150_RUN) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_2_final_report \
+	  STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc STAGE_NAME=final,$(FLOW_DIR)/g150_final_report.log)
+	@test -s $(G150_FINAL_DEF) && test -s $(G150_RESULTS)/6_final.gds && test -s $(G150_RESULTS)/6_final.v
+	touch $@
+
+# Equivalence of the grade's routed netlist with its RTL
+g150-equiv: $(EQUIV_DIR)/g150/passed
+
+$(EQUIV_DIR)/g150/inputs.hash: $(G150_STAMPS)/final.done FORCE
+	$(call stamp,$(G150_RESULTS)/6_final.v $(G150_DIR)/src.done tools/equiv.sh tools/remove_ports.py,$(TOOL_VERSIONS))
+
+$(EQUIV_DIR)/g150/passed: $(EQUIV_DIR)/g150/inputs.hash
+	rm -f $@
+	$(G150_MAKE) equiv-netlist EQUIV_NETLIST=$(G150_RESULTS)/6_final.v EQUIV_OUT=$(@D) \
+	  EQUIV_HINTS=$(G150_DIR)/synth/stages
+	touch $@
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
@@ -820,12 +1002,14 @@ signoff-ci-eco1: eco-src
 
 # The whole sign-off: the 1.0 layout to GDS, the project's own floorplan,
 # scan and reset checks on the routed design, the 1.0 views and their check,
-# every check of the sign-off command, and then the same for ECO 1. Both
-# sign-off runs take place even when the first fails.
+# every check of the sign-off command, and then the same for ECO 1 and for
+# the 150 MHz grade. The 1.0 and grade layouts are built side by side, and
+# every sign-off run takes place even when one before it fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: final
+signoff:
+	$(MAKE) -j2 final g150-final
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) --config flow/config.mk
 	$(PYTHON) scripts/outline.py $(FINAL_DEF)
 	$(MAKE) reset-xcheck RESET_NETLIST=$(FLOW_RESULTS)/6_final.v
@@ -834,6 +1018,7 @@ signoff: final
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) g150-signoff || status=1; \
 	exit $$status
 
 # ECO 1 after release 1.0: its layout, the same own checks on it, the new
@@ -848,6 +1033,23 @@ eco-signoff: eco-layout
 	$(MAKE) eco-tests-fail
 	$(MAKE) handoff view-check view-check-fail clock-figures
 	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS)
+
+# The 150 MHz grade: its layout, the same own checks on it, its views and
+# the sign-off of its configuration
+.PHONY: g150-signoff signoff-ci-g150
+
+g150-signoff: g150-final g150-src
+	$(PYTHON) scripts/check_floorplan.py $(G150_FINAL_DEF) --config flow/config.mk
+	$(PYTHON) scripts/outline.py $(G150_FINAL_DEF)
+	$(MAKE) reset-xcheck RESET_NETLIST=$(G150_RESULTS)/6_final.v RESET_DIR=$(G150_DIR)/reset
+	$(MAKE) scan-shift SCAN_NETLIST=$(G150_RESULTS)/6_final.v SCAN_DIR=$(G150_DIR)/scan
+	$(MAKE) handoff view-check view-check-fail clock-figures RELEASE=2.0
+	signoff run signoff/$(TOP)_150.toml $(SIGNOFF_FLAGS)
+
+# The grade's design, lock and bench groups. Its RTL is release 1.1's, whose
+# coverage and mutants signoff-ci-eco1 runs.
+signoff-ci-g150: g150-src
+	signoff run signoff/$(TOP)_150.toml --only lock,design,bench --out build/signoff-ci-g150
 
 # The ECO's bench on the release 1.0 RTL: the runs that hold its new tests
 # fail with each test's own error, and every other run passes

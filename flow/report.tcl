@@ -13,7 +13,11 @@ proc stage_parasitics { stage } {
       extract_parasitics -ext_model_file $::env(RCX_RULES)
       set spef $::env(RESULTS_DIR)/${stage}.spef
       write_spef $spef
-      read_spef $spef
+      if { [llength [info procs ::read_corner_spef]] } {
+        read_corner_spef $spef
+      } else {
+        read_spef $spef
+      }
       return extracted
     }
   }

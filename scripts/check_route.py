@@ -9,8 +9,9 @@ import sys
 from pathlib import Path
 
 # Detailed routing starts only from a global route that is nearly met: setup
-# within 5% of the 7.27 ns period at the slow corner, as at placement, and
-# hold met at both corners but for a few picoseconds
+# within 5% of the period at the slow corner, as at placement (-0.36 ns at
+# 7.27 ns, --setup-limit for another period), and hold met at both corners
+# but for a few picoseconds
 SETUP_WNS_LIMIT_NS = -0.36
 HOLD_WNS_LIMIT_NS = -0.02
 CORNERS = ("slow", "fast")
@@ -25,7 +26,7 @@ def read_summary(path):
     return figures
 
 
-def check_global(summary_path, log_path):
+def check_global(summary_path, log_path, setup_limit):
     problems = []
     log = Path(log_path).read_text()
     if not re.search(r"Routed nets: \d+", log):
@@ -42,7 +43,7 @@ def check_global(summary_path, log_path):
     figures = read_summary(summary_path)
     rows = []
     for corner in CORNERS:
-        for check, limit in (("setup", SETUP_WNS_LIMIT_NS), ("hold", HOLD_WNS_LIMIT_NS)):
+        for check, limit in (("setup", setup_limit), ("hold", HOLD_WNS_LIMIT_NS)):
             if check == "setup" and corner == "fast":
                 continue
             name = f"{check}_wns_{corner}_ns"
@@ -84,11 +85,12 @@ def main():
     parser.add_argument("stage", choices=["global", "detail"])
     parser.add_argument("first", help="summary (global) or log (detail)")
     parser.add_argument("second", help="log (global) or violation report (detail)")
+    parser.add_argument("--setup-limit", type=float, default=SETUP_WNS_LIMIT_NS)
     args = parser.parse_args()
 
     try:
         if args.stage == "global":
-            problems = check_global(args.first, args.second)
+            problems = check_global(args.first, args.second, args.setup_limit)
         else:
             problems = check_detail(args.first, args.second)
     except OSError as error:
