@@ -335,9 +335,13 @@ each address, enable and write input, as given in the following table.
    total                                                           843
    ========================  ====================  ==============  ===========
 
-The alternative is to delay the SRAM clocks, which is allowed only within the
-slack of the read path in section 7.1. In both cases the repair is sized from
-each pin's Liberty value at both corners, not from one figure for all pins.
+The alternative is to advance the SRAM clocks against the registers that
+drive their inputs. An earlier macro clock moves the hold check of each input
+earlier, so it eases hold, and it gives the read path in section 7.1 the same
+time. It costs input setup by the same amount. Delaying the SRAM clocks would
+work the other way, adding to the hold that each input needs. In both cases
+the repair is sized from each pin's Liberty value at both corners, not from
+one figure for all pins.
 
 7.3 Single-cycle loops
 ----------------------
@@ -606,3 +610,200 @@ L is set after the first synthesis to the value that brings the block nearest
 31,000 cells. On these estimates that is L = 1, against the two lanes first
 planned. Every value from 1 to 4 meets the throughput of section 6 and the
 minimum area of the first floorplan arrangement.
+
+12. The 150 MHz grade
+=====================
+
+The grade is release 1.1 closed a second time, for a chip that needs a line
+to join sooner. Its function (STATUS bit 11 included), ports, memories,
+outline, macro arrangement, modes, corners, derates and uncertainties are
+release 1.1's. Only the two functional clocks change, to 150 MHz for core_clk
+and 75 MHz for axi_clk. The grade is a new layout of release 1.1's RTL in a
+flow variant of its own (g150), with its own constraints and sign-off
+configuration. Releases 1.0 and 1.1 are not changed by it.
+
+12.1 Clocks and port budgets
+----------------------------
+
+The grade's clocks are given in the following table.
+
+.. table:: Clocks of the grade
+
+   ======  ============  ============  ==============================
+   Mode    core_clk      axi_clk       Case analysis
+   ======  ============  ============  ==============================
+   func    6.6665 ns     13.333 ns     scan_en = 0, test_mode = 0
+   shift   40 ns         40 ns         scan_en = 1, test_mode = 1
+   ======  ============  ============  ==============================
+
+The specification's limits are 6.667 and 13.333 ns. The constraints take
+core_clk half a picosecond shorter, so that axi_clk is exactly two core
+periods. With 6.667 and 13.333 ns the timer finds no common period of the two
+clocks and times the crossings against unrelated edges (-3.40 ns on the
+register handshake of release 1.1). The reset bound is one core period,
+6.6665 ns. Throughput stays at 2,100 cycles a path, 14.0 us at 150 MHz.
+
+The port budgets keep their values in ns, because the wire across the die and
+the neighbours' clock-to-output do not shrink with the clock. The time left
+inside the block is derived in the following table, with the setup
+uncertainty of 0.22 ns.
+
+.. table:: Port budgets of the grade
+
+   ===========================  =========================  =========  ==========
+   Path                         Derivation                 Budget     At 7.27 ns
+   ===========================  =========================  =========  ==========
+   west_* to first register     6.667 - 3.3 - 0.22         3.15 ns    3.75 ns
+   east register to east_*      6.667 - 4.7 - 0.22         1.75 ns    2.35 ns
+   east_ready to skid buffer    6.667 - 4.7 - 0.22         1.75 ns    2.35 ns
+   s_axi_* in and out           13.333 - 5.8 - 0.22        7.31 ns    8.52 ns
+   irq_done                     13.333 - 7.3 - 0.22        5.81 ns    7.02 ns
+   ===========================  =========================  =========  ==========
+
+Release 1.1's port paths have at least 0.12 ns left at 6.667 ns (east_ready),
+so the port structure of section 7.1 stands.
+
+12.2 SRAM read paths
+--------------------
+
+Each macro's read budget is taken from its own Liberty table at the load and
+input slew that it has in release 1.1, with the late derate, at the slow
+corner. The time left before the capture register is the period less the
+uncertainty and the derated clock-to-output. It must hold the wire from the
+pin, the capture register's setup (which grows with the slew at its D pin)
+and any clock offset between the macro and its capture registers. The
+figures are given in the following table, with release 1.1's layout timed
+at 6.6665 ns with sign-off's slow-corner parasitics.
+
+.. table:: Read budgets by macro, slow corner
+
+   ========  ===========  ===============  ========  ==========  ==========
+   Macro     Size         A_CLK to A_DOUT  Left      Setup of    Slack of
+                          with derate                capture     release
+                                                     register    1.1
+   ========  ===========  ===============  ========  ==========  ==========
+   u_bank0   256x48       5.594 ns         0.853 ns  0.353 ns    +0.336 ns
+   u_bank1   256x48       5.596 ns         0.851 ns  0.433 ns    +0.030 ns
+   u_bank2   256x48       5.572 ns         0.875 ns  0.392 ns    +0.141 ns
+   u_bank3   256x48       5.582 ns         0.865 ns  0.475 ns    -0.066 ns
+   u_result  64x64        5.463 ns         0.984 ns  0.498 ns    -0.082 ns
+   u_coeff0  256x64       5.509 ns         0.938 ns  0.399 ns    +0.229 ns
+   u_coeff1  256x64       5.462 ns         0.913 ns  0.502 ns    -0.039 ns
+   ========  ===========  ===============  ========  ==========  ==========
+
+The three misses have a slow D slew (0.62 ns on u_result's bit 49), where a
+small buffer drives a long wire to a capture register that is placed away
+from the pin, so setup alone takes half a nanosecond. The first fix is the
+new placement at the grade's clock, with the flow timed on sign-off's
+parasitics (section 12.5). Where a macro still misses after the tree is
+built, its clock is advanced as given in section 12.4.
+
+12.3 Paths between core_clk and axi_clk
+---------------------------------------
+
+Paths between the two clocks are timed at one core period and are not
+covered by the minimum-period figure of either clock. The axi_clk tree is
+small, and in release 1.1 its insertion delay is 0.60 ns against 1.47 ns for
+core_clk at the slow corner, so each core_clk to axi_clk path loses 0.86 ns
+and each axi_clk to core_clk path gains it. The trees are not balanced in
+the grade either. The difference is budgeted instead, because every crossing
+is a register of the handshake that sits next to its synchronizer or a
+register of the read data that is stable while it is taken. In release 1.1
+timed at 6.6665 ns the worst core_clk to axi_clk path has +2.16 ns and the
+worst axi_clk to core_clk path +3.26 ns at the slow corner, so either can
+take the 0.86 ns and the chip top's allowance between the two clock pins
+(integration notes, section 4) for setup as well as for hold. Both
+directions are reported on their own at both corners in the grade's records
+and integration notes.
+
+12.4 Release 1.1 at 6.667 ns
+----------------------------
+
+Release 1.1's minimum core period is 6.920 ns, so its worst path misses the
+grade by 0.25 ns. Timed at 6.6665 ns with sign-off's parasitics, 17 register
+endpoints miss, of three kinds. They are given in the following table with
+the fix for each kind and the time it must gain.
+
+.. table:: Misses of release 1.1 at 6.6665 ns
+
+   =======================================  =========  ========  ===============================================
+   Kind                                     Endpoints  Worst     Fix
+   =======================================  =========  ========  ===============================================
+   Register read-back into                  4          -0.137    New synthesis and placement at the grade's
+   u_regs.acknowledge_data (the ECO's                  ns        clock: the ECO placed the new read-back logic
+   read-back logic for bit 11 and the                            in filler sites away from its registers. Gain
+   address decode)                                               0.14 ns. A register stage in the read-back,
+                                                                 which the register handshake absorbs, only if
+                                                                 a path report shows that the layout cannot
+                                                                 close it.
+   SRAM A_DOUT to capture register          3          -0.082    Capture registers placed by the new flow at the
+   (u_result, u_bank3, u_coeff1)                       ns        grade's clock, timed on sign-off's parasitics.
+                                                                 Gain 0.08 ns. Then a clock advance per macro
+                                                                 where one still misses after the tree.
+   Ingest split from u_ingest.sample        10         -0.032    New synthesis and repair at the grade's clock
+   (fanout of sample bit 44 into the                   ns        (a register bit with a fanout of about 80).
+   split and remaining-count registers)                          Gain 0.03 ns.
+   =======================================  =========  ========  ===============================================
+
+Every other path of release 1.1 within 0.603 ns of its period has slack at
+6.6665 ns. Placed and routed anew at the grade's clock, synthesis and repair
+work on all of them.
+
+A clock advance takes a macro's A_CLK from the input of its own leaf buffer
+of the register tree rather than from its output, which moves the macro's
+clock earlier by that buffer's delay (0.15 to 0.19 ns at the slow corner).
+It is applied after the tree is built and before timing repair, only to a
+macro whose read path still misses by more than the repair can gain and
+whose A_MEN, A_WEN, A_ADDR and A_DIN setup slack exceeds the advance by
+0.3 ns. In release 1.1 these inputs have 1.9 ns or more at 6.6665 ns. The
+advance eases the macro's input hold at both corners. At the fast corner it
+is only about 0.43 of the slow corner's figure, and the read path's hold at
+the fast corner (a clock-to-output of about 2 ns) loses that much.
+
+12.5 Floorplan
+--------------
+
+The grade keeps release 1.1's die, core, macro places and orientations, pin
+sides and keep-outs. Its floorplan adds one keep-out of 14.4 um (two gcells)
+on the west end of u_result, from the top of u_coeff1 to the top of
+u_result's own keep-out. That end is where u_coeff1's port channel turns
+north into the gap column, and the faster logic of the grade carries more
+wires round it. The first global route of the grade left all its overflow
+in the two gcell columns there.
+
+12.6 Timing correlation
+-----------------------
+
+In release 1.1 the flow's own timer was 0.34 ns more optimistic than
+sign-off on the ECO's read-back path, against 0.07 ns on release 1.0's worst
+path. The cause is the parasitics. The flow timed its final layout with one
+nominal extraction and 2 ohm cuts. Sign-off extracts the layout itself, takes
+1.12 times that capacitance at the slow corner and the technology LEF's 20
+ohm for every cut. Its slow-corner capacitance is 6% above the flow's over
+the whole block, and 9 to 10% above it on the long, coupled nets of the
+read-back path. That path is eight stages of small cells driving such nets,
+so its delay follows their capacitance, while release 1.0's worst path (an
+SRAM read) is mostly the macro's own delay.
+
+The 514 register endpoints within 1 ns of the worst in release 1.1 were timed
+with the flow's extraction at three factors, with 20 ohm cuts, against
+sign-off's parasitics. The differences are given in the following table.
+
+.. table:: Flow extraction against sign-off, release 1.1, slow corner
+
+   =================  ============  ===============  ================
+   Capacitance        Mean          Most optimistic  Read-back path
+   factor             difference    endpoint         (sign-off +0.467)
+   =================  ============  ===============  ================
+   1.00               +0.054 ns     +0.330 ns        +0.783 ns
+   1.058              -0.003 ns     +0.171 ns        +0.572 ns
+   1.12               -0.070 ns     0.000 ns         +0.349 ns
+   =================  ============  ===============  ================
+
+A positive difference is a flow slack better than sign-off's. At 1.12 no
+endpoint times better in the flow than at sign-off. The grade's flow
+therefore estimates and extracts each corner with sign-off's factors (1.12
+for the slow corner, 0.88 for the fast one) and the LEF's cut resistance, so
+that its repair works against a bound of sign-off's slack that is about
+70 ps pessimistic on average. The gate at placement and at global route is
+5% of the period, a WNS no worse than -0.33 ns.
