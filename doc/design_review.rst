@@ -126,6 +126,84 @@ released layout (release 1.1). It is given in the following table.
                                                                                                                (runs/eco1.rst).
    ====  ========  ============================================  ============================================  ==============================
 
+1.2 The 150 MHz grade
+---------------------
+
+The grade's plan (design plan, section 12) was reviewed twice. The first
+review worked from the released design's figures before the section was
+written and found cases G1 to G4. In the second, two reviewers worked from
+the requirements and the plan alone, once the section and its fixes were
+written and before any layout work on the fixes, and found cases P1 to P10.
+The plan was then corrected. They are given in the
+following table.
+
+.. table:: Cases of the 150 MHz grade
+
+   ====  ========  ============================================  ============================================  ==============================
+   Case  Severity  Failing case                                  Fix                                           Covered by
+   ====  ========  ============================================  ============================================  ==============================
+   G1    high      Release 1.1's worst path is the STATUS        Misses of release 1.1 at 6.6665 ns listed by  The grade's first placed and
+                   read-back into acknowledge_data[11] at        kind with a fix each (plan, section 12.4):    routed run at 6.6665 ns
+                   +0.467 ns, -0.136 ns at 6.667 ns, not an      new synthesis and placement at the grade's    (runs/g150.rst, run A), and
+                   SRAM path. About 0.25 ns is quoted as         clock for the read-back and the ingest        its final record, which lists
+                   needed. Sign-off's +0.467 ns gives a          split, placement and repair on sign-off's     those endpoints again.
+                   minimum period of 6.803 ns; the 6.920 ns      parasitics for the SRAM reads. No RTL
+                   figure is not reproduced by the data.         change was needed.
+   G2    medium    The 256x48 banks are slower than the          Each macro budgeted from its own Liberty      Per-macro read-path slack in
+                   5.52 ns used for every macro: 5.59 to         table at its load and slew (plan, section     the plan (section 12.2) and in
+                   5.65 ns with the derate, leaving 0.80 to      12.2). A clock advance, if any, is sized per  the final record
+                   0.86 ns before a setup of about 0.33 ns.      macro from a timing run after the change.     (runs/g150.rst).
+   G3    medium    The minimum period covers paths within one    The difference is budgeted, not balanced.     core_clk to axi_clk and
+                   clock. The axi_clk tree is 0.86 ns shorter    Both directions are reported on their own,    axi_clk to core_clk setup and
+                   than core_clk's at the slow corner, so every  setup and hold, at both corners (plan,        hold at both corners in
+                   core_clk to axi_clk path loses 0.86 ns.       section 12.3).                                runs/g150.rst and the
+                                                                                                               integration notes.
+   G4    low       The reset bound is written as 7.27 ns in the  The grade's bound is one core period of the   The grade's sign-off figure
+                   constraints and would stay so in the grade.   grade, 6.6665 ns.                             max_delays_ns.
+   P1    high      The port budgets of section 12.1 leave out    Budgets count from the mean clock arrival at  Sign-off's port budgets and
+                   the tree. The east register's clock arrives   the port registers, as sign-off times them;   port skew on the grade, and
+                   at about 1.54 ns, so with its clock-to-Q      the plan now says so, and the integration     the hand-off models' check
+                   east_data is valid at about 1.99 ns against   notes give the insertion delays by which the  (make view-check RELEASE=2.0).
+                   a budget of 1.75 ns.                          top delivers the clocks early.
+   P2    medium    A clock advance by moving A_CLK above its     An advance is decided per macro from a        Not used: every read path met
+                   leaf buffer gains less than the buffer's      timing run after the change (read path,       after routing (per-macro table
+                   delay. A_CLK sees the slower slew of the net  input setup and hold at both corners, A_CLK   in runs/g150.rst).
+                   above: the 64x64's clock to A_DOUT grows by   slew, parent fanout). Plan section 12.4.
+                   up to 0.085 ns, so u_result gains 0.065 ns
+                   against a miss of 0.082 ns, and its A_ADDR
+                   hold rises by up to 0.26 ns.
+   P3    medium    Sign-off's factors on the flow's extraction,  Hold is repaired with margins of 0.1 ns in    Router and sign-off hold at
+                   which is about 6% above sign-off's own,       the flow's stages and 30 ps in the timing     the fast corner side by side
+                   bound setup but make hold optimistic by a     ECO (plan, section 12.7).                     in runs/g150.rst.
+                   few picoseconds (8 ps at the slow corner on
+                   an A_DIN path with two delay cells).
+   P4    low       Setup slack of the axi_clk to core_clk        Crossing hold is repaired like any path and   As G3.
+                   paths was used to cover their hold. A         reported per direction at both corners. The
+                   request register launched 0.86 ns before its  top's allowance must fit in that hold slack.
+                   capture clock needs delay cells.
+   P5    low       One delay cell on an SRAM address input       Two cells on each address input in the        Routed hold at both corners.
+                   leaves 31 ps at the slow corner before skew.  estimate (897 cells). The flow sizes the
+                                                                 repair from each pin's Liberty value.
+   P6    low       u_coeff1's read budget did not add up         Corrected.                                    Plan, section 12.2.
+                   (0.913 ns for 6.6665 - 0.22 - 5.462).
+   P7    low       The quoted minimum period of 6.920 ns does    The plan gives 6.803 ns from sign-off's       As G1.
+                   not match a worst slack of -0.137 ns at       +0.467 ns, with every endpoint that misses
+                   6.6665 ns (6.804 ns).                         at 6.6665 ns listed.
+   P8    medium    The gains of section 12.4 are in sign-off's   Decisions on a register stage or a clock      Router and sign-off slack of
+                   terms, but the flow times with factors that   advance are taken from sign-off's timing of   the ten worst paths side by
+                   start the read-back path at -0.25 ns, so a    the routed grade (plan, section 12.4).        side in runs/g150.rst.
+                   flow report alone would call for an RTL
+                   change on a path that sign-off passes.
+   P9    medium    The die is fixed and the grade had no area    Synthesis at 6.6665 ns measured before        Sign-off's utilization goal on
+                   budget. 53% of the core leaves 0.3% of the    layout (632,326 um2, 1% above release 1.1);   the grade.
+                   standard-cell area in hand, and faster        routed area held to the 51 to 55% goal
+                   synthesis, pessimistic repair and the new     (plan, section 12.5).
+                   keep-out all add area.
+   P10   low       A register stage in the read-back would       It would be a patch of its own on top of      Not used (runs/g150.rst).
+                   change the RTL that section 12 calls          ECO 1's, with its own bench runs and
+                   release 1.1's, and its equivalence check.     equivalence reference.
+   ====  ========  ============================================  ============================================  ==============================
+
 2. Requirements
 ===============
 

@@ -321,8 +321,10 @@ register. It is kept for the wire from the macro pin and for clock skew.
 
 The SRAM hold requirements at the slow corner are 0.85 ns on A_ADDR and 1.05
 to 1.09 ns on A_DIN, well above the clock-to-output of a register driving the
-pin. The repair is planned as two delay cells on each data input and one on
-each address, enable and write input, as given in the following table.
+pin. The repair is planned as two delay cells on each data and address
+input and one on each enable and write input, as given in the following
+table. One cell on an address input leaves 31 ps at the slow corner before
+any skew, which is too little.
 
 .. table:: Hold repair estimate
 
@@ -330,9 +332,9 @@ each address, enable and write input, as given in the following table.
    Inputs                    Count                 Cells per pin   Delay cells
    ========================  ====================  ==============  ===========
    A_DIN                     4 x 48 + 64 + 2 x 64  2               768
-   A_ADDR                    4 x 8 + 6 + 2 x 8     1               54
+   A_ADDR                    4 x 8 + 6 + 2 x 8     2               108
    A_MEN, A_WEN, A_REN       7 x 3                 1               21
-   total                                                           843
+   total                                                           897
    ========================  ====================  ==============  ===========
 
 The alternative is to advance the SRAM clocks against the registers that
@@ -660,8 +662,13 @@ uncertainty of 0.22 ns.
    irq_done                     13.333 - 7.3 - 0.22        5.81 ns    7.02 ns
    ===========================  =========================  =========  ==========
 
-Release 1.1's port paths have at least 0.12 ns left at 6.667 ns (east_ready),
-so the port structure of section 7.1 stands.
+Port budgets count from the mean clock arrival at the registers of each
+interface, as sign-off times them, so the tree's insertion delay is not
+charged to the port. The chip top must deliver core_clk and axi_clk to the
+block's pins early by the insertion delays given in the integration notes,
+and the top's own timing of the hand-off models holds it to that. Counted
+this way, release 1.1's port paths have at least 0.12 ns left at 6.667 ns
+(east_ready), so the port structure of section 7.1 stands.
 
 12.2 SRAM read paths
 --------------------
@@ -688,14 +695,14 @@ at 6.6665 ns with sign-off's slow-corner parasitics.
    u_bank3   256x48       5.582 ns         0.865 ns  0.475 ns    -0.066 ns
    u_result  64x64        5.463 ns         0.984 ns  0.498 ns    -0.082 ns
    u_coeff0  256x64       5.509 ns         0.938 ns  0.399 ns    +0.229 ns
-   u_coeff1  256x64       5.462 ns         0.913 ns  0.502 ns    -0.039 ns
+   u_coeff1  256x64       5.462 ns         0.985 ns  0.502 ns    -0.039 ns
    ========  ===========  ===============  ========  ==========  ==========
 
 The three misses have a slow D slew (0.62 ns on u_result's bit 49), where a
 small buffer drives a long wire to a capture register that is placed away
 from the pin, so setup alone takes half a nanosecond. The first fix is the
 new placement at the grade's clock, with the flow timed on sign-off's
-parasitics (section 12.5). Where a macro still misses after the tree is
+parasitics (section 12.7). Where a macro still misses after the tree is
 built, its clock is advanced as given in section 12.4.
 
 12.3 Paths between core_clk and axi_clk
@@ -712,15 +719,20 @@ register of the read data that is stable while it is taken. In release 1.1
 timed at 6.6665 ns the worst core_clk to axi_clk path has +2.16 ns and the
 worst axi_clk to core_clk path +3.26 ns at the slow corner, so either can
 take the 0.86 ns and the chip top's allowance between the two clock pins
-(integration notes, section 4) for setup as well as for hold. Both
-directions are reported on their own at both corners in the grade's records
-and integration notes.
+(integration notes, section 4) for setup. Setup slack does not cover hold.
+An axi_clk to core_clk path launches 0.86 ns before its capture clock
+arrives, so its hold is repaired with delay cells like any other path, at
+both corners, and the top's allowance must fit in the hold slack that the
+records give for that direction. Both directions are reported on their own,
+for setup and hold at both corners, in the grade's records and integration
+notes.
 
 12.4 Release 1.1 at 6.667 ns
 ----------------------------
 
-Release 1.1's minimum core period is 6.920 ns, so its worst path misses the
-grade by 0.25 ns. Timed at 6.6665 ns with sign-off's parasitics, 17 register
+Release 1.1's worst setup slack at sign-off is +0.467 ns at 7.27 ns, a
+minimum core period of 6.803 ns, so its worst path misses the grade by
+0.137 ns. Timed at 6.6665 ns with sign-off's parasitics, 17 register
 endpoints miss, of three kinds. They are given in the following table with
 the fix for each kind and the time it must gain.
 
@@ -745,22 +757,41 @@ the fix for each kind and the time it must gain.
    split and remaining-count registers)                          Gain 0.03 ns.
    =======================================  =========  ========  ===============================================
 
-Every other path of release 1.1 within 0.603 ns of its period has slack at
-6.6665 ns. Placed and routed anew at the grade's clock, synthesis and repair
-work on all of them.
+These are all the paths of release 1.1 within 0.6035 ns of its 7.27 ns
+period. The gains are in sign-off's terms. The grade's flow times with the
+pessimistic factors of section 12.7, in which the read-back path starts at
+-0.25 ns, so a decision on a register stage or a clock advance is taken from
+sign-off's timing of the routed grade, never from the flow's report alone.
+A register stage would change release 1.1's RTL, so it would be a patch of
+its own on top of ECO 1's, with its own testbench runs and equivalence
+reference.
 
 A clock advance takes a macro's A_CLK from the input of its own leaf buffer
 of the register tree rather than from its output, which moves the macro's
-clock earlier by that buffer's delay (0.15 to 0.19 ns at the slow corner).
-It is applied after the tree is built and before timing repair, only to a
-macro whose read path still misses by more than the repair can gain and
-whose A_MEN, A_WEN, A_ADDR and A_DIN setup slack exceeds the advance by
-0.3 ns. In release 1.1 these inputs have 1.9 ns or more at 6.6665 ns. The
-advance eases the macro's input hold at both corners. At the fast corner it
-is only about 0.43 of the slow corner's figure, and the read path's hold at
-the fast corner (a clock-to-output of about 2 ns) loses that much.
+clock earlier by up to that buffer's delay (0.15 to 0.19 ns at the slow
+corner). The gain is less than the buffer's delay, because A_CLK then sees
+the slower slew of the net above, which lengthens the macro's clock to
+A_DOUT (by 0.04 to 0.09 ns on the 64x64 between 0.19 and 0.35 ns of slew)
+and raises its input hold, and the pin adds a load to a net that the fanout
+limit of 8 already binds. An advance is therefore decided per macro from a
+timing run after the change, which must show the read path, the input setup
+and hold at both corners, the A_CLK slew and the parent net's fanout. It is
+used only for a macro whose read path still misses after the tree and the
+repair. At the fast corner the advance is only about 0.43 of the slow
+corner's figure.
 
-12.5 Floorplan
+12.5 Area
+---------
+
+The die is fixed, so the grade must fit release 1.1's core at the
+specification's utilization. Synthesis at 6.6665 ns gives 41,815 cells and
+632,326 um2 of standard cells, 1% above release 1.1's synthesis at 7.27 ns.
+The placed and routed area is measured in the grade's run records and held
+to the project's utilization goal of 51 to 55% at sign-off, the same goal as
+release 1.1's (53.0%). A grade that needs more would need a new outline,
+which the chip top cannot take, so its RTL would be changed instead.
+
+12.6 Floorplan
 --------------
 
 The grade keeps release 1.1's die, core, macro places and orientations, pin
@@ -771,7 +802,7 @@ north into the gap column, and the faster logic of the grade carries more
 wires round it. The first global route of the grade left all its overflow
 in the two gcell columns there.
 
-12.6 Timing correlation
+12.7 Timing correlation
 -----------------------
 
 In release 1.1 the flow's own timer was 0.34 ns more optimistic than
@@ -801,7 +832,11 @@ sign-off's parasitics. The differences are given in the following table.
    =================  ============  ===============  ================
 
 A positive difference is a flow slack better than sign-off's. At 1.12 no
-endpoint times better in the flow than at sign-off. The grade's flow
+endpoint times better in the flow than at sign-off. The same factors make
+the flow's hold a few picoseconds better than sign-off's, because the flow's
+own extraction is about 6% above sign-off's before either factor. Hold is
+therefore repaired with a margin, 0.1 ns in the flow's stages and 30 ps in
+the timing ECO on the routed database. The grade's flow
 therefore estimates and extracts each corner with sign-off's factors (1.12
 for the slow corner, 0.88 for the fast one) and the LEF's cut resistance, so
 that its repair works against a bound of sign-off's slack that is about
