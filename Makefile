@@ -48,13 +48,18 @@ help:
 	@echo "make eco-layout        ECO 1 on the routed 1.0 database, to GDS"
 	@echo "make eco-equiv         equivalence of the ECO's netlist with the patched RTL"
 	@echo "make eco-tests-fail    the ECO's bench on the 1.0 RTL, which must fail"
-	@echo "make handoff           views of release 1.1 for the chip top (RELEASE=1.0 for 1.0)"
+	@echo "make handoff           views of release 1.1 for the chip top (RELEASE=1.0 or 2.0)"
 	@echo "make view-check        hand-off views against the RTL ports and flat timing"
 	@echo "make view-check-fail   the view check on a damaged LEF and model, which must fail"
 	@echo "make clock-figures     clock insertion delays and port-register skew, both corners"
 	@echo "make readme-picture    labelled layout picture for the README"
 	@echo "make eco-picture       layout with the ECO's cells marked"
-	@echo "make signoff           full sign-off of release 1.0 and of ECO 1"
+	@echo "make g150-src          design file of the 150 MHz grade"
+	@echo "make g150-synth        synthesis of the grade at 6.667 ns"
+	@echo "make g150-place        the grade's floorplan and placement"
+	@echo "make g150-final        the grade's layout to GDS, with its timing ECO"
+	@echo "make g150-equiv        equivalence of the grade's routed netlist with its RTL"
+	@echo "make signoff           full sign-off of release 1.0, ECO 1 and the grade"
 	@echo "make ci                every CI step, in order"
 
 # -----------------------------------------------------------------------------
@@ -159,6 +164,15 @@ FLOW_STAMPS  := $(FLOW_DIR)/stamps
 FLOW_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/base
 FLOW_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/base
 FLOW_LOGS    := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/base
+
+# The 150 MHz grade's flow variant, whose stages stand further below
+G150_DIR      := build/g150
+G150_VARIANT  := g150
+G150_SDC      := constraints/$(TOP)_150.sdc
+G150_RESULTS  := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(G150_VARIANT)
+G150_REPORTS  := $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/$(G150_VARIANT)
+G150_LOGS     := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/$(G150_VARIANT)
+G150_STAMPS   := $(FLOW_DIR)/stamps/$(G150_VARIANT)
 
 FLOW = env $(FLOW_TOOL) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
@@ -506,6 +520,7 @@ RELEASE_STAMP    = $(if $(RELEASE_BASE),$(FLOW_STAMPS)/final.done,\
                      $(if $(RELEASE_GRADE),$(G150_STAMPS)/final.done,$(FLOW_STAMPS)/eco1.done))
 RELEASE_DEF      = $(RELEASE_RESULTS)/6_final.def
 RELEASE_SDC      = $(if $(RELEASE_GRADE),$(G150_SDC),$(SDC))
+RELEASE_DESIGN   = $(if $(RELEASE_GRADE),$(G150_DIR)/design.json,design.json)
 RELEASE_RTL      = $(if $(RELEASE_BASE),$(RTL),$(addprefix $(ECO_SRC)/,$(filter-out $(ECO_SRC)/%,$(RTL))) \
                      $(filter $(ECO_SRC)/%,$(RTL)))
 
@@ -655,7 +670,7 @@ view_corner = --corner $(1) $(3) $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_$(1)).sp
                 $(HANDOFF_KIT)/lib/sg13g2_stdcell_$(HANDOFF_CORNER_$(1)).lib \
                 $(foreach macro,$(MACROS),$(HANDOFF_SRAMS)/$(macro)_$(2).lib)
 
-VIEW_CHECK_ARGS = --top $(TOP) --rtl $(RELEASE_RTL) --rtl-models $(SRAM_MODELS) $(CELL_MODELS) \
+VIEW_CHECK_ARGS = --top $(TOP) --design $(RELEASE_DESIGN) --rtl $(RELEASE_RTL) --rtl-models $(SRAM_MODELS) $(CELL_MODELS) \
   --tech-lef $(HANDOFF_KIT)/lef/sg13g2_tech.lef --def $(RELEASE_DEF) \
   --netlist $(HANDOFF_DIR)/$(TOP).v --timing-netlist $(HANDOFF_DIR)/$(TOP)_timing.v \
   --sdc func $(HANDOFF_DIR)/$(TOP)_func.sdc --sdc shift $(HANDOFF_DIR)/$(TOP)_shift.sdc \
@@ -669,7 +684,7 @@ view-check: $(VIEW_CHECK_DIR)/passed
 
 $(VIEW_CHECK_DIR)/inputs.hash: $(HANDOFF_DIR)/written FORCE
 	$(call stamp,$(filter-out %.gds,$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))) $(RELEASE_DEF) $(RELEASE_RTL) \
-	  scripts/check_views.py scripts/check_views.tcl,$(VIEW_TOLERANCE))
+	  $(RELEASE_DESIGN) scripts/check_views.py scripts/check_views.tcl,$(VIEW_TOLERANCE))
 
 $(VIEW_CHECK_DIR)/passed: $(VIEW_CHECK_DIR)/inputs.hash
 	rm -f $@
@@ -822,18 +837,11 @@ $(EQUIV_DIR)/eco1/passed: $(EQUIV_DIR)/eco1/inputs.hash
 # with its own clocks and constraints, laid out anew in a flow variant of its
 # own on the same floorplan scripts. Its design file is the ECO's with the
 # grade's periods, which the bench takes as its clock.
-G150_DIR      := build/g150
-G150_VARIANT  := g150
-G150_SDC      := constraints/xte_150.sdc
 G150_DESIGN   := $(G150_DIR)/design.json
 G150_PATCHES  ?=
 G150_MAKE      = $(MAKE) --no-print-directory DESIGN_JSON=$(G150_DESIGN) SDC=$(G150_SDC)
 G150_SYNTH    := $(G150_DIR)/synth/$(TOP).v
 G150_INPUTS   := $(FLOW_DIR)/inputs-$(G150_VARIANT)
-G150_RESULTS  := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(G150_VARIANT)
-G150_REPORTS  := $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/$(G150_VARIANT)
-G150_LOGS     := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/$(G150_VARIANT)
-G150_STAMPS   := $(FLOW_STAMPS)/$(G150_VARIANT)
 
 .PHONY: g150-src g150-sim g150-synth g150-place g150-check-floorplan g150-early g150-equiv-place \
         g150-cts g150-route g150-eco g150-final g150-equiv
@@ -866,8 +874,9 @@ g150-synth: $(G150_DIR)/src.done
 G150_RUN = FLOW_VARIANT=$(G150_VARIANT) SYNTH_NETLIST_FILES=$(CURDIR)/$(G150_INPUTS)/$(TOP).v \
            SDC_FILE=$(CURDIR)/$(G150_SDC) LAYER_PARASITICS_FILE=$(CURDIR)/flow/corner_rc.tcl \
            CORNER_RC_SCALE="slow 1.12 fast 0.88" POST_DETAIL_PLACE_TCL=$(CURDIR)/flow/corner_place_repair.tcl \
-           POST_FLOORPLAN_TCL=$(CURDIR)/flow/floorplan_g150.tcl
-G150_COMMON := flow/config.mk flow/common.tcl flow/corner_rc.tcl flow/corner_place_repair.tcl flow/floorplan_g150.tcl $(G150_SDC) /opt/signoff/sdc.tcl tools/tools.mk
+           POST_FLOORPLAN_TCL=$(CURDIR)/flow/floorplan_g150.tcl POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/global_place_g150.tcl
+G150_COMMON := flow/config.mk flow/common.tcl flow/corner_rc.tcl flow/corner_place_repair.tcl flow/floorplan_g150.tcl \
+               flow/global_place_g150.tcl $(G150_SDC) /opt/signoff/sdc.tcl tools/tools.mk
 
 g150-place: $(G150_STAMPS)/place.done
 
@@ -1092,7 +1101,11 @@ eco-tests-fail:
 # CI
 # -----------------------------------------------------------------------------
 
-CI_STEPS := signoff-ci signoff-ci-eco1 eco-tests-fail lint test-model cases-check sim-4state synth reset-xcheck equiv $(CI_FLOW_STEPS) checks-fail
+# The grade's flow runs through placement, as release 1.0's does
+CI_G150_STEPS ?= g150-place g150-check-floorplan g150-early g150-equiv-place
+
+CI_STEPS := signoff-ci signoff-ci-eco1 signoff-ci-g150 eco-tests-fail lint test-model cases-check sim-4state synth \
+            reset-xcheck equiv $(CI_FLOW_STEPS) $(CI_G150_STEPS) checks-fail
 CI_DIR   := build/ci
 
 # Every step runs, in order, with its time. A later step that needs a failed

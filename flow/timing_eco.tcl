@@ -28,9 +28,11 @@ foreach inst [$::block getInsts] {
 
 global_route -start_incremental
 
-# Sizing and buffering alone, without new logic, on the failing paths
+# Sizing and buffering alone, without new logic, on the failing paths. The
+# flow's corner parasitics make hold a few picoseconds better than sign-off
+# sees it, so hold keeps a margin of 30 ps.
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin 0.02 -skip_pin_swap -verbose
+repair_timing -hold -hold_margin 0.03 -skip_pin_swap -verbose
 detailed_placement
 check_placement -verbose
 
@@ -58,6 +60,12 @@ dict for {name net} $touched {
 }
 puts "Timing ECO: $changed cells changed or moved, [dict size $touched] nets to route again"
 
+# Markers of the routed design's own global route would stand in this
+# route's report, so they are removed first
+set category [$::block findMarkerCategory "Global route"]
+if { $category != "NULL" } {
+  odb::dbMarkerCategory_destroy $category
+}
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 if { [file exists $reports/eco_congestion.rpt]
      && [regexp -nocase {violation type} [exec cat $reports/eco_congestion.rpt]] } {

@@ -477,8 +477,11 @@ def main():
             compare_ports(report, f"netlist {Path(netlist).name}", expected, found)
             clocks = {words[1]: float(words[2]) for words in views if words[0] == "SDC_CLOCK"}
             if mode == "func":
-                good = clocks == periods
-                detail = f"clocks {clocks}, design.json {periods}"
+                # A period may sit up to 1 ps inside the design's, as the
+                # grade's does to keep axi_clk at exactly two core periods
+                good = set(clocks) == set(periods) and all(
+                    0.0 <= periods[clock] - clocks[clock] < 0.001 for clock in clocks)
+                detail = f"clocks {clocks}, design file {periods}"
             else:
                 good = set(clocks) == set(periods)
                 detail = f"clocks {clocks}"
