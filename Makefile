@@ -54,6 +54,7 @@ help:
 	@echo "make clock-figures     clock insertion delays and port-register skew, both corners"
 	@echo "make readme-picture    labelled layout picture for the README"
 	@echo "make eco-picture       layout with the ECO's cells marked"
+	@echo "make g150-picture      the grade's routed layout"
 	@echo "make g150-src          design file of the 150 MHz grade"
 	@echo "make g150-synth        synthesis of the grade at 6.667 ns"
 	@echo "make g150-place        the grade's floorplan and placement"
@@ -567,6 +568,17 @@ readme-picture:
 	$(PYTHON) scripts/readme_picture.py --def $(RELEASE_DEF) --lefs $(KIT_LEFS) --macros $(MACROS) \
 	  --out $(README_PICTURE)
 	cp $(README_PICTURE) doc/images/xte_layout.png
+
+# The grade's routed layout for its run record, drawn as the README picture.
+# Its copy in doc/images is committed.
+G150_PICTURE := $(G150_DIR)/g150_layout.png
+
+.PHONY: g150-picture
+
+g150-picture: $(G150_STAMPS)/final.done
+	$(PYTHON) scripts/readme_picture.py --def $(G150_FINAL_DEF) --lefs $(KIT_LEFS) --macros $(MACROS) \
+	  --out $(G150_PICTURE)
+	cp $(G150_PICTURE) doc/images/g150_layout.png
 
 # The ECO's layout with its new cells marked in white and the removed ones in
 # red, for its run record. Its copy in doc/images is committed.
