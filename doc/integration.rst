@@ -14,7 +14,8 @@ given in the XTE interface specification. These notes give what the chip
 top level must provide to the block and what it receives with it. The
 measured figures of sections 1 to 7 come from the release 1.0 run. Release
 1.1 is an ECO on that layout, and section 10 gives what it changed for the
-top, with the figures of its own run.
+top, with the figures of its own run. Release 2.0, the 150 MHz grade, is a
+new layout of release 1.1, and section 11 gives its figures.
 
 1. Block
 ========
@@ -373,3 +374,154 @@ other interfaces' spreads are unchanged. The port budgets, the reset bound, the 
 unchanged. The views of release 1.1 passed the view check with the same
 worst differences as those of 1.0 (-41.3 ps at the slow corner and -16.3 ps
 at the fast one, 140 of 140 items).
+
+11. The 150 MHz grade, release 2.0
+==================================
+
+Release 2.0 is the 150 MHz grade of the block: release 1.1's function,
+ports, pins, memories and outline, laid out anew at core_clk 150 MHz and
+axi_clk 75 MHz (design plan, section 12). Its views are built by
+``make handoff RELEASE=2.0`` into build/handoff-2.0, beside those of
+release 1.1, and passed the view check (140 of 140 items, worst model
+differences -41.1 ps at the slow corner and -16.3 ps at the fast one). The
+figures of this section come from the grade's run E (runs/g150.rst) and its
+sign-off.
+
+11.1 Clocks
+-----------
+
+The clocks are given in the following table. The constraints take core_clk
+at 6.6665 ns, half a picosecond inside 150 MHz, so that axi_clk is exactly
+two core periods. The top's divider must keep the rising edges coincident,
+as in release 1.1.
+
+.. table:: Clocks of the grade
+
+   ==========  =========================  ==================
+   Pin         Functional mode            Scan shift mode
+   ==========  =========================  ==================
+   core_clk    150 MHz (6.6665 ns)        25 MHz (40 ns)
+   axi_clk     75 MHz (13.333 ns)         25 MHz (40 ns)
+   ==========  =========================  ==================
+
+The insertion delays from each clock pin, from ``make clock-figures
+RELEASE=2.0``, are given in the following table.
+
+.. table:: Insertion delay of the grade
+
+   ======  ========  ===========  =====  =========  =========  =========
+   Corner  Clock     Sinks        Count  Min (ns)   Mean (ns)  Max (ns)
+   ======  ========  ===========  =====  =========  =========  =========
+   slow    core_clk  flops        5,682  1.457      1.551      1.612
+   slow    core_clk  SRAM clocks  7      1.397      1.416      1.460
+   slow    axi_clk   flops        98     0.640      0.643      0.648
+   fast    core_clk  flops        5,682  0.673      0.710      0.744
+   fast    core_clk  SRAM clocks  7      0.639      0.657      0.717
+   fast    axi_clk   flops        98     0.301      0.308      0.311
+   ======  ========  ===========  =====  =========  =========  =========
+
+The axi_clk tree is 0.91 ns shorter than that of core_clk at the slow corner
+and 0.40 ns shorter at the fast one. The difference is not balanced but is
+in the timing of every path between the two clocks, whose worst slack in
+each direction is given in the following table (register to register,
+router's timer on sign-off's parasitics).
+
+.. table:: Paths between the clocks
+
+   ======================  ==========  ==========  ==========  ==========
+   Direction               Setup slow  Hold slow   Setup fast  Hold fast
+   ======================  ==========  ==========  ==========  ==========
+   core_clk to axi_clk     +2.826 ns   +1.701 ns   +4.994 ns   +0.642 ns
+   axi_clk to core_clk     +3.032 ns   +0.477 ns   +5.069 ns   +0.172 ns
+   ======================  ==========  ==========  ==========  ==========
+
+Skew between the two clock pins counts in full against these paths. The
+grade takes core_clk up to 0.17 ns later than axi_clk (axi_clk to core_clk
+hold at the fast corner) and axi_clk up to 0.64 ns later than core_clk
+(core_clk to axi_clk hold at the fast corner). Skew inside one clock does
+not touch them. The spread of the clock arrival at each interface's port
+registers is given in the following table.
+
+.. table:: Clock spread at the port registers of the grade
+
+   =========  ========  =========  ==================  ==================
+   Interface  Clock     Registers  Slow, spread (ns)   Fast, spread (ns)
+   =========  ========  =========  ==================  ==================
+   west       core_clk  51         0.043               0.037
+   east       core_clk  56         0.037               0.014
+   AXI        axi_clk   92         0.006               0.008
+   scan       core_clk  14         0.110               0.052
+   scan       axi_clk   2          0.002               0.000
+   =========  ========  =========  ==================  ==================
+
+11.2 Port budgets
+-----------------
+
+The port budgets of section 4 hold unchanged in ns, counted from the mean
+clock arrival at each interface's registers. The slack of each interface at
+the slow corner, from flat timing of the routed grade in the view check, is
+given in the following table.
+
+.. table:: Port slack of the grade, slow corner
+
+   ==============================  ========  ===========  ==========
+   Ports                           Clock     Top budget   Slack
+   ==============================  ========  ===========  ==========
+   west_valid, west_data           core_clk  3.3 ns       +0.692 ns
+   west_ready                      core_clk  3.3 ns       +1.604 ns
+   east_data, east_valid           core_clk  4.7 ns       +1.046 ns
+   east_ready                      core_clk  4.7 ns       +0.141 ns
+   s_axi_* inputs                  axi_clk   5.8 ns       +6.399 ns
+   s_axi_* outputs                 axi_clk   5.8 ns       +6.696 ns
+   irq_done                        axi_clk   7.3 ns       +5.301 ns
+   scan_in                         core_clk  2.0 ns       +3.455 ns
+   scan_out                        core_clk  2.0 ns       +3.178 ns
+   ==============================  ========  ===========  ==========
+
+The reset pins are bounded to one core period of the grade (6.6665 ns) from
+the pin to every register that they reach.
+
+11.3 Power and supply
+---------------------
+
+The sign-off of the grade gives 37.06 mW at the typical corner on the
+sustained run, with the bench's core_clk at 6.668 ns (its 1 ps step above
+6.6665 ns). The static IR drop inside the block, fed at the TopMetal2 supply
+pins, is 0.071% on VDD and 0.074% on VSS, against a limit of 3% a rail. That
+is the block's share alone, and the drop in the top-level grid adds to it.
+The supply pins, the abstract's antenna figures and the density of the fill
+are as given in section 6.
+
+11.4 Changes for the top
+------------------------
+
+The changes that the top sees against release 1.1 are given in the following
+table.
+
+.. table:: Release 2.0 against release 1.1
+
+   ============================  =======================  =======================
+   Item                          Release 1.1              Release 2.0
+   ============================  =======================  =======================
+   core_clk, axi_clk             7.27 ns, 14.54 ns        6.6665 ns, 13.333 ns
+   reset bound                   7.27 ns                  6.6665 ns
+   standard cells, routed        48,929                   49,893
+   cell area                     783,160 um2              799,328 um2
+   scan chains, core_clk         809, 817, 809, 810,      811, 812, 812, 811,
+                                 809, 818, 810            812, 812, 812
+   core_clk flops, slow corner   1.382 / 1.468 / 1.529    1.457 / 1.551 / 1.612
+   (min / mean / max, ns)
+   axi_clk flops, slow corner    0.597 / 0.603 / 0.605    0.640 / 0.643 / 0.648
+   setup slack, slow corner      +0.467 ns                +0.209 ns
+   hold slack, fast corner       +0.042 ns                +0.087 ns
+   power, sustained run          33.78 mW                 37.06 mW
+   static IR drop                0.091%                   0.074%
+   ============================  =======================  =======================
+
+The pins, pin order, supply pins, outline and abstract are those of release
+1.1. The layout is new, so the scan chain order and every instance name come
+from the grade's routed netlist, and the top must take its test program, its
+clock latencies and its timing views from release 2.0 alone. The insertion
+delay of core_clk is 0.08 ns longer at the slow corner, and the top must
+start core_clk that much earlier than for release 1.1 to keep the same port
+timing.
