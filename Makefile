@@ -477,8 +477,8 @@ $(RESET_DIR)/passed: $(RESET_DIR)/inputs.hash
 # -----------------------------------------------------------------------------
 
 # Each of the project's own checks must fail on a damaged input: a cut scan
-# chain, an output whose reset is broken, a die off the frozen outline and a
-# global route with congestion left.
+# chain, an output whose reset is broken, a die off the frozen outline, a
+# global route with congestion left and a placement beyond its gate.
 FAIL_DIR := build/checks-fail
 
 # expect_fail(name, command): passes only where the command fails
@@ -504,6 +504,9 @@ checks-fail: $(FLOW_STAMPS)/place.done $(SYNTH_NETLIST)
 	printf 'Routed nets: 10\n' > $(FAIL_DIR)/route/grt.log
 	$(call expect_fail,route-congestion,$(PYTHON) scripts/check_route.py global $(FAIL_DIR)/route/grt_summary.txt \
 	  $(FAIL_DIR)/route/grt.log)
+	printf 'Placed timing at the slow corner\nworst slack max -0.341\n' > $(FAIL_DIR)/route/placed_timing.rpt
+	$(call expect_fail,placement-gate,$(PYTHON) scripts/check_route.py placed $(FAIL_DIR)/route/placed_timing.rpt \
+	  --setup-limit -0.33)
 
 # -----------------------------------------------------------------------------
 # Clock figures for the top
@@ -887,6 +890,9 @@ G150_RUN = FLOW_VARIANT=$(G150_VARIANT) SYNTH_NETLIST_FILES=$(CURDIR)/$(G150_INP
            SDC_FILE=$(CURDIR)/$(G150_SDC) LAYER_PARASITICS_FILE=$(CURDIR)/flow/corner_rc.tcl \
            CORNER_RC_SCALE="slow 1.12 fast 0.88" POST_DETAIL_PLACE_TCL=$(CURDIR)/flow/corner_place_repair.tcl \
            POST_FLOORPLAN_TCL=$(CURDIR)/flow/floorplan_g150.tcl POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/global_place_g150.tcl
+# The grade's gates at placement and at global route are 5% of its period
+G150_ROUTE_LIMIT := --setup-limit -0.33
+
 G150_COMMON := flow/config.mk flow/common.tcl flow/corner_rc.tcl flow/corner_place_repair.tcl flow/floorplan_g150.tcl \
                flow/global_place_g150.tcl $(G150_SDC) /opt/signoff/sdc.tcl tools/tools.mk
 
@@ -906,6 +912,7 @@ $(G150_STAMPS)/place.done: $(G150_STAMPS)/place.hash
 	  $(FLOW_DIR)/g150_place.log)
 	$(call flow_run,$(G150_RUN) run RUN_SCRIPT=$(CURDIR)/flow/placed.tcl RUN_LOG_NAME_STEM=3_6_placed,\
 	  $(FLOW_DIR)/g150_placed.log)
+	$(PYTHON) scripts/check_route.py placed $(G150_REPORTS)/3_placed_timing.rpt $(G150_ROUTE_LIMIT)
 	touch $@
 
 g150-check-floorplan: $(G150_STAMPS)/place.done
@@ -936,9 +943,6 @@ $(G150_STAMPS)/cts.done: $(G150_STAMPS)/cts.hash
 	$(call flow_run,$(G150_RUN) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=4_2_cts_report \
 	  STAGE_DB=4_cts.odb STAGE_SDC=4_cts.sdc STAGE_NAME=cts,$(FLOW_DIR)/g150_cts_report.log)
 	touch $@
-
-# The grade's route gate is 5% of its period
-G150_ROUTE_LIMIT := --setup-limit -0.33
 
 g150-route: $(G150_STAMPS)/route.done
 

@@ -173,7 +173,7 @@ following table.
                    against a miss of 0.082 ns, and its A_ADDR
                    hold rises by up to 0.26 ns.
    P3    medium    Sign-off's factors on the flow's extraction,  Hold is repaired with margins of 0.1 ns in    Router and sign-off hold at
-                   which is about 6% above sign-off's own,       the flow's stages and 30 ps in the timing     the fast corner side by side
+                   which is about 6% above sign-off's own,       the flow's stages and 40 ps in the timing     the fast corner side by side
                    bound setup but make hold optimistic by a     ECO (plan, section 12.7).                     in runs/g150.rst.
                    few picoseconds (8 ps at the slow corner on
                    an A_DIN path with two delay cells).

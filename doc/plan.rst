@@ -835,8 +835,10 @@ A positive difference is a flow slack better than sign-off's. At 1.12 no
 endpoint times better in the flow than at sign-off. The same factors make
 the flow's hold a few picoseconds better than sign-off's, because the flow's
 own extraction is about 6% above sign-off's before either factor. Hold is
-therefore repaired with a margin, 0.1 ns in the flow's stages and 30 ps in
-the timing ECO on the routed database. The grade's flow
+therefore repaired with a margin, 0.1 ns in the flow's stages and 40 ps in
+the timing ECO on the routed database, which covers the 36 ps by which the
+flow's hold at the fast corner was better than sign-off's on run E of the
+grade. The grade's flow
 therefore estimates and extracts each corner with sign-off's factors (1.12
 for the slow corner, 0.88 for the fast one) and the LEF's cut resistance, so
 that its repair works against a bound of sign-off's slack that is about

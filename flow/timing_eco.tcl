@@ -29,10 +29,10 @@ foreach inst [$::block getInsts] {
 global_route -start_incremental
 
 # Sizing and buffering alone, without new logic, on the failing paths. The
-# flow's corner parasitics make hold a few picoseconds better than sign-off
-# sees it, so hold keeps a margin of 30 ps.
+# flow's corner parasitics made hold up to 36 ps better than sign-off saw it
+# at the fast corner (run E), so hold keeps a margin of 40 ps.
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin 0.03 -skip_pin_swap -verbose
+repair_timing -hold -hold_margin 0.04 -skip_pin_swap -verbose
 detailed_placement
 check_placement -verbose
 
@@ -75,7 +75,7 @@ if { [file exists $reports/eco_congestion.rpt]
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
 check_antennas -report_file $reports/eco_antennas.log
 
-set file [open $reports/eco_summary.txt w]
+set file [open $reports/timing_eco.txt w]
 puts $file [format "%-24s %d" cells_changed $changed]
 puts $file [format "%-24s %d" nets_rerouted [dict size $touched]]
 dict for {name value} $before {

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# check_route.py : global route gate and detailed route result
+# check_route.py : placement and global route gates, detailed route result
 # =============================================================================
 
 import argparse
@@ -59,6 +59,18 @@ def check_global(summary_path, log_path, setup_limit):
     return problems
 
 
+def check_placed(report_path, setup_limit):
+    problems = []
+    match = re.search(r"^worst slack max (\S+)", Path(report_path).read_text(), re.M)
+    if not match:
+        return [f"{report_path} holds no worst slack"]
+    value = float(match.group(1))
+    print(f"placement: setup WNS slow {value:+.3f} ns (limit {setup_limit:+.2f})")
+    if value < setup_limit:
+        problems.append(f"setup WNS at placement {value:+.3f} ns")
+    return problems
+
+
 def check_detail(log_path, drc_path):
     problems = []
     log = Path(log_path).read_text()
@@ -82,14 +94,18 @@ def check_detail(log_path, drc_path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("stage", choices=["global", "detail"])
-    parser.add_argument("first", help="summary (global) or log (detail)")
-    parser.add_argument("second", help="log (global) or violation report (detail)")
+    parser.add_argument("stage", choices=["placed", "global", "detail"])
+    parser.add_argument("first", help="timing report (placed), summary (global) or log (detail)")
+    parser.add_argument("second", nargs="?", help="log (global) or violation report (detail)")
     parser.add_argument("--setup-limit", type=float, default=SETUP_WNS_LIMIT_NS)
     args = parser.parse_args()
 
     try:
-        if args.stage == "global":
+        if args.stage == "placed":
+            problems = check_placed(args.first, args.setup_limit)
+        elif args.second is None:
+            problems = [f"the {args.stage} check needs two files"]
+        elif args.stage == "global":
             problems = check_global(args.first, args.second, args.setup_limit)
         else:
             problems = check_detail(args.first, args.second)
@@ -98,7 +114,8 @@ def main():
 
     for problem in problems:
         print(f"FAIL  {problem}")
-    print(f"{args.stage} route check {'failed' if problems else 'passed'}")
+    label = "placement check" if args.stage == "placed" else f"{args.stage} route check"
+    print(f"{label} {'failed' if problems else 'passed'}")
     return 1 if problems else 0
 
 
