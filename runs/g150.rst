@@ -37,8 +37,10 @@ with setup at the slow corner and hold at the fast one.
         kept free                                                                      electrical failed
    D    channel kept free in        +0.196      +0.119    1 edge   --        --        stopped at the route
         global placement only                                                          check
-   E    and a zone round the west   +0.158      +0.160    0        +0.170    +0.023    signed off (section 7)
-        end, in global placement
+   E    and a zone round the west   +0.158      +0.160    0        +0.170    +0.023    signed off, 30 ps of
+        end, in global placement                                                       hold kept by the ECO
+   F    timing ECO keeps 40 ps of   +0.158      +0.160    0        +0.170    +0.023    signed off (section 7)
+        hold                                                                           and recorded
    ===  ==========================  ==========  ========  =======  ========  ========  =======================
 
 2. Run A: release 1.1's floorplan
@@ -142,7 +144,139 @@ given in the following table.
    ===============  ========  ========  ========  =======  ===========
 
 The run repeats exactly: built again in another work folder at the same
-thread count, its final DEF was byte-identical.
+thread count, its final DEF was byte-identical. Its whole sign-off gave
+SIGNOFF PASS with 29 passed, at +0.209 ns of setup and +0.087 ns of hold.
 
 .. image:: ../doc/images/g150_layout.png
    :width: 600
+
+7. Run F: 40 ps of hold in the timing ECO
+=========================================
+
+Run E's routed design was timed in the router's timer on the flow's own
+parasitics and compared with its sign-off, endpoint by endpoint. At the
+fast corner the router's hold was better than sign-off's by up to 36 ps
+(mean +2 ps over 5,134 endpoints within 0.3 ns), more than the ECO's margin
+of 30 ps. The ECO's hold margin became 40 ps. Run F is run E's route with
+that ECO: 123 cells changed or moved and 229 nets routed again, with no
+violation. Setup was unchanged (+0.165 ns in the flow after the fill, 49,909
+cells, 799,455 um2, 53.7%). Its whole sign-off with ``--record`` gave the
+following::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   figures: bench_path_cycles=2080 synth_cells=41815 cell_area_um2=7.9946e+05
+     power_mw=37.06 period_ns=6.6665 setup_slack_ns=0.2085 hold_slack_ns=0.0867
+     max_delays_ns=6.6665 utilization=0.5366
+   SIGNOFF PASS xte_150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+8. Router against sign-off
+==========================
+
+The router's timer, on the flow's final extraction with the slow corner's
+factor, and sign-off's timing of run F are compared for the ten worst
+setup endpoints of sign-off in the following table.
+
+.. table:: Ten worst setup endpoints, slow corner, run F
+
+   ==========================================  ===========================  ========  ========  ==========
+   Endpoint                                    Start                        Router    Sign-off  Difference
+   ==========================================  ===========================  ========  ========  ==========
+   u_out.skid_count[1]                         east_ready                   +0.186    +0.209    -23 ps
+   u_out.east_tone[3]                          east_ready                   +0.223    +0.236    -13 ps
+   u_out.east_coefficient[24]                  east_ready                   +0.238    +0.243    -5 ps
+   u_out.capture1[27]                          u_coeff1 A_DOUT[27]          +0.242    +0.249    -7 ps
+   u_out.east_coefficient[28]                  east_ready                   +0.241    +0.250    -9 ps
+   u_out.east_path[3]                          east_ready                   +0.245    +0.253    -8 ps
+   u_out.east_coefficient[3]                   east_ready                   +0.238    +0.254    -16 ps
+   u_out.east_path[1]                          east_ready                   +0.252    +0.259    -7 ps
+   u_out.capture1[13]                          u_coeff1 A_DOUT[13]          +0.269    +0.260    +9 ps
+   u_out.east_tone[5]                          east_ready                   +0.245    +0.260    -15 ps
+   ==========================================  ===========================  ========  ========  ==========
+
+Over the 728 register endpoints within 1 ns, the router's setup slack was
+42 ps below sign-off's on average, and at most 18 ps above it. For hold at
+the fast corner, over the 5,134 endpoints within 0.3 ns, it was 2 ps above
+on average and at most 35 ps above (u_coeff1 A_DIN[32], +0.141 against
++0.106 ns), inside the ECO's 40 ps. The worst hold endpoint is u_coeff0's
+A_WEN at +0.087 ns in sign-off and +0.093 ns in the router.
+
+9. Release 1.1's misses
+=======================
+
+Every endpoint of release 1.1 that missed 6.6665 ns (design plan, section
+12.4) has slack in the grade, as given in the following table (sign-off,
+slow corner, run F). No RTL change and no SRAM clock advance was needed.
+
+.. table:: Release 1.1's misses in the grade
+
+   ===========================================  ==================  ================
+   Endpoint                                     Release 1.1 at      Grade, run F
+                                                6.6665 ns
+   ===========================================  ==================  ================
+   u_regs.acknowledge_data[11]                  -0.137              +1.044
+   u_result.capture[49]                         -0.082              +0.357
+   u_bank3.read_data[31]                        -0.066              +0.356
+   u_regs.acknowledge_data[30]                  -0.042              +1.242
+   u_out.capture1[16]                           -0.039              +0.301
+   u_ingest.remaining_negative[4]               -0.032              +0.704
+   u_regs.acknowledge_data[28]                  -0.023              +1.065
+   u_ingest.remaining_negative[21]              -0.022              +0.659
+   u_ingest.remaining_negative[5]               -0.020              +0.657
+   u_ingest.remaining_negative[13]              -0.016              +0.684
+   u_ingest.split_error_re[11]                  -0.015              +0.694
+   u_ingest.split_tone[1]                       -0.011              +0.561
+   u_ingest.split_error_re[5]                   -0.010              +0.646
+   u_regs.acknowledge_data[3]                   -0.005              +1.396
+   u_ingest.remaining[2]                        -0.001              +0.713
+   u_ingest.remaining[26]                       -0.001              +0.657
+   u_ingest.split_error_re[4]                   -0.001              +0.524
+   ===========================================  ==================  ================
+
+The worst read path of each macro, with the worst setup and hold of its
+inputs, is given in the following table (router's timer on sign-off's
+parasitics of run F). The SRAM clocks arrive 0.135 ns before the mean of
+the flops at the slow corner (1.416 against 1.551 ns), as the tree built
+them.
+
+.. table:: SRAM paths of the grade
+
+   ========  ===========  ===========  ===========  ===========
+   Macro     Read, slow   Inputs       Inputs       Read, fast
+                          setup, slow  hold, fast   (setup)
+   ========  ===========  ===========  ===========  ===========
+   u_bank0   +0.390       +2.688       +0.106       +4.240
+   u_bank1   +0.268       +2.521       +0.114       +4.195
+   u_bank2   +0.350       +2.684       +0.106       +4.227
+   u_bank3   +0.296       +2.223       +0.110       +4.206
+   u_result  +0.310       +3.183       +0.127       +4.172
+   u_coeff0  +0.410       +3.692       +0.087       +4.232
+   u_coeff1  +0.243       +3.344       +0.087       +4.139
+   ========  ===========  ===========  ===========  ===========
+
+The paths between the clocks, register to register, are given in the
+following table (same timer and parasitics).
+
+.. table:: Paths between core_clk and axi_clk, run F
+
+   ======================  ==========  ==========  ==========  ==========
+   Direction               Setup slow  Hold slow   Setup fast  Hold fast
+   ======================  ==========  ==========  ==========  ==========
+   core_clk to axi_clk     +2.826      +1.701      +4.994      +0.642
+   axi_clk to core_clk     +3.032      +0.477      +5.069      +0.172
+   ======================  ==========  ==========  ==========  ==========
+
+10. Not checked
+===============
+
+The per-macro and crossing tables come from the router's timer reading
+sign-off's parasitics, not from the sign-off command itself, which reports
+the worst path of each mode and corner only. The correlation tables compare
+run F's sign-off with the router's timer on its own extraction, and the 1.12
+factor was chosen from release 1.1's endpoints, not from the grade's. The
+hold margin of 40 ps covers the 36 ps seen on run E, and a later layout may
+see more. The keep-outs round u_result are placed by fixed sizes (two and
+eight gcells) that were chosen from runs B to E, not derived.

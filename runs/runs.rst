@@ -25,4 +25,14 @@ corners (hold). Area is the standard-cell area at that stage, fill left out.
    8    ECO 1, attempt 4       sign-off  +0.013      0       +0.042  0         0    783,180        eco1
    9    ECO 1 record           sign-off  +0.467      0       +0.042  0         0    783,160        eco1
    10   release 1.1            sign-off  +0.467      0       +0.042  0         0    783,160        eco1
+   11   grade, run A           grt       +0.109      0       +0.100  2 edges   --   804,322        g150
+   12   grade, run B           grt       +0.066      0       +0.100  2 edges   --   795,770        g150
+   13   grade, run C           sign-off  +0.080      0       +0.078  0         0    794,488        g150
+   14   grade, run D           grt       +0.119      0       +0.101  1 edge    --   795,625        g150
+   15   grade, run E           sign-off  +0.209      0       +0.087  0         0    799,328        g150
+   16   grade, run F record    sign-off  +0.209      0       +0.087  0         0    799,455        g150
    ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
+
+The grade's rows 11 to 16 are at 6.6665 ns. Its global-route rows give the
+flow's slack with sign-off's corner factors, and run C failed sign-off's
+electrical check though its slack passed.

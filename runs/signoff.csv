@@ -16,20 +16,20 @@ xte,utilization,0.529173
 xte,wire_length_um,2.73218e+06
 xte_150,bench_path_cycles,2080
 xte_150,bench_workload_end_ns,161142
-xte_150,cell_area_um2,799328
+xte_150,cell_area_um2,799455
 xte_150,core_area_um2,2.45935e+06
 xte_150,die_area_um2,2.60833e+06
 xte_150,excepted_endpoints,11614
 xte_150,exceptions,6
-xte_150,hold_slack_ns,0.086727
+xte_150,hold_slack_ns,0.086725
 xte_150,max_delays_ns,6.6665
 xte_150,period_ns,6.6665
-xte_150,power_mw,37.0592
-xte_150,setup_slack_ns,0.208602
+xte_150,power_mw,37.0599
+xte_150,setup_slack_ns,0.208515
 xte_150,synth_cells,41815
 xte_150,timed_endpoints,35367
-xte_150,utilization,0.536557
-xte_150,wire_length_um,2.82552e+06
+xte_150,utilization,0.536608
+xte_150,wire_length_um,2.8256e+06
 xte_eco1,bench_path_cycles,2080
 xte_eco1,bench_workload_end_ns,175691
 xte_eco1,cell_area_um2,783160
