@@ -1034,7 +1034,13 @@ signoff-ci-eco1: eco-src
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) -j2 final g150-final
+	@mkdir -p build
+	@echo "signoff: the layouts of release 1.0 and of the grade, side by side (log of 1.0 in build/signoff_final.log)"
+	@$(MAKE) --no-print-directory final > build/signoff_final.log 2>&1 & base=$$!; \
+	grade=0; $(MAKE) --no-print-directory g150-final || grade=$$?; \
+	status=0; wait $$base || status=$$?; \
+	if [[ $$status != 0 ]]; then tail -30 build/signoff_final.log; echo "signoff: make final failed"; fi; \
+	test $$status = 0 && test $$grade = 0
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) --config flow/config.mk
 	$(PYTHON) scripts/outline.py $(FINAL_DEF)
 	$(MAKE) reset-xcheck RESET_NETLIST=$(FLOW_RESULTS)/6_final.v
