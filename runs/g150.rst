@@ -1,5 +1,5 @@
 .. =============================================================================
-.. g150.rst : the 150 MHz grade, runs A to E
+.. g150.rst : the 150 MHz grade, its runs and release
 .. =============================================================================
 
 ==========================
@@ -25,23 +25,23 @@ with setup at the slow corner and hold at the fast one.
 
 .. table:: Runs of the grade
 
-   ===  ==========================  ==========  ========  =======  ========  ========  =======================
-   Run  Change                      Placed WNS  GRT WNS   GRT      Routed    Routed    Result
-                                    (ideal)               overflow setup     hold
-   ===  ==========================  ==========  ========  =======  ========  ========  =======================
-   A    release 1.1's floorplan     +0.213      +0.109    2 edges  --        --        stopped at the route
-                                                                                       check
-   B    keep-out strip at           +0.197      +0.066    2 edges  --        --        stopped at the route
-        u_result's west end                                                            check
-   C    channel under u_result      +0.066      +0.062    0        +0.096    +0.012    sign-off: slack passed,
-        kept free                                                                      electrical failed
-   D    channel kept free in        +0.196      +0.119    1 edge   --        --        stopped at the route
-        global placement only                                                          check
-   E    and a zone round the west   +0.158      +0.160    0        +0.170    +0.023    signed off, 30 ps of
-        end, in global placement                                                       hold kept by the ECO
-   F    timing ECO keeps 40 ps of   +0.158      +0.160    0        +0.170    +0.023    signed off (section 7)
-        hold                                                                           and recorded
-   ===  ==========================  ==========  ========  =======  ========  ========  =======================
+   ===  ==========================  ==========  ========  ========  ========  ========  =======================
+   Run  Change                      Placed WNS  GRT WNS   GRT       Routed    Routed    Result
+                                    (ideal)               overflow  setup     hold
+   ===  ==========================  ==========  ========  ========  ========  ========  =======================
+   A    release 1.1's floorplan     +0.213      +0.109    2 edges   --        --        stopped at the route
+                                                                                        check
+   B    keep-out strip at           +0.197      +0.066    2 edges   --        --        stopped at the route
+        u_result's west end                                                             check
+   C    channel under u_result      +0.066      +0.062    0         +0.096    +0.012    sign-off: slack passed,
+        kept free                                                                       electrical failed
+   D    channel kept free in        +0.196      +0.119    1 edge    --        --        stopped at the route
+        global placement only                                                           check
+   E    and a zone round the west   +0.158      +0.160    0         +0.170    +0.023    signed off, 30 ps of
+        end, in global placement                                                        hold kept by the ECO
+   F    timing ECO keeps 40 ps of   +0.158      +0.160    0         +0.170    +0.023    signed off (section 7)
+        hold                                                                            and recorded
+   ===  ==========================  ==========  ========  ========  ========  ========  =======================
 
 2. Run A: release 1.1's floorplan
 =================================
@@ -269,7 +269,42 @@ following table (same timer and parasitics).
    axi_clk to core_clk     +3.032      +0.477      +5.069      +0.172
    ======================  ==========  ==========  ==========  ==========
 
-10. Not checked
+10. Release 2.0 run
+===================
+
+Release 2.0 is commit cfcf211. From a clean clone of it under the project's
+work folder, with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--release`` built the layouts of release 1.0 and of the grade
+side by side, then ECO 1, ran the project's own checks (floorplan, outline,
+reset, scan shift, views and their check, clock figures) on all three, and
+signed off each at the release bars in 5,997 s::
+
+   SIGNOFF PASS xte: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS xte_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS xte_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   lock files 0 of 52 locked files are missing or changed
+   figures (xte_150): setup_slack_ns=0.20852 hold_slack_ns=0.086725 power_mw=37.06
+     max_delays_ns=6.6665 utilization=0.53661 bench_path_cycles=2080
+
+The final DEFs are compared with release 1.1's run and with run F in the
+following table (SHA-256, first 12 digits).
+
+.. table:: Final DEFs of the release 2.0 run
+
+   =========  ==============  ==============  ========================
+   Layout     Release 2.0     Reference       Same
+   =========  ==============  ==============  ========================
+   base       48d519e47af7    48d519e47af7    yes, release 1.1's run
+   eco1       413b2313e286    413b2313e286    yes, release 1.1's run
+   g150       ba1a9364b9a2    ba1a9364b9a2    yes, run F
+   =========  ==============  ==============  ========================
+
+In this run mutant 23 (a proof that finishes equivalent when it has time)
+was stopped at its limit in all three sign-offs, so each caught 26 of 30.
+The grade's view check passed 140 of 140 items, with worst model differences
+of -41.1 ps at the slow corner and -16.3 ps at the fast one.
+
+11. Not checked
 ===============
 
 The per-macro and crossing tables come from the router's timer reading

@@ -31,6 +31,7 @@ corners (hold). Area is the standard-cell area at that stage, fill left out.
    14   grade, run D           grt       +0.119      0       +0.101  1 edge    --   795,625        g150
    15   grade, run E           sign-off  +0.209      0       +0.087  0         0    799,328        g150
    16   grade, run F record    sign-off  +0.209      0       +0.087  0         0    799,455        g150
+   17   release 2.0            sign-off  +0.209      0       +0.087  0         0    799,455        g150
    ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
 
 The grade's rows 11 to 16 are at 6.6665 ns. Its global-route rows give the
