@@ -384,8 +384,8 @@ axi_clk 75 MHz (design plan, section 12). Its views are built by
 ``make handoff RELEASE=2.0`` into build/handoff-2.0, beside those of
 release 1.1, and passed the view check (140 of 140 items, worst model
 differences -41.1 ps at the slow corner and -16.3 ps at the fast one). The
-figures of this section come from the grade's run E (runs/g150.rst) and its
-sign-off.
+figures of this section come from the release 2.0 run, whose layout is that
+of the grade's run F (runs/g150.rst), and from its sign-off.
 
 11.1 Clocks
 -----------
@@ -412,11 +412,11 @@ RELEASE=2.0``, are given in the following table.
    ======  ========  ===========  =====  =========  =========  =========
    Corner  Clock     Sinks        Count  Min (ns)   Mean (ns)  Max (ns)
    ======  ========  ===========  =====  =========  =========  =========
-   slow    core_clk  flops        5,682  1.457      1.551      1.612
+   slow    core_clk  flops        5,682  1.457      1.551      1.613
    slow    core_clk  SRAM clocks  7      1.397      1.416      1.460
    slow    axi_clk   flops        98     0.640      0.643      0.648
    fast    core_clk  flops        5,682  0.673      0.710      0.744
-   fast    core_clk  SRAM clocks  7      0.639      0.657      0.717
+   fast    core_clk  SRAM clocks  7      0.639      0.657      0.716
    fast    axi_clk   flops        98     0.301      0.308      0.311
    ======  ========  ===========  =====  =========  =========  =========
 
@@ -432,11 +432,11 @@ router's timer on sign-off's parasitics).
    Direction               Setup slow  Hold slow   Setup fast  Hold fast
    ======================  ==========  ==========  ==========  ==========
    core_clk to axi_clk     +2.826 ns   +1.701 ns   +4.994 ns   +0.642 ns
-   axi_clk to core_clk     +3.032 ns   +0.477 ns   +5.069 ns   +0.172 ns
+   axi_clk to core_clk     +3.032 ns   +0.501 ns   +5.069 ns   +0.184 ns
    ======================  ==========  ==========  ==========  ==========
 
 Skew between the two clock pins counts in full against these paths. The
-grade takes core_clk up to 0.17 ns later than axi_clk (axi_clk to core_clk
+grade takes core_clk up to 0.18 ns later than axi_clk (axi_clk to core_clk
 hold at the fast corner) and axi_clk up to 0.64 ns later than core_clk
 (core_clk to axi_clk hold at the fast corner). Skew inside one clock does
 not touch them. The spread of the clock arrival at each interface's port
@@ -469,12 +469,12 @@ given in the following table.
    ==============================  ========  ===========  ==========
    west_valid, west_data           core_clk  3.3 ns       +0.692 ns
    west_ready                      core_clk  3.3 ns       +1.604 ns
-   east_data, east_valid           core_clk  4.7 ns       +1.046 ns
-   east_ready                      core_clk  4.7 ns       +0.141 ns
-   s_axi_* inputs                  axi_clk   5.8 ns       +6.399 ns
-   s_axi_* outputs                 axi_clk   5.8 ns       +6.696 ns
+   east_data, east_valid           core_clk  4.7 ns       +1.048 ns
+   east_ready                      core_clk  4.7 ns       +0.140 ns
+   s_axi_* inputs                  axi_clk   5.8 ns       +4.402 ns
+   s_axi_* outputs                 axi_clk   5.8 ns       +6.416 ns
    irq_done                        axi_clk   7.3 ns       +5.301 ns
-   scan_in                         core_clk  2.0 ns       +3.455 ns
+   scan_in                         core_clk  2.0 ns       +3.454 ns
    scan_out                        core_clk  2.0 ns       +3.178 ns
    ==============================  ========  ===========  ==========
 
@@ -505,11 +505,11 @@ table.
    ============================  =======================  =======================
    core_clk, axi_clk             7.27 ns, 14.54 ns        6.6665 ns, 13.333 ns
    reset bound                   7.27 ns                  6.6665 ns
-   standard cells, routed        48,929                   49,893
-   cell area                     783,160 um2              799,328 um2
+   standard cells, routed        48,929                   49,909
+   cell area                     783,160 um2              799,455 um2
    scan chains, core_clk         809, 817, 809, 810,      811, 812, 812, 811,
                                  809, 818, 810            812, 812, 812
-   core_clk flops, slow corner   1.382 / 1.468 / 1.529    1.457 / 1.551 / 1.612
+   core_clk flops, slow corner   1.382 / 1.468 / 1.529    1.457 / 1.551 / 1.613
    (min / mean / max, ns)
    axi_clk flops, slow corner    0.597 / 0.603 / 0.605    0.640 / 0.643 / 0.648
    setup slack, slow corner      +0.467 ns                +0.209 ns

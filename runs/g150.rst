@@ -248,13 +248,13 @@ them.
    Macro     Read, slow   Inputs       Inputs       Read, fast
                           setup, slow  hold, fast   (setup)
    ========  ===========  ===========  ===========  ===========
-   u_bank0   +0.390       +2.688       +0.106       +4.240
-   u_bank1   +0.268       +2.521       +0.114       +4.195
-   u_bank2   +0.350       +2.684       +0.106       +4.227
-   u_bank3   +0.296       +2.223       +0.110       +4.206
+   u_bank0   +0.389       +2.692       +0.114       +4.240
+   u_bank1   +0.268       +2.518       +0.122       +4.195
+   u_bank2   +0.350       +2.684       +0.118       +4.227
+   u_bank3   +0.296       +2.223       +0.121       +4.206
    u_result  +0.310       +3.183       +0.127       +4.172
-   u_coeff0  +0.410       +3.692       +0.087       +4.232
-   u_coeff1  +0.243       +3.344       +0.087       +4.139
+   u_coeff0  +0.408       +3.692       +0.087       +4.231
+   u_coeff1  +0.244       +3.334       +0.091       +4.139
    ========  ===========  ===========  ===========  ===========
 
 The paths between the clocks, register to register, are given in the
@@ -266,7 +266,7 @@ following table (same timer and parasitics).
    Direction               Setup slow  Hold slow   Setup fast  Hold fast
    ======================  ==========  ==========  ==========  ==========
    core_clk to axi_clk     +2.826      +1.701      +4.994      +0.642
-   axi_clk to core_clk     +3.032      +0.477      +5.069      +0.172
+   axi_clk to core_clk     +3.032      +0.501      +5.069      +0.184
    ======================  ==========  ==========  ==========  ==========
 
 10. Release 2.0 run
