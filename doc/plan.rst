@@ -795,12 +795,31 @@ which the chip top cannot take, so its RTL would be changed instead.
 --------------
 
 The grade keeps release 1.1's die, core, macro places and orientations, pin
-sides and keep-outs. Its floorplan adds one keep-out of 14.4 um (two gcells)
-on the west end of u_result, from the top of u_coeff1 to the top of
-u_result's own keep-out. That end is where u_coeff1's port channel turns
-north into the gap column, and the faster logic of the grade carries more
-wires round it. The first global route of the grade left all its overflow
-in the two gcell columns there.
+sides and keep-outs. The west end of u_result is where u_coeff1's port
+channel turns north into the gap column, and the faster logic of the grade
+carries more wires round it. Its floorplan therefore adds three keep-outs,
+as given in the following table.
+
+.. table:: Keep-outs of the grade
+
+   ================================  ==================================  ======================
+   Area                              Extent                              Kept during
+   ================================  ==================================  ======================
+   strip at u_result's west end      two gcells (14.4 um) wide, from     the whole flow
+                                     u_coeff1's top edge to the top of
+                                     u_result's keep-out
+   channel under u_result            from the strip to u_result's east   global placement
+                                     end, between u_coeff1 and u_result
+   zone round the west end           eight gcells (57.6 um) west of the  global placement
+                                     strip, up to eight gcells above
+                                     u_result's keep-out
+   ================================  ==================================  ======================
+
+The two keep-outs for global placement keep the rotator's logic out of the
+channel and off the west end, where its wires overflowed the global route.
+They are opened before repair and legalization, so that the buffers of
+u_coeff1's pins can stand next to them. The runs that led to them are
+recorded with the grade's runs.
 
 12.7 Timing correlation
 -----------------------
