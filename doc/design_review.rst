@@ -204,6 +204,84 @@ following table.
                    release 1.1's, and its equivalence check.     equivalence reference.
    ====  ========  ============================================  ============================================  ==============================
 
+1.3 Power of the grade
+----------------------
+
+The power plan of release 2.1 (design plan, section 13) was reviewed twice
+before layout work. A first review of its first form, with release 2.0's
+sign-off power, activity and Liberty data, found cases W1 to W5, and the
+plan's measures and goal were set from them. A second reviewer, who had no
+part in the measures, worked from the requirements, the plan and the power
+patch with the RTL that it applies to, and found cases Q1 to Q9. Its
+comparison of release 2.0's and 2.1's interpolator, output stage and search
+on 400,000 random cycles (five seeds, random resets and scan_en pulses)
+found no difference, and one narrowed enable in each unit was caught by it.
+The cases are given in the following table.
+
+.. table:: Cases of the power plan
+
+   ====  ========  ============================================  ============================================  ==============================
+   Case  Severity  Failing case                                  Fix                                           Covered by
+   ====  ========  ============================================  ============================================  ==============================
+   W1    high      Gating a whole unit by the sequencer's state  Dropped. Unit gates stay, and every new       The locked bench on the
+                   saves nothing (u_ingest clocked in 8,267 of   gate's enable covers every load of its        patched RTL (DROPPED in the
+                   24,172 cycles for 8,193 west transfers) and   registers.                                    commands run), and each unit's
+                   breaks DROPPED: a sample sent during                                                        clocked fraction in
+                   estimation would complete its handshake                                                     runs/g150lp.rst.
+                   without being registered.
+   W2    medium    The SRAM accesses are at the algorithm's      A_REN follows the enable, sized at 0.21 mW.   Accesses per macro in the plan
+                   minimum, so the macros give nothing but the   RESULT reads of disabled paths stay.          (section 13.2), macro power
+                   idle read enable: A_REN high on a clock with                                                before and after in
+                   A_MEN low costs 0.25 to 0.31 pJ.                                                            runs/g150lp.rst.
+   W3    medium    Moving unit gates down to leaf clusters       Tree item dropped. New gates sit at the root  Clock-tree power by level
+                   would leave the 74 mid-level buffers          of their flops, behind the unit gate.         before and after in
+                   ungated (about +1.07 mW). 609 of 786 leaf                                                   runs/g150lp.rst.
+                   nets already drive the fanout limit of 8.
+   W4    medium    Operand isolation in u_search and u_rotator   Dropped. Register groups sized one by one     Per-group estimate (plan,
+                   gives nothing, since their stages load only   from the activity, goal set at 8%.            section 13.3) against the
+                   on valid. The ceiling of register enables is                                                per-unit result in
+                   about 2.46, 1.31 and 0.91 mW in u_interp,                                                   runs/g150lp.rst.
+                   u_out and u_search.
+   W5    medium    The timing ECO repairs setup to 0, and the    Downsizing keeps 50 ps of setup and leaves    Router and sign-off setup of
+                   router's setup was up to 18 ps above          the east_ready and SRAM capture paths alone.  the ten worst endpoints side
+                   sign-off's in release 2.0, so downsizing to   Sign-off's timing decides.                    by side in runs/g150lp.rst.
+                   the router's 0 would sign off at -18 ps.
+   Q1    medium    The step and de-rotation gates clock          Kept (0.30 mW). The loops are timed by        Sign-off's slow-corner slack
+                   step_re, step_im, phase_step and slot_base    sign-off like any path, and their slack with  of the paths into value_re,
+                   one gate deeper than value_re, value_im and   the clock arrival at each end is listed in    value_im and phase, with clock
+                   phase, which they feed every add cycle. A     the record.                                   arrivals, in runs/g150lp.rst.
+                   late leaf on the step side costs the loop
+                   that time.
+   Q2    medium    Downsizing protected setup but not hold: a    Downsizing runs before the timing ECO, which  The recovery and ECO stages'
+                   smaller load speeds up its driver, which can  repairs hold to 40 ps after it. Downsizing    before and after figures and
+                   sit on an SRAM input's hold chain.            fails on any hold loss before its route, on   sign-off's hold at both
+                                                                 slew or load violations and on any change of  corners.
+                                                                 a clock-tree cell.
+   Q3    medium    The patch's function was argued from the      The locked bench on the patched RTL, the      runs/g150lp.rst (bench, scan,
+                   superset of each enable only. An enable       gate-level reset and scan checks on the       reset, equivalence and mutant
+                   mutant that widens a gate cannot be caught    routed netlist, equivalence of each netlist   figures).
+                   by any test.                                  with the patched RTL, and sign-off's mutant
+                                                                 proofs, which class such mutants as
+                                                                 equivalent. A proof of release 2.0's RTL
+                                                                 against 2.1's was not made.
+   Q4    low       Release 2.0's activity has no data for the    The router's estimate takes activity from     The estimate's annotation
+                   new gated clocks.                             release 2.1's own netlist in the sustained    count in runs/g150lp.rst.
+                                                                 run.
+   Q5    low       The prefetch and skid entries and the split   No constraint, script or bench names them.    CI's early sign-off on the
+                   registers take new names.                                                                   placed design.
+   Q6    low       Some savings count load-cycle energy, 15      Plan texts corrected; downsizing counted      Sign-off power.
+                   bits of the result word are constant, the     from its trial on release 2.0 (0.23 mW).
+                   bank minimum's text was wrong at L = 1, and
+                   the downsizing figure had no basis.
+   Q7    low       A_REN now comes from the enable logic, not    A_REN setup and hold are timed by sign-off    Sign-off slack at the macro
+                   from a register.                              at both corners like A_MEN's.                 pins.
+   Q8    low       The new gate level may move core_clk's        Insertion delays and crossings are taken      Integration notes, release 2.1
+                   insertion delay and the crossings' budget.    from release 2.1's tree.                      section.
+   Q9    low       About 520 hold multiplexers behind gates      Kept, so that each register block reads as    Synthesis cell count.
+                   whose enable equals the load can never        in release 2.0.
+                   select hold.
+   ====  ========  ============================================  ============================================  ==============================
+
 2. Requirements
 ===============
 

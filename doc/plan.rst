@@ -863,3 +863,199 @@ for the slow corner, 0.88 for the fast one) and the LEF's cut resistance, so
 that its repair works against a bound of sign-off's slack that is about
 70 ps pessimistic on average. The gate at placement and at global route is
 5% of the period, a WNS no worse than -0.33 ns.
+
+13. Power of the grade (release 2.1)
+====================================
+
+A distribution point is often powered in reverse from the subscribers'
+premises, so the chip's supply budget is tight. Release 2.0 draws 37.06 mW
+in the sustained run (sign-off's power check, typical corner, 161,142 ns or
+24,172 core cycles at 6.6665 ns) and spends 5,972 nJ on that workload, the
+same energy as release 1.1 in less time. Release 2.1 is the grade with its
+power brought to at most 34.10 mW, 8% below release 2.0, on the same run and
+window. Every other target of the grade stands, with its margins: hold
+margins of 0.1 ns in the flow's stages and 40 ps in the timing ECO, the
+placement gate at -0.33 ns, and a setup margin of 50 ps for power recovery.
+Leakage is 0.011 mW and the kit has one threshold voltage, so only dynamic
+power is worth recovering.
+
+13.1 Power of release 2.0
+-------------------------
+
+Release 2.0's power by group is given in the following table, from
+sign-off's per-instance report. Clock-tree levels are traced from the clock
+ports. A leaf buffer drives flops or macro clock pins, and it is gated when a
+clock gate lies above it.
+
+.. table:: Power of release 2.0 by group
+
+   ===========================  ======  ========  =====
+   Group                        Cells   mW        Share
+   ===========================  ======  ========  =====
+   flops                         5,780    13.167  35.5%
+   SRAM macros                       7    10.176  27.5%
+   clock tree, root and trunk       85     1.787   4.8%
+   clock tree, mid-level           153     1.143   3.1%
+   clock tree, leaf, ungated        68     0.673   1.8%
+   clock tree, leaf, gated         718     2.810   7.6%
+   clock gates                     110     0.272   0.7%
+   logic and repair buffers     42,993     7.032  19.0%
+   ===========================  ======  ========  =====
+
+The power by unit and the share of the workload's core cycles in which each
+unit's flops are clocked are given in the following table. Logic cells carry
+the synthesis' names, so their 7.03 mW is not split by unit.
+
+.. table:: Power of release 2.0 by unit
+
+   ===========  ======  =====  =====  ============
+   Unit         Flops   Macro  Tree   Clocked
+                (mW)    (mW)   (mW)   fraction
+   ===========  ======  =====  =====  ============
+   u_search      2.726  --     0.866  0.513
+   u_rotator     2.595  --     0.754  0.510
+   u_out         2.416  --     0.804  0.509
+   u_interp      2.203  --     0.954  0.598
+   u_ingest      1.165  --     0.518  0.342
+   u_regs        0.711  --     0.679  0.047
+   u_bank0       0.304  2.889  0.054  0.399
+   u_bank1-3     0.08    1.07   0.03  0.147
+   u_coeff0, 1  --      2.019  0.02   --
+   u_result      0.222  0.044  0.058  0.344
+   ===========  ======  =====  =====  ============
+
+Each unit already has a clock gate at the root of its subtree whose enable
+covers its work, so gating a whole unit by the sequencer's state gains
+nothing (u_ingest is clocked in 8,256 cycles for 8,193 west transfers) and
+would lose a sample sent during estimation, which DROPPED must count.
+
+13.2 Memory accesses
+--------------------
+
+The enabled cycles of each macro in the workload are given in the following
+table against what the algorithm needs. Each macro is already at that
+minimum, so its read and write energy cannot be reduced.
+
+.. table:: SRAM accesses in the sustained run
+
+   ==========  =======  =====  =======  ==============================
+   Macro       Enabled  Reads  Writes   Algorithm's minimum
+   ==========  =======  =====  =======  ==============================
+   u_bank0      12,643  9,314   3,329   every cycle a read or write of
+                                        the ingest, search or
+                                        interpolator
+   u_bank1-3     4,385  3,105   1,280   4,384 reads and writes, with one
+                                        enabled cycle more
+   u_coeff0, 1   6,145  3,073   3,072   one write and one read per
+                                        two-coefficient word
+   u_result         24     18       6   one write a path and the reads
+                                        of the interpolator and software
+   ==========  =======  =====  =======  ==============================
+
+The wrappers tie A_REN to the inverse of the write, so A_REN is high on most
+clock edges with A_MEN low. The Liberty charges 0.25 to 0.31 pJ for such an
+edge and nothing with A_REN low. A_REN following the enable (enable and not
+write) saves 0.207 mW over the seven macros.
+
+13.3 Register groups
+--------------------
+
+Inside u_interp, u_out and u_search many registers load far less often than
+their unit is clocked. A flop costs 35 to 50 fJ a clocked cycle when its
+data does not change, and its leaf clock net about 11 fJ more. Each group
+below gets its own clock gate behind the unit gate, with an enable that
+covers every cycle in which one of its registers can load. The enable
+cycles are estimated from the workload's activity and the saving is the
+group's flop and leaf power times the share of the unit's clocked cycles in
+which the enable is low, less 2.5 uW for the new gate. The groups are given
+in the following table.
+
+.. table:: Register groups with gates of their own
+
+   =====  =================================  =====  ===============  =======  ======  ========
+   Group  Registers                          Flops  Enable           Enabled  Unit    Saving
+                                                                     cycles   cycles  (mW)
+   =====  =================================  =====  ===============  =======  ======  ========
+   I1     delay, path_phase_step                24  result_wait[1]         6  14,461     0.101
+   I2     index, data, twiddle, de-rotation,   387  stage_valid[1],    1,734  14,461     1.444
+          held value, next gap's base and           stage_valid[2],
+          step                                      derotating,
+                                                    last_pair
+   I3     step_re, step_im, phase_step          72  issue_load           192  14,461     0.295
+   O1     pair_first                            32  coefficient_valid  6,146  14,476     0.102
+                                                    and first half
+   O2     pair_word                             64  coefficient_valid  6,146  14,476     0.202
+                                                    and second half
+   O3-5   prefetch entries 0 to 2              192  capture_valid and  2,048  14,476     0.752
+                                                    entry's index      each
+   O6-7   skid entries 0 and 1                 100  split_push and     6,146  14,476     0.287
+                                                    entry's index      each
+   S1     lane score                            32  last tag of a        384  12,389     0.121
+                                                    pass at stage 6
+   S2     best_score, best_delay                38  compare_active       384  12,389     0.147
+   S3     result word and address               70  write_prepare          6  12,389     0.290
+   S4     pass details for the compare          13  last tone of a       384  12,389     0.047
+                                                    pass
+   total                                     1,024                                       3.785
+   =====  =================================  =====  ===============  =======  ======  ========
+
+The output stream registers (value, phase, position, the east register and
+the lane's de-rotation and sums) load in nearly every clocked cycle and are
+left on their unit gate. Three further registers (remaining in u_interp and
+u_search, later_paths in u_out) change only between paths and could save up
+to 0.44 mW more. They are kept as a reserve and not made.
+
+13.4 Measures and budget
+------------------------
+
+The measures and their estimated savings are given in the following table.
+
+.. table:: Power budget of release 2.1
+
+   ========================================  ===========  ======================
+   Measure                                   Estimate     Judged by
+   ========================================  ===========  ======================
+   register-group gates (section 13.3)       3.785 mW     flop and gated-leaf
+                                                          power per unit
+   A_REN following the enable                0.207 mW     macro power
+   downsizing after routing                  0.23 mW      logic power
+   total                                     4.22 mW      against 2.96 mW
+   ========================================  ===========  ======================
+
+The downsizing figure is the router's estimate of the same stage run on
+release 2.0's routed layout, with its margins. The register-group figure is
+a little high, because it counts the flops' own output switching in load
+cycles as well and three groups hold bits that are constant.
+
+The gate estimates leave out the new gates' share of the tree, which the
+tree builder rebuilds below each gate, so they are judged early with the
+router's power report on the workload's activity at placement, and finally
+by sign-off's power check.
+
+The RTL changes are a patch of their own on top of ECO 1's. Each new gate is
+an instance of the clock-gate wrapper, forced open by scan_en, and its
+enable is a superset of its registers' loads, so the function at the ports
+and every cycle of a job are unchanged. Each enable is timed at the slow
+corner against the gate's setup at its place in the tree, which sign-off's
+gating check covers.
+
+The step and de-rotation gates clock step_re, step_im, phase_step and the
+next gap's base one gate deeper than value_re, value_im and phase, which they
+feed in every add cycle. These loops are timed like any path, and their
+slack and clock arrivals are listed in the run record. A_REN now comes from
+the enable logic, and its setup and hold are timed at both corners like
+A_MEN's.
+
+Downsizing runs on the routed database as a scripted stage, before the
+timing ECO. It keeps a setup margin of at least 50 ps, because the router's
+setup was up to 18 ps above sign-off's in release 2.0, and it leaves the
+east_ready and SRAM capture paths and the clock tree alone. It fails on any
+endpoint that loses the ECO's hold margin of 40 ps and on any slew or load
+violation. The timing ECO then repairs what its new wires moved. Sign-off's
+timing decides.
+
+The function of the patch rests on its enables, and it is covered by the
+locked bench on the patched RTL, by the gate-level scan and reset checks on
+the routed netlist, by equivalence of each netlist with the patched RTL, and
+by sign-off's mutant proofs, which class a mutant that widens an enable as
+equivalent.
