@@ -51,6 +51,12 @@ SIMULATE_4STATE = $(POPPY) sim --threads $(THREADS)
 # The four-state simulator's version goes into the stamps of its checks
 SIMULATOR_VERSION := $(shell $(POPPY) --version 2>/dev/null | head -1)
 
+# Switching activity for the router's power estimate: tools/activity.sh
+# NETLIST FOLDER, with ACTIVITY_* variables, builds the bench on a gate
+# netlist in two states, stops at the window's end and writes
+# FOLDER/activity.saif with the scope xte_tb/dut
+ACTIVITY = POPPY=$(POPPY) tools/activity.sh
+
 # Gate netlists in the four-state simulator, with the cells' specify blocks
 # off. The scan and reset scripts fill in {top} and {files} and add plusargs.
 SIMULATE_NETLIST = $(POPPY) sim --threads $(THREADS) -nospecify --timescale 1ns/1ps --seed 1 \
