@@ -188,7 +188,36 @@ The AXI protocol specification makes BRESP meaningful only while BVALID is
 high, so no master can observe the change, and the mutant is recorded as
 unobservable at the ports. No test or assertion was added for it.
 
-5. Not checked
+5. Mutant 23 and the proof's time limit
+=======================================
+
+From release 1.1 on, mutant 23 of the draw is the compare's write_prepare
+with the condition 'stage_valid[STAGES] & stage_last[STAGES]' stuck at 0
+(rtl/xte_search.sv). It differs from the RTL only if the last tag of a pass
+reaches stage 6 in the cycle in which the compare is at its last lane. Pass
+ends are 32 issued reads apart and the compare takes one cycle at L = 1, so
+that never happens (the RTL's own compare_done assertion). The mutant is
+equivalent, and every run that finished its proof proved it so.
+
+Each mutant's proof has three steps with limits of 20, 19 and 20 s of CPU.
+Mutant 23's second step must relate the 5-bit tone counter to the six-stage
+valid and last pipeline inside a model of 2,901 flops. The logs of the
+release 2.0 run, of the CI runs and of two timed runs of the ECO's
+configuration show two outcomes from run to run with the same RTL. Either
+the solver leaves its second step within a second and proves the property
+in 8 to 21 s, or it stays there until the limit and the mutant is counted as
+a survivor. The base RTL took the first way in 9 of 13 logged runs, the
+ECO's patched RTL in 2 of about 14.
+
+The configuration's patience does not reach these limits. The timed runs
+at patience 2 and 4 both read 19 and 20 s of CPU in the proof logs. No
+patience therefore gives the proof the time it needs, and the configurations
+keep patience = 2, with a comment that says so. The mutant figure of each
+configuration is 26 or 27 of 30 (86.7 or 90.0%) as the proof falls, against
+the bar of 85%, so the margin is one mutant. Release 2.1's run of its own
+RTL proved the mutant equivalent (27 of 30, no survivor in the new logic).
+
+6. Not checked
 ==============
 
 The hazards run was simulated on the routed netlist by hand, but not on the

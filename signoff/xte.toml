@@ -5,8 +5,9 @@
 include = "signoff/xte.limits.toml"
 design  = "design.json"
 
-# Time-outs doubled: the equivalence proof of one mutant took close to its
-# 20 s limit and was cut off while the layout checks ran beside it
+# Time-outs doubled. The mutants' own proof limits stay at 19 and 20 s of CPU
+# at any patience, so mutant 23 (the compare's write_prepare) is proved or
+# left as a survivor as its proof falls, whatever this value.
 patience = 2
 
 # axi_clk is core_clk divided by two outside the block, with coincident rising edges
