@@ -535,10 +535,10 @@ RELEASE_BASE     = $(filter 1.0,$(RELEASE))
 RELEASE_GRADE    = $(filter 2.0 2.1,$(RELEASE))
 RELEASE_POWER    = $(filter 2.1,$(RELEASE))
 RELEASE_SUFFIX   = $(if $(filter 1.1,$(RELEASE)),,-$(RELEASE))
-RELEASE_RESULTS  = $(if $(RELEASE_BASE),$(FLOW_RESULTS),$(if $(RELEASE_POWER),$(LP_RESULTS),\
-                     $(if $(RELEASE_GRADE),$(G150_RESULTS),$(ECO_RESULTS))))
-RELEASE_STAMP    = $(if $(RELEASE_BASE),$(FLOW_STAMPS)/final.done,$(if $(RELEASE_POWER),$(LP_STAMPS)/final.done,\
-                     $(if $(RELEASE_GRADE),$(G150_STAMPS)/final.done,$(FLOW_STAMPS)/eco1.done)))
+RELEASE_RESULTS  = $(strip $(if $(RELEASE_BASE),$(FLOW_RESULTS),$(if $(RELEASE_POWER),$(LP_RESULTS),\
+                     $(if $(RELEASE_GRADE),$(G150_RESULTS),$(ECO_RESULTS)))))
+RELEASE_STAMP    = $(strip $(if $(RELEASE_BASE),$(FLOW_STAMPS)/final.done,$(if $(RELEASE_POWER),$(LP_STAMPS)/final.done,\
+                     $(if $(RELEASE_GRADE),$(G150_STAMPS)/final.done,$(FLOW_STAMPS)/eco1.done))))
 RELEASE_DEF      = $(RELEASE_RESULTS)/6_final.def
 RELEASE_SDC      = $(if $(RELEASE_GRADE),$(G150_SDC),$(SDC))
 RELEASE_DESIGN   = $(if $(RELEASE_POWER),$(LP_DIR)/design.json,$(if $(RELEASE_GRADE),$(G150_DIR)/design.json,design.json))
@@ -644,16 +644,19 @@ define handoff_model
 	  HANDOFF_SCENE=$(2) HANDOFF_LIBRARY=$(TOP)_$(HANDOFF_CORNER_$(2)) HANDOFF_LIB=$(CURDIR)/$(3),$(4))
 endef
 
-# handoff_sdc(mode): the block's SDC with the port budgets as numbers
+# handoff_sdc(mode): the block's SDC with the port budgets as numbers, one
+# file per corner, each with that corner's clock arrivals
+handoff_sdc_out = $(foreach corner,slow fast,$(corner) $(CURDIR)/$(HANDOFF_DIR)/$(TOP)_$(1)_$(corner).sdc)
+
 define handoff_sdc
 	$(call flow_run,$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl \
 	  RUN_LOG_NAME_STEM=handoff_sdc_$(1) CORNERS="slow fast" SIGNOFF_MODE=$(1) \
 	  HANDOFF_SDC=$(CURDIR)/$(RELEASE_SDC) HANDOFF_SPEF="$(call handoff_spef,slow fast)" \
-	  HANDOFF_SETUP_SCENE=slow HANDOFF_HOLD_SCENE=fast HANDOFF_OUT=$(CURDIR)/$(HANDOFF_DIR)/$(TOP)_$(1).sdc,\
-	  $(HANDOFF_FLOW)/sdc_$(1).log)
+	  HANDOFF_OUT="$(call handoff_sdc_out,$(1))",$(HANDOFF_FLOW)/sdc_$(1).log)
 endef
 
-HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_timing.v $(TOP)_func.sdc $(TOP)_shift.sdc \
+HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_timing.v \
+                 $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP)_$(mode)_$(corner).sdc)) \
                  $(foreach corner,slow fast,$(TOP)_$(HANDOFF_CORNER_$(corner)).spef \
                    $(TOP)_$(HANDOFF_CORNER_$(corner)).lib)
 
@@ -668,7 +671,7 @@ $(HANDOFF_DIR)/inputs.hash: $(RELEASE_STAMP) FORCE
 # Each corner's model is written in a session that loads that corner alone.
 # With both loaded, the fast model took the slow corner's minimum period.
 $(HANDOFF_DIR)/written: $(HANDOFF_DIR)/inputs.hash
-	rm -f $@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	rm -f $@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS) $(TOP)_func.sdc $(TOP)_shift.sdc)
 	mkdir -p $(HANDOFF_FLOW)
 	cp $(RELEASE_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	sed '/^set_driving_cell /d' $(RELEASE_SDC) > $(HANDOFF_FLOW)/$(TOP)_model.sdc
@@ -693,6 +696,9 @@ $(HANDOFF_DIR)/written: $(HANDOFF_DIR)/inputs.hash
 # short by 50 ps, which costs only margin: the router's timer wrote the
 # models and OpenSTA times flat, and their delays differ by up to 41 ps on
 # one short port path. A model of the wrong corner is off by 2 ns or more.
+# Each corner is timed with its own SDC, whose folded clock arrivals must
+# match the flat ones within 20 ps, since an error either way makes setup or
+# hold optimistic by as much.
 VIEW_CHECK_DIR   = build/view-check$(RELEASE_SUFFIX)
 VIEW_TOLERANCE  := --optimistic-ps 20 --pessimistic-ps 50
 HANDOFF_KIT     := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -706,12 +712,16 @@ view_corner = --corner $(1) $(3) $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_$(1)).sp
 VIEW_CHECK_ARGS = --top $(TOP) --design $(RELEASE_DESIGN) --rtl $(RELEASE_RTL) --rtl-models $(SRAM_MODELS) $(CELL_MODELS) \
   --tech-lef $(HANDOFF_KIT)/lef/sg13g2_tech.lef --def $(RELEASE_DEF) \
   --netlist $(HANDOFF_DIR)/$(TOP).v --timing-netlist $(HANDOFF_DIR)/$(TOP)_timing.v \
-  --sdc func $(HANDOFF_DIR)/$(TOP)_func.sdc --sdc shift $(HANDOFF_DIR)/$(TOP)_shift.sdc \
   --obs-layers Metal1 Metal2 Metal3 Metal4 Metal5 --supply-layer TopMetal2 \
   --reset core_rst_n core_clk --reset axi_rst_n axi_clk $(VIEW_TOLERANCE)
 
 VIEW_MODEL_slow := $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_slow).lib
 VIEW_MODEL_fast := $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_fast).lib
+
+# view_sdc(mode, corner, file): one --sdc of the check, by default the
+# hand-off file of that mode and corner
+view_sdc = --sdc $(1) $(2) $(if $(3),$(3),$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc)
+VIEW_SDC = $(foreach mode,func shift,$(foreach corner,slow fast,$(call view_sdc,$(mode),$(corner))))
 
 view-check: $(VIEW_CHECK_DIR)/passed
 
@@ -721,14 +731,14 @@ $(VIEW_CHECK_DIR)/inputs.hash: $(HANDOFF_DIR)/written FORCE
 
 $(VIEW_CHECK_DIR)/passed: $(VIEW_CHECK_DIR)/inputs.hash
 	rm -f $@
-	$(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) --lef $(HANDOFF_DIR)/$(TOP).lef \
+	$(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) --lef $(HANDOFF_DIR)/$(TOP).lef $(VIEW_SDC) \
 	  $(call view_corner,slow,slow_1p08V_125C,$(VIEW_MODEL_slow)) \
 	  $(call view_corner,fast,fast_1p32V_m55C,$(VIEW_MODEL_fast)) \
 	  --work $(VIEW_CHECK_DIR) | tee $(VIEW_CHECK_DIR)/result.txt
 	touch $@
 
-# The check must fail on a LEF without west_valid and on a fast model
-# written with both corners loaded
+# The check must fail on a LEF without west_valid, on a fast model written
+# with both corners loaded and on the slow func SDC given for the fast corner
 VIEW_FAIL_DIR  = build/view-check-fail$(RELEASE_SUFFIX)
 
 view-check-fail: FAIL_DIR := $(VIEW_FAIL_DIR)
@@ -739,11 +749,16 @@ view-check-fail: $(HANDOFF_DIR)/written
 	@! grep -q 'PIN west_valid$$' $(VIEW_FAIL_DIR)/no_pin.lef
 	$(call handoff_model,slow fast,fast,$(VIEW_FAIL_DIR)/two_corners_fast.lib,$(VIEW_FAIL_DIR)/two_corners.log)
 	$(call expect_fail,lef-pin-dropped,$(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) \
-	  --lef $(VIEW_FAIL_DIR)/no_pin.lef $(call view_corner,slow,slow_1p08V_125C,$(VIEW_MODEL_slow)) \
+	  --lef $(VIEW_FAIL_DIR)/no_pin.lef $(VIEW_SDC) $(call view_corner,slow,slow_1p08V_125C,$(VIEW_MODEL_slow)) \
 	  $(call view_corner,fast,fast_1p32V_m55C,$(VIEW_MODEL_fast)) --work $(VIEW_FAIL_DIR)/lef)
 	$(call expect_fail,fast-model-two-corners,$(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) \
-	  --lef $(HANDOFF_DIR)/$(TOP).lef $(call view_corner,slow,slow_1p08V_125C,$(VIEW_MODEL_slow)) \
+	  --lef $(HANDOFF_DIR)/$(TOP).lef $(VIEW_SDC) $(call view_corner,slow,slow_1p08V_125C,$(VIEW_MODEL_slow)) \
 	  $(call view_corner,fast,fast_1p32V_m55C,$(VIEW_FAIL_DIR)/two_corners_fast.lib) --work $(VIEW_FAIL_DIR)/model)
+	$(call expect_fail,sdc-wrong-corner,$(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) \
+	  --lef $(HANDOFF_DIR)/$(TOP).lef $(call view_sdc,func,slow) $(call view_sdc,shift,slow) \
+	  $(call view_sdc,func,fast,$(HANDOFF_DIR)/$(TOP)_func_slow.sdc) $(call view_sdc,shift,fast) \
+	  $(call view_corner,slow,slow_1p08V_125C,$(VIEW_MODEL_slow)) \
+	  $(call view_corner,fast,fast_1p32V_m55C,$(VIEW_MODEL_fast)) --work $(VIEW_FAIL_DIR)/sdc)
 
 # -----------------------------------------------------------------------------
 # ECO 1: accumulator overflow flag, release 1.1

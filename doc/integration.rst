@@ -66,8 +66,10 @@ given in the following table.
    xte_fast_1p32V_m40C.spef     parasitics at minimum RC
    xte_slow_1p08V_125C.lib      timing model, 1.08 V and 125 C
    xte_fast_1p32V_m40C.lib      timing model, 1.32 V and -40 C
-   xte_func.sdc                 constraints in functional mode
-   xte_shift.sdc                constraints in scan shift mode
+   xte_func_slow.sdc            constraints in functional mode, slow corner
+   xte_func_fast.sdc            constraints in functional mode, fast corner
+   xte_shift_slow.sdc           constraints in scan shift mode, slow corner
+   xte_shift_fast.sdc           constraints in scan shift mode, fast corner
    ===========================  ==================================================
 
 Each timing model is written in a session with its own corner alone, from
@@ -80,21 +82,43 @@ they are. The extraction rules hold one nominal model, so the SPEF files are
 that extraction with the capacitance scaled by 1.12 and 0.88, as sign-off
 does.
 
-The two SDC files read alone and source nothing. Every port budget is
-written out as a number from the clock pins. The block's own constraints
-count budgets from the mean clock arrival at its registers, so the hand-off
-files add the insertion delay to each input delay and subtract it from each
-output delay, taken at the slow corner for maximum delays and at the fast
-corner for minimum delays.
+The four SDC files read alone and source nothing, and each one is right at
+one mode and one corner only. The block's own constraints count every port
+budget from the mean clock arrival at its registers. A top that reads the
+block as one cell has no such register, so each file gives the budgets as
+numbers from the clock pins, with its own corner's insertion delay added to
+every input delay and subtracted from every output delay, in the maximum and
+the minimum delays alike. The insertion delay of core_clk differs by about
+0.8 ns between the corners, so a file must not be used at the other corner.
+Timed at the slow corner with the fast corner's arrivals, as the single file
+of releases 1.0 to 2.0 before this change gave them, east_ready of release
+1.1 shows a hold slack of -0.459 ns where the block has +0.370 ns. The files
+go with the modes and corners as given in the following table.
+
+.. table:: Hand-off constraints
+
+   ==================  ======  ======  =======================================
+   File                Mode    Corner  Timed with
+   ==================  ======  ======  =======================================
+   xte_func_slow.sdc   func    slow    xte_slow_1p08V_125C.lib and .spef
+   xte_func_fast.sdc   func    fast    xte_fast_1p32V_m40C.lib and .spef
+   xte_shift_slow.sdc  shift   slow    xte_slow_1p08V_125C.lib and .spef
+   xte_shift_fast.sdc  shift   fast    xte_fast_1p32V_m40C.lib and .spef
+   ==================  ======  ======  =======================================
+
+The header of each file names its corner, the reference register of each
+clock and the early and late arrival folded in.
 
 The view check (``make view-check``) reads the abstract, both models and
 both netlists in a fresh session and holds their ports to the RTL top by
 name, direction and width. At each corner it then compares the models'
 setup and hold at the inputs, clock to output at the outputs and minimum
-period with flat timing of the routed block and its SPEF under the same
-budgets. A model slack may exceed the flat one by at most 20 ps and fall
-short of it by at most 50 ps. The results are given in the following
-table.
+period with flat timing of the routed block and its SPEF, each corner with
+its own func file. A model slack may exceed the flat one by at most 20 ps
+and fall short of it by at most 50 ps. The check also measures the clock
+arrival at each reference register in flat timing and holds the arrivals
+folded into each file to it within 20 ps, and holds every budget to the same
+value at both corners. The results are given in the following table.
 
 .. table:: View check
 
@@ -105,9 +129,9 @@ table.
    fast    -16.3 ps (west_valid hold)      +0.2 ps                         core_clk 2.836/2.836 ns
    ======  ==============================  ==============================  ===========================
 
-The check failed, as it must, on an abstract without west_valid and on a
-fast model written with both corners loaded, whose minimum periods were the
-slow corner's.
+The check failed, as it must, on an abstract without west_valid, on a fast
+model written with both corners loaded, whose minimum periods were the slow
+corner's, and on the slow func file given for the fast corner.
 
 3. Clocks
 =========

@@ -1,11 +1,13 @@
 # =============================================================================
-# handoff_sdc.tcl : constraints of one mode with port delays as numbers
+# handoff_sdc.tcl : one mode's constraints per corner, delays as numbers
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HANDOFF_DB)
 
+# Both corners stay loaded, so that the SDC picks the same reference
+# registers as it does at sign-off
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
@@ -39,15 +41,15 @@ proc clock_arrival { pin clock scene } {
 
 # The block's budgets count from the clock arrival at a reference register
 # (-reference_pin). A top that reads the block as one cell has no such pin,
-# so the arrival is folded into each delay: setup (-max) takes the slow
-# corner's, hold (-min) the fast corner's, early or late as each check needs.
-set setup_scene $::env(HANDOFF_SETUP_SCENE)
-set hold_scene  $::env(HANDOFF_HOLD_SCENE)
+# so each file folds its own corner's arrival into both -max and -min. A file
+# is right at its own corner only. Timed at the slow corner, the fast file
+# brings every input early by the difference in clock arrival (about 0.8 ns
+# on core_clk) and shows hold misses that are not there.
 set pattern {^(set_input_delay|set_output_delay) ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\] (-min|-max) (.*)-reference_pin \[get_pins \{(\S+)\}\] (.*)$}
 
-set arrivals [dict create]
 set lines {}
-set converted 0
+set delays 0
+set references [dict create]
 set source [open $written]
 while { [gets $source line] >= 0 } {
   if { [string match "# libraries:*" $line] } {
@@ -57,57 +59,63 @@ while { [gets $source line] >= 0 } {
     regsub { -library \S+} $line {} line
   }
   if { [string first "-reference_pin" $line] < 0 } {
-    lappend lines $line
+    lappend lines [list text $line]
     continue
   }
   if { ![regexp $pattern $line -> command budget clock side options pin ports]
        || [string first "-clock_fall" $line] >= 0 } {
     utl::error FLW 212 "Port delay not understood: $line"
   }
-  foreach scene [list $setup_scene $hold_scene] {
-    if { ![dict exists $arrivals $pin $scene] } {
-      dict set arrivals $pin $scene [clock_arrival $pin $clock $scene]
-      dict set arrivals $pin clock $clock
-    }
-  }
-  lassign [dict get $arrivals $pin $setup_scene] setup_early setup_late
-  lassign [dict get $arrivals $pin $hold_scene] hold_early hold_late
-  switch -- "$command $side" {
-    "set_input_delay -max"  { set delay [expr { $budget + $setup_late }] }
-    "set_input_delay -min"  { set delay [expr { $budget + $hold_early }] }
-    "set_output_delay -max" { set delay [expr { $budget - $setup_early }] }
-    "set_output_delay -min" { set delay [expr { $budget - $hold_late }] }
-  }
-  lappend lines [format "%s %.4f -clock \[get_clocks {%s}\] %s %s%s" \
-                   $command $delay $clock $side $options $ports]
-  incr converted
+  dict set references $pin $clock
+  lappend lines [list delay $command $budget $clock $side $options $pin $ports]
+  incr delays
 }
 close $source
-if { $converted == 0 } {
+if { $delays == 0 } {
   utl::error FLW 213 "$written has no port delay against a reference register."
 }
 
 # -----------------------------------------------------------------------------
-# Hand-off file
+# Hand-off files
 # -----------------------------------------------------------------------------
 
-set target [open $::env(HANDOFF_OUT) w]
-puts $target "# [file tail $::env(HANDOFF_OUT)] : constraints of the $::env(DESIGN_NAME) block, $mode mode"
-puts $target "#"
-puts $target "# Port delays count from the clock edge at the block's clock pins. Each one"
-puts $target "# holds the budget plus the clock arrival at the reference register below,"
-puts $target "# which inputs add and outputs subtract: the $setup_scene corner's for -max"
-puts $target "# (late for inputs, early for outputs) and the $hold_scene corner's for -min"
-puts $target "# (early for inputs, late for outputs)."
-puts $target "#"
-puts $target [format "# %-9s %-46s %-17s %s" clock "reference register pin" \
-                "$setup_scene early/late" "$hold_scene early/late"]
-dict for {pin values} $arrivals {
-  puts $target [format "# %-9s %-46s %-17s %s" [dict get $values clock] $pin \
-                  [format %.4f/%.4f {*}[dict get $values $setup_scene]] \
-                  [format %.4f/%.4f {*}[dict get $values $hold_scene]]]
+foreach {scene target} $::env(HANDOFF_OUT) {
+  set arrivals [dict create]
+  dict for {pin clock} $references {
+    dict set arrivals $pin [clock_arrival $pin $clock $scene]
+  }
+
+  set output [open $target w]
+  puts $output "# [file tail $target] : constraints of the $::env(DESIGN_NAME) block, $mode mode, $scene corner"
+  puts $output "#"
+  puts $output "# For timing at the $scene corner only. Port delays count from the clock edge"
+  puts $output "# at the block's clock pins. Each holds the budget plus the $scene corner's"
+  puts $output "# clock arrival at the reference register below, which inputs add and outputs"
+  puts $output "# subtract (late for input -max and output -min, early for the other two)."
+  puts $output "#"
+  puts $output [format "# %-9s %-46s %-7s %-9s %s" clock "reference register pin" corner early late]
+  dict for {pin clock} $references {
+    lassign [dict get $arrivals $pin] early late
+    puts $output [format "# %-9s %-46s %-7s %-9.4f %.4f" $clock $pin $scene $early $late]
+  }
+  puts $output "#"
+
+  foreach entry $lines {
+    if { [lindex $entry 0] eq "text" } {
+      puts $output [lindex $entry 1]
+      continue
+    }
+    lassign $entry - command budget clock side options pin ports
+    lassign [dict get $arrivals $pin] early late
+    switch -- "$command $side" {
+      "set_input_delay -max"  { set delay [expr { $budget + $late }] }
+      "set_input_delay -min"  { set delay [expr { $budget + $early }] }
+      "set_output_delay -max" { set delay [expr { $budget - $early }] }
+      "set_output_delay -min" { set delay [expr { $budget - $late }] }
+    }
+    puts $output [format "%s %.4f -clock \[get_clocks {%s}\] %s %s%s" \
+                    $command $delay $clock $side $options $ports]
+  }
+  close $output
+  puts "Wrote $target: $delays port delays at the $scene corner"
 }
-puts $target "#"
-puts $target [join $lines "\n"]
-close $target
-puts "Wrote $::env(HANDOFF_OUT): $converted port delays as numbers"

@@ -207,21 +207,142 @@ def check_sdc_text(report, mode, path):
                 f"{delays} port delays, all numbers, nothing sourced")
 
 
+REFERENCE_TITLE = re.compile(r"#\s+clock\s+reference register pin\s+corner\s+early\s+late\s*")
+REFERENCE_ROW = re.compile(r"#\s+(\S+)\s+(\S+)\s+(\S+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s*")
+PORT_DELAY = re.compile(r"(set_input_delay|set_output_delay) (-?\d+(?:\.\d+)?) -clock \[get_clocks \{(\S+)\}\] "
+                        r"(-min|-max) (.*)")
+
+
+def sdc_references(path):
+    """The reference registers of a hand-off SDC: {clock: (pin, corner, early, late)}."""
+    lines = Path(path).read_text().split("\n")
+    title = next((number for number, line in enumerate(lines) if REFERENCE_TITLE.fullmatch(line)), None)
+    if title is None:
+        raise CheckError(f"{path}: no table of reference registers")
+    references = {}
+    for line in lines[title + 1:]:
+        if line.strip() == "#":
+            break
+        match = REFERENCE_ROW.fullmatch(line)
+        if not match:
+            raise CheckError(f"{path}: reference register line not understood: {line!r}")
+        clock, pin, corner, early, late = match.groups()
+        if clock in references:
+            raise CheckError(f"{path}: {clock} has more than one reference register")
+        references[clock] = (pin, corner, float(early), float(late))
+    if not references:
+        raise CheckError(f"{path}: no reference register listed")
+    return references
+
+
+def sdc_budgets(path, references):
+    """Port delays less the folded clock arrivals, and the other statements."""
+    budgets = {}
+    others = []
+    for statement in tcl_statements(Path(path).read_text()):
+        if not statement.strip() or statement.lstrip().startswith("#"):
+            continue
+        if not statement.startswith(("set_input_delay", "set_output_delay")):
+            others.append(statement)
+            continue
+        match = PORT_DELAY.fullmatch(statement.strip())
+        if not match:
+            raise CheckError(f"{path}: port delay not understood: {statement.strip()[:80]}")
+        command, delay, clock, side, rest = match.groups()
+        if clock not in references:
+            raise CheckError(f"{path}: no reference register for {clock}")
+        pin, corner, early, late = references[clock]
+        folded = {("set_input_delay", "-max"): late, ("set_input_delay", "-min"): early,
+                  ("set_output_delay", "-max"): -early, ("set_output_delay", "-min"): -late}[(command, side)]
+        key = (command, clock, side, rest)
+        if key in budgets:
+            raise CheckError(f"{path}: port delay given twice: {statement.strip()[:80]}")
+        budgets[key] = float(delay) - folded
+    if not budgets:
+        raise CheckError(f"{path}: no port delay")
+    return budgets, others
+
+
+def compare_budgets(report, mode, files):
+    """Every corner's file of a mode must give the same budgets and the same other statements."""
+    name = f"sdc {mode} budgets"
+    try:
+        found = {corner: sdc_budgets(path, sdc_references(path)) for corner, path in files.items()}
+    except CheckError as error:
+        report.item(False, name, str(error))
+        return
+    (first, (budgets, others)), *rest = found.items()
+    problems = []
+    for corner, (other_budgets, other_statements) in rest:
+        if set(other_budgets) != set(budgets):
+            problems.append(f"{corner} and {first} delay different ports")
+        worst = max((abs(other_budgets[key] - budgets[key]) for key in set(budgets) & set(other_budgets)),
+                    default=0.0)
+        if worst > 0.0005:
+            problems.append(f"{corner} and {first} budgets differ by up to {worst * 1000:.1f} ps")
+        if other_statements != others:
+            problems.append(f"{corner} and {first} differ outside the port delays")
+    report.item(not problems, name, "; ".join(problems) if problems else
+                f"{len(budgets)} port delays less each corner's clock arrival give the same budgets at "
+                f"{', '.join(found)}")
+
+
+def compare_arrivals(report, corner, views, files, limit_ps):
+    """Clock arrivals folded into a corner's files against the flat ones."""
+    flat = {}
+    for words in views:
+        if words[0] == "ARRIVAL":
+            try:
+                flat[(words[1], words[2])] = (float(words[3]), float(words[4]))
+            except (IndexError, ValueError):
+                raise CheckError(f"flat {corner}: line not understood: {' '.join(words)}")
+    for mode, path in files.items():
+        name = f"sdc {mode} {corner} arrivals"
+        problems = []
+        details = []
+        references = sdc_references(path)
+        labels = sorted({label for pin, label, early, late in references.values()})
+        if labels != [corner]:
+            problems.append(f"{Path(path).name} is written for the {' and '.join(labels)} corner")
+        for clock, (pin, label, early, late) in sorted(references.items()):
+            if (clock, pin) not in flat:
+                problems.append(f"no flat arrival of {clock} at {pin}")
+                continue
+            flat_early, flat_late = flat[(clock, pin)]
+            worst = max(abs(early - flat_early), abs(late - flat_late)) * 1000.0
+            details.append(f"{clock} {early:.3f}/{late:.3f} ns, flat {flat_early:.3f}/{flat_late:.3f} ns")
+            if worst > limit_ps:
+                problems.append(f"{clock} at {pin} is {early:.3f}/{late:.3f} ns in the file, "
+                                f"{flat_early:.3f}/{flat_late:.3f} ns flat")
+        report.item(not problems, name, "; ".join(problems) if problems else
+                    f"early/late {'; '.join(details)}")
+
+
 def check_copy(sdc, resets):
     """The hand-off SDC as the boundary timing reads it, on both sides alike.
 
     set_driving_cell goes, as in the sessions that wrote the models. The
     resets' bound (set_max_delay -ignore_clock_latency) leaves out the clock
     latency, which no Liberty arc can, so they are timed for recovery against
-    their own clocks instead. Their removal stays false on both sides.
+    their own clocks instead. Their removal stays false on both sides. The
+    clock ports' drivers are given back apart, for the clock arrivals.
     """
     kept = []
+    drivers = []
     removed = defaultdict(int)
-    for statement in tcl_statements(sdc.read_text()):
+    statements = tcl_statements(sdc.read_text())
+    clock_ports = set()
+    for statement in statements:
+        if statement.startswith("create_clock "):
+            clock_ports.update(re.findall(r"\[get_ports \{?([^\s{}\]]+)\}?\]", statement))
+    for statement in statements:
         words = statement.split()
         command = words[0] if words else ""
         if command in ("set_driving_cell", "current_design"):
             removed[command] += 1
+            if command == "set_driving_cell" and any(
+                    re.search(r"\[get_ports \{?" + re.escape(port) + r"\}?\]", statement) for port in clock_ports):
+                drivers.append(statement)
             continue
         if command == "set_max_delay" \
                 and any(re.search(r"\{" + re.escape(port) + r"\}", statement) for port in resets):
@@ -234,7 +355,9 @@ def check_copy(sdc, resets):
         raise CheckError(f"{sdc} has no set_driving_cell to take out")
     if resets and not removed["set_max_delay"]:
         raise CheckError(f"{sdc} has no set_max_delay on the resets")
-    return "\n".join(kept) + "\n", dict(removed)
+    if not clock_ports:
+        raise CheckError(f"{sdc} has no clock on a port")
+    return "\n".join(kept) + "\n", "\n".join(drivers) + "\n", dict(removed)
 
 
 # -----------------------------------------------------------------------------
@@ -366,7 +489,8 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True, help="routed netlist, with physical cells")
     parser.add_argument("--timing-netlist", required=True, help="routed netlist without physical cells")
-    parser.add_argument("--sdc", nargs=2, action="append", metavar=("MODE", "FILE"), required=True)
+    parser.add_argument("--sdc", nargs=3, action="append", metavar=("MODE", "CORNER", "FILE"), required=True,
+                        help="hand-off SDC of one mode and corner")
     parser.add_argument("--corner", nargs="+", action="append", required=True,
                         metavar="NAME MODEL SPEF LIBERTY", help="corner name, model, SPEF and cell Liberty")
     parser.add_argument("--obs-layers", nargs="+", required=True)
@@ -383,19 +507,29 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     report = Report()
     started = time.time()
-    modes = dict(arguments.sdc)
     corners = {}
     for entry in arguments.corner:
         if len(entry) < 4:
             parser.error(f"--corner {' '.join(entry)}: name, model, SPEF and at least one Liberty file")
         corners[entry[0]] = {"model": entry[1], "spef": entry[2], "liberty": entry[3:]}
+    modes = defaultdict(dict)
+    for mode, corner, path in arguments.sdc:
+        if corner not in corners:
+            parser.error(f"--sdc {mode} {corner}: no --corner {corner}")
+        if corner in modes[mode]:
+            parser.error(f"--sdc {mode} {corner} is given twice")
+        modes[mode][corner] = path
     if "func" not in modes:
-        parser.error("--sdc func FILE is needed")
+        parser.error("--sdc func CORNER FILE is needed")
+    for mode, files in modes.items():
+        if set(files) != set(corners):
+            parser.error(f"--sdc {mode} needs a file for every corner ({', '.join(corners)})")
 
     try:
         # Files
         files = [arguments.lef, arguments.netlist, arguments.timing_netlist, arguments.routed_def,
-                 arguments.tech_lef, *modes.values(), *arguments.rtl, *arguments.rtl_models]
+                 arguments.tech_lef, *arguments.rtl, *arguments.rtl_models]
+        files += [path for mode in modes.values() for path in mode.values()]
         for corner in corners.values():
             files += [corner["model"], corner["spef"], *corner["liberty"]]
         missing = [path for path in files if not Path(path).is_file() or Path(path).stat().st_size == 0]
@@ -464,37 +598,36 @@ def main():
         # Netlists and constraints, each read alone
         design = json.loads(Path(arguments.design).read_text())
         periods = {clock["port"]: float(clock["period_ns"]) for clock in design["clocks"]}
-        first = next(iter(corners.values()))
         for netlist, mode in ((arguments.netlist, "func"), (arguments.timing_netlist, "shift")):
             if mode not in modes:
                 continue
-            check_sdc_text(report, mode, Path(modes[mode]))
-            views, warnings, seconds = run_session("sta", "netlist", {
-                "CHECK_TOP": arguments.top, "CHECK_LIBERTY": " ".join(first["liberty"]),
-                "CHECK_NETLIST": netlist, "CHECK_SDC": modes[mode],
-            }, work / f"netlist_{mode}.log")
-            found = {words[1]: words[2] for words in views if words[0] == "NET_PORT"}
-            compare_ports(report, f"netlist {Path(netlist).name}", expected, found)
-            clocks = {words[1]: float(words[2]) for words in views if words[0] == "SDC_CLOCK"}
-            if mode == "func":
-                # A period may sit up to 1 ps inside the design's, as the
-                # grade's does to keep axi_clk at exactly two core periods
-                good = set(clocks) == set(periods) and all(
-                    0.0 <= periods[clock] - clocks[clock] < 0.001 for clock in clocks)
-                detail = f"clocks {clocks}, design file {periods}"
-            else:
-                good = set(clocks) == set(periods)
-                detail = f"clocks {clocks}"
-            report.item(good and not warnings, f"sdc {mode} read alone",
-                        f"{detail}; {len(warnings)} warnings {warnings[:2]}, {seconds:.0f} s on {Path(netlist).name}")
+            for name, corner in corners.items():
+                sdc = modes[mode][name]
+                check_sdc_text(report, f"{mode} {name}", Path(sdc))
+                views, warnings, seconds = run_session("sta", "netlist", {
+                    "CHECK_TOP": arguments.top, "CHECK_LIBERTY": " ".join(corner["liberty"]),
+                    "CHECK_NETLIST": netlist, "CHECK_SDC": sdc,
+                }, work / f"netlist_{mode}_{name}.log")
+                found = {words[1]: words[2] for words in views if words[0] == "NET_PORT"}
+                compare_ports(report, f"netlist {Path(netlist).name} {name}", expected, found)
+                clocks = {words[1]: float(words[2]) for words in views if words[0] == "SDC_CLOCK"}
+                if mode == "func":
+                    # A period may sit up to 1 ps inside the design's, as the
+                    # grade's does to keep axi_clk at exactly two core periods
+                    good = set(clocks) == set(periods) and all(
+                        0.0 <= periods[clock] - clocks[clock] < 0.001 for clock in clocks)
+                    detail = f"clocks {clocks}, design file {periods}"
+                else:
+                    good = set(clocks) == set(periods)
+                    detail = f"clocks {clocks}"
+                report.item(good and not warnings, f"sdc {mode} {name} read alone",
+                            f"{detail}; {len(warnings)} warnings {warnings[:2]}, {seconds:.0f} s on "
+                            f"{Path(netlist).name}")
+        for mode, files in modes.items():
+            compare_budgets(report, mode, files)
 
         # Boundary timing
         resets = dict(arguments.reset)
-        text, removed = check_copy(Path(modes["func"]), resets)
-        check_sdc = work / "func_check.sdc"
-        check_sdc.write_text(text)
-        report.item(True, "sdc timing copy", f"taken out {removed}; resets {', '.join(resets)} timed for "
-                                             "recovery against their clocks")
         ports_line = ", ".join(f".{name}({name})" for name in ports)
         declarations = "\n".join(f"  {direction} {'' if msb == lsb == 0 else f'[{msb}:{lsb}] '}{name};"
                                  for name, (direction, msb, lsb) in ports.items())
@@ -504,9 +637,25 @@ def main():
 
         largest = {}
         for name, corner in corners.items():
+            text, drivers, removed = check_copy(Path(modes["func"][name]), resets)
+            check_sdc = work / f"func_{name}_check.sdc"
+            check_sdc.write_text(text)
+            clock_drivers = work / f"func_{name}_clock_drivers.sdc"
+            clock_drivers.write_text(drivers)
+            report.item(True, f"sdc {name} timing copy", f"taken out {removed}; resets {', '.join(resets)} "
+                                                         "timed for recovery against their clocks")
+
+            # The shift files' arrivals are measured under the func constraints
+            # too. The modes differ in periods and in the case values of
+            # scan_en and test_mode, which select no clock path.
+            corner_files = {mode: files[name] for mode, files in modes.items()}
+            references = {(clock, pin) for path in corner_files.values()
+                          for clock, (pin, *_) in sdc_references(path).items()}
             flat_views, warnings, flat_seconds = run_session("sta", "flat", {
                 "CHECK_TOP": arguments.top, "CHECK_LIBERTY": " ".join(corner["liberty"]),
                 "CHECK_NETLIST": arguments.netlist, "CHECK_SDC": str(check_sdc), "CHECK_SPEF": corner["spef"],
+                "CHECK_CLOCK_DRIVERS": str(clock_drivers),
+                "CHECK_REFERENCES": " ".join(f"{clock} {pin}" for clock, pin in sorted(references)),
             }, work / f"flat_{name}.log")
             report.item(not warnings, f"timing {name} flat session",
                         f"{len(warnings)} warnings {warnings[:2]}, {flat_seconds:.0f} s")
@@ -522,6 +671,7 @@ def main():
                                            arguments.pessimistic_ps)
             compare_periods(report, name, flat_views, corner["model"], arguments.top,
                             arguments.optimistic_ps, arguments.pessimistic_ps)
+            compare_arrivals(report, name, flat_views, corner_files, arguments.optimistic_ps)
         for name, value in largest.items():
             print(f"INFO  largest slack difference at {name}: model-flat {value:+.1f} ps (allowed "
                   f"{-arguments.pessimistic_ps:+.0f} to {arguments.optimistic_ps:+.0f} ps)")

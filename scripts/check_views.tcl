@@ -143,6 +143,19 @@ proc flat_role { } {
   foreach clock [all_clocks] {
     emit PERIOD [get_name $clock] [expr { [sta::find_clk_min_period $clock 0] * 1e9 }]
   }
+
+  # Clock arrival at the reference registers, with the clock ports driven
+  # as the hand-off SDC drives them
+  read_sdc $::env(CHECK_CLOCK_DRIVERS)
+  foreach {clock pin} $::env(CHECK_REFERENCES) {
+    sta::redirect_string_begin
+    report_arrival -digits 6 [get_pins $pin]
+    set report [sta::redirect_string_end]
+    if { ![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late] } {
+      error "no $clock arrival at $pin:\n$report"
+    }
+    emit ARRIVAL $clock $pin $early $late
+  }
 }
 
 # The block's Liberty cell, alone in a wrapper with the same ports
