@@ -1167,8 +1167,13 @@ $(LP_STAMPS)/route.done: $(LP_STAMPS)/route.hash
 
 # Power recovery: downsizing on the routed database, with a setup margin of
 # 50 ps and the timing ECO's hold margin of 40 ps, leaving the east_ready and
-# SRAM capture paths alone. The timing ECO follows on its result.
-LP_RECOVERY := RECOVERY_PERCENT=100 RECOVERY_SETUP_MARGIN=0.05 RECOVERY_HOLD_MARGIN=0.04
+# SRAM capture paths alone. The timing ECO follows on its result. The clock
+# tree's buffers of sizes 16, 4 and 2 go one size down as well: counted from
+# the SRAMs' exact access states, run C drew 34.38 mW, over the goal, where
+# sign-off's duty product gave 28.43 mW (runs/g150lp.rst). Size 8 stays,
+# since one size down took hold at the fast corner under the margin.
+LP_RECOVERY := RECOVERY_PERCENT=100 RECOVERY_SETUP_MARGIN=0.05 RECOVERY_HOLD_MARGIN=0.04 \
+               RECOVERY_CLOCK_SIZES="16 4 2"
 
 g150lp-recover: $(LP_STAMPS)/recover.done
 
@@ -1292,6 +1297,18 @@ $(LP_STAMPS)/power.done: $(LP_STAMPS)/power.hash
 	  final=$(LP_REPORTS)/final_power_instances.tsv | tee $(LP_REPORTS)/power_groups.txt
 	touch $@
 
+# Paths that the power patch touches, for the run record: the new gates'
+# enables, the interpolator's add loops with their clock arrivals, A_REN and
+# A_MEN of each macro at both corners and the ten worst setup endpoints, on
+# the final layout with the flow's corner parasitics
+.PHONY: g150lp-paths
+
+g150lp-paths: $(LP_STAMPS)/final.done
+	$(call flow_run,$(LP_RUN) run RUN_SCRIPT=$(CURDIR)/flow/power_paths.tcl RUN_LOG_NAME_STEM=6_4_power_paths \
+	  PATHS_DB=6_final.odb PATHS_SDC=6_final.sdc PATHS_SPEF=$(CURDIR)/$(LP_RESULTS)/6_final.spef \
+	  PATHS_REPORT=$(CURDIR)/$(LP_REPORTS)/power_paths.txt,$(FLOW_DIR)/g150lp_paths.log)
+	cat $(LP_REPORTS)/power_paths.txt
+
 # The routed layout for its run record, drawn as the README picture
 LP_PICTURE := $(LP_DIR)/g150lp_layout.png
 
@@ -1377,6 +1394,20 @@ g150lp-signoff: g150lp-final g150lp-src
 	$(MAKE) scan-shift SCAN_NETLIST=$(LP_RESULTS)/6_final.v SCAN_DIR=$(LP_DIR)/scan
 	$(MAKE) handoff view-check view-check-fail clock-figures RELEASE=2.1
 	signoff run signoff/$(TOP)_150lp.toml $(SIGNOFF_FLAGS)
+	$(MAKE) g150lp-macro-power
+
+# The power goal counted with the SRAMs' exact clock states. Sign-off weights
+# each state of A_MEN, A_WEN and A_REN by the product of the pins' duties,
+# which counts few of the reads once A_REN follows the enable, so this own
+# check holds the corrected total to the same goal.
+LP_POWER_GOAL := 34.10
+
+.PHONY: g150lp-macro-power
+
+g150lp-macro-power:
+	$(PYTHON) scripts/macro_power.py --power build/signoff/$(TOP)_150lp/power \
+	  --activity build/signoff/$(TOP)_150lp/activity/activity.tcl --a-ren enable-and-not-write \
+	  --max-mw $(LP_POWER_GOAL) | tee $(LP_DIR)/macro_power.txt
 
 # The grade's design, lock and bench groups. Its RTL is release 1.1's, whose
 # coverage and mutants signoff-ci-eco1 runs.

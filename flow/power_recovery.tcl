@@ -84,9 +84,9 @@ foreach inst [$::block getInsts] {
 global_route -start_incremental
 
 # Clock tree buffers and inverters of the drive strengths in
-# RECOVERY_CLOCK_SIZES go one size down. The list is empty by default, so
-# the tree is kept as built. With the size 8 cells one size down, hold at
-# the fast corner fell from 89 to 21 ps, under the margin.
+# RECOVERY_CLOCK_SIZES go one size down, and the tree is kept as built when
+# the list is empty. With the size 8 cells one size down, hold at the fast
+# corner of release 2.0 fell from 89 to 21 ps, under the margin.
 set clock_sizes [expr { [info exists ::env(RECOVERY_CLOCK_SIZES)] ? $::env(RECOVERY_CLOCK_SIZES) : "" }]
 set smaller {16 8 8 4 4 2 2 1}
 set clock_sized [dict create]

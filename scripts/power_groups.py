@@ -398,8 +398,8 @@ def trace_clocks(netlist, cells, roots):
                 stack.append((single_pin(connections, cell.output_pins[0], name), root, name, True))
             elif (cell.kind == "logic" and len(cell.output_pins) == 1
                   and sum(1 for direction in cell.directions.values() if direction == "input") == 1
-                  and cell.function in ("A", "!A", "(A)", "(!A)")):
-                tree.buffers[name] = dict(record, inverting=cell.function.strip("()").startswith("!"))
+                  and cell.function.replace(" ", "") in ("A", "!A", "(A)", "(!A)", "!(A)")):
+                tree.buffers[name] = dict(record, inverting=cell.function.replace(" ", "").startswith(("!", "(!")))
                 stack.append((single_pin(connections, cell.output_pins[0], name), root, name, gated))
             elif cell.kind == "physical":
                 tree.antennas.append(name)
@@ -468,6 +468,8 @@ def pin_activity(activity, instance, pin):
 
 class Study:
     def __init__(self, arguments):
+        self.measured = arguments.measured
+        self.title = arguments.title
         self.cycles = arguments.cycles
         self.period = arguments.period * 1e-9
         self.window = self.cycles * self.period
@@ -817,7 +819,8 @@ def report(study):
     figures = {"total_mw": total * 1e3, "cycles": study.cycles, "period_ns": study.period * 1e9,
                "core_clk_rate": study.core_rate}
 
-    out.append("Release 2.0 power by group\n==========================\n")
+    title = f"{study.title} power by group"
+    out.append(f"{title}\n{'=' * len(title)}\n")
     out.append(f"The sign-off power of the workload window is {total * 1e3:.2f} mW over "
                f"{len(study.power)} leaf instances, at {study.cycles} core cycles of "
                f"{study.period * 1e9:.4f} ns.\n")
@@ -917,6 +920,10 @@ def report(study):
         out.append(rst_table(["Register", "Flops", "Clocked", "Q mean", "Q max", "Flop mW", "Flop fJ", "Leaf fJ"],
                              rows) + "\n")
 
+    # Estimates of the release 2.0 measures, left out for a measured layout
+    if study.measured:
+        return "\n".join(out), figures
+
     # Gate groups
     results, chosen, cross = gate_groups(study)
     out.append(heading(6, "Proposed gate groups"))
@@ -995,6 +1002,9 @@ def main():
     parser.add_argument("--cycles", type=int, default=24172)
     parser.add_argument("--period", type=float, default=6.6665, help="core clock period in ns")
     parser.add_argument("--json", type=Path, required=True)
+    parser.add_argument("--title", default="Release 2.0")
+    parser.add_argument("--measured", action="store_true",
+                        help="sections 1 to 5 only, without the estimates of new gates")
     arguments = parser.parse_args()
 
     for path in [arguments.power, arguments.activity, arguments.netlist, *arguments.liberty,
