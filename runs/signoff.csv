@@ -30,6 +30,22 @@ xte_150,synth_cells,41815
 xte_150,timed_endpoints,35367
 xte_150,utilization,0.536608
 xte_150,wire_length_um,2.8256e+06
+xte_150lp,bench_path_cycles,2080
+xte_150lp,bench_workload_end_ns,161142
+xte_150lp,cell_area_um2,790284
+xte_150lp,core_area_um2,2.45935e+06
+xte_150lp,die_area_um2,2.60833e+06
+xte_150lp,excepted_endpoints,11642
+xte_150lp,exceptions,6
+xte_150lp,hold_slack_ns,0.099912
+xte_150lp,max_delays_ns,6.6665
+xte_150lp,period_ns,6.6665
+xte_150lp,power_mw,27.5051
+xte_150lp,setup_slack_ns,0.035048
+xte_150lp,synth_cells,41965
+xte_150lp,timed_endpoints,35395
+xte_150lp,utilization,0.532879
+xte_150lp,wire_length_um,2.86547e+06
 xte_eco1,bench_path_cycles,2080
 xte_eco1,bench_workload_end_ns,175691
 xte_eco1,cell_area_um2,783160
