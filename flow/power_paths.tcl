@@ -102,4 +102,16 @@ foreach pin [sta::endpoints] {
 foreach entry [lrange [lsort -real -index 0 $slacks] 0 9] {
   puts $report [format "%9.3f  %s" {*}$entry]
 }
+
+# The east register, whose east_ready paths downsizing leaves alone
+puts $report "\nFive worst east register endpoints, slow corner"
+set east {}
+foreach entry $slacks {
+  if { [string match u_out.east_* [lindex $entry 1]] || [string match u_out.skid_count* [lindex $entry 1]] } {
+    lappend east $entry
+  }
+}
+foreach entry [lrange [lsort -real -index 0 $east] 0 4] {
+  puts $report [format "%9.3f  %s" {*}$entry]
+}
 close $report
