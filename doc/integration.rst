@@ -15,7 +15,9 @@ top level must provide to the block and what it receives with it. The
 measured figures of sections 1 to 7 come from the release 1.0 run. Release
 1.1 is an ECO on that layout, and section 10 gives what it changed for the
 top, with the figures of its own run. Release 2.0, the 150 MHz grade, is a
-new layout of release 1.1, and section 11 gives its figures.
+new layout of release 1.1, and section 11 gives its figures. Release 2.1,
+the grade with its power recovered, is a new layout again, and section 12
+gives its figures.
 
 1. Block
 ========
@@ -549,3 +551,134 @@ clock latencies and its timing views from release 2.0 alone. The insertion
 delay of core_clk is 0.08 ns longer at the slow corner, and the top must
 start core_clk that much earlier than for release 1.1 to keep the same port
 timing.
+
+12. The grade with its power recovered, release 2.1
+===================================================
+
+Release 2.1 is the 150 MHz grade with its power recovered: release 2.0's
+function, ports, pins, memories, outline, clocks and constraints, with
+fourteen register-group clock gates in the interpolator, the output stage
+and the search, A_REN of each SRAM following its enable, and a new layout
+(design plan, section 13). Its views are built by ``make handoff
+RELEASE=2.1`` into build/handoff-2.1 and passed the view check (153 of 153
+items, worst model differences -28.5 ps at the slow corner and -13.9 ps at
+the fast one). The figures of this section come from its run D
+(runs/g150lp.rst) and its sign-off.
+
+12.1 Power and supply
+---------------------
+
+Sign-off gives 27.51 mW at the typical corner on the sustained run. Sign-off
+weights each SRAM clock state by the product of the pins' duties, which
+counts few of the reads once A_REN follows the enable, so the SRAMs' share
+is counted again from their exact access states. The power by group, with
+that count, is given in the following table.
+
+.. table:: Power of release 2.1 by group
+
+   ===============================  ==========  ==========
+   Group                            Release     Release
+                                    2.0 (mW)    2.1 (mW)
+   ===============================  ==========  ==========
+   flops                            13.17       10.44
+   clock tree                        6.41        4.53
+   clock gates                       0.27        0.30
+   logic and repair buffers          7.03        6.80
+   SRAM macros, exact states        11.59       11.38
+   total, exact states              38.47       33.45
+   total, sign-off                  37.06       27.51
+   ===============================  ==========  ==========
+
+By unit, counted the same way, the interpolator draws 1.12 mW (release 2.0:
+3.16), the output stage 2.02 (3.22) and the search 2.79 (3.59). Every other
+unit is within 0.3 mW of release 2.0, the rotator and the ingest being
+0.29 and 0.17 mW lower after downsizing. The supply current at 1.2 V is about
+27.9 mA on the exact count. The static IR drop inside the block, fed at the
+TopMetal2 supply pins, is 0.067%, against a limit of 3% a rail.
+
+12.2 Clocks
+-----------
+
+The insertion delays from each clock pin, from ``make clock-figures
+RELEASE=2.1``, are given in the following table.
+
+.. table:: Insertion delay of release 2.1
+
+   ======  ========  ===========  =====  =========  =========  =========
+   Corner  Clock     Sinks        Count  Min (ns)   Mean (ns)  Max (ns)
+   ======  ========  ===========  =====  =========  =========  =========
+   slow    core_clk  flops        5,682  1.706      1.862      2.126
+   slow    core_clk  SRAM clocks  7      1.682      1.726      1.748
+   slow    axi_clk   flops        98     0.563      0.587      0.616
+   fast    core_clk  flops        5,682  0.750      0.811      0.908
+   fast    core_clk  SRAM clocks  7      0.737      0.759      0.792
+   fast    axi_clk   flops        98     0.252      0.265      0.279
+   ======  ========  ===========  =====  =========  =========  =========
+
+The core_clk tree is 0.31 ns longer at the slow corner than release 2.0's,
+because of the new gate level and the downsized tree buffers, and the
+axi_clk tree is 0.06 ns shorter. The two clocks' trees now differ by 1.28 ns
+at the slow corner and 0.55 ns at the fast one, and every path between them
+is in sign-off's timing. The clock spread at the port registers is 0.086 ns
+(west), 0.077 ns (east) and 0.053 ns (AXI) at the slow corner.
+
+12.3 Port slack
+---------------
+
+The slack of each interface at the slow corner, from flat timing of the
+routed block in the view check with xte_func_slow.sdc, is given in the
+following table.
+
+.. table:: Port slack of release 2.1, slow corner
+
+   ==============================  ========  ===========  ==========
+   Ports                           Clock     Top budget   Slack
+   ==============================  ========  ===========  ==========
+   west_valid, west_data           core_clk  3.3 ns       +0.492 ns
+   west_ready                      core_clk  3.3 ns       +1.663 ns
+   east_data, east_valid           core_clk  4.7 ns       +0.899 ns
+   east_ready                      core_clk  4.7 ns       -0.004 ns
+   s_axi_* inputs                  axi_clk   5.8 ns       +6.388 ns
+   s_axi_* outputs                 axi_clk   5.8 ns       +6.732 ns
+   irq_done                        axi_clk   7.3 ns       +5.299 ns
+   scan_in                         core_clk  2.0 ns       +3.288 ns
+   scan_out                        core_clk  2.0 ns       +3.142 ns
+   ==============================  ========  ===========  ==========
+
+The hand-off files fold the late arrival at one reference register of
+core_clk (2.071 ns at the slow corner) into every core_clk port delay. That
+register is 0.2 ns later than the east registers' mean, so east_ready reads
+-0.004 ns in the top's timing of the views. Sign-off, which counts the
+budget from the mean arrival at the east registers as the specification's
+budget does, gives +0.035 ns. A top that times east_ready with the views
+must allow for those 4 ps or take the east registers' arrival from the
+clock figures.
+
+12.4 Changes for the top
+------------------------
+
+The changes that the top sees against release 2.0 are given in the following
+table.
+
+.. table:: Release 2.1 against release 2.0
+
+   ============================  =======================  =======================
+   Item                          Release 2.0              Release 2.1
+   ============================  =======================  =======================
+   core_clk flops, slow corner   1.457 / 1.551 / 1.613    1.706 / 1.862 / 2.126
+   (min / mean / max, ns)
+   axi_clk flops, slow corner    0.640 / 0.643 / 0.648    0.563 / 0.587 / 0.616
+   standard cells, routed        49,909                   50,721
+   cell area                     799,455 um2              790,284 um2
+   setup slack, slow corner      +0.209 ns                +0.035 ns
+   hold slack, fast corner       +0.087 ns                +0.100 ns
+   power, sustained run          37.06 mW (38.47 exact)   27.51 mW (33.45 exact)
+   static IR drop                0.074%                   0.067%
+   ============================  =======================  =======================
+
+The pins, pin order, supply pins, outline and abstract are those of release
+2.0, and so are the function and the register interface. The layout is new,
+so the scan chain order and every instance name come from release 2.1's
+routed netlist. The insertion delay of core_clk is 0.31 ns longer at the
+slow corner, and the top must start core_clk that much earlier than for
+release 2.0 to keep the same port timing.

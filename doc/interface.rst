@@ -444,4 +444,6 @@ table.
    1.1      STATUS.overflow (bit 11), set when an accumulator update overflows
    2.0      the 150 MHz grade: core_clk at 150 MHz and axi_clk at 75 MHz, with
             the ports, registers and cycle behaviour of release 1.1
+   2.1      the 150 MHz grade with lower power: the ports, registers, clocks
+            and cycle behaviour of release 2.0
    =======  ====================================================================
