@@ -155,6 +155,12 @@ the views and their check (153 of 153, worst model difference -28.5 ps at
 the slow corner and -13.9 ps at the fast one), the check's three failing
 cases, and the clock figures.
 
+Run D's routed layout is shown below (``make g150lp-picture``). The macro
+arrangement, outline and keep-outs are the grade's.
+
+.. image:: ../doc/images/g150lp_layout.png
+   :width: 600
+
 6. Power by group
 =================
 
