@@ -1032,6 +1032,13 @@ tree builder rebuilds below each gate, so they are judged early with the
 router's power report on the workload's activity at placement, and finally
 by sign-off's power check.
 
+Sign-off, like the router, weights each clock state of an SRAM (A_MEN,
+A_WEN and A_REN) by the product of the pins' duties. With A_REN following
+the enable, that product counts only a small share of the reads, and the
+SRAMs' figure falls by about 4.7 mW though the reads are unchanged. The
+goal is therefore also held, by an own check, on the total with the SRAMs'
+clock energy counted from their exact access states.
+
 The RTL changes are a patch of their own on top of ECO 1's. Each new gate is
 an instance of the clock-gate wrapper, forced open by scan_en, and its
 enable is a superset of its registers' loads, so the function at the ports
