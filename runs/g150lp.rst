@@ -214,7 +214,7 @@ streams six paths (12,288 beats), so a streamed path costs 898 nJ counted
 exactly, against 1,033 nJ in release 2.0.
 
 The router's estimate (``make g150lp-power``, typical corner, on the
-simulator's activity of release 2.1's synthesized netlist, 83% of pins
+simulator's activity of release 2.1's synthesized netlist, 82 to 85% of pins
 annotated) is compared with sign-off for run D's final layout in the
 following table.
 
