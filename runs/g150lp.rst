@@ -298,7 +298,45 @@ more than release 2.0) and a wider spread at the east registers (0.077
 against 0.037 ns). The cause of the lost 0.17 ns on these paths was not
 traced further.
 
-8. Not checked
+8. Release 2.1 run
+==================
+
+Release 2.1 is commit ad13ddf. From a clean clone of it under the project's
+work folder, with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--release`` built the layout of release 1.0 beside the two
+grade layouts, then ECO 1, ran the project's own checks on all four
+(floorplan, outline, reset, scan shift, views and their check, the check's
+failing cases, clock figures), signed off each at the release bars and ran
+the own count of release 2.1's SRAM power, in 8,070 s::
+
+   SIGNOFF PASS xte: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS xte_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS xte_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS xte_150lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   lock files 0 of 52 locked files are missing or changed
+   Block total: sign-off 27.505 mW, corrected 33.450 mW
+
+The view check passed 153 of 153 items on each release's views. The final
+DEFs are compared with their references in the following table (SHA-256,
+first 12 digits).
+
+.. table:: Final DEFs of the release 2.1 run
+
+   =========  ==============  ==============  ========================
+   Layout     Release 2.1     Reference       Same
+              run
+   =========  ==============  ==============  ========================
+   base       48d519e47af7    48d519e47af7    yes, release 1.1's run
+   eco1       413b2313e286    413b2313e286    yes, release 1.1's run
+   g150       ba1a9364b9a2    ba1a9364b9a2    yes, release 2.0
+   g150lp     7c2830eda67a    7c2830eda67a    yes, run D
+   =========  ==============  ==============  ========================
+
+In this run mutant 23 was proved equivalent in the sign-offs of releases
+1.0 and 2.1 (27 of 30) and stopped at its limit in those of ECO 1 and the
+grade (26 of 30).
+
+9. Not checked
 ==============
 
 The power goal holds by sign-off's figure (27.51 mW) and by the project's

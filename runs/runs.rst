@@ -36,9 +36,10 @@ corners (hold). Area is the standard-cell area at that stage, fill left out.
    19   power, run B           recovery  +0.013      0       +0.105  0         0    793,357        g150lp
    20   power, run C           sign-off  +0.062      0       +0.104  0         0    793,905        g150lp
    21   power, run D record    sign-off  +0.035      0       +0.100  0         0    790,284        g150lp
+   22   release 2.1            sign-off  +0.035      0       +0.100  0         0    790,284        g150lp
    ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
 
-The grade's rows 11 to 16 and release 2.1's rows 18 to 21 are at 6.6665
+The grade's rows 11 to 16 and release 2.1's rows 18 to 22 are at 6.6665
 ns. Run B stopped in its power recovery, whose route left less setup than
 its margin, and runs C and D differ in power (28.43 and 27.51 mW by
 sign-off, 34.38 and 33.45 mW with the SRAMs' exact states). Its global-route rows give the
