@@ -39,8 +39,11 @@ LINT_RULES = $(GATESYN) lint --top $(TOP) --rules chip --portable \
 # -----------------------------------------------------------------------------
 
 # The stock flow runs on laypnr, which takes OpenROAD's command line. Its
-# tree builder takes the skew bound of flow/config.mk as -max_skew.
-FLOW_TOOL = OPENROAD_EXE=$(LAYPNR) CTS_SKEW_OPTION=-max_skew
+# tree builder takes the skew bound of flow/config.mk as -max_skew and a
+# slew aim at the registers as -max_slew.
+CTS_SKEW_OPTION := -max_skew
+CTS_SLEW_OPTION := -max_slew
+FLOW_TOOL = OPENROAD_EXE=$(LAYPNR) CTS_SKEW_OPTION=$(CTS_SKEW_OPTION)
 
 # -----------------------------------------------------------------------------
 # Four-state simulation
