@@ -30,8 +30,10 @@ global_route -start_incremental
 
 # Sizing and buffering alone, without new logic, on the failing paths. The
 # flow's corner parasitics made hold up to 36 ps better than sign-off saw it
-# at the fast corner (run E), so hold keeps a margin of 40 ps.
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
+# at the fast corner (run E), so hold keeps a margin of 40 ps. Setup keeps
+# ECO_SETUP_MARGIN where a variant sets one.
+set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0 }]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.04 -skip_pin_swap -verbose
 detailed_placement
 check_placement -verbose
