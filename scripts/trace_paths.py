@@ -165,7 +165,7 @@ def f3(value):
 
 
 def signed(value):
-    return f"{value:+.3f}"
+    return f"{0.0 if abs(value) < 0.0005 else value:+.3f}"
 
 
 def spread(values):
@@ -199,23 +199,26 @@ def east_tables(runs):
 
 def east_summary(runs, endpoint):
     def figures(run, rows):
-        reference = statistics.fmean(row["reference"] for row in rows)
-        capture = statistics.fmean(row["capture"] for row in rows)
+        def mean(key):
+            return statistics.fmean(row[key] for row in rows)
         mids = [run.sinks[row["endpoint"].rsplit("/", 1)[0] + "/CLK"]["mid"] for row in rows]
         skew = statistics.fmean(mids) - run.reference["mid"]
         return {
-            "launch reference (late) + 4.7": -(reference + statistics.fmean(row["input_delay"] for row in rows)),
-            "data path": -statistics.fmean(row["data"] for row in rows),
-            "  port and input buffer": -statistics.fmean(row["port"] + row["buffer"] for row in rows),
-            "  logic cells": -statistics.fmean(row["cells"] for row in rows),
-            "  wires": -statistics.fmean(row["wires"] for row in rows),
-            "capture clock (early)": capture,
-            "  of which capture minus reference, nominal": skew,
-            "  of which derates on both clock paths": capture - reference - skew,
-            "clock uncertainty": -statistics.fmean(row["uncertainty"] for row in rows),
-            "CRPR": statistics.fmean(row["crpr"] for row in rows),
-            "library setup": -statistics.fmean(row["setup"] for row in rows),
-            "slack": statistics.fmean(row["slack"] for row in rows),
+            "period": run.period,
+            "input delay": -mean("input_delay"),
+            "data path": -mean("data"),
+            "  port and input buffer": -mean("port") - mean("buffer"),
+            "  logic cells": -mean("cells"),
+            "  wires": -mean("wires"),
+            "capture early less reference late": mean("capture") - mean("reference"),
+            "  reference, late": mean("reference"),
+            "  capture, early": mean("capture"),
+            "  nominal skew": skew,
+            "  derates": mean("capture") - mean("reference") - skew,
+            "clock uncertainty": -mean("uncertainty"),
+            "CRPR": mean("crpr"),
+            "library setup": -mean("setup"),
+            "slack": mean("slack"),
         }
     tables = []
     for label, pick in ((f"{short(endpoint)}", lambda run: [row for row in run.east if row["endpoint"] == endpoint]),
@@ -231,7 +234,7 @@ def east_summary(runs, endpoint):
             rows.append(line)
         names = [run.name for run in runs]
         steps = [f"{names[index]} to {names[index + 1]}" for index in range(len(names) - 1)]
-        tables.append(table(f"east_ready setup by component, {label} (ns, period {runs[0].period} ns left out)",
+        tables.append(table(f"east_ready setup by component, {label} (ns)",
                             [["Component"] + names + steps], rows))
     return tables
 
