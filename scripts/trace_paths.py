@@ -621,6 +621,7 @@ def main():
                      f"{len(run.sinks)} sinks, {len(run.leaves)} macro clock pins\n")
     text = "\n".join(parts)
     (arguments.out / "tables.rst").write_text(text)
+    (arguments.out / "gates.rst").write_text(gate_table(runs))
     print(text)
 
 
