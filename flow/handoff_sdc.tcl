@@ -4,20 +4,22 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(HANDOFF_DB)
+read_db $::env(HANDOFF_OPEN_DB)
 
-# Both corners stay loaded, so that the SDC picks the same reference
-# registers as it does at sign-off
+# One corner per session, with its parasitics read before the SDC, as at
+# sign-off. The SDC's reference registers are those nearest the mean clock
+# arrival, which moves with the corners loaded and with the parasitics. Read
+# before the SPEF and beside the fast corner, release 2.1's slow file took a
+# register 80 ps later than sign-off's.
+set scene $::env(HANDOFF_SCENE)
+read_spef -corner $scene $::env(HANDOFF_SPEF)
+
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
-foreach {corner spef} $::env(HANDOFF_SPEF) {
-  read_spef -corner $corner $spef
-}
-
 set mode $::env(SIGNOFF_MODE)
-set written $::env(OBJECTS_DIR)/$::env(DESIGN_NAME)_${mode}_written.sdc
+set written $::env(OBJECTS_DIR)/$::env(DESIGN_NAME)_${mode}_${scene}_written.sdc
 write_sdc -digits 4 $written
 
 # -----------------------------------------------------------------------------
@@ -45,6 +47,11 @@ proc clock_arrival { pin clock scene } {
 # is right at its own corner only. Timed at the slow corner, the fast file
 # brings every input early by the difference in clock arrival (about 0.8 ns
 # on core_clk) and shows hold misses that are not there.
+#
+# The timer takes the reference pin's arrival on the path's own side, late
+# for -max and early for -min, for outputs as for inputs. Folded the other
+# way round, release 2.1's outputs lost the 0.19 ns spread between early and
+# late at the slow corner against sign-off in both setup and hold.
 set pattern {^(set_input_delay|set_output_delay) ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\] (-min|-max) (.*)-reference_pin \[get_pins \{(\S+)\}\] (.*)$}
 
 set lines {}
@@ -53,6 +60,10 @@ set references [dict create]
 set source [open $written]
 while { [gets $source line] >= 0 } {
   if { [string match "# libraries:*" $line] } {
+    continue
+  }
+  # write_sdc's date goes, so that the same inputs give the same file
+  if { [regexp {^# \w{3} \w{3} +\d+ [0-9:]+ \d{4}$} $line] } {
     continue
   }
   if { [string match "set_driving_cell *" $line] } {
@@ -79,43 +90,42 @@ if { $delays == 0 } {
 # Hand-off files
 # -----------------------------------------------------------------------------
 
-foreach {scene target} $::env(HANDOFF_OUT) {
-  set arrivals [dict create]
-  dict for {pin clock} $references {
-    dict set arrivals $pin [clock_arrival $pin $clock $scene]
-  }
-
-  set output [open $target w]
-  puts $output "# [file tail $target] : constraints of the $::env(DESIGN_NAME) block, $mode mode, $scene corner"
-  puts $output "#"
-  puts $output "# For timing at the $scene corner only. Port delays count from the clock edge"
-  puts $output "# at the block's clock pins. Each holds the budget plus the $scene corner's"
-  puts $output "# clock arrival at the reference register below, which inputs add and outputs"
-  puts $output "# subtract (late for input -max and output -min, early for the other two)."
-  puts $output "#"
-  puts $output [format "# %-9s %-46s %-7s %-9s %s" clock "reference register pin" corner early late]
-  dict for {pin clock} $references {
-    lassign [dict get $arrivals $pin] early late
-    puts $output [format "# %-9s %-46s %-7s %-9.4f %.4f" $clock $pin $scene $early $late]
-  }
-  puts $output "#"
-
-  foreach entry $lines {
-    if { [lindex $entry 0] eq "text" } {
-      puts $output [lindex $entry 1]
-      continue
-    }
-    lassign $entry - command budget clock side options pin ports
-    lassign [dict get $arrivals $pin] early late
-    switch -- "$command $side" {
-      "set_input_delay -max"  { set delay [expr { $budget + $late }] }
-      "set_input_delay -min"  { set delay [expr { $budget + $early }] }
-      "set_output_delay -max" { set delay [expr { $budget - $early }] }
-      "set_output_delay -min" { set delay [expr { $budget - $late }] }
-    }
-    puts $output [format "%s %.4f -clock \[get_clocks {%s}\] %s %s%s" \
-                    $command $delay $clock $side $options $ports]
-  }
-  close $output
-  puts "Wrote $target: $delays port delays at the $scene corner"
+set target $::env(HANDOFF_OUT)
+set arrivals [dict create]
+dict for {pin clock} $references {
+  dict set arrivals $pin [clock_arrival $pin $clock $scene]
 }
+
+set output [open $target w]
+puts $output "# [file tail $target] : constraints of the $::env(DESIGN_NAME) block, $mode mode, $scene corner"
+puts $output "#"
+puts $output "# For timing at the $scene corner only. Port delays count from the clock edge"
+puts $output "# at the block's clock pins. Each holds the budget plus the $scene corner's"
+puts $output "# clock arrival at the reference register below, which inputs add and outputs"
+puts $output "# subtract (late for -max, early for -min)."
+puts $output "#"
+puts $output [format "# %-9s %-52s %-7s %-9s %s" clock "reference register pin" corner early late]
+dict for {pin clock} $references {
+  lassign [dict get $arrivals $pin] early late
+  puts $output [format "# %-9s %-52s %-7s %-9.4f %.4f" $clock $pin $scene $early $late]
+}
+puts $output "#"
+
+foreach entry $lines {
+  if { [lindex $entry 0] eq "text" } {
+    puts $output [lindex $entry 1]
+    continue
+  }
+  lassign $entry - command budget clock side options pin ports
+  lassign [dict get $arrivals $pin] early late
+  switch -- "$command $side" {
+    "set_input_delay -max"  { set delay [expr { $budget + $late }] }
+    "set_input_delay -min"  { set delay [expr { $budget + $early }] }
+    "set_output_delay -max" { set delay [expr { $budget - $late }] }
+    "set_output_delay -min" { set delay [expr { $budget - $early }] }
+  }
+  puts $output [format "%s %.4f -clock \[get_clocks {%s}\] %s %s%s" \
+                  $command $delay $clock $side $options $ports]
+}
+close $output
+puts "Wrote $target: $delays port delays at the $scene corner"
