@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -253,7 +254,7 @@ def sdc_budgets(path, references):
             raise CheckError(f"{path}: no reference register for {clock}")
         pin, corner, early, late = references[clock]
         folded = {("set_input_delay", "-max"): late, ("set_input_delay", "-min"): early,
-                  ("set_output_delay", "-max"): -early, ("set_output_delay", "-min"): -late}[(command, side)]
+                  ("set_output_delay", "-max"): -late, ("set_output_delay", "-min"): -early}[(command, side)]
         key = (command, clock, side, rest)
         if key in budgets:
             raise CheckError(f"{path}: port delay given twice: {statement.strip()[:80]}")
@@ -287,17 +288,22 @@ def compare_budgets(report, mode, files):
                 f"{', '.join(found)}")
 
 
-def compare_arrivals(report, corner, views, files, limit_ps):
-    """Clock arrivals folded into a corner's files against the flat ones."""
-    flat = {}
+def compare_references(report, corner, views, files, limit_ps):
+    """Reference registers and arrivals folded into a corner's files against sign-off's reading."""
+    measured = {}
+    chosen = {}
     for words in views:
-        if words[0] == "ARRIVAL":
-            try:
-                flat[(words[1], words[2])] = (float(words[3]), float(words[4]))
-            except (IndexError, ValueError):
-                raise CheckError(f"flat {corner}: line not understood: {' '.join(words)}")
+        try:
+            if words[0] == "ARRIVAL":
+                measured[(words[1], words[2])] = (float(words[3]), float(words[4]))
+            elif words[0] == "REFERENCE":
+                chosen[words[1]] = words[2:]
+        except (IndexError, ValueError):
+            raise CheckError(f"sign-off {corner}: line not understood: {' '.join(words)}")
+    if not chosen:
+        raise CheckError(f"sign-off {corner}: the SDC took no reference register")
     for mode, path in files.items():
-        name = f"sdc {mode} {corner} arrivals"
+        name = f"sdc {mode} {corner} references"
         problems = []
         details = []
         references = sdc_references(path)
@@ -305,44 +311,42 @@ def compare_arrivals(report, corner, views, files, limit_ps):
         if labels != [corner]:
             problems.append(f"{Path(path).name} is written for the {' and '.join(labels)} corner")
         for clock, (pin, label, early, late) in sorted(references.items()):
-            if (clock, pin) not in flat:
-                problems.append(f"no flat arrival of {clock} at {pin}")
+            # Sign-off's session runs in func mode, so only the func file
+            # must name its register. The other modes' arrivals are measured
+            # at their own registers, since case values select no clock path.
+            if mode == "func" and chosen.get(clock) != [pin]:
+                problems.append(f"{clock} at {pin} in the file, sign-off's {' '.join(chosen.get(clock, ['none']))}")
+            if (clock, pin) not in measured:
+                problems.append(f"no sign-off arrival of {clock} at {pin}")
                 continue
-            flat_early, flat_late = flat[(clock, pin)]
-            worst = max(abs(early - flat_early), abs(late - flat_late)) * 1000.0
-            details.append(f"{clock} {early:.3f}/{late:.3f} ns, flat {flat_early:.3f}/{flat_late:.3f} ns")
+            signoff_early, signoff_late = measured[(clock, pin)]
+            worst = max(abs(early - signoff_early), abs(late - signoff_late)) * 1000.0
+            details.append(f"{clock} {pin} {early:.4f}/{late:.4f} ns, sign-off {signoff_early:.4f}/{signoff_late:.4f} ns")
             if worst > limit_ps:
-                problems.append(f"{clock} at {pin} is {early:.3f}/{late:.3f} ns in the file, "
-                                f"{flat_early:.3f}/{flat_late:.3f} ns flat")
+                problems.append(f"{clock} at {pin} is {early:.4f}/{late:.4f} ns in the file, "
+                                f"{signoff_early:.4f}/{signoff_late:.4f} ns at sign-off")
         report.item(not problems, name, "; ".join(problems) if problems else
                     f"early/late {'; '.join(details)}")
 
 
-def check_copy(sdc, resets):
-    """The hand-off SDC as the boundary timing reads it, on both sides alike.
+def check_copy(sdc, resets, drivers):
+    """The hand-off SDC as the boundary timing reads it.
 
-    set_driving_cell goes, as in the sessions that wrote the models. The
-    resets' bound (set_max_delay -ignore_clock_latency) leaves out the clock
-    latency, which no Liberty arc can, so they are timed for recovery against
-    their own clocks instead. Their removal stays false on both sides. The
-    clock ports' drivers are given back apart, for the clock arrivals.
+    current_design goes, since the top is the wrapper. The resets' bound
+    (set_max_delay -ignore_clock_latency) leaves out the clock latency, which
+    no Liberty arc can, so they are timed for recovery against their own
+    clocks instead. Their removal stays false. set_driving_cell stays where
+    drivers is true and goes otherwise, as in the sessions that wrote the
+    models.
     """
     kept = []
-    drivers = []
     removed = defaultdict(int)
     statements = tcl_statements(sdc.read_text())
-    clock_ports = set()
-    for statement in statements:
-        if statement.startswith("create_clock "):
-            clock_ports.update(re.findall(r"\[get_ports \{?([^\s{}\]]+)\}?\]", statement))
     for statement in statements:
         words = statement.split()
         command = words[0] if words else ""
-        if command in ("set_driving_cell", "current_design"):
+        if command == "current_design" or (command == "set_driving_cell" and not drivers):
             removed[command] += 1
-            if command == "set_driving_cell" and any(
-                    re.search(r"\[get_ports \{?" + re.escape(port) + r"\}?\]", statement) for port in clock_ports):
-                drivers.append(statement)
             continue
         if command == "set_max_delay" \
                 and any(re.search(r"\{" + re.escape(port) + r"\}", statement) for port in resets):
@@ -351,13 +355,13 @@ def check_copy(sdc, resets):
         kept.append(statement)
     for port, clock in resets.items():
         kept.append(f"set_input_delay 0 -clock [get_clocks {{{clock}}}] [get_ports {{{port}}}]")
-    if not removed["set_driving_cell"]:
+    if not drivers and not removed["set_driving_cell"]:
         raise CheckError(f"{sdc} has no set_driving_cell to take out")
+    if drivers and not any(statement.startswith("set_driving_cell ") for statement in kept):
+        raise CheckError(f"{sdc} has no set_driving_cell")
     if resets and not removed["set_max_delay"]:
         raise CheckError(f"{sdc} has no set_max_delay on the resets")
-    if not clock_ports:
-        raise CheckError(f"{sdc} has no clock on a port")
-    return "\n".join(kept) + "\n", "\n".join(drivers) + "\n", dict(removed)
+    return "\n".join(kept) + "\n", dict(removed)
 
 
 # -----------------------------------------------------------------------------
@@ -474,6 +478,94 @@ def compare_timing(report, corner, flat, model, optimistic_ps, pessimistic_ps):
     return largest
 
 
+def port_group(port, direction, groups):
+    """The label of the group that holds a port bit, or None."""
+    base = split_bit(port)[0]
+    for label, patterns in groups:
+        for pattern in patterns:
+            wanted, _, name = pattern.rpartition(":")
+            if (not wanted or wanted == direction) and fnmatch.fnmatchcase(base, name):
+                return label
+    return None
+
+
+def compare_signoff(report, corner, views, signoff, groups, exempt, limit_ps):
+    """The top's timing of the views against sign-off's port slack, by port group.
+
+    Every port of a group must have no negative slack in the views and lie
+    within the limit of sign-off's slack either way. Gives a row for each
+    group and check, with the worst slack on each side.
+    """
+    found = defaultdict(list)
+    untimed = []
+    for key in sorted(set(views) | set(signoff)):
+        port, check = key
+        if split_bit(port)[0] in exempt:
+            continue
+        direction = (views.get(key) or signoff.get(key))[0]
+        view_slack = views[key][1] if key in views else None
+        signoff_slack = signoff[key][1] if key in signoff else None
+        if view_slack is None and signoff_slack is None:
+            untimed.append(f"{port} {check}")
+            continue
+        label = port_group(port, direction, groups)
+        if label is None:
+            report.item(False, f"signoff {corner} {check} {port}", "timed, but in no port group")
+            continue
+        found[(label, check)].append((port, view_slack, signoff_slack))
+
+    rows = []
+    for label, patterns in groups:
+        for check in ("setup", "hold"):
+            name = f"signoff {corner} {check} {label}"
+            bits = found.get((label, check), [])
+            if not bits:
+                report.item(False, name, "no port of the group is timed")
+                continue
+            problems = []
+            one_sided = [port for port, view, other in bits if view is None or other is None]
+            if one_sided:
+                problems.append(f"{', '.join(one_sided[:4])} timed on one side only")
+            timed = [(port, view, other) for port, view, other in bits if view is not None and other is not None]
+            worst_view = min((view for port, view, other in timed), default=None)
+            worst_signoff = min((other for port, view, other in timed), default=None)
+            largest = max(timed, key=lambda bit: abs(bit[1] - bit[2]), default=None)
+            negative = [port for port, view, other in timed if view < 0]
+            if negative:
+                problems.append(f"negative slack in the views at {', '.join(negative[:4])}")
+            difference = None
+            if largest:
+                difference = (largest[1] - largest[2]) * 1000.0
+                if abs(difference) > limit_ps:
+                    problems.append(f"{largest[0]} is {largest[1]:+.3f} ns in the views and {largest[2]:+.3f} ns "
+                                    f"at sign-off, {difference:+.1f} ps")
+            detail = (f"views {worst_view:+.3f} ns, sign-off {worst_signoff:+.3f} ns; largest difference "
+                      f"{difference:+.1f} ps at {largest[0]} ({len(timed)} ports)") if timed else "nothing timed"
+            report.item(not problems, name, "; ".join(problems) + f" ({detail})" if problems else detail)
+            rows.append({"group": label, "corner": corner, "check": check, "views_ns": worst_view,
+                         "signoff_ns": worst_signoff,
+                         "difference_ps": None if worst_view is None else (worst_view - worst_signoff) * 1000.0,
+                         "largest_ps": difference, "largest_port": largest[0] if largest else None,
+                         "ports": len(timed), "passed": not problems})
+    report.item(True, f"signoff {corner} untimed",
+                f"{len(untimed)} port checks without a path on either side ({', '.join(untimed[:6])}"
+                f"{' ...' if len(untimed) > 6 else ''})")
+    return rows
+
+
+def print_port_table(rows):
+    print("INFO  views against sign-off by port group: worst slack in ns, views-sign-off in ps")
+    print(f"INFO  {'ports':<24} {'corner':<6} {'check':<5} {'views':>8} {'sign-off':>8} {'diff':>7} "
+          f"{'largest':>8}  port")
+    def number(value, width, digits):
+        return f"{'none':>{width}}" if value is None else f"{value:>+{width}.{digits}f}"
+
+    for row in rows:
+        print(f"INFO  {row['group']:<24} {row['corner']:<6} {row['check']:<5} {number(row['views_ns'], 8, 3)} "
+              f"{number(row['signoff_ns'], 8, 3)} {number(row['difference_ps'], 7, 1)} "
+              f"{number(row['largest_ps'], 8, 1)}  {row['largest_port']}")
+
+
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
@@ -485,6 +577,7 @@ def main():
     parser.add_argument("--rtl", nargs="+", required=True)
     parser.add_argument("--rtl-models", nargs="+", default=[])
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cell-lefs", nargs="+", required=True, help="LEF files of the cells and macros")
     parser.add_argument("--def", dest="routed_def", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True, help="routed netlist, with physical cells")
@@ -500,6 +593,14 @@ def main():
                         help="largest model slack over the flat slack")
     parser.add_argument("--pessimistic-ps", type=float, required=True,
                         help="largest model slack under the flat slack")
+    parser.add_argument("--signoff-sdc", required=True, help="the release's own SDC, as sign-off reads it")
+    parser.add_argument("--sdc-procs", required=True, help="arrival procedures that sign-off sources first")
+    parser.add_argument("--port-group", nargs="+", action="append", required=True, metavar="LABEL PATTERN",
+                        help="label and port name patterns, each with an optional input: or output:")
+    parser.add_argument("--signoff-ps", type=float, required=True,
+                        help="largest difference either way between the views' and sign-off's port slack")
+    parser.add_argument("--arrival-ps", type=float, required=True,
+                        help="largest difference between a folded arrival and sign-off's")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
 
@@ -512,6 +613,10 @@ def main():
         if len(entry) < 4:
             parser.error(f"--corner {' '.join(entry)}: name, model, SPEF and at least one Liberty file")
         corners[entry[0]] = {"model": entry[1], "spef": entry[2], "liberty": entry[3:]}
+    for entry in arguments.port_group:
+        if len(entry) < 2:
+            parser.error(f"--port-group {' '.join(entry)}: a label and at least one pattern")
+    arguments.port_group = [(entry[0], entry[1:]) for entry in arguments.port_group]
     modes = defaultdict(dict)
     for mode, corner, path in arguments.sdc:
         if corner not in corners:
@@ -528,7 +633,8 @@ def main():
     try:
         # Files
         files = [arguments.lef, arguments.netlist, arguments.timing_netlist, arguments.routed_def,
-                 arguments.tech_lef, *arguments.rtl, *arguments.rtl_models]
+                 arguments.tech_lef, *arguments.cell_lefs, arguments.signoff_sdc, arguments.sdc_procs, *arguments.rtl,
+                 *arguments.rtl_models]
         files += [path for mode in modes.values() for path in mode.values()]
         for corner in corners.values():
             files += [corner["model"], corner["spef"], *corner["liberty"]]
@@ -636,26 +742,18 @@ def main():
                            f"  {arguments.top} u_{arguments.top} ({ports_line});\nendmodule\n")
 
         largest = {}
+        rows = []
         for name, corner in corners.items():
-            text, drivers, removed = check_copy(Path(modes["func"][name]), resets)
+            text, removed = check_copy(Path(modes["func"][name]), resets, drivers=False)
             check_sdc = work / f"func_{name}_check.sdc"
             check_sdc.write_text(text)
-            clock_drivers = work / f"func_{name}_clock_drivers.sdc"
-            clock_drivers.write_text(drivers)
             report.item(True, f"sdc {name} timing copy", f"taken out {removed}; resets {', '.join(resets)} "
                                                          "timed for recovery against their clocks")
 
-            # The shift files' arrivals are measured under the func constraints
-            # too. The modes differ in periods and in the case values of
-            # scan_en and test_mode, which select no clock path.
-            corner_files = {mode: files[name] for mode, files in modes.items()}
-            references = {(clock, pin) for path in corner_files.values()
-                          for clock, (pin, *_) in sdc_references(path).items()}
+            # Model against flat, on the same constraints without drivers
             flat_views, warnings, flat_seconds = run_session("sta", "flat", {
                 "CHECK_TOP": arguments.top, "CHECK_LIBERTY": " ".join(corner["liberty"]),
                 "CHECK_NETLIST": arguments.netlist, "CHECK_SDC": str(check_sdc), "CHECK_SPEF": corner["spef"],
-                "CHECK_CLOCK_DRIVERS": str(clock_drivers),
-                "CHECK_REFERENCES": " ".join(f"{clock} {pin}" for clock, pin in sorted(references)),
             }, work / f"flat_{name}.log")
             report.item(not warnings, f"timing {name} flat session",
                         f"{len(warnings)} warnings {warnings[:2]}, {flat_seconds:.0f} s")
@@ -671,10 +769,50 @@ def main():
                                            arguments.pessimistic_ps)
             compare_periods(report, name, flat_views, corner["model"], arguments.top,
                             arguments.optimistic_ps, arguments.pessimistic_ps)
-            compare_arrivals(report, name, flat_views, corner_files, arguments.optimistic_ps)
+
+            # Sign-off's port slack, from the release's own SDC. The shift
+            # files' arrivals are measured here too, since the modes differ
+            # only in periods and in case values that select no clock path.
+            corner_files = {mode: files[name] for mode, files in modes.items()}
+            references = {(clock, pin) for path in corner_files.values()
+                          for clock, (pin, *_) in sdc_references(path).items()}
+            signoff_views, warnings, signoff_seconds = run_session("openroad", "signoff", {
+                "CHECK_TOP": arguments.top, "CHECK_LIBERTY": " ".join(corner["liberty"]),
+                "CHECK_LEFS": " ".join([arguments.tech_lef, *arguments.cell_lefs]),
+                "CHECK_NETLIST": arguments.netlist, "CHECK_SPEF": corner["spef"], "CHECK_MODE": "func",
+                "CHECK_SDC": arguments.signoff_sdc, "CHECK_SDC_PROCS": arguments.sdc_procs,
+                "CHECK_WRITTEN": str(work / f"signoff_{name}_written.sdc"),
+                "CHECK_REFERENCES": " ".join(f"{clock} {pin}" for clock, pin in sorted(references)),
+            }, work / f"signoff_{name}.log")
+            report.item(not warnings, f"signoff {name} session",
+                        f"{len(warnings)} warnings {warnings[:2]}, {signoff_seconds:.0f} s")
+            signoff = read_slacks(signoff_views, f"sign-off {name}")
+            compare_references(report, name, signoff_views, corner_files, arguments.arrival_ps)
+
+            # The top's timing of the views. Every input keeps its driver, the
+            # clock pins' too, since the models were written without any and
+            # the folded arrivals hold the clock driver's delay.
+            text, removed = check_copy(Path(modes["func"][name]), resets, drivers=True)
+            top_sdc = work / f"func_{name}_top.sdc"
+            top_sdc.write_text(text)
+            views, warnings, top_seconds = run_session("sta", "model", {
+                "CHECK_TOP": arguments.top, "CHECK_WRAPPER": f"{arguments.top}_wrapper",
+                "CHECK_LIBERTY": " ".join([corner["model"], *corner["liberty"]]), "CHECK_NETLIST": str(wrapper),
+                "CHECK_SDC": str(top_sdc),
+            }, work / f"top_{name}.log")
+            report.item(not warnings, f"signoff {name} views session",
+                        f"{len(warnings)} warnings {warnings[:2]}, {top_seconds:.0f} s")
+            top = read_slacks(views, f"views {name}")
+            rows += compare_signoff(report, name, top, signoff, arguments.port_group, set(resets),
+                                    arguments.signoff_ps)
+
         for name, value in largest.items():
             print(f"INFO  largest slack difference at {name}: model-flat {value:+.1f} ps (allowed "
                   f"{-arguments.pessimistic_ps:+.0f} to {arguments.optimistic_ps:+.0f} ps)")
+        print_port_table(rows)
+        (work / "port_slack.json").write_text(json.dumps(
+            {"limit_ps": arguments.signoff_ps, "groups": [label for label, patterns in arguments.port_group],
+             "rows": rows}, indent=1) + "\n")
 
     except CheckError as error:
         report.item(False, "check", str(error))

@@ -143,11 +143,45 @@ proc flat_role { } {
   foreach clock [all_clocks] {
     emit PERIOD [get_name $clock] [expr { [sta::find_clk_min_period $clock 0] * 1e9 }]
   }
+}
 
-  # Clock arrival at the reference registers, with the clock ports driven
-  # as the hand-off SDC drives them
-  read_sdc $::env(CHECK_CLOCK_DRIVERS)
-  foreach {clock pin} $::env(CHECK_REFERENCES) {
+# The routed block read as sign-off reads it: parasitics first, then the
+# arrival procedures and the release's own SDC, with the tree built. The
+# procedures leave the macros out of the mean clock arrival, and they know
+# them from the database only, so this runs in openroad on the LEF files.
+proc signoff_role { } {
+  foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+  }
+  read_libraries
+  read_verilog $::env(CHECK_NETLIST)
+  link_design $::env(CHECK_TOP)
+  read_spef $::env(CHECK_SPEF)
+  set ::SIGNOFF_MODE $::env(CHECK_MODE)
+  set ::clock_tree_built 1
+  source $::env(CHECK_SDC_PROCS)
+  read_sdc $::env(CHECK_SDC)
+  port_slacks
+
+  # Reference registers that the SDC took, as write_sdc gives them
+  write_sdc -digits 6 $::env(CHECK_WRITTEN)
+  set written [open $::env(CHECK_WRITTEN)]
+  set chosen [dict create]
+  while { [gets $written line] >= 0 } {
+    if { [regexp {get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{(\S+)\}\]} $line -> clock pin] } {
+      dict lappend chosen $clock $pin
+    }
+  }
+  close $written
+  set wanted $::env(CHECK_REFERENCES)
+  dict for {clock pins} $chosen {
+    emit REFERENCE $clock {*}[lsort -unique $pins]
+    foreach pin [lsort -unique $pins] {
+      lappend wanted $clock $pin
+    }
+  }
+
+  foreach {clock pin} $wanted {
     sta::redirect_string_begin
     report_arrival -digits 6 [get_pins $pin]
     set report [sta::redirect_string_end]
