@@ -1333,7 +1333,7 @@ g150lp-picture: $(LP_STAMPS)/final.done
 # Release 2.1's RTL and netlist, laid out again in a flow variant of its own
 # on the grade's floorplan scripts. The flow reads xte_150_repair.sdc, which
 # repairs the east_ready paths against a longer budget, and builds the clock
-# tree to the plan in doc/plan.rst section 14.
+# tree to the plan (XTE design plan, section 14).
 LP2_DIR      := build/g150lp2
 LP2_VARIANT  := g150lp2
 LP2_RESULTS  := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(LP2_VARIANT)
@@ -1359,7 +1359,7 @@ LP2_RUN = $(subst FLOW_VARIANT=$(LP_VARIANT),FLOW_VARIANT=$(LP2_VARIANT),$(subst
           CTS_ARGS="$(LP2_CTS_ARGS)" POST_CTS_TCL=$(CURDIR)/flow/post_cts_east.tcl EAST_SKEW_CELL=$(LP2_EAST_SKEW_CELL)
 
 # The registers that east_ready's paths end at are clocked one buffer later
-# than the tree gives them (doc/plan.rst section 14)
+# than the tree gives them (XTE design plan, section 14)
 LP2_EAST_SKEW_CELL := sg13g2_buf_2
 
 LP2_COMMON := $(LP_COMMON) $(LP2_SDC)
@@ -1654,6 +1654,43 @@ g150lp-macro-power:
 	  --activity build/signoff/$(TOP)_150lp/activity/activity.tcl --a-ren enable-and-not-write \
 	  --max-mw $(LP_POWER_GOAL) | tee $(LP_DIR)/macro_power.txt
 
+# East_ready's margin in sign-off's timing, an own target of release 2.2
+# that sign-off does not hold. Release 2.1's sign-off (+0.035 ns at the slow
+# corner) must fail it.
+LP2_PORT_MARGIN := --sdc $(G150_SDC) --port east_ready --min-ns 0.150 --mode func
+
+.PHONY: g150lp2-port-margin g150lp2-checks-fail g150lp2-router-signoff
+
+g150lp2-port-margin:
+	@mkdir -p $(LP2_DIR)
+	$(PYTHON) scripts/port_margin.py --signoff build/signoff/$(TOP)_150lp2 $(LP2_PORT_MARGIN) \
+	  --work $(LP2_DIR)/port_margin | tee $(LP2_DIR)/port_margin.txt
+
+g150lp2-checks-fail: FAIL_DIR := $(LP2_DIR)/checks-fail
+g150lp2-checks-fail:
+	@rm -rf $(FAIL_DIR) && mkdir -p $(FAIL_DIR)
+	$(call expect_fail,east-ready-2.1,$(PYTHON) scripts/port_margin.py --signoff build/signoff/$(TOP)_150lp \
+	  $(LP2_PORT_MARGIN) --work $(FAIL_DIR)/port_margin)
+	@grep -q '^FAIL  slow_1p08V_125C: worst +0.0350 ns' $(FAIL_DIR)/east-ready-2.1.log \
+	  || { echo "FAIL  east-ready-2.1: not the slow-corner failure at +0.0350 ns"; exit 1; }
+
+# Router against sign-off at the ten worst setup endpoints, for the run
+# record. The router's session works in a folder of its own, since reading
+# the corner parasitics writes scaled copies beside them.
+LP2_SLACK_FLOW    := $(LP2_DIR)/endpoint_slack/flow
+LP2_SLACK_RESULTS := $(LP2_SLACK_FLOW)/results/ihp-sg13g2/$(TOP)/$(LP2_VARIANT)
+
+g150lp2-router-signoff:
+	@mkdir -p $(LP2_SLACK_RESULTS)
+	for file in 6_final.odb 6_final.sdc final.spef; do \
+	  ln -sfn $(CURDIR)/$(LP2_RESULTS)/$$file $(LP2_SLACK_RESULTS)/$$file; done
+	$(call flow_run,$(LP2_RUN) WORK_HOME=$(CURDIR)/$(LP2_SLACK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/endpoint_slack.tcl \
+	  RUN_LOG_NAME_STEM=endpoint_slack SLACK_DB=6_final.odb SLACK_SDC=6_final.sdc \
+	  SLACK_SPEF=$(CURDIR)/$(LP2_SLACK_RESULTS)/final.spef SLACK_REPORT=$(CURDIR)/$(LP2_DIR)/endpoint_slack.tsv,\
+	  $(LP2_DIR)/endpoint_slack.log)
+	$(PYTHON) scripts/router_signoff.py --router $(LP2_DIR)/endpoint_slack.tsv --signoff build/signoff/$(TOP)_150lp2 \
+	  --out $(LP2_DIR)/router_signoff.rst
+
 .PHONY: g150lp2-macro-power
 
 g150lp2-macro-power:
@@ -1712,14 +1749,17 @@ eco-tests-fail:
 # CI
 # -----------------------------------------------------------------------------
 
-# Release 2.1's flow runs through placement, as release 1.0's does. Release
-# 2.0's placement and its sign-off groups left CI to keep it near 20 minutes:
-# release 2.1 places with the same floorplan scripts and constraints, and
-# release 2.0's RTL is release 1.1's, whose groups signoff-ci-eco1 runs.
-CI_LP_STEPS ?= g150lp-place g150lp-check-floorplan g150lp-early g150lp-equiv-place
+# Release 2.1's and release 2.2's flows run through placement, as release
+# 1.0's does. Release 2.0's placement and its sign-off groups left CI to keep
+# it near 20 minutes: release 2.1 places with the same floorplan scripts and
+# constraints, and release 2.0's RTL is release 1.1's, whose groups
+# signoff-ci-eco1 runs. Release 2.2's RTL is release 2.1's, whose groups
+# signoff-ci-g150lp runs.
+CI_LP_STEPS  ?= g150lp-place g150lp-check-floorplan g150lp-early g150lp-equiv-place
+CI_LP2_STEPS ?= g150lp2-place g150lp2-check-floorplan g150lp2-early g150lp2-equiv-place
 
 CI_STEPS := signoff-ci signoff-ci-eco1 signoff-ci-g150lp eco-tests-fail lint test-model cases-check sim-4state synth \
-            reset-xcheck equiv $(CI_FLOW_STEPS) $(CI_LP_STEPS) checks-fail
+            reset-xcheck equiv $(CI_FLOW_STEPS) $(CI_LP_STEPS) $(CI_LP2_STEPS) checks-fail
 CI_DIR   := build/ci
 
 # Every step runs, in order, with its time. A later step that needs a failed

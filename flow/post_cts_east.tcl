@@ -33,7 +33,7 @@ foreach path $paths {
 # -----------------------------------------------------------------------------
 
 # One buffer ahead of those registers on each leaf net. The skew is bounded
-# by doc/plan.rst section 14 from the paths that the registers launch.
+# from the paths that the registers launch (XTE design plan, section 14).
 set count 0
 dict for {net pins} $late_pins {
   insert_buffer -buffer_cell $::env(EAST_SKEW_CELL) -load_pins $pins \

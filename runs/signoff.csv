@@ -46,6 +46,22 @@ xte_150lp,synth_cells,41965
 xte_150lp,timed_endpoints,35395
 xte_150lp,utilization,0.532879
 xte_150lp,wire_length_um,2.86547e+06
+xte_150lp2,bench_path_cycles,2080
+xte_150lp2,bench_workload_end_ns,161142
+xte_150lp2,cell_area_um2,790589
+xte_150lp2,core_area_um2,2.45935e+06
+xte_150lp2,die_area_um2,2.60833e+06
+xte_150lp2,excepted_endpoints,11642
+xte_150lp2,exceptions,6
+xte_150lp2,hold_slack_ns,0.095295
+xte_150lp2,max_delays_ns,6.6665
+xte_150lp2,period_ns,6.6665
+xte_150lp2,power_mw,27.5741
+xte_150lp2,setup_slack_ns,0.136072
+xte_150lp2,synth_cells,41965
+xte_150lp2,timed_endpoints,35395
+xte_150lp2,utilization,0.533003
+xte_150lp2,wire_length_um,2.81561e+06
 xte_eco1,bench_path_cycles,2080
 xte_eco1,bench_workload_end_ns,175691
 xte_eco1,cell_area_um2,783160
