@@ -242,10 +242,13 @@ The cases are given in the following table.
                    on valid. The ceiling of register enables is                                                per-unit result in
                    about 2.46, 1.31 and 0.91 mW in u_interp,                                                   runs/g150lp.rst.
                    u_out and u_search.
-   W5    medium    The timing ECO repairs setup to 0, and the    Downsizing keeps 50 ps of setup and leaves    Router and sign-off setup of
-                   router's setup was up to 18 ps above          the east_ready and SRAM capture paths alone.  the ten worst endpoints side
-                   sign-off's in release 2.0, so downsizing to   Sign-off's timing decides.                    by side in runs/g150lp.rst.
-                   the router's 0 would sign off at -18 ps.
+   W5    medium    The timing ECO repairs setup to 0, and the    Downsizing keeps 50 ps of setup in the        Router and sign-off setup of
+                   router's setup was up to 18 ps above          router's timer and leaves the east_ready and  the ten worst endpoints side
+                   sign-off's in release 2.0, so downsizing to   SRAM capture paths' data cells alone.         by side in runs/g150lp.rst.
+                   the router's 0 would sign off at -18 ps.      Release 2.1's run D also downsized 925 clock  Corrected by case V2
+                                                                 tree cells, which moved the clock paths of    (section 1.4).
+                                                                 those paths too and took east_ready from
+                                                                 +0.062 to +0.035 ns at sign-off.
    Q1    medium    The step and de-rotation gates clock          Kept (0.30 mW). The loops are timed by        Sign-off's slow-corner slack
                    step_re, step_im, phase_step and slot_base    sign-off like any path, and their slack with  of the paths into value_re,
                    one gate deeper than value_re, value_im and   the clock arrival at each end is listed in    value_im and phase, with clock
@@ -254,9 +257,12 @@ The cases are given in the following table.
                    that time.
    Q2    medium    Downsizing protected setup but not hold: a    Downsizing runs before the timing ECO, which  The recovery and ECO stages'
                    smaller load speeds up its driver, which can  repairs hold to 40 ps after it. Downsizing    before and after figures and
-                   sit on an SRAM input's hold chain.            fails on any hold loss before its route, on   sign-off's hold at both
-                                                                 slew or load violations and on any change of  corners.
-                                                                 a clock-tree cell.
+                   sit on an SRAM input's hold chain.            fails on any hold loss before its route and   sign-off's hold at both
+                                                                 on slew or load violations. Release 2.1's     corners. Release 2.2 resizes
+                                                                 run D resized clock-tree cells of sizes 16,   no tree cell after the tree
+                                                                 4 and 2 one size down in the same stage,      is built (section 1.4).
+                                                                 timed at both corners only by the ECO's
+                                                                 report that followed.
    Q3    medium    The patch's function was argued from the      The locked bench on the patched RTL, the      runs/g150lp.rst (bench, scan,
                    superset of each enable only. An enable       gate-level reset and scan checks on the       reset, equivalence and mutant
                    mutant that widens a gate cannot be caught    routed netlist, equivalence of each netlist   figures).
@@ -280,6 +286,55 @@ The cases are given in the following table.
    Q9    low       About 520 hold multiplexers behind gates      Kept, so that each register block reads as    Synthesis cell count.
                    whose enable equals the load can never        in release 2.0.
                    select hold.
+   ====  ========  ============================================  ============================================  ==============================
+
+1.4 The low-power grade's clock tree
+------------------------------------
+
+The plan of release 2.2 (design plan, section 14) was reviewed once before
+any work on it, by one reviewer who had only the requirements and the plan,
+against its timing, power and clock-tree budgets. It found cases V1 to V5,
+and the plan was corrected. No requirement was eased. Release 2.2 does not
+change the RTL, so no review of an RTL patch was needed. The cases are given
+in the following table with the runs that cover them.
+
+.. table:: Cases of the plan of release 2.2
+
+   ====  ========  ============================================  ============================================  ==============================
+   Case  Severity  Failing case                                  Fix                                           Covered by
+   ====  ========  ============================================  ============================================  ==============================
+   V1    high      The reference register did not explain the    The difference was split on release 2.1's     The split (design plan,
+                   views' gap from sign-off: a reference 0.209   database first. The reference was sign-off's  section 14.6) and the port
+                   ns late should have given -0.174 ns at the    nearest register but picked before the        tables of views against
+                   top, not -0.004 ns, so about 0.17 ns came     parasitics were read (-0.080 ns), the check   sign-off for every release at
+                   from another cause.                           left out the input drivers (-0.014 ns), and   both corners (integration
+                                                                 the hand-off parasitics were extracted with   notes, section 2).
+                                                                 the flow's per-micron layer values (+0.055
+                                                                 ns). The derates were in the files. Each
+                                                                 corner's file now carries sign-off's
+                                                                 reference and derate, and the view check
+                                                                 holds the views within 20 ps of sign-off's
+                                                                 port slack and fails on a negative port
+                                                                 slack.
+   V2    medium    A 50 ps recovery margin in the router's       Recovery and the timing ECO keep 70 ps in     Router and sign-off setup of
+                   timer guarantees only about +0.032 ns at      the router's timer; east_ready and the SRAM   the ten worst endpoints on
+                   sign-off.                                     capture paths are left alone; no tree cell    release 2.2's final layout
+                                                                 is resized after the tree is built.           (Release 2.2 runs, section 5).
+   V3    medium    Run C's 0.28 mW gap is on an unbalanced       Each tree candidate was counted in cells and  Tree cells and power by level
+                   tree. Balancing pads the early branches, and  power by level at its branches' activity      of every candidate (design
+                   0.22 mW buys only about 70 tree cells.        before the choice; the chosen buffer tree     plan, section 14.2), and the
+                                                                 has 387 cells fewer than release 2.1's and    final power by group by both
+                                                                 draws 0.86 mW less. No reserve gate was       counts (Release 2.2 runs).
+                                                                 needed.
+   V4    medium    A configuration of the grade's limits and     The configuration has a goal on               make signoff on release 2.2,
+                   the power goal alone would pass release       setup_slack_ns of at least 0.050 ns. The      and the own checks seen to fail
+                   2.1's run D, which misses both new setup      east_ready margin, the SRAM-state count and   on release 2.1's database
+                   targets, and nothing would time the views.    the views' timing are own checks in make      (Release 2.2 runs, section 6).
+                                                                 signoff.
+   V5    low       Rebuilding every release's views with new     The final DEFs and sign-off of releases 1.0   DEF hashes and sign-off of
+                   constraints contradicted the earlier          to 2.1 rebuild byte for byte; only their      every release in the release
+                   releases rebuilding byte for byte.            views are rebuilt, from those databases, by   run (Release 2.2 runs,
+                                                                 the hand-off step.                            section 7).
    ====  ========  ============================================  ============================================  ==============================
 
 2. Requirements

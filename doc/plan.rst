@@ -1066,3 +1066,230 @@ locked bench on the patched RTL, by the gate-level scan and reset checks on
 the routed netlist, by equivalence of each netlist with the patched RTL, and
 by sign-off's mutant proofs, which class a mutant that widens an enable as
 equivalent.
+
+14. Clock tree and port margin (release 2.2)
+============================================
+
+Release 2.1 met the grade's limits and its power goal, but it gave back
+most of the grade's port margin. Its worst setup at sign-off is +0.035 ns on
+the east_ready paths, where release 2.0 had +0.209 ns, and its core_clk
+registers spread over 0.460 ns at the slow corner. Release 2.2 is release
+2.1's RTL and netlist, unchanged, on a layout whose clock tree is built to
+the plan below. Its own targets are given in the following table. Every
+other target of the grade stands.
+
+.. table:: Targets of release 2.2
+
+   ===================  =====================================================
+   Item                 Target
+   ===================  =====================================================
+   setup                at least +0.050 ns at every endpoint at sign-off, in
+                        every mode and corner
+   east_ready paths     at least +0.150 ns at sign-off
+   views at the top     no negative slack at any port at either corner, each
+                        corner timed with its own constraint files, and
+                        within 20 ps of sign-off's port slack at every port
+                        group
+   power                at most 34.10 mW in the sustained run, by sign-off and
+                        with the SRAMs' states counted
+   hold margins         0.1 ns in the flow's stages, 40 ps in the timing ECO
+   ===================  =====================================================
+
+14.1 Where release 2.1 lost its margin
+--------------------------------------
+
+The east_ready path to u_out.east_tone[5] is split into its parts in the
+following table, from sign-off's timing of release 2.0, of release 2.1's
+run C (the routed database before any tree cell was resized) and of its
+released run D. The input's budget counts from the late arrival at the
+reference register, and the capture register takes its early arrival, so
+both clock paths carry the 5% derates with no common path to credit.
+
+.. table:: east_ready to u_out.east_tone[5], slow corner (ns)
+
+   =================================  ======  ======  ======
+   Part                               2.0     run C   run D
+   =================================  ======  ======  ======
+   period less the 4.7 ns budget      +1.967  +1.967  +1.967
+   port and input buffer              -0.128  -0.127  -0.127
+   logic cells                        -0.820  -1.045  -1.045
+   wires                              -0.008  -0.010  -0.010
+   reference register, late           -1.644  -1.707  -1.991
+   capture register, early            +1.452  +1.541  +1.788
+   clock uncertainty                  -0.220  -0.220  -0.220
+   library setup                      -0.338  -0.335  -0.325
+   slack                              +0.260  +0.062  +0.035
+   =================================  ======  ======  ======
+
+Of the 0.198 ns lost between release 2.0 and run C, 0.225 ns is logic.
+Synthesis of release 2.1 mapped the same nine cells of east_ready's cone
+with an or2 and two a21o cells (0.530 ns) where release 2.0 had nor2, a21oi
+and o21ai (0.238 ns), and the router read these paths 56 ps better than
+sign-off, so no stage of the flow worked on them. The clocks gave 0.026 ns
+back. Between runs C and D the tree's downsizing made every clock path 0.14
+to 0.50 ns longer, and the derates on the longer paths cost another 0.027
+ns, since no common clock path is credited across the reference register.
+
+The core_clk arrivals of the three layouts are given in the following
+table, by the number of clock gates above each register.
+
+.. table:: core_clk arrival at the registers, slow corner (ns)
+
+   ======  ===========  =====  =====  =====  =====  ======
+   Layout  Gate levels  Flops  Min    Mean   Max    Spread
+   ======  ===========  =====  =====  =====  =====  ======
+   2.0     0              190  1.463  1.536  1.570  0.107
+   2.0     1            5,492  1.478  1.567  1.629  0.150
+   run C   0              190  1.535  1.609  1.648  0.113
+   run C   1            4,468  1.517  1.626  1.723  0.206
+   run C   2            1,024  1.569  1.627  1.692  0.123
+   run D   0              190  1.775  1.888  1.988  0.213
+   run D   1            4,468  1.728  1.903  2.188  0.460
+   run D   2            1,024  1.734  1.868  2.058  0.324
+   ======  ===========  =====  =====  =====  =====  ======
+
+The second gate level does not explain the spread. Its registers arrive
+with the others' mean in both runs of release 2.1, because the builder
+balances the gated branches against the rest of the tree, and gate levels
+explain 1 to 3% of the variance. Run C's inverter pairs cost no more than a
+buffer (0.168 ns a pair against 0.165 ns). The downsizing of 925 tree cells
+after routing explains 75% of run D's variance and took the spread from
+0.206 to 0.460 ns, and a pair then took 0.226 ns against a buffer's 0.181
+ns. One gate level instead of two would gain about nothing, so the RTL is
+not changed.
+
+14.2 Clock tree
+---------------
+
+The tree is built of buffers alone, so that a gated branch takes one cell
+where two inverters stood. Its skew bound is 60 ps, half the grade's, and
+its cells are sized in the tree's own build for a slew of 120 ps at the
+registers at the slow corner (sign-off's limit is 150 ps at the typical
+corner). No tree cell is resized after the tree is built.
+
+The candidates were compared at the tree stage with the router's power
+estimate on the workload's activity, as given in the following table. T0 to
+T4 were built on release 2.1's placement, the others on release 2.2's,
+whose east_ready repair moved some cells. Upper cells are those above the
+leaf buffers. T7's eight skew buffers count in its total only, and T5 was
+not split by level.
+
+.. table:: Clock-tree candidates at the tree stage (router's estimate, typical corner)
+
+   =====  =========  ===========================  =====  ====  =====  =====  =====  =====
+   Cand.  Placement  Settings                     Cells  Leaf  Upper  Leaf   Upper  Tree
+                                                                      (mW)   (mW)   (mW)
+   =====  =========  ===========================  =====  ====  =====  =====  =====  =====
+   T0     2.1        release 2.1's                1,458   925    533  3.400  2.276  5.676
+   T1     2.1        buffers alone                1,059   796    263  3.787  1.678  5.465
+   T2     2.1        60 ps bound                  1,050   792    258  3.999  1.888  5.886
+   T3     2.1        buffers, 60 ps               1,151   855    296  3.759  1.849  5.607
+   T4     2.1        buffers, 60 ps, slew aim     1,062   797    265  3.190  1.481  4.671
+                     raised to 1.0
+   T5     2.2        as T4                        1,097    --     --     --     --  6.337
+   T6     2.2        buffers, 60 ps, 120 ps slew  1,063   810    253  3.547  1.259  4.806
+   T7     2.2        T6 with the east skew        1,071   810    253  3.522  1.255  4.817
+                     buffers (chosen)
+   =====  =========  ===========================  =====  ====  =====  =====  =====  =====
+
+The raised slew aim (a share of the libraries' limit) gave the lowest tree
+on release 2.1's placement, but 6.34 mW on release 2.2's, where the builder
+chose 854 buffers of size 8. A slew given in time units held its sizes on
+both placements. The chosen tree saves 0.86 mW against release 2.1's tree
+as built, about what run D's downsizing of 925 cells saved (0.92 mW by
+sign-off's figure), and its insertion delay is shorter instead of longer.
+
+14.3 East_ready margin
+----------------------
+
+East_ready's cone is 0.2 ns longer than in release 2.0, and sizing alone
+at the tree stage and in the timing ECO gains only a few tens of
+picoseconds on it. Its capture registers are therefore clocked later. The
+registers that its paths end at (43 flops of u_out on eight leaf nets) get
+one sg13g2_buf_2 ahead of them on their leaf net, after the tree is built
+and before the repair at both corners, about 0.1 to 0.17 ns at the slow
+corner. The bound for these registers is derived from the paths they serve:
+
+* east_ready's budget of 4.7 ns leaves them 0.2 ns short of the +0.150 ns
+  target with a balanced tree, so the skew must be about 0.15 ns or more.
+* They launch east_valid and east_data, whose 4.7 ns output budget had
+  +0.9 ns in release 2.1, and internal paths in u_out that the repair at
+  both corners holds to the flow's margins. Hold into them from east_ready
+  (0 ns minimum delay) had +0.5 ns.
+* Sign-off holds the registers on port paths within 300 ps of the mean
+  arrival. The east registers sit 0.06 to 0.13 ns after it.
+
+The flow also repairs the east_ready paths against a budget of 4.85 ns
+instead of 4.7 ns, by a flow constraint file that reads the grade's file
+and lengthens that one input delay. Sign-off and the hand-off read the
+grade's file alone.
+
+14.4 Power budget
+-----------------
+
+The budget of release 2.2 is sized from release 2.1's run C, which used
+the same RTL and power recovery without tree downsizing and counted
+34.38 mW with the SRAMs' states, as given in the following table.
+
+.. table:: Power budget of release 2.2 (SRAM states counted)
+
+   ========  ======================================================
+   mW        Item
+   ========  ======================================================
+   34.38     run C
+   -0.86     tree as chosen (T7) against release 2.1's tree as
+             built (T0), skew buffers included
+   33.52     estimate
+   34.10     goal
+   ========  ======================================================
+
+The tree figure is the difference of the router's estimates at the tree
+stage. The 70 ps recovery margin recovers a little less than run C's 50 ps,
+which the estimate leaves out, and the 0.58 mW left under the goal covers
+it. The goal is judged by sign-off's power check and by the own count of
+the SRAMs' states on the final layout.
+
+14.5 Margins in the flow
+------------------------
+
+Power recovery keeps a setup margin of 70 ps in the router's timer, the
+sign-off floor of 50 ps plus the 18 ps by which the router read register
+paths above sign-off in release 2.0, leaves the east_ready and SRAM capture
+paths alone, and resizes no tree cell. The timing ECO keeps the same 70 ps
+of setup and its hold margin of 40 ps. Sign-off's timing decides, and the
+configuration of release 2.2 holds setup_slack_ns to at least 0.050 ns as a
+goal.
+
+14.6 Hand-off constraints
+-------------------------
+
+The top's timing of release 2.1's views gave east_ready -0.004 ns where
+sign-off gives +0.035 ns. Its split on release 2.1's database is given in
+the following table, each step timed flat with OpenSTA.
+
+.. table:: East_ready setup, views against sign-off, release 2.1, slow corner
+
+   ======  ======  ========================================================
+   Slack   Change  Step
+   (ns)    (ns)
+   ======  ======  ========================================================
+   +0.035          sign-off's parasitics and constraints
+   -0.045  -0.080  hand-off constraints, whose reference register was
+                   picked before the parasitics were read (2.071 ns late
+                   against sign-off's 1.991 ns)
+   -0.059  -0.014  input drivers taken out, as the views' check did
+   -0.004  +0.055  hand-off parasitics, extracted with the flow's
+                   per-micron layer values in place of the technology's
+   -0.004  +0.000  views (the Liberty model in a wrapper)
+   ======  ======  ========================================================
+
+The derates are in the hand-off files and cost nothing here; without them
+the same path reads +0.165 ns. The reference register is sign-off's nearest
+to the mean (1.896 ns, late arrival 1.991 ns), not the clock figures' mean
+of 1.862 ns, so the views were 0.080 ns less kind than sign-off from the
+reference and 0.041 ns kinder from the other two causes. The hand-off
+therefore extracts with the technology's layer values as sign-off does,
+writes each corner's constraints in a session of its own after the
+parasitics are read, so that the reference register and its arrival are
+sign-off's, and the view check times the views against the grade's
+constraints as sign-off reads them.
