@@ -628,7 +628,7 @@ eco-picture: $(FLOW_STAMPS)/eco1.done
 # their own there, so that nothing is written beside the routed design.
 HANDOFF_DIR      = build/handoff$(RELEASE_SUFFIX)
 HANDOFF_FLOW     = $(HANDOFF_DIR)/flow
-HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/handoff_model.tcl flow/handoff_sdc.tcl
+HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/handoff_spef.tcl flow/handoff_model.tcl flow/handoff_sdc.tcl
 
 # Corners as the flow and as sign-off name them. The rules hold one model,
 # so max and min RC are sign-off's factors on the extracted capacitance.
@@ -641,6 +641,14 @@ handoff_spef = $(foreach corner,$(1),$(corner) $(CURDIR)/$(HANDOFF_DIR)/$(TOP)_$
 HANDOFF_RUN = WORK_HOME=$(CURDIR)/$(HANDOFF_FLOW) NUM_CORES=$(THREADS) \
               HANDOFF_DB=$(CURDIR)/$(RELEASE_RESULTS)/6_final.odb HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) run
 
+# Parasitics and SDCs come from the open OpenROAD, on a database that it
+# reads from the routed DEF, as sign-off's do. On release 2.1 the router's
+# extractor gave east_ready 55 ps more setup slack at the slow corner than
+# sign-off's parasitics, and on those the router's timer took other
+# reference registers than sign-off's at both corners.
+HANDOFF_OPEN_DB  = $(CURDIR)/$(HANDOFF_FLOW)/$(TOP)_routed.odb
+HANDOFF_OPEN_RUN = OPENROAD_EXE=$(shell command -v openroad) $(HANDOFF_RUN) HANDOFF_OPEN_DB=$(HANDOFF_OPEN_DB)
+
 # handoff_model(loaded corners, corner, Liberty file, log): the model is
 # timed in functional mode from an SDC without set_driving_cell, which would
 # be counted into every arc
@@ -651,15 +659,14 @@ define handoff_model
 	  HANDOFF_SCENE=$(2) HANDOFF_LIBRARY=$(TOP)_$(HANDOFF_CORNER_$(2)) HANDOFF_LIB=$(CURDIR)/$(3),$(4))
 endef
 
-# handoff_sdc(mode): the block's SDC with the port budgets as numbers, one
-# file per corner, each with that corner's clock arrivals
-handoff_sdc_out = $(foreach corner,slow fast,$(corner) $(CURDIR)/$(HANDOFF_DIR)/$(TOP)_$(1)_$(corner).sdc)
-
+# handoff_sdc(mode, corner): the block's SDC with the port budgets as
+# numbers and that corner's clock arrivals, written as sign-off reads the
+# SDC (that corner alone, its SPEF first)
 define handoff_sdc
-	$(call flow_run,$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl \
-	  RUN_LOG_NAME_STEM=handoff_sdc_$(1) CORNERS="slow fast" SIGNOFF_MODE=$(1) \
-	  HANDOFF_SDC=$(CURDIR)/$(RELEASE_SDC) HANDOFF_SPEF="$(call handoff_spef,slow fast)" \
-	  HANDOFF_OUT="$(call handoff_sdc_out,$(1))",$(HANDOFF_FLOW)/sdc_$(1).log)
+	$(call flow_run,$(HANDOFF_OPEN_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl \
+	  RUN_LOG_NAME_STEM=handoff_sdc_$(1)_$(2) CORNERS=$(2) SIGNOFF_MODE=$(1) HANDOFF_SCENE=$(2) \
+	  HANDOFF_SDC=$(CURDIR)/$(RELEASE_SDC) HANDOFF_SPEF=$(CURDIR)/$(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_$(2)).spef \
+	  HANDOFF_OUT=$(CURDIR)/$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc,$(HANDOFF_FLOW)/sdc_$(1)_$(2).log)
 endef
 
 HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_timing.v \
@@ -672,8 +679,8 @@ HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_timing.v \
 handoff: $(HANDOFF_DIR)/written
 
 $(HANDOFF_DIR)/inputs.hash: $(RELEASE_STAMP) FORCE
-	$(call stamp,$(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.gds $(FLOW_COMMON) $(RELEASE_SDC) $(HANDOFF_SCRIPTS),\
-	  $(HANDOFF_RC_SCALE) $(TOOL_VERSIONS))
+	$(call stamp,$(RELEASE_RESULTS)/6_final.odb $(RELEASE_DEF) $(RELEASE_RESULTS)/6_final.gds $(FLOW_COMMON) $(RELEASE_SDC) \
+	  $(HANDOFF_SCRIPTS),$(HANDOFF_RC_SCALE) $(TOOL_VERSIONS) $(shell openroad -version))
 
 # Each corner's model is written in a session that loads that corner alone.
 # With both loaded, the fast model took the slow corner's minimum period.
@@ -684,12 +691,16 @@ $(HANDOFF_DIR)/written: $(HANDOFF_DIR)/inputs.hash
 	sed '/^set_driving_cell /d' $(RELEASE_SDC) > $(HANDOFF_FLOW)/$(TOP)_model.sdc
 	@! cmp -s $(RELEASE_SDC) $(HANDOFF_FLOW)/$(TOP)_model.sdc && ! grep -q set_driving_cell $(HANDOFF_FLOW)/$(TOP)_model.sdc \
 	  || { echo "handoff: no set_driving_cell line was taken out of $(RELEASE_SDC)"; exit 1; }
-	$(call flow_run,$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views \
-	  HANDOFF_RC_SCALE="$(HANDOFF_RC_SCALE)",$(HANDOFF_FLOW)/views.log)
+	$(call flow_run,$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views,\
+	  $(HANDOFF_FLOW)/views.log)
+	$(call flow_run,$(HANDOFF_OPEN_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_spef.tcl RUN_LOG_NAME_STEM=handoff_spef \
+	  HANDOFF_DEF=$(CURDIR)/$(RELEASE_DEF) HANDOFF_RC_SCALE="$(HANDOFF_RC_SCALE)",$(HANDOFF_FLOW)/spef.log)
 	$(call handoff_model,slow,slow,$(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_slow).lib,$(HANDOFF_FLOW)/model_slow.log)
 	$(call handoff_model,fast,fast,$(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_fast).lib,$(HANDOFF_FLOW)/model_fast.log)
-	$(call handoff_sdc,func)
-	$(call handoff_sdc,shift)
+	$(call handoff_sdc,func,slow)
+	$(call handoff_sdc,func,fast)
+	$(call handoff_sdc,shift,slow)
+	$(call handoff_sdc,shift,fast)
 	@for view in $(HANDOFF_VIEWS); do \
 	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $(HANDOFF_DIR)/$$view is missing"; exit 1; }; done
 	@! grep -l '^ *source\b' $(HANDOFF_DIR)/$(TOP)_*.sdc || { echo "handoff: an SDC sources a file"; exit 1; }
@@ -697,17 +708,26 @@ $(HANDOFF_DIR)/written: $(HANDOFF_DIR)/inputs.hash
 	touch $@
 
 # View check: ports of the abstract, models and netlists against the RTL,
-# and the models' boundary timing against flat timing of the routed block,
-# in fresh sessions of the open OpenROAD tools. A model slack may exceed the
-# flat one by 20 ps, since more would hide a miss at the top. It may fall
-# short by 50 ps, which costs only margin: the router's timer wrote the
-# models and OpenSTA times flat, and their delays differ by up to 41 ps on
-# one short port path. A model of the wrong corner is off by 2 ns or more.
-# Each corner is timed with its own SDC, whose folded clock arrivals must
-# match the flat ones within 20 ps, since an error either way makes setup or
-# hold optimistic by as much.
+# and the boundary timing of the views, in fresh sessions of the open
+# OpenROAD tools. Each corner is timed with its own SDC.
+#
+# The views' timing at a top (the models in a wrapper, the hand-off SDC with
+# its drivers) must show no negative slack at any port and lie within 20 ps
+# of sign-off's port slack either way, as flat timing of the release's own
+# SDC read as sign-off reads it gives it. The rebuilt views of releases 1.0
+# to 2.1 lie within 13 ps of it, but at west_valid hold. There the models
+# are 30 to 45 ps short at the slow corner: the router's timer wrote them,
+# and its delays on that short path differ from OpenSTA's. Each func file
+# must name sign-off's reference register and fold in its arrivals within
+# 1 ps, which is the files' rounding and more.
+#
+# The models are also held to flat timing of the same hand-off SDC without
+# drivers, which shows their own error. A model slack may exceed the flat
+# one by 20 ps, since more would hide a miss at the top, and fall short by
+# 50 ps, which costs only margin. The rebuilt views read -41 to +5 ps. A
+# model of the wrong corner is off by 2 ns or more.
 VIEW_CHECK_DIR   = build/view-check$(RELEASE_SUFFIX)
-VIEW_TOLERANCE  := --optimistic-ps 20 --pessimistic-ps 50
+VIEW_TOLERANCE  := --optimistic-ps 20 --pessimistic-ps 50 --signoff-ps 20 --arrival-ps 1
 HANDOFF_KIT     := $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_SRAMS   := $(HANDOFF_FLOW)/objects/sram_lib
 
@@ -717,10 +737,18 @@ view_corner = --corner $(1) $(3) $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_$(1)).sp
                 $(foreach macro,$(MACROS),$(HANDOFF_SRAMS)/$(macro)_$(2).lib)
 
 VIEW_CHECK_ARGS = --top $(TOP) --design $(RELEASE_DESIGN) --rtl $(RELEASE_RTL) --rtl-models $(SRAM_MODELS) $(CELL_MODELS) \
-  --tech-lef $(HANDOFF_KIT)/lef/sg13g2_tech.lef --def $(RELEASE_DEF) \
+  --tech-lef $(HANDOFF_KIT)/lef/sg13g2_tech.lef --cell-lefs $(filter-out %_tech.lef,$(KIT_LEFS)) --def $(RELEASE_DEF) \
   --netlist $(HANDOFF_DIR)/$(TOP).v --timing-netlist $(HANDOFF_DIR)/$(TOP)_timing.v \
   --obs-layers Metal1 Metal2 Metal3 Metal4 Metal5 --supply-layer TopMetal2 \
-  --reset core_rst_n core_clk --reset axi_rst_n axi_clk $(VIEW_TOLERANCE)
+  --reset core_rst_n core_clk --reset axi_rst_n axi_clk $(VIEW_TOLERANCE) \
+  --signoff-sdc $(RELEASE_SDC) --sdc-procs /opt/signoff/sdc.tcl $(VIEW_PORT_GROUPS)
+
+# Port groups of the comparison with sign-off, as the integration notes
+# tabulate them
+VIEW_PORT_GROUPS := --port-group 'west_valid, west_data' west_valid west_data --port-group west_ready west_ready \
+  --port-group east_ready east_ready --port-group 'east_valid, east_data' east_valid east_data \
+  --port-group 's_axi_* inputs' 'input:s_axi_*' --port-group 's_axi_* outputs' 'output:s_axi_*' \
+  --port-group irq_done irq_done --port-group scan_in scan_in --port-group scan_out scan_out
 
 VIEW_MODEL_slow := $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_slow).lib
 VIEW_MODEL_fast := $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_fast).lib
@@ -730,23 +758,39 @@ VIEW_MODEL_fast := $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_fast).lib
 view_sdc = --sdc $(1) $(2) $(if $(3),$(3),$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc)
 VIEW_SDC = $(foreach mode,func shift,$(foreach corner,slow fast,$(call view_sdc,$(mode),$(corner))))
 
+VIEW_CORNERS = $(call view_corner,slow,slow_1p08V_125C,$(VIEW_MODEL_slow)) \
+               $(call view_corner,fast,fast_1p32V_m55C,$(VIEW_MODEL_fast))
+
 view-check: $(VIEW_CHECK_DIR)/passed
 
 $(VIEW_CHECK_DIR)/inputs.hash: $(HANDOFF_DIR)/written FORCE
 	$(call stamp,$(filter-out %.gds,$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))) $(RELEASE_DEF) $(RELEASE_RTL) \
-	  $(RELEASE_DESIGN) scripts/check_views.py scripts/check_views.tcl,$(VIEW_TOLERANCE))
+	  $(RELEASE_DESIGN) $(RELEASE_SDC) /opt/signoff/sdc.tcl scripts/check_views.py scripts/check_views.tcl \
+	  scripts/port_table.py,$(VIEW_TOLERANCE) $(VIEW_PORT_GROUPS))
 
+# The port table is written also when the check fails, for the record
 $(VIEW_CHECK_DIR)/passed: $(VIEW_CHECK_DIR)/inputs.hash
-	rm -f $@
-	$(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) --lef $(HANDOFF_DIR)/$(TOP).lef $(VIEW_SDC) \
-	  $(call view_corner,slow,slow_1p08V_125C,$(VIEW_MODEL_slow)) \
-	  $(call view_corner,fast,fast_1p32V_m55C,$(VIEW_MODEL_fast)) \
-	  --work $(VIEW_CHECK_DIR) | tee $(VIEW_CHECK_DIR)/result.txt
+	rm -f $@ $(VIEW_CHECK_DIR)/port_slack.json $(VIEW_CHECK_DIR)/port_table.rst
+	status=0; $(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) --lef $(HANDOFF_DIR)/$(TOP).lef $(VIEW_SDC) \
+	  $(VIEW_CORNERS) --work $(VIEW_CHECK_DIR) | tee $(VIEW_CHECK_DIR)/result.txt || status=$$?; \
+	if test -s $(VIEW_CHECK_DIR)/port_slack.json; then \
+	  $(PYTHON) scripts/port_table.py $(VIEW_CHECK_DIR)/port_slack.json --title "Port slack of release $(RELEASE)" \
+	    > $(VIEW_CHECK_DIR)/port_table.rst; fi; \
+	exit $$status
 	touch $@
 
 # The check must fail on a LEF without west_valid, on a fast model written
-# with both corners loaded and on the slow func SDC given for the fast corner
+# with both corners loaded, on the slow func SDC given for the fast corner
+# and on a slow func SDC that folds in a core_clk arrival 80 ps late, as
+# release 2.1's first files did. Each case must fail at its own item.
 VIEW_FAIL_DIR  = build/view-check-fail$(RELEASE_SUFFIX)
+
+# view_fail(name, item, arguments): one case, which must fail at that item
+define view_fail
+	$(call expect_fail,$(1),$(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) $(3) --work $(VIEW_FAIL_DIR)/$(1))
+	@grep -q '^FAIL  $(2)' $(VIEW_FAIL_DIR)/$(1).log \
+	  || { echo "FAIL  $(1): the check failed, but not at $(2) ($(VIEW_FAIL_DIR)/$(1).log)"; exit 1; }
+endef
 
 view-check-fail: FAIL_DIR := $(VIEW_FAIL_DIR)
 view-check-fail: $(HANDOFF_DIR)/written
@@ -755,17 +799,21 @@ view-check-fail: $(HANDOFF_DIR)/written
 	  $(HANDOFF_DIR)/$(TOP).lef > $(VIEW_FAIL_DIR)/no_pin.lef
 	@! grep -q 'PIN west_valid$$' $(VIEW_FAIL_DIR)/no_pin.lef
 	$(call handoff_model,slow fast,fast,$(VIEW_FAIL_DIR)/two_corners_fast.lib,$(VIEW_FAIL_DIR)/two_corners.log)
-	$(call expect_fail,lef-pin-dropped,$(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) \
-	  --lef $(VIEW_FAIL_DIR)/no_pin.lef $(VIEW_SDC) $(call view_corner,slow,slow_1p08V_125C,$(VIEW_MODEL_slow)) \
-	  $(call view_corner,fast,fast_1p32V_m55C,$(VIEW_MODEL_fast)) --work $(VIEW_FAIL_DIR)/lef)
-	$(call expect_fail,fast-model-two-corners,$(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) \
-	  --lef $(HANDOFF_DIR)/$(TOP).lef $(VIEW_SDC) $(call view_corner,slow,slow_1p08V_125C,$(VIEW_MODEL_slow)) \
-	  $(call view_corner,fast,fast_1p32V_m55C,$(VIEW_FAIL_DIR)/two_corners_fast.lib) --work $(VIEW_FAIL_DIR)/model)
-	$(call expect_fail,sdc-wrong-corner,$(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) \
-	  --lef $(HANDOFF_DIR)/$(TOP).lef $(call view_sdc,func,slow) $(call view_sdc,shift,slow) \
-	  $(call view_sdc,func,fast,$(HANDOFF_DIR)/$(TOP)_func_slow.sdc) $(call view_sdc,shift,fast) \
+	awk '/^# core_clk / { $$5 = sprintf("%.4f", $$5 + 0.080); $$6 = sprintf("%.4f", $$6 + 0.080) } \
+	  /^set_input_delay .*get_clocks [{]core_clk[}]/ { $$2 = sprintf("%.4f", $$2 + 0.080) } \
+	  /^set_output_delay .*get_clocks [{]core_clk[}]/ { $$2 = sprintf("%.4f", $$2 - 0.080) } { print }' \
+	  $(HANDOFF_DIR)/$(TOP)_func_slow.sdc > $(VIEW_FAIL_DIR)/late_reference_slow.sdc
+	@test $$(diff $(HANDOFF_DIR)/$(TOP)_func_slow.sdc $(VIEW_FAIL_DIR)/late_reference_slow.sdc | grep -c '^>') -gt 100
+	$(call view_fail,lef-pin-dropped,ports lef,--lef $(VIEW_FAIL_DIR)/no_pin.lef $(VIEW_SDC) $(VIEW_CORNERS))
+	$(call view_fail,fast-model-two-corners,timing fast period,--lef $(HANDOFF_DIR)/$(TOP).lef $(VIEW_SDC) \
 	  $(call view_corner,slow,slow_1p08V_125C,$(VIEW_MODEL_slow)) \
-	  $(call view_corner,fast,fast_1p32V_m55C,$(VIEW_MODEL_fast)) --work $(VIEW_FAIL_DIR)/sdc)
+	  $(call view_corner,fast,fast_1p32V_m55C,$(VIEW_FAIL_DIR)/two_corners_fast.lib))
+	$(call view_fail,sdc-wrong-corner,sdc func fast references,--lef $(HANDOFF_DIR)/$(TOP).lef \
+	  $(call view_sdc,func,slow) $(call view_sdc,shift,slow) \
+	  $(call view_sdc,func,fast,$(HANDOFF_DIR)/$(TOP)_func_slow.sdc) $(call view_sdc,shift,fast) $(VIEW_CORNERS))
+	$(call view_fail,sdc-late-reference,signoff slow setup east_ready,--lef $(HANDOFF_DIR)/$(TOP).lef \
+	  $(call view_sdc,func,slow,$(VIEW_FAIL_DIR)/late_reference_slow.sdc) $(call view_sdc,shift,slow) \
+	  $(call view_sdc,func,fast) $(call view_sdc,shift,fast) $(VIEW_CORNERS))
 
 # -----------------------------------------------------------------------------
 # ECO 1: accumulator overflow flag, release 1.1

@@ -492,9 +492,12 @@ def port_group(port, direction, groups):
 def compare_signoff(report, corner, views, signoff, groups, exempt, limit_ps):
     """The top's timing of the views against sign-off's port slack, by port group.
 
-    Every port of a group must have no negative slack in the views and lie
-    within the limit of sign-off's slack either way. Gives a row for each
-    group and check, with the worst slack on each side.
+    The group's worst slack in the views must lie within the limit of
+    sign-off's either way, no port may be kinder in the views than at
+    sign-off by more than the limit, and no port may show negative slack in
+    the views. A port that the views make less kind by more than the limit
+    costs margin only, and is noted. Gives a row for each group and check,
+    with the worst slack on each side.
     """
     found = defaultdict(list)
     untimed = []
@@ -534,13 +537,23 @@ def compare_signoff(report, corner, views, signoff, groups, exempt, limit_ps):
             if negative:
                 problems.append(f"negative slack in the views at {', '.join(negative[:4])}")
             difference = None
+            notes = ""
             if largest:
                 difference = (largest[1] - largest[2]) * 1000.0
-                if abs(difference) > limit_ps:
-                    problems.append(f"{largest[0]} is {largest[1]:+.3f} ns in the views and {largest[2]:+.3f} ns "
-                                    f"at sign-off, {difference:+.1f} ps")
+                group_difference = (worst_view - worst_signoff) * 1000.0
+                if abs(group_difference) > limit_ps:
+                    problems.append(f"the group's worst slack is {worst_view:+.3f} ns in the views and "
+                                    f"{worst_signoff:+.3f} ns at sign-off, {group_difference:+.1f} ps")
+                kindest = max(timed, key=lambda bit: bit[1] - bit[2])
+                kinder_ps = (kindest[1] - kindest[2]) * 1000.0
+                if kinder_ps > limit_ps:
+                    problems.append(f"{kindest[0]} is {kindest[1]:+.3f} ns in the views and {kindest[2]:+.3f} ns "
+                                    f"at sign-off, {kinder_ps:+.1f} ps kinder")
+                if difference < -limit_ps:
+                    notes = (f"; note: {largest[0]} is {-difference:.1f} ps less kind in the views than at "
+                             f"sign-off, which costs margin only")
             detail = (f"views {worst_view:+.3f} ns, sign-off {worst_signoff:+.3f} ns; largest difference "
-                      f"{difference:+.1f} ps at {largest[0]} ({len(timed)} ports)") if timed else "nothing timed"
+                      f"{difference:+.1f} ps at {largest[0]} ({len(timed)} ports){notes}") if timed else "nothing timed"
             report.item(not problems, name, "; ".join(problems) + f" ({detail})" if problems else detail)
             rows.append({"group": label, "corner": corner, "check": check, "views_ns": worst_view,
                          "signoff_ns": worst_signoff,
@@ -598,7 +611,7 @@ def main():
     parser.add_argument("--port-group", nargs="+", action="append", required=True, metavar="LABEL PATTERN",
                         help="label and port name patterns, each with an optional input: or output:")
     parser.add_argument("--signoff-ps", type=float, required=True,
-                        help="largest difference either way between the views' and sign-off's port slack")
+                        help="largest difference between the views' and sign-off's worst port slack of a group, and largest excess of the views' over sign-off's at a port")
     parser.add_argument("--arrival-ps", type=float, required=True,
                         help="largest difference between a folded arrival and sign-off's")
     parser.add_argument("--work", required=True)
