@@ -193,6 +193,14 @@ LP_REPORTS  := $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/$(LP_VARIANT)
 LP_LOGS     := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/$(LP_VARIANT)
 LP_STAMPS   := $(FLOW_DIR)/stamps/$(LP_VARIANT)
 
+# Release 2.2, the same RTL with its clock tree rebuilt
+LP2_DIR      := build/g150lp2
+LP2_VARIANT  := g150lp2
+LP2_RESULTS  := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(LP2_VARIANT)
+LP2_REPORTS  := $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/$(LP2_VARIANT)
+LP2_LOGS     := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/$(LP2_VARIANT)
+LP2_STAMPS   := $(FLOW_DIR)/stamps/$(LP2_VARIANT)
+
 FLOW = env $(FLOW_TOOL) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
          NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(FLOW_INPUTS)/$(TOP).v
@@ -712,14 +720,17 @@ $(HANDOFF_DIR)/written: $(HANDOFF_DIR)/inputs.hash
 # OpenROAD tools. Each corner is timed with its own SDC.
 #
 # The views' timing at a top (the models in a wrapper, the hand-off SDC with
-# its drivers) must show no negative slack at any port and lie within 20 ps
-# of sign-off's port slack either way, as flat timing of the release's own
-# SDC read as sign-off reads it gives it. The rebuilt views of releases 1.0
-# to 2.1 lie within 13 ps of it, but at west_valid hold. There the models
-# are 30 to 45 ps short at the slow corner: the router's timer wrote them,
-# and its delays on that short path differ from OpenSTA's. Each func file
-# must name sign-off's reference register and fold in its arrivals within
-# 1 ps, which is the files' rounding and more.
+# its drivers) is held to sign-off's port slack, as flat timing of the
+# release's own SDC read as sign-off reads it gives it. No port may show
+# negative slack or be more than 20 ps kinder than at sign-off, and each
+# port group's worst slack must lie within 20 ps of sign-off's either way.
+# A port that the views make less kind costs margin only and is noted. The
+# rebuilt views of releases 1.0 to 2.1 lie within 13 ps of sign-off at
+# every port but west_valid hold, where the models are 30 to 45 ps short at
+# the slow corner: the router's timer wrote them, and its delays on that
+# short path differ from OpenSTA's. Each func file must name sign-off's
+# reference register and fold in its arrivals within 1 ps, which is the
+# files' rounding and more.
 #
 # The models are also held to flat timing of the same hand-off SDC without
 # drivers, which shows their own error. A model slack may exceed the flat
@@ -1382,12 +1393,6 @@ g150lp-picture: $(LP_STAMPS)/final.done
 # on the grade's floorplan scripts. The flow reads xte_150_repair.sdc, which
 # repairs the east_ready paths against a longer budget, and builds the clock
 # tree to the plan (XTE design plan, section 14).
-LP2_DIR      := build/g150lp2
-LP2_VARIANT  := g150lp2
-LP2_RESULTS  := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(LP2_VARIANT)
-LP2_REPORTS  := $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/$(LP2_VARIANT)
-LP2_LOGS     := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/$(LP2_VARIANT)
-LP2_STAMPS   := $(FLOW_DIR)/stamps/$(LP2_VARIANT)
 LP2_INPUTS   := $(FLOW_DIR)/inputs-$(LP2_VARIANT)
 LP2_SDC      := constraints/$(TOP)_150_repair.sdc
 
