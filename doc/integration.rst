@@ -76,26 +76,35 @@ given in the following table.
 
 Each timing model is written in a session with its own corner alone, from
 the block's constraints in functional mode without a driving cell, so that
-no input arc carries a driver's delay. The models carry the 5% on-chip
-variation in their check arcs but not in their delay arcs, so the top must
-apply the same derate to the block instance. The kit characterizes the SRAM
-fast views at 1.32 V and -55 C, and they are used at the fast corner as
-they are. The extraction rules hold one nominal model, so the SPEF files are
-that extraction with the capacitance scaled by 1.12 and 0.88, as sign-off
-does.
+no arc carries a driver's delay, the clock pins' included. The models carry
+the 5% on-chip variation in their check arcs but not in their delay arcs, so
+the top must apply the same derate to the block instance. The kit
+characterizes the SRAM fast views at 1.32 V and -55 C, and they are used at
+the fast corner as they are.
+
+The parasitics are extracted by OpenROAD from the routed DEF, on the kit's
+LEF files and with its extraction rules, as sign-off extracts them. The
+rules hold one nominal model, so the SPEF files are that extraction with the
+capacitance scaled by 1.12 and 0.88, as sign-off does. The files of every
+release equal sign-off's but for their date line. The router's own
+extractor, which wrote the files before the December 2026 rebuild, gave
+east_ready of release 2.1 55 ps more setup slack at the slow corner than
+sign-off's parasitics.
 
 The four SDC files read alone and source nothing, and each one is right at
 one mode and one corner only. The block's own constraints count every port
-budget from the mean clock arrival at its registers. A top that reads the
-block as one cell has no such register, so each file gives the budgets as
-numbers from the clock pins, with its own corner's insertion delay added to
-every input delay and subtracted from every output delay, in the maximum and
-the minimum delays alike. The insertion delay of core_clk differs by about
-0.8 ns between the corners, so a file must not be used at the other corner.
-Timed at the slow corner with the fast corner's arrivals, as the single file
-of releases 1.0 to 2.0 before this change gave them, east_ready of release
-1.1 shows a hold slack of -0.459 ns where the block has +0.370 ns. The files
-go with the modes and corners as given in the following table.
+budget from the clock arrival at a reference register, the register nearest
+the mean arrival of its clock. A top that reads the block as one cell has no
+such register, so each file gives the budgets as numbers from the clock
+pins, with its own corner's arrival at that register folded in. Inputs add
+the arrival and outputs subtract it, the late arrival in the maximum delays
+and the early one in the minimum delays, as the timer reads a reference
+pin. The insertion delay of core_clk differs by about 0.8 ns between the
+corners, so a file must not be used at the other corner. Timed at the slow
+corner with the fast corner's arrivals, as the single file of releases 1.0
+to 2.0 gave them at first, east_ready of release 1.1 shows a hold slack of
+-0.459 ns where the block has +0.370 ns. The files go with the modes and
+corners as given in the following table.
 
 .. table:: Hand-off constraints
 
@@ -108,32 +117,94 @@ go with the modes and corners as given in the following table.
    xte_shift_fast.sdc  shift   fast    xte_fast_1p32V_m40C.lib and .spef
    ==================  ======  ======  =======================================
 
-The header of each file names its corner, the reference register of each
-clock and the early and late arrival folded in.
+Each file is written as sign-off reads the block's constraints, by OpenROAD
+on the routed DEF, in a session with its own corner alone, with the
+parasitics read before the SDC and the clock tree taken as built. The
+reference register and the arrival folded in are therefore sign-off's. The
+header of each file names its corner, the reference register of each clock
+and the early and late arrival folded in. The func files' registers are
+given in the following table, from the views of the December 2026 rebuild.
+
+.. table:: Reference registers of the func files
+
+   =======  ======  ========  ==================================================  ===============
+   Release  Corner  Clock     Reference register pin                              Early/late (ns)
+   =======  ======  ========  ==================================================  ===============
+   1.0      slow    core_clk  u_regs.g_pilot[33].chips[18]$_DFFE_PP0P_/CLK        1.4535/1.6065
+   1.0      slow    axi_clk   u_axi.s_axi_rdata[19]$_DFFE_PP0P_/CLK               0.6133/0.6778
+   1.0      fast    core_clk  u_rotator.real_4[10]$_DFFE_PP0P_/CLK                0.6218/0.6873
+   1.0      fast    axi_clk   u_axi.request_data[0]$_SDFFE_PP0P_/CLK              0.2814/0.3111
+   1.1      slow    core_clk  u_regs.g_pilot[26].chips[30]$_DFFE_PP0P_/CLK        1.4546/1.6077
+   1.1      slow    axi_clk   u_axi.s_axi_rdata[19]$_DFFE_PP0P_/CLK               0.6151/0.6798
+   1.1      fast    core_clk  u_result.capture[45]$_DFF_PP0_/CLK                  0.6222/0.6877
+   1.1      fast    axi_clk   u_axi.request_data[0]$_SDFFE_PP0P_/CLK              0.2824/0.3121
+   2.0      slow    core_clk  u_regs.g_pilot[47].chips[17]$_DFFE_PP0P_/CLK        1.4878/1.6444
+   2.0      slow    axi_clk   u_axi.request_address[2]$_SDFFE_PP0P_/CLK           0.6220/0.6875
+   2.0      fast    core_clk  u_regs.g_pilot[42].chips[3]$_DFFE_PP0P_/CLK         0.6397/0.7070
+   2.0      fast    axi_clk   u_axi.request_data[31]$_SDFFE_PP0P_/CLK             0.2794/0.3088
+   2.1      slow    core_clk  u_out.g_prefetch[2].entry_word[61]$_DFFE_PP0P_/CLK  1.8015/1.9911
+   2.1      slow    axi_clk   u_axi.s_axi_rdata[25]$_DFFE_PP0P_/CLK               0.5728/0.6331
+   2.1      fast    core_clk  u_rotator.re_2[28]$_DFFE_PP0P_/CLK                  0.7247/0.8010
+   2.1      fast    axi_clk   u_axi.s_axi_rdata[0]$_DFFE_PP0P_/CLK                0.2383/0.2634
+   =======  ======  ========  ==================================================  ===============
+
+Files written with both corners loaded and the SDC read before the
+parasitics took other registers. Release 2.1's slow file folded in 2.071 ns
+at core_clk, 80 ps later than sign-off's register.
+
+Every input of the files keeps the block's sg13g2_buf_4 driving cell, the
+clock pins included. The models hold no driver's delay, so a top that times
+them with the files counts each driver once, and the arrivals folded in
+hold the clock pin driver's delay as sign-off's do. Timed without the
+drivers on the clock pins, release 2.1's ports read about 60 ps off
+sign-off at the slow corner, kinder in input hold and output setup.
 
 The view check (``make view-check``) reads the abstract, both models and
 both netlists in a fresh session and holds their ports to the RTL top by
-name, direction and width. At each corner it then compares the models'
-setup and hold at the inputs, clock to output at the outputs and minimum
-period with flat timing of the routed block and its SPEF, each corner with
-its own func file. A model slack may exceed the flat one by at most 20 ps
-and fall short of it by at most 50 ps. The check also measures the clock
-arrival at each reference register in flat timing and holds the arrivals
-folded into each file to it within 20 ps, and holds every budget to the same
-value at both corners. The results are given in the following table.
+name, direction and width. At each corner it then times the routed block
+flat with the release's own SDC, read as sign-off reads it, which gives
+sign-off's port slack and reference registers. Each func file must name the
+same reference registers and fold in their arrivals within 1 ps. The models
+are then timed in a wrapper with the func file and its drivers, as a top
+times them. No port may show negative slack there or be more than 20 ps
+kinder than at sign-off, and the worst slack of each port group must lie
+within 20 ps of sign-off's either way. A port that the views make less kind
+costs margin only and is noted. The check also compares the models with
+flat timing of the same func file without drivers, where a model slack may
+exceed the flat one by at most 20 ps and fall short of it by at most 50 ps,
+and it holds every budget to the same value at both corners. The results of
+the view check of each release after the December 2026 rebuild of its views
+are given in the following table.
 
 .. table:: View check
 
-   ======  ==============================  ==============================  ===========================
-   Corner  Most pessimistic model slack    Most optimistic model slack     Minimum period, model/flat
-   ======  ==============================  ==============================  ===========================
-   slow    -41.3 ps (west_valid hold)      +1.1 ps                         core_clk 6.816/6.815 ns
-   fast    -16.3 ps (west_valid hold)      +0.2 ps                         core_clk 2.836/2.836 ns
-   ======  ==============================  ==============================  ===========================
+   =======  ==========  =======================  =======================  ================
+   Release  Items       Views against sign-off,  Views against sign-off,  Models against
+            passed      worst port, slow         worst port, fast         flat, slow/fast
+   =======  ==========  =======================  =======================  ================
+   1.0      195 of 195  -44.9 ps (west_valid)    -18.8 ps (west_valid)    -41.1/-16.3 ps
+   1.1      195 of 195  -44.9 ps (west_valid)    -18.8 ps (west_valid)    -41.1/-16.3 ps
+   2.0      195 of 195  -43.7 ps (west_valid)    -17.8 ps (west_valid)    -40.9/-16.3 ps
+   2.1      195 of 195  -30.5 ps (west_valid)    -15.3 ps (west_valid)    -28.5/-14.1 ps
+   =======  ==========  =======================  =======================  ================
 
-The check failed, as it must, on an abstract without west_valid, on a fast
-model written with both corners loaded, whose minimum periods were the slow
-corner's, and on the slow func file given for the fast corner.
+Every worst port is west_valid in hold, where the views give less slack
+than sign-off. The models are short by as much against flat timing of the
+same file, because the router's timer wrote them and its delays on that
+short path differ from OpenSTA's. Every other port lies within 13 ps of
+sign-off, no port is kinder in the views by more than 11 ps, and no port
+shows negative slack. The port slack of each release is given with the
+release (sections 4, 10, 11.2 and 12.3).
+
+The check failed, as it must, and each time at the item under test, on an
+abstract without west_valid, on a fast model written with both corners
+loaded, whose minimum periods were the slow corner's, on the slow func file
+given for the fast corner, and on a slow func file with core_clk's arrival
+folded in 80 ps late, where east_ready reads -0.044 ns of setup slack. On
+release 2.1's views as they were before the rebuild, it failed at the
+budgets, at the reference registers of both func files and at east_ready,
+whose setup slack read +0.012 ns in the views against +0.041 ns at sign-off
+on the same parasitics.
 
 3. Clocks
 =========
@@ -224,6 +295,41 @@ input and a load of 10 fF on each output.
 
 The same budgets hold in scan shift, against the 40 ns period of both
 clocks.
+
+The worst slack of each port group of release 1.0, in the top's timing of
+the views and at sign-off (section 2), from the view check of release 1.0
+after the December 2026 rebuild of its views, is given in the following
+table. Slack is in ns and the difference, views less sign-off, in ps.
+
+.. table:: Port slack of release 1.0
+
+   ============================  ======  ========  ========  ======  ========  ========  ======
+   Ports                         Corner  Setup     Setup     Setup   Hold      Hold      Hold
+                                         views     sign-off  diff    views     sign-off  diff
+   ============================  ======  ========  ========  ======  ========  ========  ======
+   west_valid, west_data         slow    +0.974    +0.971    +3.2    +0.311    +0.323    -11.3
+   west_valid, west_data         fast    +2.692    +2.690    +2.1    +0.104    +0.108    -4.1
+   west_ready                    slow    +2.458    +2.462    -3.9    +0.992    +0.989    +3.6
+   west_ready                    fast    +3.280    +3.283    -2.7    +0.326    +0.324    +2.2
+   east_ready                    slow    +0.697    +0.693    +3.5    +0.390    +0.394    -3.9
+   east_ready                    fast    +1.683    +1.681    +1.9    +0.119    +0.121    -2.3
+   east_valid, east_data         slow    +1.559    +1.564    -5.3    +0.471    +0.467    +4.0
+   east_valid, east_data         fast    +2.031    +2.035    -3.2    +0.171    +0.169    +2.2
+   s_axi_* inputs                slow    +6.139    +6.135    +4.0    +0.313    +0.318    -4.7
+   s_axi_* inputs                fast    +7.580    +7.577    +2.7    +0.097    +0.100    -3.0
+   s_axi_* outputs               slow    +7.233    +7.239    -6.0    +0.448    +0.444    +4.3
+   s_axi_* outputs               fast    +8.019    +8.023    -3.4    +0.152    +0.149    +2.6
+   irq_done                      slow    +6.453    +6.458    -5.8    +0.455    +0.451    +4.3
+   irq_done                      fast    +6.793    +6.797    -3.3    +0.153    +0.150    +2.6
+   scan_in                       slow    +2.748    +2.760    -12.5   +0.338    +0.342    -3.7
+   scan_in                       fast    +4.190    +4.198    -8.3    +0.085    +0.088    -2.6
+   scan_out                      slow    +3.908    +3.912    -4.1    +0.525    +0.521    +4.1
+   scan_out                      fast    +4.623    +4.626    -2.9    +0.191    +0.189    +2.2
+   ============================  ======  ========  ========  ======  ========  ========  ======
+
+west_valid alone reads 44.9 ps less hold slack in the views than at
+sign-off at the slow corner, which the group's worst does not show
+(section 2).
 
 The specification gives west_ready no budget. The block gives it the west
 inputs' 3.3 ns, and its clock to output from the pin, taken from the timing
@@ -395,23 +501,51 @@ new flops hang on five new leaf buffers of the core_clk tree, fed from
 existing parent nets. The insertion delays of both clocks move by at most
 2 ps. The earliest west port register now sees core_clk 26 ps later at the
 slow corner and 9 ps later at the fast one, so the spread at the west
-registers falls from 0.082 to 0.056 ns and from 0.032 to 0.022 ns. The
-other interfaces' spreads are unchanged. The port budgets, the reset bound, the pins and the supply pins are
-unchanged. The views of release 1.1 passed the view check with the same
-worst differences as those of 1.0 (-41.3 ps at the slow corner and -16.3 ps
-at the fast one, 140 of 140 items).
+registers falls from 0.082 to 0.056 ns and from 0.032 to 0.022 ns. The other
+interfaces' spreads are unchanged. The port budgets, the reset bound, the
+pins and the supply pins are unchanged.
+
+The worst slack of each port group of release 1.1, in the top's timing of
+the views and at sign-off, from the view check of release 1.1 after the
+December 2026 rebuild of its views, is given in the following table. Slack
+is in ns and the difference, views less sign-off, in ps.
+
+.. table:: Port slack of release 1.1
+
+   ============================  ======  ========  ========  ======  ========  ========  ======
+   Ports                         Corner  Setup     Setup     Setup   Hold      Hold      Hold
+                                         views     sign-off  diff    views     sign-off  diff
+   ============================  ======  ========  ========  ======  ========  ========  ======
+   west_valid, west_data         slow    +0.972    +0.969    +3.2    +0.312    +0.324    -11.4
+   west_valid, west_data         fast    +2.691    +2.689    +2.1    +0.104    +0.108    -4.1
+   west_ready                    slow    +2.430    +2.434    -4.0    +0.992    +0.988    +3.7
+   west_ready                    fast    +3.271    +3.274    -2.8    +0.326    +0.324    +2.2
+   east_ready                    slow    +0.696    +0.692    +3.5    +0.391    +0.395    -3.9
+   east_ready                    fast    +1.682    +1.680    +1.9    +0.119    +0.121    -2.3
+   east_valid, east_data         slow    +1.560    +1.565    -5.4    +0.470    +0.466    +4.0
+   east_valid, east_data         fast    +2.032    +2.035    -3.2    +0.170    +0.168    +2.2
+   s_axi_* inputs                slow    +6.139    +6.135    +4.1    +0.313    +0.318    -4.7
+   s_axi_* inputs                fast    +7.580    +7.577    +2.8    +0.096    +0.099    -3.0
+   s_axi_* outputs               slow    +7.233    +7.239    -6.1    +0.448    +0.444    +4.3
+   s_axi_* outputs               fast    +8.019    +8.023    -3.5    +0.152    +0.149    +2.6
+   irq_done                      slow    +6.453    +6.458    -5.8    +0.455    +0.451    +4.3
+   irq_done                      fast    +6.793    +6.797    -3.4    +0.153    +0.150    +2.6
+   scan_in                       slow    +2.746    +2.759    -12.5   +0.339    +0.343    -3.7
+   scan_in                       fast    +4.190    +4.198    -8.3    +0.086    +0.088    -2.6
+   scan_out                      slow    +3.909    +3.913    -4.2    +0.524    +0.520    +4.1
+   scan_out                      fast    +4.624    +4.627    -2.9    +0.190    +0.188    +2.2
+   ============================  ======  ========  ========  ======  ========  ========  ======
 
 11. The 150 MHz grade, release 2.0
 ==================================
 
 Release 2.0 is the 150 MHz grade of the block: release 1.1's function,
 ports, pins, memories and outline, laid out anew at core_clk 150 MHz and
-axi_clk 75 MHz (design plan, section 12). Its views are built by
-``make handoff RELEASE=2.0`` into build/handoff-2.0, beside those of
-release 1.1, and passed the view check (140 of 140 items, worst model
-differences -41.1 ps at the slow corner and -16.3 ps at the fast one). The
-figures of this section come from the release 2.0 run, whose layout is that
-of the grade's run F (runs/g150.rst), and from its sign-off.
+axi_clk 75 MHz (design plan, section 12). Its views are built by ``make
+handoff RELEASE=2.0`` into build/handoff-2.0, beside those of release 1.1,
+and pass the view check (section 2). The figures of this section come from
+the release 2.0 run, whose layout is that of the grade's run F
+(runs/g150.rst), and from its sign-off.
 
 11.1 Clocks
 -----------
@@ -484,25 +618,37 @@ registers is given in the following table.
 -----------------
 
 The port budgets of section 4 hold unchanged in ns, counted from the mean
-clock arrival at each interface's registers. The slack of each interface at
-the slow corner, from flat timing of the routed grade in the view check, is
-given in the following table.
+clock arrival at each interface's registers. The worst slack of each port
+group, in the top's timing of the views and at sign-off, from the view check
+of release 2.0 after the December 2026 rebuild of its views, is given in the
+following table. Slack is in ns and the difference, views less sign-off,
+in ps.
 
-.. table:: Port slack of the grade, slow corner
+.. table:: Port slack of release 2.0
 
-   ==============================  ========  ===========  ==========
-   Ports                           Clock     Top budget   Slack
-   ==============================  ========  ===========  ==========
-   west_valid, west_data           core_clk  3.3 ns       +0.692 ns
-   west_ready                      core_clk  3.3 ns       +1.604 ns
-   east_data, east_valid           core_clk  4.7 ns       +1.048 ns
-   east_ready                      core_clk  4.7 ns       +0.140 ns
-   s_axi_* inputs                  axi_clk   5.8 ns       +4.402 ns
-   s_axi_* outputs                 axi_clk   5.8 ns       +6.416 ns
-   irq_done                        axi_clk   7.3 ns       +5.301 ns
-   scan_in                         core_clk  2.0 ns       +3.454 ns
-   scan_out                        core_clk  2.0 ns       +3.178 ns
-   ==============================  ========  ===========  ==========
+   ============================  ======  ========  ========  ======  ========  ========  ======
+   Ports                         Corner  Setup     Setup     Setup   Hold      Hold      Hold
+                                         views     sign-off  diff    views     sign-off  diff
+   ============================  ======  ========  ========  ======  ========  ========  ======
+   west_valid, west_data         slow    +0.797    +0.795    +2.5    +0.378    +0.379    -1.1
+   west_valid, west_data         fast    +2.178    +2.176    +1.5    +0.106    +0.107    -1.6
+   west_ready                    slow    +1.766    +1.769    -3.5    +0.927    +0.925    +2.6
+   west_ready                    fast    +2.649    +2.651    -2.0    +0.321    +0.320    +1.3
+   east_ready                    slow    +0.211    +0.209    +2.2    +0.429    +0.432    -2.5
+   east_ready                    fast    +1.125    +1.124    +1.0    +0.139    +0.141    -1.2
+   east_valid, east_data         slow    +1.077    +1.081    -4.2    +0.424    +0.421    +3.0
+   east_valid, east_data         fast    +1.478    +1.480    -2.1    +0.150    +0.148    +1.3
+   s_axi_* inputs                slow    +4.509    +4.506    +2.9    +0.356    +0.361    -4.6
+   s_axi_* inputs                fast    +6.187    +6.185    +1.9    +0.112    +0.115    -3.1
+   s_axi_* outputs               slow    +6.396    +6.402    -5.7    +0.435    +0.430    +4.4
+   s_axi_* outputs               fast    +6.955    +6.958    -3.6    +0.149    +0.146    +2.7
+   irq_done                      slow    +5.278    +5.284    -5.8    +0.427    +0.423    +4.3
+   irq_done                      fast    +5.598    +5.601    -3.5    +0.143    +0.140    +2.7
+   scan_in                       slow    +2.309    +2.306    +3.9    +0.380    +0.384    -3.4
+   scan_in                       fast    +3.612    +3.610    +2.4    +0.100    +0.102    -1.6
+   scan_out                      slow    +3.092    +3.096    -3.5    +0.482    +0.479    +3.0
+   scan_out                      fast    +3.945    +3.947    -2.4    +0.168    +0.167    +1.3
+   ============================  ======  ========  ========  ======  ========  ========  ======
 
 The reset pins are bounded to one core period of the grade (6.6665 ns) from
 the pin to every register that they reach.
@@ -560,10 +706,9 @@ function, ports, pins, memories, outline, clocks and constraints, with
 fourteen register-group clock gates in the interpolator, the output stage
 and the search, A_REN of each SRAM following its enable, and a new layout
 (design plan, section 13). Its views are built by ``make handoff
-RELEASE=2.1`` into build/handoff-2.1 and passed the view check (153 of 153
-items, worst model differences -28.5 ps at the slow corner and -13.9 ps at
-the fast one). The figures of this section come from its run D
-(runs/g150lp.rst) and its sign-off.
+RELEASE=2.1`` into build/handoff-2.1 and pass the view check (section 2).
+The figures of this section come from its run D (runs/g150lp.rst) and its
+sign-off.
 
 12.1 Power and supply
 ---------------------
@@ -625,34 +770,42 @@ is in sign-off's timing. The clock spread at the port registers is 0.086 ns
 12.3 Port slack
 ---------------
 
-The slack of each interface at the slow corner, from flat timing of the
-routed block in the view check with xte_func_slow.sdc, is given in the
-following table.
+The worst slack of each port group, in the top's timing of the views and at
+sign-off, from the view check of release 2.1 after the December 2026 rebuild
+of its views, is given in the following table. Slack is in ns and the
+difference, views less sign-off, in ps.
 
-.. table:: Port slack of release 2.1, slow corner
+.. table:: Port slack of release 2.1
 
-   ==============================  ========  ===========  ==========
-   Ports                           Clock     Top budget   Slack
-   ==============================  ========  ===========  ==========
-   west_valid, west_data           core_clk  3.3 ns       +0.492 ns
-   west_ready                      core_clk  3.3 ns       +1.663 ns
-   east_data, east_valid           core_clk  4.7 ns       +0.899 ns
-   east_ready                      core_clk  4.7 ns       -0.004 ns
-   s_axi_* inputs                  axi_clk   5.8 ns       +6.388 ns
-   s_axi_* outputs                 axi_clk   5.8 ns       +6.732 ns
-   irq_done                        axi_clk   7.3 ns       +5.299 ns
-   scan_in                         core_clk  2.0 ns       +3.288 ns
-   scan_out                        core_clk  2.0 ns       +3.142 ns
-   ==============================  ========  ===========  ==========
+   ============================  ======  ========  ========  ======  ========  ========  ======
+   Ports                         Corner  Setup     Setup     Setup   Hold      Hold      Hold
+                                         views     sign-off  diff    views     sign-off  diff
+   ============================  ======  ========  ========  ======  ========  ========  ======
+   west_valid, west_data         slow    +0.656    +0.654    +1.3    +0.429    +0.434    -5.6
+   west_valid, west_data         fast    +2.197    +2.195    +1.3    +0.131    +0.133    -1.7
+   west_ready                    slow    +1.785    +1.787    -2.5    +0.910    +0.909    +1.4
+   west_ready                    fast    +2.642    +2.644    -2.1    +0.315    +0.314    +1.5
+   east_ready                    slow    +0.036    +0.035    +1.2    +0.445    +0.446    -1.5
+   east_ready                    fast    +1.038    +1.037    +1.0    +0.173    +0.174    -1.3
+   east_valid, east_data         slow    +0.921    +0.925    -3.5    +0.477    +0.475    +2.1
+   east_valid, east_data         fast    +1.434    +1.436    -2.3    +0.154    +0.152    +1.5
+   s_axi_* inputs                slow    +4.727    +4.730    -2.9    +0.354    +0.356    -1.3
+   s_axi_* inputs                fast    +6.299    +6.299    -0.1    +0.115    +0.116    -0.7
+   s_axi_* outputs               slow    +6.287    +6.289    -1.6    +0.425    +0.424    +1.3
+   s_axi_* outputs               fast    +6.912    +6.913    -1.3    +0.146    +0.146    +0.7
+   irq_done                      slow    +5.307    +5.309    -2.3    +0.405    +0.404    +1.3
+   irq_done                      fast    +5.605    +5.606    -1.2    +0.137    +0.137    +0.7
+   scan_in                       slow    +1.141    +1.144    -3.6    +0.433    +0.436    -2.2
+   scan_in                       fast    +3.252    +3.255    -2.6    +0.120    +0.121    -1.3
+   scan_out                      slow    +2.889    +2.893    -3.7    +0.504    +0.502    +2.1
+   scan_out                      fast    +3.902    +3.903    -1.9    +0.166    +0.164    +1.5
+   ============================  ======  ========  ========  ======  ========  ========  ======
 
-The hand-off files fold the late arrival at one reference register of
-core_clk (2.071 ns at the slow corner) into every core_clk port delay. That
-register is 0.2 ns later than the east registers' mean, so east_ready reads
--0.004 ns in the top's timing of the views. Sign-off, which counts the
-budget from the mean arrival at the east registers as the specification's
-budget does, gives +0.035 ns. A top that times east_ready with the views
-must allow for those 4 ps or take the east registers' arrival from the
-clock figures.
+east_ready has the least setup slack of the block's ports, +0.036 ns in the
+views and +0.035 ns at sign-off. The views built before the rebuild read
+-0.004 ns there. Their slow file folded in a core_clk arrival 80 ps later
+than sign-off's, and their parasitics gave the path 55 ps more slack than
+sign-off's (section 2).
 
 12.4 Changes for the top
 ------------------------
