@@ -835,3 +835,140 @@ so the scan chain order and every instance name come from release 2.1's
 routed netlist. The insertion delay of core_clk is 0.31 ns longer at the
 slow corner, and the top must start core_clk that much earlier than for
 release 2.0 to keep the same port timing.
+
+13. The low-power grade's tree and port margin, release 2.2
+===========================================================
+
+Release 2.2 is release 2.1's function, RTL, ports, pins, memories, outline,
+clocks and constraints on a new layout, whose clock tree is built of
+buffers to a 60 ps skew bound and is never resized, and whose east_ready
+capture registers are clocked one buffer later (design plan, section 14).
+Its views are built by ``make handoff RELEASE=2.2`` into build/handoff-2.2
+and passed the view check (195 of 195 items, section 2). The figures of this section come
+from its run B (Release 2.2 runs), which its release run reproduced byte
+for byte, and from its sign-off.
+
+13.1 Power and supply
+---------------------
+
+Sign-off gives 27.57 mW at the typical corner on the sustained run. With the
+SRAMs' clock states counted exactly, as for release 2.1, the power by group
+is given in the following table.
+
+.. table:: Power of release 2.2 by group
+
+   ===============================  ==========  ==========
+   Group                            Release     Release
+                                    2.1 (mW)    2.2 (mW)
+   ===============================  ==========  ==========
+   flops                            10.44       10.49
+   clock tree                        4.53        4.54
+   clock gates                       0.30        0.31
+   logic and repair buffers          6.80        6.80
+   SRAM macros, exact states        11.38       11.38
+   total, exact states              33.45       33.52
+   total, sign-off                  27.51       27.57
+   ===============================  ==========  ==========
+
+By unit, sign-off gives the interpolator 1.15 mW, the output stage 2.13 mW
+and the search 2.89 mW, each within 0.12 mW of release 2.1. The supply
+current at 1.2 V is about 27.9 mA on the exact count. The static IR drop
+inside the block, fed at the TopMetal2 supply pins, is 0.081%, against a
+limit of 3% a rail.
+
+13.2 Clocks
+-----------
+
+The insertion delays from each clock pin, from ``make clock-figures
+RELEASE=2.2``, are given in the following table.
+
+.. table:: Insertion delay of release 2.2
+
+   ======  ========  ===========  =====  =========  =========  =========
+   Corner  Clock     Sinks        Count  Min (ns)   Mean (ns)  Max (ns)
+   ======  ========  ===========  =====  =========  =========  =========
+   slow    core_clk  flops        5,682  1.492      1.577      1.706
+   slow    core_clk  SRAM clocks  7      1.515      1.527      1.536
+   slow    axi_clk   flops        98     0.607      0.611      0.614
+   fast    core_clk  flops        5,682  0.649      0.701      0.751
+   fast    core_clk  SRAM clocks  7      0.679      0.690      0.702
+   fast    axi_clk   flops        98     0.277      0.284      0.291
+   ======  ========  ===========  =====  =========  =========  =========
+
+The core_clk tree is 0.285 ns shorter at the slow corner than release
+2.1's and 0.026 ns longer than release 2.0's. Its spread of 0.214 ns holds
+the 56 east port registers, which are clocked on purpose 0.068 ns after the
+flops' mean (1.502 to 1.706 ns at the slow corner), so that the east_ready
+paths keep their margin. The
+clock spread at the port registers is 0.076 ns (west), 0.205 ns (east) and
+0.007 ns (AXI) at the slow corner.
+
+13.3 Port slack
+---------------
+
+The worst slack of each port group, in the top's timing of the views and at
+sign-off, from the view check of release 2.2, is given in the following
+table. Slack is in ns and the difference, views less sign-off, in ps. Each
+corner is timed with its own files.
+
+.. table:: Port slack of release 2.2
+
+   ============================  ======  ========  ========  ======  ========  ========  ======
+   Ports                         Corner  Setup     Setup     Setup   Hold      Hold      Hold
+                                         views     sign-off  diff    views     sign-off  diff
+   ============================  ======  ========  ========  ======  ========  ========  ======
+   west_valid, west_data         slow    +0.178    +0.177    +1.6    +0.328    +0.337    -8.9
+   west_valid, west_data         fast    +2.014    +2.012    +1.2    +0.092    +0.095    -3.0
+   west_ready                    slow    +1.901    +1.903    -2.2    +0.886    +0.885    +1.8
+   west_ready                    fast    +2.678    +2.680    -1.6    +0.308    +0.307    +1.2
+   east_ready                    slow    +0.156    +0.155    +1.4    +0.604    +0.605    -1.8
+   east_ready                    fast    +1.087    +1.087    +0.8    +0.220    +0.221    -1.0
+   east_valid, east_data         slow    +0.951    +0.955    -3.7    +0.556    +0.553    +2.5
+   east_valid, east_data         fast    +1.438    +1.439    -1.7    +0.192    +0.191    +1.3
+   s_axi_* inputs                slow    +3.584    +3.587    -3.3    +0.357    +0.359    -1.6
+   s_axi_* inputs                fast    +5.952    +5.955    -2.2    +0.113    +0.114    -1.1
+   s_axi_* outputs               slow    +6.018    +6.021    -2.7    +0.444    +0.442    +1.7
+   s_axi_* outputs               fast    +6.818    +6.820    -1.3    +0.153    +0.151    +1.1
+   irq_done                      slow    +5.284    +5.287    -2.7    +0.423    +0.421    +1.7
+   irq_done                      fast    +5.594    +5.596    -1.4    +0.147    +0.146    +1.1
+   scan_in                       slow    +2.250    +2.266    -15.6   +0.369    +0.371    -1.9
+   scan_in                       fast    +3.610    +3.621    -11.1   +0.109    +0.111    -1.3
+   scan_out                      slow    +3.252    +3.255    -2.6    +0.607    +0.605    +2.3
+   scan_out                      fast    +3.992    +3.994    -1.7    +0.214    +0.213    +1.3
+   ============================  ======  ========  ========  ======  ========  ========  ======
+
+The east_ready paths keep +0.155 ns at the slow corner. The west inputs'
+setup slack fell to +0.177 ns (release 2.1: +0.654 ns), at the enable of the
+ingest's clock gate (u_ingest.u_clock_gate), whose clock pin sits near the
+root of the tree, while the budget counts from the registers' mean arrival.
+The budget of 3.3 ns holds with that margin.
+
+13.4 Changes for the top
+------------------------
+
+The changes that the top sees against release 2.1 are given in the following
+table.
+
+.. table:: Release 2.2 against release 2.1
+
+   ============================  =======================  =======================
+   Item                          Release 2.1              Release 2.2
+   ============================  =======================  =======================
+   core_clk flops, slow corner   1.706 / 1.862 / 2.126    1.492 / 1.577 / 1.706
+   (min / mean / max, ns)
+   axi_clk flops, slow corner    0.563 / 0.587 / 0.616    0.607 / 0.611 / 0.614
+   standard cells, routed        50,721                   50,239
+   cell area                     790,284 um2              790,589 um2
+   setup slack, slow corner      +0.035 ns                +0.136 ns
+   east_ready setup, slow        +0.035 ns                +0.155 ns
+   hold slack, fast corner       +0.100 ns                +0.095 ns
+   power, sustained run          27.51 mW (33.45 exact)   27.57 mW (33.52 exact)
+   static IR drop                0.067%                   0.081%
+   ============================  =======================  =======================
+
+The pins, pin order, supply pins, outline and abstract are those of release
+2.1, and so are the function and the register interface. The layout is new,
+so the scan chain order and every instance name come from release 2.2's
+routed netlist. The insertion delay of core_clk is 0.285 ns shorter at the
+slow corner, and the top must start core_clk that much later than for
+release 2.1 to keep the same port timing, or take the delays above.
