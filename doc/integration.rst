@@ -17,7 +17,8 @@ measured figures of sections 1 to 7 come from the release 1.0 run. Release
 top, with the figures of its own run. Release 2.0, the 150 MHz grade, is a
 new layout of release 1.1, and section 11 gives its figures. Release 2.1,
 the grade with its power recovered, is a new layout again, and section 12
-gives its figures.
+gives its figures. Release 2.2, release 2.1 with its clock tree rebuilt, is
+another new layout, and section 13 gives its figures.
 
 1. Block
 ========
@@ -49,8 +50,9 @@ and within the sign-off's size bar.
 
 ``make handoff`` writes the views below into build/handoff/ from the routed
 database of release 1.1 that sign-off checked, and ``make handoff
-RELEASE=1.0`` writes those of release 1.0 into build/handoff-1.0/. They are
-given in the following table.
+RELEASE=1.0`` writes those of release 1.0 into build/handoff-1.0/ (and
+RELEASE=2.0, 2.1 or 2.2 those of the grade's releases). They are given in
+the following table.
 
 .. table:: Hand-off views
 
