@@ -1215,7 +1215,9 @@ corner. The bound for these registers is derived from the paths they serve:
 * They launch east_valid and east_data, whose 4.7 ns output budget had
   +0.9 ns in release 2.1, and internal paths in u_out that the repair at
   both corners holds to the flow's margins. Hold into them from east_ready
-  (0 ns minimum delay) had +0.5 ns.
+  (0 ns minimum delay) had +0.17 ns at the fast corner in release 2.1. The
+  skew takes from it, and the repair at both corners holds it to the
+  flow's hold margin.
 * Sign-off holds the registers on port paths within 300 ps of the mean
   arrival. The east registers sit 0.06 to 0.13 ns after it.
 

@@ -37,6 +37,9 @@ corners (hold). Area is the standard-cell area at that stage, fill left out.
    20   power, run C           sign-off  +0.062      0       +0.104  0         0    793,905        g150lp
    21   power, run D record    sign-off  +0.035      0       +0.100  0         0    790,284        g150lp
    22   release 2.1            sign-off  +0.035      0       +0.100  0         0    790,284        g150lp
+   23   tree, run A            recovery  --          --      --      0         0    --             g150lp2
+   24   tree, run B record     sign-off  +0.136      0       +0.095  0         0    790,589        g150lp2
+   25   release 2.2            sign-off  +0.136      0       +0.095  0         0    790,589        g150lp2
    ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
 
 The grade's rows 11 to 16 and release 2.1's rows 18 to 22 are at 6.6665
