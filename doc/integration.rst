@@ -148,6 +148,10 @@ given in the following table, from the views of the December 2026 rebuild.
    2.1      slow    axi_clk   u_axi.s_axi_rdata[25]$_DFFE_PP0P_/CLK               0.5728/0.6331
    2.1      fast    core_clk  u_rotator.re_2[28]$_DFFE_PP0P_/CLK                  0.7247/0.8010
    2.1      fast    axi_clk   u_axi.s_axi_rdata[0]$_DFFE_PP0P_/CLK                0.2383/0.2634
+   2.2      slow    core_clk  u_regs.g_pilot[28].chips[22]$_DFFE_PP0P_/CLK        1.5117/1.6709
+   2.2      slow    axi_clk   u_axi.request$_SDFFE_PP0P_/CLK                      0.5875/0.6493
+   2.2      fast    core_clk  u_ingest.write_data[125]$_DFFE_PP0P_/CLK            0.6332/0.6999
+   2.2      fast    axi_clk   u_axi.request_data[9]$_SDFFE_PP0P_/CLK              0.2598/0.2872
    =======  ======  ========  ==================================================  ===============
 
 Files written with both corners loaded and the SDC read before the
