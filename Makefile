@@ -69,6 +69,8 @@ help:
 	@echo "make g150lp2-final     release 2.2's layout to GDS: tree to plan, power recovery, timing ECO"
 	@echo "make g150lp2-equiv     equivalence of release 2.2's routed netlist with its RTL"
 	@echo "make g150lp2-picture   release 2.2's routed layout"
+	@echo "make docs-check        the documents parsed without warnings"
+	@echo "make docs-check-fail   the document check on a malformed table, which must fail"
 	@echo "make signoff           full sign-off of releases 1.0, 1.1, 2.0, 2.1 and 2.2"
 	@echo "make ci                every CI step, in order"
 
@@ -1799,6 +1801,27 @@ eco-tests-fail:
 	test $$failed = 0
 
 # -----------------------------------------------------------------------------
+# Documents
+# -----------------------------------------------------------------------------
+
+DOCS_FAIL_DIR := build/docs-check-fail
+
+.PHONY: docs-check docs-check-fail
+
+docs-check:
+	$(PYTHON) scripts/check_docs.py
+
+# A simple table whose first cell runs into the column margin
+docs-check-fail: FAIL_DIR := $(DOCS_FAIL_DIR)
+docs-check-fail:
+	@rm -rf $(DOCS_FAIL_DIR) && mkdir -p $(DOCS_FAIL_DIR)
+	printf '%s\n' 'Ports' '=====' '' '=====  =====' 'Name   Width' '=====  =====' 'clk_core   1' '=====  =====' \
+	  > $(DOCS_FAIL_DIR)/margin.rst
+	$(call expect_fail,table-margin,$(PYTHON) scripts/check_docs.py $(DOCS_FAIL_DIR)/margin.rst)
+	@grep -q 'margin.rst:[0-9]*: ERROR Malformed table. Text in column margin' $(DOCS_FAIL_DIR)/table-margin.log \
+	  || { echo "FAIL  table-margin: the check failed, but not on the table ($(DOCS_FAIL_DIR)/table-margin.log)"; exit 1; }
+
+# -----------------------------------------------------------------------------
 # CI
 # -----------------------------------------------------------------------------
 
@@ -1811,7 +1834,7 @@ eco-tests-fail:
 CI_LP_STEPS  ?= g150lp-place g150lp-check-floorplan g150lp-early g150lp-equiv-place
 CI_LP2_STEPS ?= g150lp2-place g150lp2-check-floorplan g150lp2-early g150lp2-equiv-place
 
-CI_STEPS := signoff-ci signoff-ci-eco1 signoff-ci-g150lp eco-tests-fail lint test-model cases-check sim-4state synth \
+CI_STEPS := signoff-ci signoff-ci-eco1 signoff-ci-g150lp eco-tests-fail lint docs-check docs-check-fail test-model cases-check sim-4state synth \
             reset-xcheck equiv $(CI_FLOW_STEPS) $(CI_LP_STEPS) $(CI_LP2_STEPS) checks-fail
 CI_DIR   := build/ci
 

@@ -938,19 +938,19 @@ minimum, so its read and write energy cannot be reduced.
 
 .. table:: SRAM accesses in the sustained run
 
-   ==========  =======  =====  =======  ==============================
-   Macro       Enabled  Reads  Writes   Algorithm's minimum
-   ==========  =======  =====  =======  ==============================
-   u_bank0      12,643  9,314   3,329   every cycle a read or write of
-                                        the ingest, search or
-                                        interpolator
-   u_bank1-3     4,385  3,105   1,280   4,384 reads and writes, with one
-                                        enabled cycle more
-   u_coeff0, 1   6,145  3,073   3,072   one write and one read per
-                                        two-coefficient word
-   u_result         24     18       6   one write a path and the reads
-                                        of the interpolator and software
-   ==========  =======  =====  =======  ==============================
+   ===========  =======  =====  =======  ==============================
+   Macro        Enabled  Reads  Writes   Algorithm's minimum
+   ===========  =======  =====  =======  ==============================
+   u_bank0       12,643  9,314   3,329   every cycle a read or write of
+                                         the ingest, search or
+                                         interpolator
+   u_bank1-3      4,385  3,105   1,280   4,384 reads and writes, with one
+                                         enabled cycle more
+   u_coeff0, 1    6,145  3,073   3,072   one write and one read per
+                                         two-coefficient word
+   u_result          24     18       6   one write a path and the reads
+                                         of the interpolator and software
+   ===========  =======  =====  =======  ==============================
 
 The wrappers tie A_REN to the inverse of the write, so A_REN is high on most
 clock edges with A_MEN low. The Liberty charges 0.25 to 0.31 pJ for such an
@@ -972,32 +972,32 @@ in the following table.
 
 .. table:: Register groups with gates of their own
 
-   =====  =================================  =====  ===============  =======  ======  ========
-   Group  Registers                          Flops  Enable           Enabled  Unit    Saving
-                                                                     cycles   cycles  (mW)
-   =====  =================================  =====  ===============  =======  ======  ========
-   I1     delay, path_phase_step                24  result_wait[1]         6  14,461     0.101
-   I2     index, data, twiddle, de-rotation,   387  stage_valid[1],    1,734  14,461     1.444
-          held value, next gap's base and           stage_valid[2],
-          step                                      derotating,
-                                                    last_pair
-   I3     step_re, step_im, phase_step          72  issue_load           192  14,461     0.295
-   O1     pair_first                            32  coefficient_valid  6,146  14,476     0.102
-                                                    and first half
-   O2     pair_word                             64  coefficient_valid  6,146  14,476     0.202
-                                                    and second half
-   O3-5   prefetch entries 0 to 2              192  capture_valid and  2,048  14,476     0.752
-                                                    entry's index      each
-   O6-7   skid entries 0 and 1                 100  split_push and     6,146  14,476     0.287
-                                                    entry's index      each
-   S1     lane score                            32  last tag of a        384  12,389     0.121
-                                                    pass at stage 6
-   S2     best_score, best_delay                38  compare_active       384  12,389     0.147
-   S3     result word and address               70  write_prepare          6  12,389     0.290
-   S4     pass details for the compare          13  last tone of a       384  12,389     0.047
-                                                    pass
-   total                                     1,024                                       3.785
-   =====  =================================  =====  ===============  =======  ======  ========
+   =====  ==================================  =====  =================  =======  ======  ========
+   Group  Registers                           Flops  Enable             Enabled  Unit    Saving
+                                                                        cycles   cycles  (mW)
+   =====  ==================================  =====  =================  =======  ======  ========
+   I1     delay, path_phase_step                 24  result_wait[1]           6  14,461     0.101
+   I2     index, data, twiddle, de-rotation,    387  stage_valid[1],      1,734  14,461     1.444
+          held value, next gap's base and            stage_valid[2],
+          step                                       derotating,
+                                                     last_pair
+   I3     step_re, step_im, phase_step           72  issue_load             192  14,461     0.295
+   O1     pair_first                             32  coefficient_valid    6,146  14,476     0.102
+                                                     and first half
+   O2     pair_word                              64  coefficient_valid    6,146  14,476     0.202
+                                                     and second half
+   O3-5   prefetch entries 0 to 2               192  capture_valid and    2,048  14,476     0.752
+                                                     entry's index        each
+   O6-7   skid entries 0 and 1                  100  split_push and       6,146  14,476     0.287
+                                                     entry's index        each
+   S1     lane score                             32  last tag of a          384  12,389     0.121
+                                                     pass at stage 6
+   S2     best_score, best_delay                 38  compare_active         384  12,389     0.147
+   S3     result word and address                70  write_prepare            6  12,389     0.290
+   S4     pass details for the compare           13  last tone of a         384  12,389     0.047
+                                                     pass
+   total                                      1,024                                         3.785
+   =====  ==================================  =====  =================  =======  ======  ========
 
 The output stream registers (value, phase, position, the east register and
 the lane's de-rotation and sums) load in nearly every clocked cycle and are
