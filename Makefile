@@ -71,6 +71,10 @@ help:
 	@echo "make g150lp2-picture   release 2.2's routed layout"
 	@echo "make docs-check        the documents parsed without warnings"
 	@echo "make docs-check-fail   the document check on a malformed table, which must fail"
+	@echo "make g150sp-place      release 2.3's placement with its spare cell sets"
+	@echo "make g150sp-final      release 2.3's layout to GDS"
+	@echo "make g150sp-equiv      equivalence of release 2.3's routed netlist with its RTL"
+	@echo "make g150sp-picture    release 2.3's routed layout"
 	@echo "make signoff           full sign-off of releases 1.0, 1.1, 2.0, 2.1 and 2.2"
 	@echo "make ci                every CI step, in order"
 
@@ -202,6 +206,14 @@ LP2_RESULTS  := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(LP2_VARIANT)
 LP2_REPORTS  := $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/$(LP2_VARIANT)
 LP2_LOGS     := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/$(LP2_VARIANT)
 LP2_STAMPS   := $(FLOW_DIR)/stamps/$(LP2_VARIANT)
+
+# Release 2.3, the same with spare cells in its base layers
+SP_DIR      := build/g150sp
+SP_VARIANT  := g150sp
+SP_RESULTS  := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(SP_VARIANT)
+SP_REPORTS  := $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/$(SP_VARIANT)
+SP_LOGS     := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/$(SP_VARIANT)
+SP_STAMPS   := $(FLOW_DIR)/stamps/$(SP_VARIANT)
 
 FLOW = env $(FLOW_TOOL) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
@@ -543,19 +555,21 @@ checks-fail: $(FLOW_STAMPS)/place.done $(SYNTH_NETLIST)
 # Views, clock figures and the README picture are of release 1.1, the ECO's
 # layout, unless RELEASE=1.0 names the released 1.0 layout, RELEASE=2.0 the
 # 150 MHz grade, RELEASE=2.1 the grade with its power recovered or
-# RELEASE=2.2 the same RTL with its clock tree rebuilt. Their folders then
-# carry the release in their names.
+# RELEASE=2.2 the same RTL with its clock tree rebuilt, or RELEASE=2.3 the
+# same with spare cells. Their folders then carry the release in their names.
 RELEASE         ?= 1.1
 RELEASE_BASE     = $(filter 1.0,$(RELEASE))
-RELEASE_GRADE    = $(filter 2.0 2.1 2.2,$(RELEASE))
-RELEASE_POWER    = $(filter 2.1 2.2,$(RELEASE))
+RELEASE_GRADE    = $(filter 2.0 2.1 2.2 2.3,$(RELEASE))
+RELEASE_POWER    = $(filter 2.1 2.2 2.3,$(RELEASE))
 RELEASE_TREE     = $(filter 2.2,$(RELEASE))
+RELEASE_SPARE    = $(filter 2.3,$(RELEASE))
 RELEASE_SUFFIX   = $(if $(filter 1.1,$(RELEASE)),,-$(RELEASE))
-RELEASE_RESULTS  = $(strip $(if $(RELEASE_BASE),$(FLOW_RESULTS),$(if $(RELEASE_TREE),$(LP2_RESULTS),\
-                     $(if $(RELEASE_POWER),$(LP_RESULTS),$(if $(RELEASE_GRADE),$(G150_RESULTS),$(ECO_RESULTS))))))
-RELEASE_STAMP    = $(strip $(if $(RELEASE_BASE),$(FLOW_STAMPS)/final.done,$(if $(RELEASE_TREE),$(LP2_STAMPS)/final.done,\
-                     $(if $(RELEASE_POWER),$(LP_STAMPS)/final.done,\
-                     $(if $(RELEASE_GRADE),$(G150_STAMPS)/final.done,$(FLOW_STAMPS)/eco1.done)))))
+RELEASE_RESULTS  = $(strip $(if $(RELEASE_BASE),$(FLOW_RESULTS),$(if $(RELEASE_SPARE),$(SP_RESULTS),\
+                     $(if $(RELEASE_TREE),$(LP2_RESULTS),$(if $(RELEASE_POWER),$(LP_RESULTS),\
+                     $(if $(RELEASE_GRADE),$(G150_RESULTS),$(ECO_RESULTS)))))))
+RELEASE_STAMP    = $(strip $(if $(RELEASE_BASE),$(FLOW_STAMPS)/final.done,$(if $(RELEASE_SPARE),$(SP_STAMPS)/final.done,\
+                     $(if $(RELEASE_TREE),$(LP2_STAMPS)/final.done,$(if $(RELEASE_POWER),$(LP_STAMPS)/final.done,\
+                     $(if $(RELEASE_GRADE),$(G150_STAMPS)/final.done,$(FLOW_STAMPS)/eco1.done))))))
 RELEASE_DEF      = $(RELEASE_RESULTS)/6_final.def
 RELEASE_SDC      = $(if $(RELEASE_GRADE),$(G150_SDC),$(SDC))
 RELEASE_DESIGN   = $(if $(RELEASE_POWER),$(LP_DIR)/design.json,$(if $(RELEASE_GRADE),$(G150_DIR)/design.json,design.json))
@@ -563,8 +577,8 @@ RELEASE_SRC      = $(if $(RELEASE_POWER),$(LP_SRC),$(ECO_SRC))
 RELEASE_RTL      = $(if $(RELEASE_BASE),$(RTL),$(addprefix $(RELEASE_SRC)/,$(filter-out $(ECO_SRC)/%,$(RTL))) \
                      $(filter $(ECO_SRC)/%,$(RTL)))
 
-ifeq ($(filter $(RELEASE),1.0 1.1 2.0 2.1 2.2),)
-  $(error RELEASE is 1.0, 1.1, 2.0, 2.1 or 2.2, not '$(RELEASE)')
+ifeq ($(filter $(RELEASE),1.0 1.1 2.0 2.1 2.2 2.3),)
+  $(error RELEASE is 1.0, 1.1, 2.0, 2.1, 2.2 or 2.3, not '$(RELEASE)')
 endif
 
 # Insertion delay of both clocks and the clock spread at the port registers
@@ -1601,6 +1615,216 @@ g150lp2-picture: $(LP2_STAMPS)/final.done
 	cp $(LP2_PICTURE) doc/images/g150lp2_layout.png
 
 # -----------------------------------------------------------------------------
+# Release 2.3, spare cells in the low-power grade's base layers
+# -----------------------------------------------------------------------------
+
+# Release 2.2's netlist with spare cell sets added after global placement
+# and before the scan stitch, on release 2.2's floorplan, tree, skew
+# buffers, repair budget and margins (XTE design plan, section 15)
+SP_INPUTS   := $(FLOW_DIR)/inputs-$(SP_VARIANT)
+
+# Each set holds two scan flops behind their own clock gate and reset
+# buffer, the logic below, and the tie cells of its inputs. The sets are
+# spread so that every site lies within the reach of a whole set, and keep
+# clear of east_ready's cone by the clearance.
+SP_FLOPS      := 2
+SP_LOGIC      := nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 1 aoi21 sg13g2_a21oi_1 1 aoi22 sg13g2_a22oi_1 1 \
+                 oai21 sg13g2_o21ai_1 1 mux2 sg13g2_mux2_1 1 xor2 sg13g2_xor2_1 1 inv sg13g2_inv_1 2 \
+                 buffer sg13g2_buf_4 2
+SP_REACH_UM   := 200
+SP_CLEARANCE  := 20
+SP_CONE_CHECK_UM := 10
+SP_SETTINGS    = SPARE_SCRIPT=$(CURDIR)/flow/spares.tcl SPARE_FLOPS=$(SP_FLOPS) SPARE_LOGIC="$(SP_LOGIC)" \
+                 SPARE_REACH_UM=$(SP_REACH_UM) SPARE_CONE_CLEARANCE_UM=$(SP_CLEARANCE) PYTHON=$(PYTHON)
+
+SP_RUN = $(subst FLOW_VARIANT=$(LP2_VARIANT),FLOW_VARIANT=$(SP_VARIANT),$(subst $(LP2_INPUTS),$(SP_INPUTS),\
+           $(subst POST_CTS_TCL=$(CURDIR)/flow/post_cts_east.tcl,POST_CTS_TCL=$(CURDIR)/flow/post_cts_spares.tcl,\
+           $(LP2_RUN)))) $(SP_SETTINGS)
+
+SP_COMMON := $(LP2_COMMON) flow/spares.tcl scripts/spare_sites.py flow/post_cts_spares.tcl
+
+.PHONY: g150sp-place g150sp-check-floorplan g150sp-early g150sp-equiv-place g150sp-cts g150sp-route \
+        g150sp-recover g150sp-eco g150sp-final g150sp-equiv
+
+g150sp-place: $(SP_STAMPS)/place.done
+
+$(SP_STAMPS)/place.hash: g150lp-synth FORCE
+	$(call stamp,$(LP_SYNTH) $(LP_DIR)/synth/cells.txt $(SP_COMMON) $(PLACE_SCRIPTS),\
+	  $(LP_PLACE_ARGS) $(SP_SETTINGS) $(TOOL_VERSIONS))
+
+$(SP_STAMPS)/place.done: $(SP_STAMPS)/place.hash
+	rm -f $@
+	rm -rf $(SP_RESULTS) $(SP_REPORTS) $(SP_LOGS)
+	mkdir -p $(SP_INPUTS)
+	cp $(LP_SYNTH) $(SP_INPUTS)/$(TOP).v
+	cp $(LP_DIR)/synth/cells.txt $(SP_INPUTS)/cells.txt
+	$(call flow_run,$(SP_RUN) do-yosys-canonicalize do-yosys do-1_synth do-floorplan do-place,\
+	  $(FLOW_DIR)/g150sp_place.log)
+	$(call flow_run,$(SP_RUN) run RUN_SCRIPT=$(CURDIR)/flow/placed.tcl RUN_LOG_NAME_STEM=3_6_placed,\
+	  $(FLOW_DIR)/g150sp_placed.log)
+	$(PYTHON) scripts/check_route.py placed $(SP_REPORTS)/3_placed_timing.rpt $(G150_ROUTE_LIMIT)
+	touch $@
+
+g150sp-check-floorplan: $(SP_STAMPS)/place.done
+	$(PYTHON) scripts/check_floorplan.py $(SP_RESULTS)/placed.def --config flow/config.mk
+
+g150sp-early: $(SP_STAMPS)/place.done
+	signoff run signoff/$(TOP)_150sp.toml --early $(SP_RESULTS)/placed.def
+
+g150sp-equiv-place: $(EQUIV_DIR)/g150sp-place/passed
+
+$(EQUIV_DIR)/g150sp-place/inputs.hash: $(SP_STAMPS)/place.done FORCE
+	$(call stamp,$(SP_RESULTS)/placed.v $(LP_DIR)/src.done tools/equiv.sh tools/remove_ports.py,$(TOOL_VERSIONS))
+
+$(EQUIV_DIR)/g150sp-place/passed: $(EQUIV_DIR)/g150sp-place/inputs.hash
+	rm -f $@
+	$(LP_MAKE) equiv-netlist EQUIV_NETLIST=$(SP_RESULTS)/placed.v EQUIV_OUT=$(@D) \
+	  EQUIV_HINTS=$(LP_DIR)/synth/stages
+	touch $@
+
+g150sp-cts: $(SP_STAMPS)/cts.done
+
+$(SP_STAMPS)/cts.hash: $(SP_STAMPS)/place.done FORCE
+	$(call stamp,$(SP_RESULTS)/3_place.odb $(SP_RESULTS)/3_place.sdc $(SP_COMMON) $(CTS_SCRIPTS) \
+	  flow/post_cts_east.tcl,$(LP2_CTS_ARGS) $(LP2_EAST_SKEW_CELL) $(TOOL_VERSIONS))
+
+$(SP_STAMPS)/cts.done: $(SP_STAMPS)/cts.hash
+	rm -f $@
+	$(call flow_run,$(SP_RUN) do-cts,$(FLOW_DIR)/g150sp_cts.log)
+	$(call flow_run,$(SP_RUN) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=4_2_cts_report \
+	  STAGE_DB=4_cts.odb STAGE_SDC=4_cts.sdc STAGE_NAME=cts,$(FLOW_DIR)/g150sp_cts_report.log)
+	touch $@
+
+g150sp-route: $(SP_STAMPS)/route.done
+
+$(SP_STAMPS)/grt.hash: $(SP_STAMPS)/cts.done FORCE
+	$(call stamp,$(SP_RESULTS)/4_cts.odb $(SP_RESULTS)/4_cts.sdc $(SP_COMMON) $(ROUTE_SCRIPTS),$(TOOL_VERSIONS))
+
+$(SP_STAMPS)/grt.done: $(SP_STAMPS)/grt.hash
+	rm -f $@
+	$(call flow_run,$(SP_RUN) do-5_1_grt,$(FLOW_DIR)/g150sp_global_route.log)
+	$(PYTHON) scripts/check_route.py global $(SP_REPORTS)/grt_summary.txt $(SP_LOGS)/5_1_grt.log \
+	  $(G150_ROUTE_LIMIT)
+	touch $@
+
+$(SP_STAMPS)/route.done: $(SP_STAMPS)/grt.done
+	rm -f $@
+	$(call flow_run,$(SP_RUN) do-5_2_route,$(FLOW_DIR)/g150sp_detail_route.log)
+	$(PYTHON) scripts/check_route.py detail $(SP_LOGS)/5_2_route.log $(SP_REPORTS)/5_route_drc.rpt
+	$(call flow_run,$(SP_RUN) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_4_route_report \
+	  STAGE_DB=5_2_route.odb STAGE_SDC=5_1_grt.sdc STAGE_NAME=route STAGE_DEF=routed.def,\
+	  $(FLOW_DIR)/g150sp_route_report.log)
+	cp $(SP_RESULTS)/5_2_route.odb $(SP_RESULTS)/5_2_route_detailed.odb
+	touch $@
+
+# Power recovery keeps 70 ps of setup in the router's timer, the sign-off
+# floor of 50 ps plus the 18 ps by which the router read register paths high
+# in release 2.0, leaves the east_ready and SRAM capture paths alone, and
+# keeps the tree as built
+SP_RECOVERY := $(LP2_RECOVERY)
+
+g150sp-recover: $(SP_STAMPS)/recover.done
+
+$(SP_STAMPS)/recover.hash: $(SP_STAMPS)/route.done FORCE
+	$(call stamp,$(SP_RESULTS)/5_2_route_detailed.odb $(SP_RESULTS)/route.spef $(SP_RESULTS)/5_1_grt.sdc \
+	  $(SP_COMMON) flow/power_recovery.tcl $(G150_ECO_SCRIPTS),$(SP_RECOVERY) $(TOOL_VERSIONS))
+
+$(SP_STAMPS)/recover.done: $(SP_STAMPS)/recover.hash
+	rm -f $@
+	$(call flow_run,$(SP_RUN) run RUN_SCRIPT=$(CURDIR)/flow/power_recovery.tcl RUN_LOG_NAME_STEM=5_3_power_recovery \
+	  RECOVERY_START_DB=5_2_route_detailed.odb RECOVERY_START_SDC=5_1_grt.sdc \
+	  RECOVERY_SPEF=$(CURDIR)/$(SP_RESULTS)/route.spef RECOVERY_REPORTS=$(CURDIR)/$(SP_REPORTS) \
+	  RECOVERY_RESULT_DB=5_2_route_recovered.odb $(SP_RECOVERY),$(FLOW_DIR)/g150sp_recover.log)
+	$(PYTHON) scripts/check_route.py detail $(SP_LOGS)/5_3_power_recovery.log $(SP_REPORTS)/recovery_route_drc.rpt
+	$(call flow_run,$(SP_RUN) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_4_recover_report \
+	  STAGE_DB=5_2_route_recovered.odb STAGE_SDC=5_1_grt.sdc STAGE_NAME=recover,\
+	  $(FLOW_DIR)/g150sp_recover_report.log)
+	touch $@
+
+# The timing ECO keeps the same 70 ps of setup
+SP_ECO := $(LP2_ECO)
+
+g150sp-eco: $(SP_STAMPS)/eco.done
+
+$(SP_STAMPS)/eco.hash: $(SP_STAMPS)/recover.done FORCE
+	$(call stamp,$(SP_RESULTS)/5_2_route_recovered.odb $(SP_RESULTS)/recover.spef $(SP_RESULTS)/5_1_grt.sdc \
+	  $(SP_COMMON) $(G150_ECO_SCRIPTS),$(SP_ECO) $(TOOL_VERSIONS))
+
+$(SP_STAMPS)/eco.done: $(SP_STAMPS)/eco.hash
+	rm -f $@
+	$(call flow_run,$(SP_RUN) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_5_timing_eco \
+	  ECO_START_DB=5_2_route_recovered.odb ECO_START_SDC=5_1_grt.sdc ECO_SPEF=$(CURDIR)/$(SP_RESULTS)/recover.spef \
+	  ECO_REPORTS=$(CURDIR)/$(SP_REPORTS) $(SP_ECO),$(FLOW_DIR)/g150sp_eco.log)
+	$(PYTHON) scripts/check_route.py detail $(SP_LOGS)/5_5_timing_eco.log $(SP_REPORTS)/eco_route_drc.rpt
+	$(call flow_run,$(SP_RUN) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report \
+	  STAGE_DB=5_2_route.odb STAGE_SDC=5_1_grt.sdc STAGE_NAME=eco STAGE_DEF=routed.def,$(FLOW_DIR)/g150sp_eco_report.log)
+	touch $@
+
+SP_FINAL_DEF := $(SP_RESULTS)/6_final.def
+
+g150sp-final: $(SP_STAMPS)/final.done
+
+$(SP_STAMPS)/final.hash: $(SP_STAMPS)/eco.done FORCE
+	$(call stamp,$(SP_RESULTS)/5_2_route.odb $(SP_RESULTS)/5_1_grt.sdc $(SP_COMMON) flow/report.tcl \
+	  flow/stage_report.tcl,$(TOOL_VERSIONS))
+
+$(SP_STAMPS)/final.done: $(SP_STAMPS)/final.hash
+	rm -f $@ $(SP_FINAL_DEF) $(SP_RESULTS)/6_final.gds
+	$(call flow_run,$(SP_RUN) do-5_3_fillcell do-5_route do-5_route.sdc do-finish,$(FLOW_DIR)/g150sp_final.log)
+	$(call flow_run,$(SP_RUN) do-gds,$(FLOW_DIR)/g150sp_gds.log)
+	$(call flow_run,$(SP_RUN) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_2_final_report \
+	  STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc STAGE_NAME=final,$(FLOW_DIR)/g150sp_final_report.log)
+	@test -s $(SP_FINAL_DEF) && test -s $(SP_RESULTS)/6_final.gds && test -s $(SP_RESULTS)/6_final.v
+	touch $@
+
+# Equivalence of the routed netlist with release 2.1's RTL
+g150sp-equiv: $(EQUIV_DIR)/g150sp/passed
+
+$(EQUIV_DIR)/g150sp/inputs.hash: $(SP_STAMPS)/final.done FORCE
+	$(call stamp,$(SP_RESULTS)/6_final.v $(LP_DIR)/src.done tools/equiv.sh tools/remove_ports.py,$(TOOL_VERSIONS))
+
+$(EQUIV_DIR)/g150sp/passed: $(EQUIV_DIR)/g150sp/inputs.hash
+	rm -f $@
+	$(LP_MAKE) equiv-netlist EQUIV_NETLIST=$(SP_RESULTS)/6_final.v EQUIV_OUT=$(@D) \
+	  EQUIV_HINTS=$(LP_DIR)/synth/stages
+	touch $@
+
+# The router's power estimate by stage, on release 2.1's activity, for the
+# run record (sign-off's figure is the one of record)
+SP_POWER_RUN = $(SP_RUN) CORNERS="slow typ" CORNER_RC_SCALE="slow 1.12 typ 1.0" TYP_LIB_FILES="$(POWER_LIBS)" \
+                POWER_ACTIVITY=$(CURDIR)/$(LP_ACTIVITY) POWER_SCOPE=xte_tb/dut POWER_SCENE=typ \
+                POWER_MIN_ANNOTATED_PCT=80 POWER_REPORTS=$(CURDIR)/$(SP_REPORTS) \
+                RUN_SCRIPT=$(CURDIR)/flow/power_estimate.tcl
+
+# sp_power(name, database, SDC, SPEF or empty)
+define sp_power
+	$(call flow_run,$(SP_POWER_RUN) run RUN_LOG_NAME_STEM=6_3_power_$(1) POWER_DB=$(2) POWER_SDC=$(3) \
+	  POWER_SPEF=$(if $(4),$(CURDIR)/$(SP_RESULTS)/$(4)) POWER_NAME=$(1),$(FLOW_DIR)/g150sp_power_$(1).log)
+endef
+
+.PHONY: g150sp-power g150sp-picture
+
+g150sp-power: $(SP_STAMPS)/final.done $(LP_ACTIVITY)
+	$(call sp_power,place,3_place.odb,3_place.sdc,)
+	$(call sp_power,cts,4_cts.odb,4_cts.sdc,)
+	$(call sp_power,grt,5_1_grt.odb,5_1_grt.sdc,)
+	$(call sp_power,routed,5_2_route_detailed.odb,5_1_grt.sdc,route.spef)
+	$(call sp_power,recovered,5_2_route_recovered.odb,5_1_grt.sdc,recover.spef)
+	$(call sp_power,final,6_final.odb,6_final.sdc,6_final.spef)
+	$(PYTHON) scripts/power_table.py place=$(SP_REPORTS)/place_power_instances.tsv \
+	  cts=$(SP_REPORTS)/cts_power_instances.tsv grt=$(SP_REPORTS)/grt_power_instances.tsv \
+	  routed=$(SP_REPORTS)/routed_power_instances.tsv recovered=$(SP_REPORTS)/recovered_power_instances.tsv \
+	  final=$(SP_REPORTS)/final_power_instances.tsv | tee $(SP_REPORTS)/power_groups.txt
+
+SP_PICTURE := $(SP_DIR)/g150sp_layout.png
+
+g150sp-picture: $(SP_STAMPS)/final.done
+	@mkdir -p $(SP_DIR)
+	$(PYTHON) scripts/readme_picture.py --def $(SP_FINAL_DEF) --lefs $(KIT_LEFS) --macros $(MACROS) \
+	  --out $(SP_PICTURE)
+	cp $(SP_PICTURE) doc/images/g150sp_layout.png
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
@@ -1611,89 +1835,193 @@ signoff-ci:
 signoff-ci-eco1: eco-src
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco1
 
-# The whole sign-off: the 1.0 layout to GDS, the project's own floorplan,
-# scan and reset checks on the routed design, the 1.0 views and their check,
-# every check of the sign-off command, and then the same for ECO 1, for the
-# 150 MHz grade and for releases 2.1 and 2.2. The 1.0 layout is built beside
-# the three grade layouts, which run one after the other, and every sign-off
-# run takes place even when one before it fails.
+# The whole sign-off: every release's layout to GDS, the project's own
+# floorplan, scan and reset checks on each routed design, each release's
+# views and their check, every check of the sign-off command, and the own
+# checks that read its results. Release 1.0's layout is built beside the
+# grades' layouts, which run one after the other. The sign-off runs then
+# follow one another in release order, while the own checks of the next
+# release run beside them, and every sign-off run takes place even when one
+# before it fails. build/signoff-status holds each part's exit status.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS    ?=
+SIGNOFF_RELEASES := 1.0 1.1 2.0 2.1 2.2 2.3
+SIGNOFF_STATUS   := build/signoff-status
+
+# signoff_part(name, command): runs the command with its log, and records
+# its exit status without stopping the run
+define signoff_part
+	@mkdir -p $(SIGNOFF_STATUS)
+	@echo "signoff: $(1) started $$(date -u +%H:%M:%S) (log $(SIGNOFF_STATUS)/$(1).log)"
+	@status=0; $(2) > $(SIGNOFF_STATUS)/$(1).log 2>&1 || status=$$?; echo $$status > $(SIGNOFF_STATUS)/$(1); \
+	echo "signoff: $(1) ended $$(date -u +%H:%M:%S) with status $$status"; \
+	if [[ $$status != 0 ]]; then tail -20 $(SIGNOFF_STATUS)/$(1).log; fi
+endef
 
 signoff:
-	@mkdir -p build
+	@mkdir -p build && rm -rf $(SIGNOFF_STATUS)
 	@echo "signoff: the layouts of release 1.0 and of the grades, side by side (log of 1.0 in build/signoff_final.log)"
-	@$(MAKE) --no-print-directory final > build/signoff_final.log 2>&1 & base=$$!; \
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory final > build/signoff_final.log 2>&1 & base=$$!; \
 	grade=0; $(MAKE) --no-print-directory g150-final || grade=$$?; \
 	test $$grade != 0 || $(MAKE) --no-print-directory g150lp-final || grade=$$?; \
 	test $$grade != 0 || $(MAKE) --no-print-directory g150lp2-final || grade=$$?; \
+	test $$grade != 0 || $(MAKE) --no-print-directory g150sp-final || grade=$$?; \
 	status=0; wait $$base || status=$$?; \
 	if [[ $$status != 0 ]]; then tail -30 build/signoff_final.log; echo "signoff: make final failed"; fi; \
+	echo "signoff: layouts built in $$(( $$(date +%s) - start )) s"; \
 	test $$status = 0 && test $$grade = 0
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j2 $(addprefix signoff-judge-,$(SIGNOFF_RELEASES)) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'; \
+	failed=0; for part in $(foreach release,$(SIGNOFF_RELEASES),checks-$(release) judge-$(release)); do \
+	  result=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo missing); \
+	  printf 'signoff: %-12s %s\n' $$part $$result; test "$$result" = 0 || failed=1; done; \
+	echo "signoff: own checks and sign-off runs took $$(( $$(date +%s) - start )) s"; \
+	exit $$failed
+
+# Two lanes: the own checks of each release one after the other, and the
+# sign-off runs one after the other, each after its release's own checks
+.PHONY: $(addprefix signoff-checks-,$(SIGNOFF_RELEASES)) $(addprefix signoff-judge-,$(SIGNOFF_RELEASES))
+
+signoff-checks-1.0:
+	$(call signoff_part,checks-1.0,$(MAKE) --no-print-directory base-checks)
+signoff-checks-1.1: signoff-checks-1.0
+	$(call signoff_part,checks-1.1,$(MAKE) --no-print-directory eco-checks)
+signoff-checks-2.0: signoff-checks-1.1
+	$(call signoff_part,checks-2.0,$(MAKE) --no-print-directory g150-checks)
+signoff-checks-2.1: signoff-checks-2.0
+	$(call signoff_part,checks-2.1,$(MAKE) --no-print-directory g150lp-checks)
+signoff-checks-2.2: signoff-checks-2.1
+	$(call signoff_part,checks-2.2,$(MAKE) --no-print-directory g150lp2-checks)
+signoff-checks-2.3: signoff-checks-2.2
+	$(call signoff_part,checks-2.3,$(MAKE) --no-print-directory g150sp-checks)
+
+signoff-judge-1.0: signoff-checks-1.0
+	$(call signoff_part,judge-1.0,$(MAKE) --no-print-directory base-judge)
+signoff-judge-1.1: signoff-checks-1.1 signoff-judge-1.0
+	$(call signoff_part,judge-1.1,$(MAKE) --no-print-directory eco-judge)
+signoff-judge-2.0: signoff-checks-2.0 signoff-judge-1.1
+	$(call signoff_part,judge-2.0,$(MAKE) --no-print-directory g150-judge)
+signoff-judge-2.1: signoff-checks-2.1 signoff-judge-2.0
+	$(call signoff_part,judge-2.1,$(MAKE) --no-print-directory g150lp-judge)
+signoff-judge-2.2: signoff-checks-2.2 signoff-judge-2.1
+	$(call signoff_part,judge-2.2,$(MAKE) --no-print-directory g150lp2-judge)
+signoff-judge-2.3: signoff-checks-2.3 signoff-judge-2.2
+	$(call signoff_part,judge-2.3,$(MAKE) --no-print-directory g150sp-judge)
+
+# Release 1.0: its own checks and its sign-off
+.PHONY: base-checks base-judge
+
+base-checks: final
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) --config flow/config.mk
 	$(PYTHON) scripts/outline.py $(FINAL_DEF)
 	$(MAKE) reset-xcheck RESET_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) handoff view-check view-check-fail clock-figures RELEASE=1.0
-	@status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) g150-signoff || status=1; \
-	$(MAKE) g150lp-signoff || status=1; \
-	$(MAKE) g150lp2-signoff || status=1; \
-	exit $$status
+
+base-judge:
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
 # ECO 1 after release 1.0: its layout, the same own checks on it, the new
 # tests on the 1.0 RTL, the 1.1 views, and the sign-off of its configuration
-.PHONY: eco-signoff eco-tests-fail
+.PHONY: eco-signoff eco-checks eco-judge eco-tests-fail
 
-eco-signoff: eco-layout
+eco-signoff: eco-checks
+	$(MAKE) eco-judge
+
+eco-checks: eco-layout
 	$(PYTHON) scripts/check_floorplan.py $(ECO_RESULTS)/6_final.def --config flow/config.mk
 	$(PYTHON) scripts/outline.py $(ECO_RESULTS)/6_final.def
 	$(MAKE) reset-xcheck RESET_NETLIST=$(ECO_RESULTS)/6_final.v RESET_DIR=$(ECO_DIR)/reset
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(ECO_DIR)/scan
 	$(MAKE) eco-tests-fail
 	$(MAKE) handoff view-check view-check-fail clock-figures
+
+eco-judge:
 	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS)
 
 # The 150 MHz grade: its layout, the same own checks on it, its views and
 # the sign-off of its configuration
-.PHONY: g150-signoff signoff-ci-g150 g150lp-signoff signoff-ci-g150lp
+.PHONY: g150-signoff g150-checks g150-judge signoff-ci-g150 g150lp-signoff g150lp-checks g150lp-judge \
+        signoff-ci-g150lp
 
-g150-signoff: g150-final g150-src
+g150-signoff: g150-checks
+	$(MAKE) g150-judge
+
+g150-checks: g150-final g150-src
 	$(PYTHON) scripts/check_floorplan.py $(G150_FINAL_DEF) --config flow/config.mk
 	$(PYTHON) scripts/outline.py $(G150_FINAL_DEF)
 	$(MAKE) reset-xcheck RESET_NETLIST=$(G150_RESULTS)/6_final.v RESET_DIR=$(G150_DIR)/reset
 	$(MAKE) scan-shift SCAN_NETLIST=$(G150_RESULTS)/6_final.v SCAN_DIR=$(G150_DIR)/scan
 	$(MAKE) handoff view-check view-check-fail clock-figures RELEASE=2.0
+
+g150-judge:
 	signoff run signoff/$(TOP)_150.toml $(SIGNOFF_FLAGS)
 
 # Release 2.1: its layout, the same own checks on it, its views and the
 # sign-off of its configuration with the power goal
-g150lp-signoff: g150lp-final g150lp-src
+g150lp-signoff: g150lp-checks
+	$(MAKE) g150lp-judge
+
+g150lp-checks: g150lp-final g150lp-src
 	$(PYTHON) scripts/check_floorplan.py $(LP_FINAL_DEF) --config flow/config.mk
 	$(PYTHON) scripts/outline.py $(LP_FINAL_DEF)
 	$(MAKE) reset-xcheck RESET_NETLIST=$(LP_RESULTS)/6_final.v RESET_DIR=$(LP_DIR)/reset
 	$(MAKE) scan-shift SCAN_NETLIST=$(LP_RESULTS)/6_final.v SCAN_DIR=$(LP_DIR)/scan
 	$(MAKE) handoff view-check view-check-fail clock-figures RELEASE=2.1
-	signoff run signoff/$(TOP)_150lp.toml $(SIGNOFF_FLAGS)
-	$(MAKE) g150lp-macro-power
+
+g150lp-judge:
+	@status=0; \
+	signoff run signoff/$(TOP)_150lp.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) g150lp-macro-power || status=1; \
+	exit $$status
 
 # Release 2.2: its layout, the same own checks on it, its views and their
 # timing against sign-off's, the sign-off of its configuration with the
 # power and setup goals, the east_ready margin and the power goal counted
 # with the SRAMs' exact states
-g150lp2-signoff: g150lp2-final g150lp-src
+.PHONY: g150lp2-signoff g150lp2-checks g150lp2-judge
+
+g150lp2-signoff: g150lp2-checks
+	$(MAKE) g150lp2-judge
+
+g150lp2-checks: g150lp2-final g150lp-src
 	$(PYTHON) scripts/check_floorplan.py $(LP2_FINAL_DEF) --config flow/config.mk
 	$(PYTHON) scripts/outline.py $(LP2_FINAL_DEF)
 	$(MAKE) reset-xcheck RESET_NETLIST=$(LP2_RESULTS)/6_final.v RESET_DIR=$(LP2_DIR)/reset
 	$(MAKE) scan-shift SCAN_NETLIST=$(LP2_RESULTS)/6_final.v SCAN_DIR=$(LP2_DIR)/scan
 	$(MAKE) handoff view-check view-check-fail clock-figures RELEASE=2.2
+
+g150lp2-judge:
 	@status=0; \
 	signoff run signoff/$(TOP)_150lp2.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) g150lp2-port-margin || status=1; \
 	$(MAKE) g150lp2-macro-power || status=1; \
 	$(MAKE) g150lp2-checks-fail || status=1; \
+	exit $$status
+
+# Release 2.3: its layout, the same own checks on it, the spare sets'
+# counts, reach and fanouts, its views and their timing against sign-off's,
+# the sign-off of its configuration, the east_ready margin and the power
+# goal counted with the SRAMs' exact states
+.PHONY: g150sp-signoff g150sp-checks g150sp-judge
+
+g150sp-signoff: g150sp-checks
+	$(MAKE) g150sp-judge
+
+g150sp-checks: g150sp-final g150lp-src
+	$(PYTHON) scripts/check_floorplan.py $(SP_FINAL_DEF) --config flow/config.mk
+	$(PYTHON) scripts/outline.py $(SP_FINAL_DEF)
+	$(MAKE) g150sp-spares g150sp-checks-fail
+	$(MAKE) reset-xcheck RESET_NETLIST=$(SP_RESULTS)/6_final.v RESET_DIR=$(SP_DIR)/reset
+	$(MAKE) scan-shift SCAN_NETLIST=$(SP_RESULTS)/6_final.v SCAN_DIR=$(SP_DIR)/scan
+	$(MAKE) handoff view-check view-check-fail clock-figures RELEASE=2.3
+
+g150sp-judge:
+	@status=0; \
+	signoff run signoff/$(TOP)_150sp.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) g150sp-port-margin || status=1; \
+	$(MAKE) g150sp-macro-power || status=1; \
 	exit $$status
 
 # The power goal counted with the SRAMs' exact clock states. Sign-off weights
@@ -1753,6 +2081,67 @@ g150lp2-macro-power:
 	$(PYTHON) scripts/macro_power.py --power build/signoff/$(TOP)_150lp2/power \
 	  --activity build/signoff/$(TOP)_150lp2/activity/activity.tcl --a-ren enable-and-not-write \
 	  --max-mw $(LP_POWER_GOAL) | tee $(LP2_DIR)/macro_power.txt
+
+# Release 2.3's own targets, as release 2.2's, on its own sign-off
+.PHONY: g150sp-port-margin g150sp-macro-power g150sp-spares g150sp-spares-place g150sp-checks-fail \
+        g150sp-router-signoff
+
+g150sp-port-margin:
+	@mkdir -p $(SP_DIR)
+	$(PYTHON) scripts/port_margin.py --signoff build/signoff/$(TOP)_150sp $(LP2_PORT_MARGIN) \
+	  --work $(SP_DIR)/port_margin | tee $(SP_DIR)/port_margin.txt
+
+g150sp-macro-power:
+	@mkdir -p $(SP_DIR)
+	$(PYTHON) scripts/macro_power.py --power build/signoff/$(TOP)_150sp/power \
+	  --activity build/signoff/$(TOP)_150sp/activity/activity.tcl --a-ren enable-and-not-write \
+	  --max-mw $(LP_POWER_GOAL) | tee $(SP_DIR)/macro_power.txt
+
+# Spare sets: the mix in every set, their share of the block's cells, the
+# reach of every site, and the fanout of every spare clock and reset net
+SP_MIX := sg13g2_sdfrbpq_1=$(SP_FLOPS),sg13g2_slgcp_1=1,sg13g2_buf_1=1,sg13g2_tielo=4,$(shell \
+            printf '%s %s %s\n' $(SP_LOGIC) | awk '{print $$2 "=" $$3}' | sort | \
+            awk -F= '{count[$$1] += $$2} END {for (name in count) {printf "%s%s=%d", sep, name, count[name]; sep = ","}}')
+SP_SPARE_ARGS = --lefs $(KIT_LEFS) --mix $(SP_MIX) --reach-um $(SP_REACH_UM) --extent-um 25 --min-pct 1.0 \
+                --max-pct 2.0 --cone-clearance-um $(SP_CONE_CHECK_UM)
+
+g150sp-spares: $(SP_STAMPS)/final.done
+	@mkdir -p $(SP_DIR)
+	$(PYTHON) scripts/check_spares.py --def $(SP_FINAL_DEF) $(SP_SPARE_ARGS) --report $(SP_DIR)/spare_nets.txt \
+	  --sets $$(wc -l < $(SP_RESULTS)/spare_centres.txt) | tee $(SP_DIR)/spares.txt
+
+# The same on the placement, before the tree builder has given the clock
+# gates their leaf nets, for CI
+g150sp-spares-place: $(SP_STAMPS)/place.done
+	$(PYTHON) scripts/check_spares.py --def $(SP_RESULTS)/placed.def $(SP_SPARE_ARGS) --before-tree \
+	  --sets $$(wc -l < $(SP_RESULTS)/spare_centres.txt)
+
+# The spare check must fail on release 2.2's layout, which has no sets, and
+# on release 2.3's with one set taken out
+g150sp-checks-fail: FAIL_DIR := $(SP_DIR)/checks-fail
+g150sp-checks-fail: $(SP_STAMPS)/final.done $(LP2_STAMPS)/final.done
+	@rm -rf $(FAIL_DIR) && mkdir -p $(FAIL_DIR)
+	$(call expect_fail,spares-2.2,$(PYTHON) scripts/check_spares.py --def $(LP2_FINAL_DEF) $(SP_SPARE_ARGS))
+	@grep -q '^FAIL  sets' $(FAIL_DIR)/spares-2.2.log \
+	  || { echo "FAIL  spares-2.2: the check failed, but not on the sets"; exit 1; }
+	$(PYTHON) scripts/drop_spare_set.py $(SP_FINAL_DEF) --set 20 --out $(FAIL_DIR)/dropped.def
+	$(call expect_fail,spares-dropped,$(PYTHON) scripts/check_spares.py --def $(FAIL_DIR)/dropped.def $(SP_SPARE_ARGS))
+	@grep -q '^FAIL  reach' $(FAIL_DIR)/spares-dropped.log \
+	  || { echo "FAIL  spares-dropped: the check failed, but not on the reach"; exit 1; }
+
+SP_SLACK_FLOW    := $(SP_DIR)/endpoint_slack/flow
+SP_SLACK_RESULTS := $(SP_SLACK_FLOW)/results/ihp-sg13g2/$(TOP)/$(SP_VARIANT)
+
+g150sp-router-signoff:
+	@mkdir -p $(SP_SLACK_RESULTS)
+	for file in 6_final.odb 6_final.sdc final.spef; do \
+	  ln -sfn $(CURDIR)/$(SP_RESULTS)/$$file $(SP_SLACK_RESULTS)/$$file; done
+	$(call flow_run,$(SP_RUN) WORK_HOME=$(CURDIR)/$(SP_SLACK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/endpoint_slack.tcl \
+	  RUN_LOG_NAME_STEM=endpoint_slack SLACK_DB=6_final.odb SLACK_SDC=6_final.sdc \
+	  SLACK_SPEF=$(CURDIR)/$(SP_SLACK_RESULTS)/final.spef SLACK_REPORT=$(CURDIR)/$(SP_DIR)/endpoint_slack.tsv,\
+	  $(SP_DIR)/endpoint_slack.log)
+	$(PYTHON) scripts/router_signoff.py --router $(SP_DIR)/endpoint_slack.tsv --signoff build/signoff/$(TOP)_150sp \
+	  --out $(SP_DIR)/router_signoff.rst
 
 # The grade's design, lock and bench groups. Its RTL is release 1.1's, whose
 # coverage and mutants signoff-ci-eco1 runs.
@@ -1833,9 +2222,10 @@ docs-check-fail:
 # signoff-ci-g150lp runs.
 CI_LP_STEPS  ?= g150lp-place g150lp-check-floorplan g150lp-early g150lp-equiv-place
 CI_LP2_STEPS ?= g150lp2-place g150lp2-check-floorplan g150lp2-early g150lp2-equiv-place
+CI_SP_STEPS  ?= g150sp-place g150sp-check-floorplan g150sp-spares-place g150sp-early g150sp-equiv-place
 
 CI_STEPS := signoff-ci signoff-ci-eco1 signoff-ci-g150lp eco-tests-fail lint docs-check docs-check-fail test-model cases-check sim-4state synth \
-            reset-xcheck equiv $(CI_FLOW_STEPS) $(CI_LP_STEPS) $(CI_LP2_STEPS) checks-fail
+            reset-xcheck equiv $(CI_FLOW_STEPS) $(CI_LP_STEPS) $(CI_LP2_STEPS) $(CI_SP_STEPS) checks-fail
 CI_DIR   := build/ci
 
 # Every step runs, in order, with its time. A later step that needs a failed

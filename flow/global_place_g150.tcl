@@ -30,4 +30,9 @@ if { $opened != [llength $boxes] } {
 }
 puts "Channel and west end of u_result opened"
 
+# Spare cells join before the stitch, so that the chains take their flops
+if { [info exists ::env(SPARE_SCRIPT)] && $::env(SPARE_SCRIPT) ne "" } {
+  source $::env(SPARE_SCRIPT)
+}
+
 source $::env(DESIGN_DIR)/scan_stitch.tcl
