@@ -75,6 +75,8 @@ help:
 	@echo "make g150sp-final      release 2.3's layout to GDS"
 	@echo "make g150sp-equiv      equivalence of release 2.3's routed netlist with its RTL"
 	@echo "make g150sp-picture    release 2.3's routed layout"
+	@echo "make g150sp-trial      release 2.3's metal-only spare trial, to GDS"
+	@echo "make g150sp-trial-signoff  the trial's whole sign-off and its east_ready margin"
 	@echo "make signoff           full sign-off of releases 1.0, 1.1, 2.0, 2.1 and 2.2"
 	@echo "make ci                every CI step, in order"
 
@@ -1823,6 +1825,72 @@ g150sp-picture: $(SP_STAMPS)/final.done
 	$(PYTHON) scripts/readme_picture.py --def $(SP_FINAL_DEF) --lefs $(KIT_LEFS) --macros $(MACROS) \
 	  --out $(SP_PICTURE)
 	cp $(SP_PICTURE) doc/images/g150sp_layout.png
+
+# -----------------------------------------------------------------------------
+# Release 2.3, metal-only trial
+# -----------------------------------------------------------------------------
+
+# One spare set of release 2.3's final layout reconnected on the signal
+# metals: a spare buffer into a net with slack, and the set's clock gate
+# enable and second flop's D on register outputs. Only the nets whose pins
+# change are routed again, around every other net's wiring held as it was.
+# The trial is not released. Its scripts are the metal-only flow of the next
+# fix (XTE design plan, section 15.7).
+TRIAL_DIR     := build/g150sp-trial
+TRIAL_VARIANT := g150sp-trial
+
+# Slack is the worst of both corners from the release's own extraction.
+# Fill within the margin of the changed nets' cells is shown to the router.
+TRIAL_SETTINGS := TRIAL_START=$(CURDIR)/$(SP_RESULTS) TRIAL_DIR=$(CURDIR)/$(TRIAL_DIR) TRIAL_REACH_UM=150 \
+                  TRIAL_SETUP_NS=1.0 TRIAL_HOLD_NS=0.3 TRIAL_PIN_HOLD_NS=0.15 TRIAL_EAST_CLEARANCE_UM=100 \
+                  TRIAL_FILL_MARGIN_UM=60
+TRIAL_RUN = $(subst FLOW_VARIANT=$(SP_VARIANT),FLOW_VARIANT=$(TRIAL_VARIANT),$(SP_RUN)) \
+              RESULTS_DIR=$(CURDIR)/$(TRIAL_DIR) LOG_DIR=$(CURDIR)/$(TRIAL_DIR)/logs \
+              REPORTS_DIR=$(CURDIR)/$(TRIAL_DIR)/reports OBJECTS_DIR=$(CURDIR)/$(TRIAL_DIR)/objects \
+              $(TRIAL_SETTINGS)
+TRIAL_SCRIPTS := flow/trial_edit.tcl flow/trial_route.tcl flow/trial_report.tcl scripts/check_held_nets.py
+
+.PHONY: g150sp-trial g150sp-trial-check-fail g150sp-trial-signoff
+
+g150sp-trial: $(TRIAL_DIR)/trial.done
+
+$(TRIAL_DIR)/trial.hash: $(SP_STAMPS)/final.done FORCE
+	$(call stamp,$(SP_FINAL_DEF) $(SP_RESULTS)/6_final.sdc $(SP_RESULTS)/final_slow.spef \
+	  $(SP_RESULTS)/final_fast.spef $(SP_RESULTS)/spare_centres.txt $(SP_COMMON) $(TRIAL_SCRIPTS),\
+	  $(TRIAL_SETTINGS) $(TOOL_VERSIONS))
+
+$(TRIAL_DIR)/trial.done: $(TRIAL_DIR)/trial.hash
+	rm -f $@ $(TRIAL_DIR)/6_final.def $(TRIAL_DIR)/6_final.gds $(TRIAL_DIR)/6_final.v
+	mkdir -p $(TRIAL_DIR)/logs
+	$(call flow_run,$(TRIAL_RUN) run RUN_SCRIPT=$(CURDIR)/flow/trial_edit.tcl RUN_LOG_NAME_STEM=trial_edit,\
+	  $(TRIAL_DIR)/trial_edit.log)
+	$(call flow_run,$(TRIAL_RUN) run RUN_SCRIPT=$(CURDIR)/flow/trial_route.tcl RUN_LOG_NAME_STEM=trial_route,\
+	  $(TRIAL_DIR)/trial_route.log)
+	$(call flow_run,$(TRIAL_RUN) do-gds,$(TRIAL_DIR)/trial_gds.log)
+	$(call flow_run,$(TRIAL_RUN) run RUN_SCRIPT=$(CURDIR)/flow/trial_report.tcl RUN_LOG_NAME_STEM=trial_report,\
+	  $(TRIAL_DIR)/trial_report.log)
+	$(PYTHON) scripts/check_held_nets.py $(SP_FINAL_DEF) $(TRIAL_DIR)/6_final.def --lef $(KIT_LEFS) \
+	  | tee $(TRIAL_DIR)/held_nets.txt
+	@test -s $(TRIAL_DIR)/6_final.def && test -s $(TRIAL_DIR)/6_final.gds && test -s $(TRIAL_DIR)/6_final.v
+	touch $@
+
+# The held-net check on a copy of the trial DEF with one held wire moved,
+# which must fail
+g150sp-trial-check-fail: $(TRIAL_DIR)/trial.done
+	$(PYTHON) scripts/check_held_nets.py $(SP_FINAL_DEF) $(TRIAL_DIR)/6_final.def --lef $(KIT_LEFS) \
+	  --write-spoiled $(TRIAL_DIR)/spoiled.def
+	if $(PYTHON) scripts/check_held_nets.py $(SP_FINAL_DEF) $(TRIAL_DIR)/spoiled.def --lef $(KIT_LEFS); then \
+	  echo "held-net check passed a moved held wire"; exit 1; fi
+
+# The trial's whole sign-off, with its [frozen] table on release 2.3's
+# final layout, and the east_ready margin on its timing. It stands outside
+# make signoff, since the trial is not released.
+g150sp-trial-signoff: g150sp-trial g150sp-trial-check-fail g150lp-src
+	@status=0; \
+	signoff run signoff/$(TOP)_150sp_trial.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(PYTHON) scripts/port_margin.py --signoff build/signoff/$(TOP)_150sp_trial $(LP2_PORT_MARGIN) \
+	  --work $(TRIAL_DIR)/port_margin | tee $(TRIAL_DIR)/port_margin.txt || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Sign-off
