@@ -2197,6 +2197,27 @@ g150sp-checks-fail: $(SP_STAMPS)/final.done $(LP2_STAMPS)/final.done
 	@grep -q '^FAIL  reach' $(FAIL_DIR)/spares-dropped.log \
 	  || { echo "FAIL  spares-dropped: the check failed, but not on the reach"; exit 1; }
 
+# Worst setup slack of each unit against the delay of a metal fix through a
+# spare cell, on sign-off's parasitics at the slow corner (XTE design plan,
+# section 15.5)
+.PHONY: g150sp-unit-slack g150sp-unit-slack-fail
+
+g150sp-unit-slack:
+	@mkdir -p $(SP_DIR)
+	$(PYTHON) scripts/unit_slack.py --signoff build/signoff/$(TOP)_150sp --sdc $(G150_SDC) --port east_ready \
+	  --mode func --threads $(THREADS) --work $(SP_DIR)/unit_slack --out $(SP_DIR)/unit_slack.rst \
+	  | tee $(SP_DIR)/unit_slack.txt
+
+g150sp-unit-slack-fail: FAIL_DIR := build/unit-slack-fail
+g150sp-unit-slack-fail:
+	@rm -rf $(FAIL_DIR) && mkdir -p $(FAIL_DIR)/$(TOP)_150sp/parasitics
+	@for folder in layout liberty timing; do \
+	  ln -s $(CURDIR)/build/signoff/$(TOP)_150sp/$$folder $(FAIL_DIR)/$(TOP)_150sp/$$folder; done
+	$(call expect_fail,no-parasitics,$(PYTHON) scripts/unit_slack.py --signoff $(FAIL_DIR)/$(TOP)_150sp \
+	  --sdc $(G150_SDC) --threads $(THREADS) --work $(FAIL_DIR)/work --out $(FAIL_DIR)/unit_slack.rst)
+	@grep -q '^FAIL  .*/slow_1p08V_125C.spef is missing' $(FAIL_DIR)/no-parasitics.log \
+	  || { echo "FAIL  no-parasitics: not the missing-SPEF failure"; exit 1; }
+
 SP_SLACK_FLOW    := $(SP_DIR)/endpoint_slack/flow
 SP_SLACK_RESULTS := $(SP_SLACK_FLOW)/results/ihp-sg13g2/$(TOP)/$(SP_VARIANT)
 
