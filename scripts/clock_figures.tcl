@@ -46,13 +46,49 @@ foreach master [dict keys $masters] {
 
 # Parasitics
 read_spef $::env(CLOCK_SPEF)
-with_output_to_variable annotation { report_parasitic_annotation }
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
   error "clock_figures: unreadable parasitic annotation report:\n$annotation"
 }
-if { $unannotated > 0 } {
-  error "clock_figures: $corner corner: $unannotated drivers lack parasitics"
+
+# Drivers that load nothing have no wire to annotate: the open outputs of
+# the spare cells and unread inputs. Any other driver must have parasitics.
+set unloaded 0
+set missing {}
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set name [string trim $line]
+  if { $name eq "" } {
+    continue
+  }
+  if { [string match "Found *" $name] } {
+    break
+  }
+  set pin [get_pins -quiet $name]
+  if { $pin ne "" } {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif { [get_ports -quiet $name] ne "" } {
+    set net [get_nets -quiet $name]
+  } else {
+    error "clock_figures: unreadable line of the annotation report: $line"
+  }
+  set loads 0
+  if { $net ne "" } {
+    set loads [expr { [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+                      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] }]
+  }
+  if { $loads == 0 } {
+    incr unloaded
+  } else {
+    lappend missing $name
+  }
 }
+if { [llength $missing] + $unloaded != $unannotated } {
+  error "clock_figures: $corner corner: $unannotated unannotated drivers, [expr { [llength $missing] + $unloaded }] listed"
+}
+if { [llength $missing] > 0 } {
+  error "clock_figures: $corner corner: [llength $missing] drivers lack parasitics, first [lindex $missing 0]"
+}
+puts "clock_figures: $corner corner: $unloaded drivers that load nothing have no parasitics"
 
 # Functional constraints, propagated clocks
 set ::SIGNOFF_MODE func
