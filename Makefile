@@ -75,6 +75,7 @@ help:
 	@echo "make g150sp-final      release 2.3's layout to GDS"
 	@echo "make g150sp-equiv      equivalence of release 2.3's routed netlist with its RTL"
 	@echo "make g150sp-picture    release 2.3's routed layout"
+	@echo "make g150sp-spare-picture  release 2.3's layout with its spare sets marked"
 	@echo "make g150sp-trial      release 2.3's metal-only spare trial, to GDS"
 	@echo "make g150sp-trial-signoff  the trial's whole sign-off and its east_ready margin"
 	@echo "make signoff           full sign-off of releases 1.0, 1.1, 2.0, 2.1 and 2.2"
@@ -1826,6 +1827,19 @@ g150sp-picture: $(SP_STAMPS)/final.done
 	  --out $(SP_PICTURE)
 	cp $(SP_PICTURE) doc/images/g150sp_layout.png
 
+# Release 2.3's routed layout with every spare cell marked and each set
+# numbered at its centre. Its copy in doc/images is committed.
+SP_SPARE_PICTURE := $(SP_DIR)/g150sp_spares.png
+
+.PHONY: g150sp-spare-picture
+
+g150sp-spare-picture: $(SP_STAMPS)/final.done
+	@mkdir -p $(SP_DIR)
+	$(PYTHON) scripts/spare_picture.py --def $(SP_FINAL_DEF) --lefs $(KIT_LEFS) --macros $(MACROS) \
+	  --mark 'spare_*' --centres $(SP_RESULTS)/spare_centres.txt \
+	  --expect $$(( 20 * $$(wc -l < $(SP_RESULTS)/spare_centres.txt) )) --out $(SP_SPARE_PICTURE)
+	cp $(SP_SPARE_PICTURE) doc/images/g150sp_spares.png
+
 # -----------------------------------------------------------------------------
 # Release 2.3, metal-only trial
 # -----------------------------------------------------------------------------
@@ -2303,18 +2317,20 @@ docs-check-fail:
 # CI
 # -----------------------------------------------------------------------------
 
-# Release 2.1's and release 2.2's flows run through placement, as release
+# Release 2.1's and release 2.3's flows run through placement, as release
 # 1.0's does. Release 2.0's placement and its sign-off groups left CI to keep
 # it near 20 minutes: release 2.1 places with the same floorplan scripts and
 # constraints, and release 2.0's RTL is release 1.1's, whose groups
-# signoff-ci-eco1 runs. Release 2.2's RTL is release 2.1's, whose groups
+# signoff-ci-eco1 runs. Release 2.2's placement left CI for the same reason:
+# release 2.3 places the same netlist with the same scripts and settings and
+# adds the spare sets. Both RTLs are release 2.1's, whose groups
 # signoff-ci-g150lp runs.
 CI_LP_STEPS  ?= g150lp-place g150lp-check-floorplan g150lp-early g150lp-equiv-place
 CI_LP2_STEPS ?= g150lp2-place g150lp2-check-floorplan g150lp2-early g150lp2-equiv-place
 CI_SP_STEPS  ?= g150sp-place g150sp-check-floorplan g150sp-spares-place g150sp-early g150sp-equiv-place
 
 CI_STEPS := signoff-ci signoff-ci-eco1 signoff-ci-g150lp eco-tests-fail lint docs-check docs-check-fail test-model cases-check sim-4state synth \
-            reset-xcheck equiv $(CI_FLOW_STEPS) $(CI_LP_STEPS) $(CI_LP2_STEPS) $(CI_SP_STEPS) checks-fail
+            reset-xcheck equiv $(CI_FLOW_STEPS) $(CI_LP_STEPS) $(CI_SP_STEPS) checks-fail
 CI_DIR   := build/ci
 
 # Every step runs, in order, with its time. A later step that needs a failed
