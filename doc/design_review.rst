@@ -337,6 +337,54 @@ in the following table with the runs that cover them.
                                                                  the hand-off step.                            section 7).
    ====  ========  ============================================  ============================================  ==============================
 
+1.5 Spare cells in the low-power grade
+--------------------------------------
+
+The plan of release 2.3 (design plan, section 15) was reviewed once before
+any work on it, by one reviewer who had the requirements, the plan, the
+records of release 2.2 and ECO 1 and the sign-off command's notes on fixes,
+against its budgets and at mode changes. It found cases S1 to S5, and the
+plan was corrected. No requirement was eased. Release 2.3 changes no RTL.
+The cases are given in the following table with the runs that cover them.
+
+.. table:: Cases of the plan of release 2.3
+
+   ====  ========  ============================================  ============================================  ==============================
+   Case  Severity  Failing case                                  Fix                                           Covered by
+   ====  ========  ============================================  ============================================  ==============================
+   S1    high      Clocked spare flops were costed at the        Every spare flop sits behind its set's own    Spare power by kind (design
+                   block's average of 1.8 uW. A spare flop on    clock gate, whose enable is held low, so in   plan, section 15.4) and power
+                   an ungated leaf is clocked every cycle, 7.5   the functional mode only the gate's clock     by group by both counts on the
+                   to 9.3 uW, and 72 to 145 of them would cost   pin sees the clock. The cost was counted per  final layout (Release 2.3
+                   0.54 to 1.35 mW against the 0.58 mW left      clock edge of each branch before the mix was  runs, section 4).
+                   under the goal.                               fixed.
+   S2    high      A flop tied off at the base cannot be         Every spare flop is clocked from its set's    The fanout of every spare
+                   joined to a clock or a reset in metal: leaf   own gate (two loads), reset from its set's    clock and reset net in the
+                   nets and reset buffers are at the fanout      own buffer (two loads), on scan_en and on a   record (Release 2.3 runs,
+                   limit of 8, and ECO 1's third attempt failed  chain at the base; each set has two spare     section 3), the own spare
+                   on 17 clock pins over the limit.              buffers for new loads on a full net.          check in make signoff, and the
+                                                                                                               metal-only trial.
+   S3    medium    Spares held from the start stop the tree      Spares are created at the end of global       Scan shift through every chain
+                   builder on a dont_touch flop, the stitch on   placement and before the stitch, with their   on release 2.3's routed
+                   a scan flop whose clock traces to no root,    clocks on the root and scan enable on         netlist (own check in make
+                   and a scan enable tied off makes every flop   scan_en. Flops, clock gates and reset         signoff), and the early
+                   after it on its chain shift a constant.       buffers stay free through the tree build;     sign-off of the placed design
+                                                                 the rest is held from creation, since         in CI.
+                                                                 placement repair rebuilt the reset nets and
+                                                                 merged tie nets when left free (Release 2.3
+                                                                 runs, section 2).
+   S4    medium    A spare spliced into a path goes out to its   Each unit's worst setup on sign-off's         The per-unit detour table
+                   set and back, 400 um at a reach of 200 um,    parasitics is set against a 400 um detour     (design plan, section 15.5).
+                   and u_out.capture1[16] and east_ready sit     through a spare gate, and the plan states
+                   near the goal, with no cell to resize or      which units a metal-only fix can serve. No
+                   move in metal.                                set is placed within 35 um of a cell of
+                                                                 east_ready's cone.
+   S5    medium    East_ready met its target by 4.6 ps, and the  A construction is accepted on sign-off's      The own east_ready check on
+                   router reads those paths 31 to 40 ps away     east_ready figure, and the trial holds        release 2.3 in make signoff
+                   from sign-off, so a new placement or a        east_ready's cone and the east leaf clock     and on the trial (Release 2.3
+                   reroute can lose the target unseen.           nets unchanged.                               runs, sections 3 and 6).
+   ====  ========  ============================================  ============================================  ==============================
+
 2. Requirements
 ===============
 

@@ -1295,3 +1295,230 @@ writes each corner's constraints in a session of its own after the
 parasitics are read, so that the reference register and its arrival are
 sign-off's, and the view check times the views against the grade's
 constraints as sign-off reads them.
+
+15. Spare cells in the base layers (release 2.3)
+================================================
+
+Release 2.2 has no spare cells, so a fix found after its base layers are
+made needs a new all-layer release and a full mask set, as ECO 1 did.
+Release 2.3 is release 2.2's RTL and netlist with spare cell sets designed
+into its base layers, so that a later fix of a few tens of gates can be
+made on the signal metals alone. No such fix is known, so the sets are sized
+for the fixes that this block has needed or is likely to need. Its own
+targets are given in the following table. Every other target of the grade
+stands.
+
+.. table:: Targets of release 2.3
+
+   ===================  =====================================================
+   Item                 Target
+   ===================  =====================================================
+   setup                at least +0.050 ns at every endpoint at sign-off, in
+                        every mode and corner
+   east_ready paths     at least +0.150 ns at sign-off
+   power                at most 34.10 mW in the sustained run, by sign-off and
+                        with the SRAMs' states counted
+   views at the top     no negative slack at any port, within 20 ps of
+                        sign-off's port slack at every port group
+   utilization          51% to 55%
+   spare cells          1% to 2% of the block's cells, in whole sets
+   spare reach          every placement site within 200 um, x plus y, of the
+                        centre of a whole set
+   spare flops          clocked by their set's own gate (enable held low,
+                        opened by scan_en, at most eight loads), reset from a
+                        net with room, on scan_en and on a scan chain
+   metal-only trial     base layers, pins and outline as released, TopMetal1
+                        and TopMetal2 unchanged, east_ready's cone and the
+                        east leaf clock nets unchanged, sign-off passed
+   ===================  =====================================================
+
+15.1 Mix
+--------
+
+The mix is sized from the cells of the register file, where most control
+fixes land, and from ECO 1's patch, as given in the following table. The
+register file's figures are the fan-in cones of its registers in release
+2.2's synthesized netlist, and the patch's are its cones as the patch step
+copies them from the synthesized 1.0 and 1.1 netlists (scripts/cone_cells.py).
+
+.. table:: Cells of the register file and of ECO 1's patch
+
+   ================================  =====  =====  ===================================
+   Logic                             Flops  Cells  Main kinds
+   ================================  =====  =====  ===================================
+   register file, write side         2,361  3,519  a21o 64% (one hold cell a flop),
+                                                   buffers 20%
+   register file, read multiplexer   --     2,380  a22oi 48%, other AOI 4%, NAND 16%
+   one 8-bit field                   8      21-23  2 write decode, 10 hold, 6
+                                                   read-back, 2 read control
+   ECO 1's patch                     17     93     NAND 27, INV 21, AOI 14, NOR 11,
+                                                   a21o 9, OAI 5, AND and OR 4, BUF 2
+   ================================  =====  =====  ===================================
+
+A spare flop has its own clock gate, so a field built of spare flops needs
+no hold cell. What it needs beside its flops is its write decode, its
+read-back into the read multiplexer and a few gates of control, about 10 to
+14 cells for eight bits. Each set therefore holds two scan flops of the
+design's own type (sg13g2_sdfrbpq_1) with their clock gate (sg13g2_slgcp_1)
+and reset buffer, and the logic below, so that four neighbouring sets carry
+one 8-bit field with 32 logic cells and eight buffers to spare. A fix of
+ECO 1's size would need about seven sets, limited by NAND gates, which is
+beyond a metal-only fix by design.
+
+.. table:: Mix of one spare set
+
+   ==================  =====  ==============================================
+   Cell                Count  Use
+   ==================  =====  ==============================================
+   sg13g2_sdfrbpq_1    2      register bits
+   sg13g2_slgcp_1      1      the flops' own clock gate
+   sg13g2_buf_1        1      the flops' own reset buffer
+   sg13g2_nand2_1      2      decode, read-back
+   sg13g2_nor2_1       1      decode
+   sg13g2_a21oi_1      1      control
+   sg13g2_a22oi_1      1      read-back into the read multiplexer
+   sg13g2_o21ai_1      1      control
+   sg13g2_mux2_1       1      selection, or an AND or OR with one input tied
+   sg13g2_xor2_1       1      compare, parity
+   sg13g2_inv_1        2      polarity
+   sg13g2_buf_4        2      across 400 um, or new loads on a full net
+   sg13g2_tielo        4      the tied inputs, eight a tie cell
+   ==================  =====  ==============================================
+
+The set holds 20 cells. The 43 sets of section 15.2 hold 860 cells, 86 of
+them flops.
+
+15.2 Sets and reach
+-------------------
+
+A site is reached when the centre of a whole set's bounding box lies within
+200 um of it, x plus y, and every cell of a set lies within 25 um of that
+centre, so that every cell of the nearest set is within 225 um. Placement
+sites are the rows' sites outside the macros and the placement blockages.
+
+The centres are rows across the band between the macro strips, each row
+offset by half a pitch from the one below. With a cover of R, a row pitch p
+and a row spacing s, a site between two rows lies within max(p/2, s,
+(p/2 + s)/2) of a centre, and a site at the band's edge within s plus the
+edge gap of the first row. With R = 190 um (the reach less 10 um for the
+move onto rows and sites), p = 367 um and s = 160 um, six rows of six or
+seven centres reach the band. Further centres fill what the macro gaps,
+u_result and the keep-outs leave, one at a time, and any centre that the
+others make redundant is dropped (scripts/spare_sites.py).
+
+Centres keep 15 um, half a set's width, from the macros and their pin-edge
+keep-outs, and 35 um from every cell of east_ready's cone, so that no set
+crowds the port's paths. The own check holds each spare cell at least 10 um
+from the cone on the final layout.
+
+15.3 Clock, reset and scan
+--------------------------
+
+Each set's clock gate takes core_clk as a sink of the tree and drives only
+its two flops. Its scan enable is scan_en, so the flops shift with the
+chains, and its enable is held low by the set's first flop, whose D is tied
+low and which reset clears. The gate then passes no clock edge in the
+functional mode. A tie cell on the enable would serve the same function,
+but the timer takes the gate's output as a constant when its enable is
+tied, in shift mode too, and left the chains after the spare flops
+untimed (Release 2.3 runs, section 2). A fix drives the gate's enable and
+the flop's D in metal.
+
+Each set's reset buffer takes the core reset from the tree that placement
+repair builds, and drives only its two flops, with room for six more
+loads. The flops' scan enable is scan_en, and the stitch takes them into
+the chains by location.
+
+The sets are made at the end of global placement and before the stitch,
+so that their clocks trace to the root and the chains take their flops.
+Their cells are put on rows and sites and stay there, and the design is
+placed again round them in an incremental global placement with the flow's
+density and routability settings. The logic, the tie cells, the tie nets
+and the reset nets are held from the start, since placement repair rebuilt
+the reset nets and merged tie nets when they were free. The flops, the
+clock gates and the reset buffers stay free through the tree build, because
+the tree builder stops on a held sink and the reset buffers' input net is
+buffered again. From the end of the tree stage every spare is held from
+sizing, buffering, moving and removal.
+
+15.4 Power
+----------
+
+A spare flop sees no clock edge in the functional mode, and a spare set
+costs its clock gate's clock pin at every core_clk edge, the tree cells
+that the 43 extra sinks add, and the leakage of its cells. By sign-off's
+per-instance power on the final layout the 860 spare cells draw 0.106 mW,
+of which the clock gates take 0.096 mW, against 0.58 mW left under the goal
+by the own count in release 2.2. The tree that feeds the gates costs more.
+The 43 gates lie 370 um apart and far from the tree's other ungated sinks,
+so the tree builder gave them 15 leaf nets of their own and the tree drew
+1.273 mW more than release 2.2's, and the block draws 34.890 mW with the
+SRAMs' states counted, 0.79 mW over the goal. Hanging the gates on the
+built tree instead moved the branches that they joined and cost an SRAM's
+read paths 0.3 ns of setup (Release 2.3 runs, section 2). The goal by the
+own count stands open in signoff/pending. Sign-off's power goal is met
+(28.945 mW).
+
+15.5 Detour
+-----------
+
+A spare spliced into a path takes the signal out to its set and back,
+400 um of wire at the reach of 200 um, and a metal-only fix can neither
+resize nor move a cell. At the slow corner, with sign-off's wire values
+(2.07 ohm and 0.173 fF a micron, the capacitance times 1.12), the detour
+costs an sg13g2_nand2_1 source 0.291 ns for the longer wire, the spare
+sg13g2_nand2_1 0.412 ns into the 200 um back and the wires 0.018 ns, 0.721
+ns in all (0.601 ns with a spare buffer driving back). Each unit's worst
+setup slack on sign-off's parasitics is set against that and the 0.050 ns
+goal in the following table (make g150sp-unit-slack).
+
+.. table:: Worst setup slack by unit against a spare-cell detour, slow corner
+
+   ================  =========  ========  ========  ======
+   Unit              Endpoints  Slack     Room      Served
+                                (ns)      (ns)
+   ================  =========  ========  ========  ======
+   u_search          1,175      +0.164    -0.607    no
+   u_out             1,344      +0.175    -0.596    no
+   u_interp          1,290      +0.183    -0.589    no
+   u_rotator         1,133      +0.192    -0.580    no
+   u_ingest          977        +0.200    -0.572    no
+   u_regs            4,819      +0.208    -0.563    no
+   u_result          272        +0.217    -0.554    no
+   u_bank0 to 3      632        +0.236    -0.536    no
+   output ports      101        +0.899    +0.127    yes
+   u_axi             182        +1.701    +0.930    yes
+   u_sequencer       135        +1.906    +1.135    yes
+   u_coeff0 and 1    150        +2.831    +2.060    yes
+   from east_ready   56         +0.191    -0.580    no
+   ================  =========  ========  ========  ======
+
+A unit is served on every path only where its worst path covers the detour,
+so a metal-only fix can serve the AXI slave, the sequencer and the output
+ports anywhere. In the datapath units and the register file a fix must
+check the slack of the paths it touches against the detour, since their
+worst paths fall 0.4 to 0.6 ns short. East_ready's cone and the output
+stage are not served, and no set stands in east_ready's cone.
+
+15.6 Margins
+------------
+
+Release 2.2's floorplan, tree plan, skew buffers, repair budget of 4.85 ns
+on east_ready and margins carry over. A construction is accepted on
+sign-off's east_ready figure, held by the own check at +0.150 ns, since the
+router read those paths 31 to 40 ps away from sign-off in release 2.2.
+
+15.7 Metal-only trial
+---------------------
+
+On a copy of the routed database, one set is put to use without changing
+the function: a spare buffer goes into a net with ample slack, and the set's
+clock gate enable and second flop's D are driven from register outputs,
+with the flop's output left on its chain alone. Only the nets whose pins
+change are routed again, in a session where every other net's wiring is
+held as fixed wiring, and their new wiring is spliced into the released
+DEF. The trial's sign-off holds the base layers, pins and outline to
+release 2.3's, with TopMetal1 and TopMetal2 unchanged, and an own check
+holds the wiring of east_ready's cone and of the east leaf clock nets. The
+trial is not released. Its scripts (flow/trial_edit.tcl, trial_route.tcl
+and trial_report.tcl) are the metal-only flow of the next fix.

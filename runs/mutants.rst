@@ -188,6 +188,26 @@ The AXI protocol specification makes BRESP meaningful only while BVALID is
 high, so no master can observe the change, and the mutant is recorded as
 unobservable at the ports. No test or assertion was added for it.
 
+4.4 Release 2.2's survivor 14
+-----------------------------
+
+Release 2.2's configuration draws its own 30 mutants, and its survivor 14
+is '~write' stuck at 1 in 'enable & ~write' (u_result.read_pending), the
+change of mutant 13 above at the same line of rtl/xte_result_port.sv.
+Neither eco/rtl.patch nor eco/power.patch touches that file, so the result
+port is the frozen one. The power patch gives the interpolator's result
+registers a clock gate enabled by result_wait[1], and result_wait still
+takes 'result_request & result_grant', so the interpolator, like the
+register file, still takes the capture exactly two cycles after its own
+grant. The argument of section 4.1 holds unchanged, no port can see the
+mutant, and no test was added. The argument was not checked by simulation
+of the mutant on release 2.2's RTL.
+
+Release 2.3's configuration, on the same RTL, drew the same mutants, and its
+sign-off left the same three survivors: 14 (section 4.1), 17 (the frozen
+draw's mutant 17, section 4.2) and 31 (the frozen draw's mutant 30, BRESP[0]
+set on a read's completion, section 4.3). None is new.
+
 5. Mutant 23 and the proof's time limit
 =======================================
 
