@@ -18,7 +18,9 @@ top, with the figures of its own run. Release 2.0, the 150 MHz grade, is a
 new layout of release 1.1, and section 11 gives its figures. Release 2.1,
 the grade with its power recovered, is a new layout again, and section 12
 gives its figures. Release 2.2, release 2.1 with its clock tree rebuilt, is
-another new layout, and section 13 gives its figures.
+another new layout, and section 13 gives its figures. Release 2.3, release
+2.2 with spare cells in its base layers, is laid out anew again, and section
+14 gives its figures.
 
 1. Block
 ========
@@ -51,7 +53,7 @@ and within the sign-off's size bar.
 ``make handoff`` writes the views below into build/handoff/ from the routed
 database of release 1.1 that sign-off checked, and ``make handoff
 RELEASE=1.0`` writes those of release 1.0 into build/handoff-1.0/ (and
-RELEASE=2.0, 2.1 or 2.2 those of the grade's releases). They are given in
+RELEASE=2.0, 2.1, 2.2 or 2.3 those of the grade's releases). They are given in
 the following table.
 
 .. table:: Hand-off views
@@ -978,3 +980,237 @@ so the scan chain order and every instance name come from release 2.2's
 routed netlist. The insertion delay of core_clk is 0.285 ns shorter at the
 slow corner, and the top must start core_clk that much later than for
 release 2.1 to keep the same port timing, or take the delays above.
+
+14. Spare cells in the low-power grade, release 2.3
+===================================================
+
+Release 2.3 is release 2.2's RTL and netlist with 43 spare cell sets in its
+base layers, so that a later fix of a few tens of gates can be made on the
+signal metals alone (design plan, section 15). The sets are placed after
+global placement and before the scan stitch, and the design is placed again
+round them on release 2.2's floorplan, tree plan, skew buffers, repair
+budget and margins. Its views are built by ``make handoff RELEASE=2.3``
+into build/handoff-2.3 and passed the view check (195 of 195 items, section
+2). The figures of this section come from its layout and its sign-off.
+
+14.1 Spare inventory
+--------------------
+
+Every set holds the same 20 cells. The cells of set k are named
+``spare_<k>_`` followed by their instance name in the set (spare_0_flop_0,
+for example). The mix is given in the following table.
+
+.. table:: Mix of the spare sets
+
+   ======================  ================  =======  ==========
+   Instances in set k      Cell              Per set  43 sets
+   ======================  ================  =======  ==========
+   flop_0, flop_1          sg13g2_sdfrbpq_1  2        86
+   clock_gate              sg13g2_slgcp_1    1        43
+   reset_buffer            sg13g2_buf_1      1        43
+   nand2_0, nand2_1        sg13g2_nand2_1    2        86
+   nor2_0                  sg13g2_nor2_1     1        43
+   aoi21_0                 sg13g2_a21oi_1    1        43
+   aoi22_0                 sg13g2_a22oi_1    1        43
+   oai21_0                 sg13g2_o21ai_1    1        43
+   mux2_0                  sg13g2_mux2_1     1        43
+   xor2_0                  sg13g2_xor2_1     1        43
+   inv_0, inv_1            sg13g2_inv_1      2        86
+   buffer_0, buffer_1      sg13g2_buf_4      2        86
+   tie_0 to tie_3          sg13g2_tielo      4        172
+   all                                       20       860
+   ======================  ================  =======  ==========
+
+The 860 cells take 13,653 um2 and are 1.68% of the block's cells, fill and
+decap left out. Every placement site lies within 198.2 um (x plus y) of a
+set's centre, against a reach of 200 um, and every spare cell lies within
+22.9 um of its set's centre. The centres, from the die's lower left
+corner, are given in the following table.
+
+.. table:: Centres of the spare sets
+
+   =====  =========  =========  =====  =========  =========  =====  =========  =========
+   Set    x (um)     y (um)     Set    x (um)     y (um)     Set    x (um)     y (um)
+   =====  =========  =========  =====  =========  =========  =====  =========  =========
+   0      1,275.16   37.68      15     35.16      497.68     30     775.16     797.68
+   1      35.16      177.68     16     395.16     497.68     31     1,135.16   797.68
+   2      395.16     177.68     17     775.16     497.68     32     1,495.16   797.68
+   3      775.16     177.68     18     1,135.16   497.68     33     1,875.16   797.68
+   4      1,135.16   177.68     19     1,495.16   497.68     34     2,235.16   797.68
+   5      1,495.16   177.68     20     1,875.16   497.68     35     2,235.16   817.68
+   6      1,875.16   177.68     21     2,175.16   517.68     36     215.16     957.68
+   7      2,235.16   177.68     22     215.16     637.68     37     575.16     957.68
+   8      215.16     337.68     23     575.16     637.68     38     955.16     957.68
+   9      575.16     337.68     24     955.16     637.68     39     1,315.16   957.68
+   10     955.16     337.68     25     1,315.16   637.68     40     1,675.16   957.68
+   11     1,315.16   337.68     26     1,675.16   637.68     41     2,055.16   957.68
+   12     1,675.16   337.68     27     2,055.16   637.68     42     1,355.16   1,057.68
+   13     2,055.16   337.68     28     35.16      797.68
+   14     2,235.16   437.68     29     395.16     797.68
+   =====  =========  =========  =====  =========  =========  =====  =========  =========
+
+The sets are drawn in yellow over the routed layout below, each numbered at
+its centre.
+
+.. image:: images/g150sp_spares.png
+   :width: 600
+
+A fix takes the cells of the sets nearest its logic and reconnects them on
+the signal metals (design plan, section 15.7). Every input of a logic cell
+is on one of its set's tie nets (``spare_<k>_low_0`` to ``_3``) and every
+output is open, so a gate is put to use by moving its inputs onto the fix's
+nets and wiring its output. A spare flop is put to use by driving its D and
+the enable (GATE) of its set's clock gate in metal. At the base the enable
+is held low by the set's flop_0, whose D is tied low and which the reset
+clears, so the gate passes no clock edge in the functional mode. Every
+spare flop is on a scan chain and shifts with it, since the gate also opens
+on scan_en. The flops are reset by their set's reset buffer, which takes
+the core reset, and clocked by their set's gate, which is a sink of the
+core_clk tree. The gate drives only the set's two flops and has room for
+six more loads within the fanout limit of 8. The reset buffer drives the
+same two flops and has the same room.
+
+14.2 Power and supply
+---------------------
+
+Sign-off gives 28.95 mW at the typical corner on the sustained run, 1.37 mW
+more than release 2.2. With the SRAMs' clock states counted exactly, as for
+release 2.1, the power by group is given in the following table.
+
+.. table:: Power of release 2.3 by group
+
+   ===============================  ==========  ==========
+   Group                            Release     Release
+                                    2.2 (mW)    2.3 (mW)
+   ===============================  ==========  ==========
+   flops                            10.49       10.49
+   clock tree                        4.54        5.81
+   clock gates                       0.31        0.41
+   logic and repair buffers          6.80        6.80
+   SRAM macros, exact states        11.38       11.38
+   total, exact states              33.52       34.89
+   total, sign-off                  27.57       28.95
+   ===============================  ==========  ==========
+
+On the exact count the block draws 34.89 mW, 0.79 mW over the goal of
+34.10 mW (design plan, section 15), and the count of the SRAM states
+(``make g150sp-macro-power``) fails on it. Sign-off's power check passes on
+its own figure.
+
+The 860 spare cells draw 0.106 mW by sign-off's per-instance power. Their
+43 clock gates take 0.096 mW at their clock pins and the 86 flops 0.010 mW,
+and the logic and tie cells draw leakage alone. Most of the rise is in the
+clock tree, which draws 1.27 mW more than release 2.2's. The core_clk tree
+above the clock gates reaches 350 sinks against 307, the 43 spare gates
+among them, with 132 buffers against 78, and draws 2.31 mW against
+1.63 mW. Eight of its buffers drive only spare gates and draw 0.118 mW. The
+axi_clk tree and the trees below the design's own gates draw the remaining
+0.59 mW of the rise on the new placement. By unit, sign-off gives the
+interpolator 1.32 mW, the output stage 2.32 mW and the search 2.90 mW, the
+first two 0.17 and 0.19 mW above release 2.2 in their clock trees.
+
+The supply current at 1.2 V is about 29.1 mA on the exact count. The static
+IR drop inside the block, fed at the TopMetal2 supply pins, is 0.070%,
+against a limit of 3% a rail.
+
+14.3 Clocks
+-----------
+
+The insertion delays from each clock pin, from ``make clock-figures
+RELEASE=2.3``, are given in the following table. The flops include the 86
+spare flops.
+
+.. table:: Insertion delay of release 2.3
+
+   ======  ========  ===========  =====  =========  =========  =========
+   Corner  Clock     Sinks        Count  Min (ns)   Mean (ns)  Max (ns)
+   ======  ========  ===========  =====  =========  =========  =========
+   slow    core_clk  flops        5,768  1.580      1.656      1.775
+   slow    core_clk  SRAM clocks  7      1.584      1.624      1.677
+   slow    axi_clk   flops        98     0.667      0.682      0.693
+   fast    core_clk  flops        5,768  0.698      0.738      0.788
+   fast    core_clk  SRAM clocks  7      0.693      0.728      0.760
+   fast    axi_clk   flops        98     0.309      0.316      0.320
+   ======  ========  ===========  =====  =========  =========  =========
+
+The core_clk tree is 0.079 ns longer at the slow corner than release 2.2's,
+because it also reaches the 43 spare clock gates, and sign-off's mean
+latency rose by 0.076 ns (1.667 against 1.591 ns). The core_clk spread of
+0.195 ns holds the 56 east port registers, which are clocked 0.099 ns after
+the flops' mean (1.588 to 1.775 ns at the slow corner). The clock spread at
+the port registers is 0.050 ns (west), 0.187 ns (east) and 0.026 ns (AXI)
+at the slow corner.
+
+14.4 Port slack
+---------------
+
+The worst slack of each port group, in the top's timing of the views and at
+sign-off, from the view check of release 2.3, is given in the following
+table. Slack is in ns and the difference, views less sign-off, in ps. Each
+corner is timed with its own files.
+
+.. table:: Port slack of release 2.3
+
+   ============================  ======  ========  ========  ======  ========  ========  ======
+   Ports                         Corner  Setup     Setup     Setup   Hold      Hold      Hold
+                                         views     sign-off  diff    views     sign-off  diff
+   ============================  ======  ========  ========  ======  ========  ========  ======
+   west_valid, west_data         slow    +0.392    +0.384    +7.8    +0.378    +0.391    -13.0
+   west_valid, west_data         fast    +2.097    +2.090    +6.5    +0.106    +0.115    -8.9
+   west_ready                    slow    +1.953    +1.963    -10.1   +0.851    +0.843    +8.1
+   west_ready                    fast    +2.698    +2.706    -7.6    +0.296    +0.290    +5.8
+   east_ready                    slow    +0.199    +0.191    +7.1    +0.557    +0.565    -8.1
+   east_ready                    fast    +1.114    +1.108    +5.9    +0.200    +0.206    -6.6
+   east_valid, east_data         slow    +0.888    +0.899    -11.1   +0.474    +0.466    +8.2
+   east_valid, east_data         fast    +1.405    +1.412    -7.5    +0.165    +0.159    +5.7
+   s_axi_* inputs                slow    +3.532    +3.535    -3.2    +0.351    +0.352    -0.7
+   s_axi_* inputs                fast    +5.941    +5.943    -2.0    +0.111    +0.112    -0.5
+   s_axi_* outputs               slow    +5.992    +5.993    -1.2    +0.452    +0.452    +1.0
+   s_axi_* outputs               fast    +6.812    +6.813    -1.1    +0.153    +0.152    +0.5
+   irq_done                      slow    +5.273    +5.275    -1.8    +0.432    +0.431    +1.0
+   irq_done                      fast    +5.596    +5.597    -0.9    +0.146    +0.145    +0.6
+   scan_in                       slow    +1.691    +1.701    -10.5   +0.389    +0.397    -8.8
+   scan_in                       fast    +3.423    +3.431    -8.2    +0.095    +0.103    -7.3
+   scan_out                      slow    +3.342    +3.352    -10.8   +0.499    +0.490    +8.2
+   scan_out                      fast    +4.035    +4.043    -7.7    +0.174    +0.168    +5.8
+   ============================  ======  ========  ========  ======  ========  ========  ======
+
+The east_ready paths keep +0.191 ns at the slow corner (release 2.2:
++0.155 ns), above their target of +0.150 ns. The west inputs' setup slack
+is +0.384 ns at sign-off (release 2.2: +0.177 ns). Every port group lies
+within 13 ps of sign-off in the views, and no port shows negative slack.
+
+14.5 Changes for the top
+------------------------
+
+The changes that the top sees against release 2.2 are given in the following
+table.
+
+.. table:: Release 2.3 against release 2.2
+
+   ============================  =======================  =======================
+   Item                          Release 2.2              Release 2.3
+   ============================  =======================  =======================
+   core_clk flops, slow corner   1.492 / 1.577 / 1.706    1.580 / 1.656 / 1.775
+   (min / mean / max, ns)
+   axi_clk flops, slow corner    0.607 / 0.611 / 0.614    0.667 / 0.682 / 0.693
+   spare cell sets               none                     43 (860 cells)
+   standard cells, routed        50,239                   51,231
+   cell area                     790,589 um2              810,830 um2
+   setup slack, slow corner      +0.136 ns                +0.164 ns
+   east_ready setup, slow        +0.155 ns                +0.191 ns
+   hold slack, fast corner       +0.095 ns                +0.103 ns
+   power, sustained run          27.57 mW (33.52 exact)   28.95 mW (34.89 exact)
+   static IR drop                0.081%                   0.070%
+   ============================  =======================  =======================
+
+The pins, pin order, supply pins, outline and abstract are those of release
+2.2, and so are the function and the register interface. The layout is new,
+so the scan chain order and every instance name come from release 2.3's
+routed netlist. The seven core_clk chains hold 824 flops each, the 86 spare
+flops among them, and the axi_clk chain 98. The names of the spare cells
+(section 14.1) are a stable interface, since every later metal fix of
+release 2.3 will name its cells by them. The insertion delay of core_clk is
+0.079 ns longer at the slow corner, and the top must
+start core_clk that much earlier than for release 2.2 to keep the same port
+timing, or take the delays above.
