@@ -62,6 +62,38 @@ xte_150lp2,synth_cells,41965
 xte_150lp2,timed_endpoints,35395
 xte_150lp2,utilization,0.533003
 xte_150lp2,wire_length_um,2.81561e+06
+xte_150sp,bench_path_cycles,2080
+xte_150sp,bench_workload_end_ns,161142
+xte_150sp,cell_area_um2,810830
+xte_150sp,core_area_um2,2.45935e+06
+xte_150sp,die_area_um2,2.60833e+06
+xte_150sp,excepted_endpoints,11814
+xte_150sp,exceptions,6
+xte_150sp,hold_slack_ns,0.102512
+xte_150sp,max_delays_ns,6.6665
+xte_150sp,period_ns,6.6665
+xte_150sp,power_mw,28.9453
+xte_150sp,setup_slack_ns,0.16411
+xte_150sp,synth_cells,41965
+xte_150sp,timed_endpoints,35825
+xte_150sp,utilization,0.541233
+xte_150sp,wire_length_um,2.86821e+06
+xte_150sp_trial,bench_path_cycles,2080
+xte_150sp_trial,bench_workload_end_ns,161142
+xte_150sp_trial,cell_area_um2,810830
+xte_150sp_trial,core_area_um2,2.45935e+06
+xte_150sp_trial,die_area_um2,2.60833e+06
+xte_150sp_trial,excepted_endpoints,11814
+xte_150sp_trial,exceptions,6
+xte_150sp_trial,hold_slack_ns,0.102512
+xte_150sp_trial,max_delays_ns,6.6665
+xte_150sp_trial,period_ns,6.6665
+xte_150sp_trial,power_mw,28.9453
+xte_150sp_trial,setup_slack_ns,0.16411
+xte_150sp_trial,synth_cells,41965
+xte_150sp_trial,timed_endpoints,35827
+xte_150sp_trial,utilization,0.541233
+xte_150sp_trial,wire_length_um,2.86821e+06
 xte_eco1,bench_path_cycles,2080
 xte_eco1,bench_workload_end_ns,175691
 xte_eco1,cell_area_um2,783160
