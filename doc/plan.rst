@@ -1436,9 +1436,9 @@ placed again round them in an incremental global placement with the flow's
 density and routability settings. The logic, the tie cells, the tie nets
 and the reset nets are held from the start, since placement repair rebuilt
 the reset nets and merged tie nets when they were free. The flops, the
-clock gates and the reset buffers stay free through the tree build, because
-the tree builder stops on a held sink and the reset buffers' input net is
-buffered again. From the end of the tree stage every spare is held from
+clock gates and the reset buffers keep their places but are not held
+through the tree build, because the tree builder stops on a held sink and
+the reset buffers' input net is buffered again. From the end of the tree stage every spare is held from
 sizing, buffering, moving and removal.
 
 15.4 Power
