@@ -40,6 +40,15 @@ corners (hold). Area is the standard-cell area at that stage, fill left out.
    23   tree, run A            recovery  --          --      --      0         0    --             g150lp2
    24   tree, run B record     sign-off  +0.136      0       +0.095  0         0    790,589        g150lp2
    25   release 2.2            sign-off  +0.136      0       +0.095  0         0    790,589        g150lp2
+   26   spares, run A          recovery  --          --      --      1 edge    --   --             g150sp
+   27   spares, run B          grt       -0.056      --      --      1 edge    --   --             g150sp
+   28   spares, run C          grt       -0.029      --      --      1 edge    --   --             g150sp
+   29   spares, run C2         place     --          --      --      --        --   --             g150sp
+   30   spares, run D record   sign-off  +0.164      0       +0.103  0         0    810,830        g150sp
+   31   spares, run E          final     -0.343      -10.08  +0.099  0         0    822,682        g150sp
+   32   spares, run F          grt       -0.306      --      +0.104  0         --   --             g150sp
+   33   release 2.3            sign-off  +0.164      0       +0.103  0         0    810,830        g150sp
+   34   metal-only trial       sign-off  +0.164      0       +0.103  0         0    810,830        g150sp_trial
    ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
 
 The grade's rows 11 to 16 and release 2.1's rows 18 to 22 are at 6.6665
@@ -47,4 +56,9 @@ ns. Run B stopped in its power recovery, whose route left less setup than
 its margin, and runs C and D differ in power (28.43 and 27.51 mW by
 sign-off, 34.38 and 33.45 mW with the SRAMs' exact states). Its global-route rows give the
 flow's slack with sign-off's corner factors, and run C failed sign-off's
-electrical check though its slack passed.
+electrical check though its slack passed. Release 2.3's rows 26 to 32 are
+at 6.6665 ns. Run A's early sign-off failed on unconstrained scan inputs,
+run C2 stopped at placement with too many sets, and runs E and F, the
+second and third attempts at the power goal by the own count, failed
+timing in the router's final and global-route figures. Run D met every
+target of sign-off and missed that power goal (34.890 mW).
