@@ -64,3 +64,16 @@ ACTIVITY = POPPY=$(POPPY) tools/activity.sh
 # off. The scan and reset scripts fill in {top} and {files} and add plusargs.
 SIMULATE_NETLIST = $(POPPY) sim --threads $(THREADS) -nospecify --timescale 1ns/1ps --seed 1 \
                      --top {top} -f {files}
+
+# The same in two states from a random start of seed {seed} in every
+# instance of {module}, which the gate reset check fills in
+SIMULATE_NETLIST_RANDOM = $(POPPY) sim --threads $(THREADS) -nospecify --timescale 1ns/1ps \
+                            --two-state=random:{seed} --two-state-module {module} --top {top} -f {files}
+
+# -----------------------------------------------------------------------------
+# ECO change on spare cells
+# -----------------------------------------------------------------------------
+
+# CHANGE_RTL, CHANGE_TOP, CHANGE_KINDS and CHANGE_DIR select the module and
+# the spare kinds that synthesis may map it onto
+SYNTHESIZE_CHANGE = $(GATESYN) tools/synth_change.tcl
