@@ -57,7 +57,7 @@ the clock in the clock column, and each interface sits on one edge of the die.
    s_axi_rresp        out   2      axi_clk    north  read response
    s_axi_rvalid       out   1      axi_clk    north
    s_axi_rready       in    1      axi_clk    north
-   irq_done           out   1      axi_clk    north  done interrupt, level, active high
+   irq_done           out   1      axi_clk    north  interrupt, level, active high (section 4.3)
    =================  ====  =====  =========  =====  ==========================================
 
 axi_clk rises with every other rising edge of core_clk. Both clocks must run
@@ -148,7 +148,7 @@ The effect of each reset alone is given in the following table.
    accumulators                    undefined until the next clear             kept
    job in progress                 abandoned                                  continues
    irq_done                        low                                        low, and high again after release if
-                                                                              STATUS.done and CTRL.irq_enable are set
+                                                                              an enabled STATUS bit is set (section 4.3)
    ==============================  =========================================  =========================================
 
 An access in flight is one whose address has been accepted and whose
@@ -170,7 +170,9 @@ cycles. After axi_rst_n rises it accepts one within 8 axi_clk cycles.
 Registers are 32 bits wide at word addresses. Addresses are byte addresses
 with bits 1:0 ignored. Byte strobes are honoured on read-write registers. A
 write to a read-only register, or any access to an unmapped address, is
-answered with SLVERR, writes nothing and reads zero. Reserved bits read zero.
+answered with SLVERR, writes nothing and reads zero. Reserved bits read zero
+and must be written as 0, since a later release may give them a meaning, as
+release 2.4 did with CTRL bit 17.
 
 Writes and reads are performed one at a time in the order in which the slave
 accepts them. When a read and a write are both waiting, the slave takes the
@@ -187,7 +189,7 @@ The registers are listed in the following table.
    ===============  ================  ======  ===========================================
    Offset           Name              Access  Contents
    ===============  ================  ======  ===========================================
-   0x000            ID                RO      0x5854_4501
+   0x000            ID                RO      release identifier
    0x004            CTRL              RW      job settings
    0x008            CMD               WO      commands, reads zero
    0x00C            STATUS            RO/W1C  state and events
@@ -212,6 +214,7 @@ All fields reset to zero except where the table says otherwise.
    CTRL        14:8     acc_periods     accumulation window in 32-symbol pilot periods, 1 to 127;
                                         reset value 1
    CTRL        16       irq_enable      irq_done follows STATUS.done
+   CTRL        17       acc_irq_enable  irq_done follows STATUS.acc_done, from release 2.4
    CMD         0        clear           clear the accumulators
    CMD         1        start_acc       arm the accumulation window
    CMD         2        start_est       start estimation
@@ -236,6 +239,39 @@ All fields reset to zero except where the table says otherwise.
 
 A pilot chip is +1 for 01, -1 for 10, and 0 for 00 or 11. A chip of 0 skips
 the path for that symbol. RESULT bits 63:56 are zero.
+
+The ID register reads the value of the release, as given in the following
+table.
+
+.. table:: ID by release
+
+   ============  ============
+   Release       ID
+   ============  ============
+   1.0 to 2.3    0x5854_4501
+   2.4           0x5854_4502
+   ============  ============
+
+4.3 Interrupt
+-------------
+
+irq_done is high while an enabled STATUS event is set:
+
+    irq_done = (STATUS.done and CTRL.irq_enable) or (STATUS.acc_done and CTRL.acc_irq_enable)
+
+The level is registered once on core_clk and once on axi_clk, so irq_done
+follows a change of either STATUS bit or either enable two or three core_clk
+cycles later, by the phase of axi_clk. Both terms take the same path, and
+irq_done follows STATUS.acc_done with exactly the timing that it follows
+STATUS.done. A write of 1 that clears the last enabled bit that is set
+lowers irq_done 5 core_clk cycles after the AXI slave accepts the write's
+address. A CTRL write that sets an enable while its bit is set raises
+irq_done after the same 5 cycles. CTRL.irq_enable and CTRL.acc_irq_enable
+are written with byte 2 of CTRL and read back with the same timing.
+
+irq_done is low while axi_rst_n is low. After its release irq_done follows
+the level again, so an event that is still set and enabled raises it once
+more. A core reset clears the STATUS bits and both enables.
 
 5. Operation
 ============
@@ -446,4 +482,11 @@ table.
             the ports, registers and cycle behaviour of release 1.1
    2.1      the 150 MHz grade with lower power: the ports, registers, clocks
             and cycle behaviour of release 2.0
+   2.2      release 2.1's RTL on a new layout with a rebuilt clock tree: the
+            ports, registers, clocks and cycle behaviour of release 2.1
+   2.3      release 2.2 with spare cells in its base layers: the ports,
+            registers, clocks and cycle behaviour of release 2.2
+   2.4      CTRL.acc_irq_enable (bit 17), with which STATUS.acc_done raises
+            irq_done, and ID 0x5854_4502, made in the metal layers of release
+            2.3
    =======  ====================================================================
