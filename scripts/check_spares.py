@@ -334,7 +334,7 @@ def check_share(netlist, low, high, report):
                 f"{excluded} fill and decap cells excluded, {antenna} antenna cells counted")
 
 
-def check_reach(netlist, sites, complete, reach_um, report):
+def check_reach(netlist, sites, complete, reach_um, report, recorded=False):
     design = netlist.design
     units = design.units
     columns, lines = [], []
@@ -379,9 +379,14 @@ def check_reach(netlist, sites, complete, reach_um, report):
     tiles = Counter(zip((x[far] / units // 100).astype(int) * 100, (y[far] / units // 100).astype(int) * 100))
     holes = [f"{count} sites beyond reach in the 100 um tile at ({tile_x}, {tile_y}) um"
              for (tile_x, tile_y), count in sorted(tiles.items())]
-    report.item("reach", not far.any(),
-                f"worst site {best[worst] / units:.1f} um from a set at ({x[worst] / units:.2f}, "
-                f"{y[worst] / units:.2f}), {int(far.sum())} of {x.size} sites beyond {reach_um:g} um", holes)
+    # After a fix has used sets, the reach of the untouched ones is recorded,
+    # since no metal-only change can restore it
+    detail = (f"worst site {best[worst] / units:.1f} um from a set at ({x[worst] / units:.2f}, "
+              f"{y[worst] / units:.2f}), {int(far.sum())} of {x.size} sites beyond {reach_um:g} um")
+    if recorded:
+        report.item("reach", True, f"recorded for the {len(complete)} untouched sets: {detail}", holes)
+    else:
+        report.item("reach", not far.any(), detail, holes)
 
 
 def check_extent(netlist, complete, extent_um, report):
@@ -514,6 +519,42 @@ def check_connections(netlist, sets, report):
                 f"flops {named(reset_root)} ({reset_count} of {sum(roots.values())})", problems)
 
 
+def used_inventory(netlist, sets, used, report):
+    """Cells of the used sets that the fix took, by kind: a logic cell with
+    an input off the set's tie nets or a loaded output, a flop whose D is off
+    its tie net, and a gate whose enable is off its holding flop."""
+    design = netlist.design
+    taken, problems = {}, []
+    for number in used:
+        if number not in sets:
+            problems.append(f"set {number} is named as used but does not exist")
+            continue
+        kinds = Counter()
+        for name in sets[number]:
+            role, macro = role_of(name), netlist.macro(name)
+            pins = {pin: netlist.net_of(name, pin) for pin in macro.pins}
+            off_tie = [pin for pin in macro.signal_pins("INPUT")
+                       if pins.get(pin) and not re.fullmatch(rf"spare_{number}_low_\d+", pins[pin])]
+            if role == "flop":
+                busy = bool(pins.get("D")) and not re.fullmatch(rf"spare_{number}_low_\d+", pins["D"])
+            elif role == "clock_gate":
+                busy = pins.get("GATE") != f"spare_{number}_hold"
+            elif role in ("reset_buffer", "tie"):
+                busy = False
+            else:
+                loaded = any(pins.get(pin) and len(design.nets[pins[pin]]) > 1
+                             for pin in macro.signal_pins("OUTPUT"))
+                busy = bool(off_tie) or loaded
+            if busy:
+                kinds[design.cells[name].master] += 1
+        taken[number] = kinds
+        listing = ", ".join(f"{master} {count}" for master, count in sorted(kinds.items())) or "none"
+        print(f"      set {number}: {sum(kinds.values())} cells used: {listing}")
+    report.item("used", not problems and all(taken.values()),
+                f"{sum(sum(kinds.values()) for kinds in taken.values())} cells used in sets "
+                f"{' '.join(map(str, used))}, which the per-set checks leave out", problems)
+
+
 def check_cone(netlist, clearance_um, report):
     start = netlist.net_of("PIN", "east_ready")
     if start is None:
@@ -582,6 +623,8 @@ def main():
     parser.add_argument("--reset-room", type=int, default=1)
     parser.add_argument("--cone-clearance-um", type=float, default=20.0)
     parser.add_argument("--report", help="table of the spare nets' loads")
+    parser.add_argument("--used", type=lambda text: [int(item) for item in text.split(",")], default=[],
+                        help="sets that a metal-only fix has used, N,N")
     parser.add_argument("--before-tree", action="store_true",
                         help="a placed design: the clock gates still hang on the clock's root net")
     args = parser.parse_args()
@@ -603,7 +646,11 @@ def main():
 
     sets, complete = check_sets(netlist, args.mix, args.sets, report)
     check_share(netlist, args.min_pct, args.max_pct, report)
-    check_reach(netlist, sites, complete, args.reach_um, report)
+    if args.used:
+        used_inventory(netlist, sets, args.used, report)
+        sets = {number: names for number, names in sets.items() if number not in args.used}
+        complete = {number: names for number, names in complete.items() if number not in args.used}
+    check_reach(netlist, sites, complete, args.reach_um, report, recorded=bool(args.used))
     check_extent(netlist, complete, args.extent_um, report)
     check_fanout(netlist, sets, args.reset_room, args.before_tree, report, args.report)
     check_connections(netlist, sets, report)

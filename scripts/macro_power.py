@@ -343,6 +343,10 @@ def main():
     parser.add_argument("--period", type=float, default=6.668, help="simulated core clock period in ns")
     parser.add_argument("--scan-port", default="scan_en")
     parser.add_argument("--max-mw", type=float, help="goal on the corrected block total")
+    parser.add_argument("--reference", type=Path,
+                        help="this script's output for an earlier release, whose corrected total bounds this one")
+    parser.add_argument("--max-rise-uw", type=float, default=10.0,
+                        help="allowed rise of the corrected total over the reference")
     parser.add_argument("--tolerance", type=float, default=0.005,
                         help="allowed relative miss of the reproduced sign-off internal power")
     arguments = parser.parse_args()
@@ -432,6 +436,21 @@ def main():
     if misses:
         sys.exit(f"macro power: duty-product model misses the sign-off by more than "
                  f"{100 * arguments.tolerance:.1f} % for {', '.join(misses)}")
+    if arguments.reference is not None:
+        try:
+            found = re.findall(r"^Block total: sign-off ([0-9.]+) mW, corrected ([0-9.]+) mW$",
+                               arguments.reference.read_text(), re.M)
+        except OSError as error:
+            sys.exit(f"macro power: {error}")
+        if len(found) != 1:
+            sys.exit(f"macro power: {arguments.reference} holds {len(found)} block totals, not one")
+        reference = float(found[0][1])
+        rise = 1e3 * (1e3 * (block + delta) - reference)
+        print(f"Against {arguments.reference}: corrected {reference:.3f} mW there, a rise of {rise:.1f} uW "
+              f"(at most {arguments.max_rise_uw:g} uW)")
+        if rise > arguments.max_rise_uw:
+            sys.exit(f"macro power: corrected total rises {rise:.1f} uW over {arguments.reference}, more than "
+                     f"{arguments.max_rise_uw:g} uW")
     if arguments.max_mw is not None and 1e3 * (block + delta) > arguments.max_mw:
         sys.exit(f"macro power: corrected block total {milli(block + delta)} mW is over the goal of "
                  f"{arguments.max_mw} mW")
