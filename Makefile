@@ -227,6 +227,8 @@ SP_RESULTS  := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(SP_VARIANT)
 SP_REPORTS  := $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/$(SP_VARIANT)
 SP_LOGS     := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/$(SP_VARIANT)
 SP_STAMPS   := $(FLOW_DIR)/stamps/$(SP_VARIANT)
+ECO2_BASE   := build/g150eco2
+ECO2_LAYOUT := $(ECO2_BASE)/layout
 
 FLOW = env $(FLOW_TOOL) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
@@ -1931,8 +1933,10 @@ g150sp-trial-signoff: g150sp-trial g150sp-trial-check-fail g150lp-src
 # eco/eco2_edit_list.txt, and make regenerates it from release 2.3's final
 # netlist and stops when the two differ. The metal-only stage applies it to
 # a copy of release 2.3's final layout and routes only the nets whose pins
-# moved, around every other net's wiring, with the trial's scripts.
-ECO2_BASE       := build/g150eco2
+# moved, around every other net's wiring, with the trial's scripts. The
+# router keeps only its wire spacing from the fill that it sees, so the fill
+# shapes closer than the kit's filler spacing to a rerouted wire are taken
+# out of the DEF before the GDS is written.
 ECO2_CHANGE_DIR := $(ECO2_BASE)/change
 ECO2_CHANGE     := $(ECO2_CHANGE_DIR)/eco2_change.v
 ECO2_MAP        := eco/eco2_map.toml
@@ -2020,7 +2024,6 @@ g150eco2-estimate: $(SP_STAMPS)/final.done $(ECO2_CHANGE)
 	$(PYTHON) scripts/eco2_estimate_table.py $(ECO2_ESTIMATE_DIR) | tee $(ECO2_ESTIMATE_DIR)/table.txt
 
 # Metal-only stage on a copy of release 2.3's final layout
-ECO2_LAYOUT  := $(ECO2_BASE)/layout
 ECO2_VARIANT := g150eco2
 ECO2_RUN = $(subst FLOW_VARIANT=$(SP_VARIANT),FLOW_VARIANT=$(ECO2_VARIANT),$(SP_RUN)) \
              RESULTS_DIR=$(CURDIR)/$(ECO2_LAYOUT) LOG_DIR=$(CURDIR)/$(ECO2_LAYOUT)/logs \
@@ -2028,7 +2031,7 @@ ECO2_RUN = $(subst FLOW_VARIANT=$(SP_VARIANT),FLOW_VARIANT=$(ECO2_VARIANT),$(SP_
              TRIAL_START=$(CURDIR)/$(SP_RESULTS) TRIAL_DIR=$(CURDIR)/$(ECO2_LAYOUT) TRIAL_FILL_MARGIN_UM=60 \
              ECO2_EDIT_LIST=$(CURDIR)/$(ECO2_EDIT_LIST)
 ECO2_SCRIPTS := flow/eco2_edit.tcl flow/trial_route.tcl flow/trial_report.tcl flow/eco2_database.tcl \
-                scripts/check_held_nets.py
+                scripts/trim_fill.py scripts/check_held_nets.py
 ECO2_FINAL_DEF := $(ECO2_LAYOUT)/6_final.def
 
 g150eco2-layout: $(ECO2_LAYOUT)/layout.done
@@ -2044,6 +2047,9 @@ $(ECO2_LAYOUT)/layout.done: $(ECO2_LAYOUT)/layout.hash
 	  $(ECO2_LAYOUT)/eco2_edit.log)
 	$(call flow_run,$(ECO2_RUN) run RUN_SCRIPT=$(CURDIR)/flow/trial_route.tcl RUN_LOG_NAME_STEM=eco2_route,\
 	  $(ECO2_LAYOUT)/eco2_route.log)
+	$(PYTHON) scripts/trim_fill.py $(ECO2_FINAL_DEF) --nets $(ECO2_LAYOUT)/changed_nets.txt --lef $(KIT_LEFS) \
+	  --out $(ECO2_LAYOUT)/trimmed.def | tee $(ECO2_LAYOUT)/trim_fill.txt
+	mv $(ECO2_LAYOUT)/trimmed.def $(ECO2_FINAL_DEF)
 	$(call flow_run,$(ECO2_RUN) do-gds,$(ECO2_LAYOUT)/eco2_gds.log)
 	$(call flow_run,$(ECO2_RUN) run RUN_SCRIPT=$(CURDIR)/flow/trial_report.tcl RUN_LOG_NAME_STEM=eco2_report,\
 	  $(ECO2_LAYOUT)/eco2_report.log)
@@ -2055,6 +2061,19 @@ $(ECO2_LAYOUT)/layout.done: $(ECO2_LAYOUT)/layout.hash
 	@test -s $(ECO2_FINAL_DEF) && test -s $(ECO2_LAYOUT)/6_final.gds && test -s $(ECO2_LAYOUT)/6_final.v \
 	  && test -s $(ECO2_LAYOUT)/6_final.odb
 	touch $@
+
+# The part of release 2.4's layout that ECO 2 changed, with the cells of its
+# edit list marked and the sets numbered. Its copy in doc/images is committed.
+ECO2_PICTURE := $(ECO2_BASE)/g150eco2_used.png
+
+.PHONY: g150eco2-picture
+
+g150eco2-picture: $(ECO2_LAYOUT)/layout.done
+	$(PYTHON) scripts/spare_picture.py --def $(ECO2_FINAL_DEF) --lefs $(KIT_LEFS) --macros $(MACROS) \
+	  --mark $$(awk '!/^#/ && $$1 != "cell" { print $$1 }' $(ECO2_EDIT_LIST) | sort -u) \
+	  --expect $$(awk '!/^#/ && $$1 != "cell" { print $$1 }' $(ECO2_EDIT_LIST) | sort -u | wc -l) \
+	  --centres $(SP_RESULTS)/spare_centres.txt --window 640 420 1460 900 --out $(ECO2_PICTURE)
+	cp $(ECO2_PICTURE) doc/images/g150eco2_used.png
 
 # Equivalence of the ECO'd final netlist with release 2.4's RTL. The spare
 # flop that holds a new register takes that register's name from the

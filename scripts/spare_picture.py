@@ -87,7 +87,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--macros", nargs="+", required=True)
-    parser.add_argument("--mark", required=True, help="instance name pattern of the cells to mark")
+    parser.add_argument("--mark", required=True, nargs="+", help="instance name patterns of the cells to mark")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="part of the die to draw, in um; only its set centres are drawn")
     parser.add_argument("--centres", help="set centres in um, line k+1 for set k, drawn as numbered crosses")
     parser.add_argument("--expect", type=int, help="number of cells the pattern must match")
     parser.add_argument("--out", required=True)
@@ -104,7 +106,7 @@ def main():
     layout = read_layout(arguments.def_file, arguments.lefs)
     top = layout.top_cell()
     dbu = layout.dbu
-    area = top.dbbox().enlarged(MARGIN_UM, MARGIN_UM)
+    area = db.DBox(*arguments.window) if arguments.window else top.dbbox().enlarged(MARGIN_UM, MARGIN_UM)
     height = round(arguments.width * area.height() / area.width())
     um_per_px = area.width() / arguments.width
 
@@ -119,28 +121,29 @@ def main():
         if inst.cell.name in masters:
             top.shapes(macro).insert(inst.bbox())
         name = str(inst.property("NAME")).replace("\\", "")
-        if not fnmatch.fnmatchcase(name, arguments.mark):
+        if not any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.mark):
             continue
         box = inst.bbox()
         centre = box.center()
         top.shapes(mark).insert(box + db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
         marked += 1
     if not marked:
-        sys.exit(f"spare picture: no cell matches {arguments.mark}")
+        sys.exit(f"spare picture: no cell matches {' '.join(arguments.mark)}")
     if arguments.expect is not None and marked != arguments.expect:
-        sys.exit(f"spare picture: {marked} cells match {arguments.mark}, expected {arguments.expect}")
+        sys.exit(f"spare picture: {marked} cells match {' '.join(arguments.mark)}, expected {arguments.expect}")
 
-    # Numbered crosses at the set centres
+    # Numbered crosses at the set centres in view
+    numbered = [(number, centre) for number, centre in enumerate(centres) if area.contains(db.DPoint(*centre))]
     cross = layout.layer(*CROSS_LAYER)
     back = layout.layer(*BACK_LAYER)
     label = layout.layer(*LABEL_LAYER)
     gap = CROSS_GAP_PX * um_per_px
     arm = CROSS_ARM_PX * um_per_px
     stroke = CROSS_WIDTH_PX * um_per_px / 2
-    crosses = [db.DBox(x - arm, y - arm, x + arm, y + arm) for x, y in centres]
+    crosses = [db.DBox(x - arm, y - arm, x + arm, y + arm) for _, (x, y) in numbered]
     taken = list(crosses)
     unlabelled = []
-    for number, (x, y) in enumerate(centres):
+    for number, (x, y) in numbered:
         for side in (-1, 1):
             top.shapes(cross).insert(db.DBox(x + side * gap, y - stroke, x + side * arm, y + stroke))
             top.shapes(cross).insert(db.DBox(x - stroke, y + side * gap, x + stroke, y + side * arm))
@@ -183,7 +186,7 @@ def main():
     view.save_image_with_options(arguments.out, arguments.width, height, 0, 1, 0, area, False)
     size_kb = os.path.getsize(arguments.out) / 1000
     print(f"spare picture: {arguments.out}, {arguments.width} x {height} px, {marked} cells marked, "
-          f"{len(centres)} sets numbered, {size_kb:.0f} KB")
+          f"{len(numbered)} sets numbered, {size_kb:.0f} KB")
     if size_kb > arguments.max_kb:
         sys.exit(f"spare picture: {size_kb:.0f} KB is over the limit of {arguments.max_kb:.0f} KB")
 
