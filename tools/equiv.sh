@@ -7,7 +7,9 @@
 #
 # EQUIV_TOP, EQUIV_RTL (files), EQUIV_LANES (empty for the RTL's default),
 # EQUIV_THREADS and EQUIV_WALL_S come from the Makefile. HINTS is the stages
-# folder of the synthesis run that wrote NETLIST.
+# folder of the synthesis run that wrote NETLIST. EQUIV_MODE=replace frees
+# the registers, for a reference that is itself a netlist, against a
+# candidate whose spare flops have no partner.
 
 set -euo pipefail
 
@@ -59,7 +61,7 @@ fi
 # eqcheck allows only with free registers.
 claim="registers: paired"
 golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$folder/in/ref.findings"; then
+if [[ ${EQUIV_MODE:-} == replace ]] || grep -qE '^(x|undriven|full_case|parallel_case) ' "$folder/in/ref.findings"; then
   claim="mode: replace"
   golden_x=dont_care
 fi
