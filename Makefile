@@ -160,8 +160,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 
 EQUIV_DIR    := build/equiv
 EQUIV_WALL_S ?= 900
+EQUIV_MODE   ?=
 EQUIV_ENV     = EQUIV_TOP=$(TOP) EQUIV_RTL="$(RTL)" EQUIV_LANES=$(LANES) \
-                EQUIV_THREADS=$(THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S)
+                EQUIV_THREADS=$(THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_MODE=$(EQUIV_MODE)
 
 equiv: $(EQUIV_DIR)/synth/passed
 
@@ -2075,51 +2076,70 @@ g150eco2-picture: $(ECO2_LAYOUT)/layout.done
 	  --centres $(SP_RESULTS)/spare_centres.txt --window 640 420 1460 900 --out $(ECO2_PICTURE)
 	cp $(ECO2_PICTURE) doc/images/g150eco2_used.png
 
-# Equivalence of the ECO'd final netlist with release 2.4's RTL. The spare
-# flop that holds a new register takes that register's name from the
-# synthesized RTL, in the checked copy only (the layout keeps the spare
-# names). Release 2.3's final netlist, paired the same way, must fail. The
-# edit list applied to release 2.3's final netlist, without the layout, is
-# checked as well.
+# Equivalence of the ECO'd final netlist with release 2.4's RTL, in two
+# steps. Release 2.4's synthesized netlist is proved equal to its RTL, with
+# synthesis's hints, and the routed netlist equal to that netlist. A routed
+# netlist against the RTL in one step left 25 points of the interpolator's
+# multipliers undecided after an hour, which the synthesized netlist's
+# structure settles. The spare flop that holds a new register takes that
+# register's name from the synthesized netlist, in the checked copy only
+# (the layout keeps the spare names). Release 2.3's final netlist, paired
+# the same way, must be found to differ. The edit list applied to release
+# 2.3's final netlist, without the layout, is checked as well.
 ECO2_EQUIV      := $(EQUIV_DIR)/g150eco2
-ECO2_EQUIV_RUN   = $(ECO2_MAKE) DESIGN_JSON=$(ECO2_DESIGN) equiv-netlist EQUIV_HINTS=$(ECO2_DIR)/synth/stages
+ECO2_EQUIV_RUN   = $(ECO2_MAKE) DESIGN_JSON=$(ECO2_DESIGN) equiv-netlist
+ECO2_EQUIV_SYNTH = $(ECO2_EQUIV_RUN) RTL=$(CURDIR)/$(ECO2_DIR)/synth/$(TOP).v EQUIV_MODE=replace EQUIV_HINTS=
 
-.PHONY: g150eco2-equiv g150eco2-equiv-edited g150eco2-equiv-fail
+.PHONY: g150eco2-equiv g150eco2-equiv-synth g150eco2-equiv-edited g150eco2-equiv-fail
+
+g150eco2-equiv-synth: $(ECO2_EQUIV)/synth/passed
+
+$(ECO2_EQUIV)/synth/inputs.hash: g150eco2-synth FORCE
+	$(call stamp,$(ECO2_DIR)/synth/$(TOP).v $(ECO2_DIR)/src.done tools/equiv.sh tools/remove_ports.py,$(TOOL_VERSIONS))
+
+$(ECO2_EQUIV)/synth/passed: $(ECO2_EQUIV)/synth/inputs.hash
+	rm -f $@
+	$(ECO2_EQUIV_RUN) EQUIV_NETLIST=$(ECO2_DIR)/synth/$(TOP).v EQUIV_OUT=$(@D)/run EQUIV_HINTS=$(ECO2_DIR)/synth/stages
+	touch $@
 
 g150eco2-equiv: $(ECO2_EQUIV)/final/passed
 
-$(ECO2_EQUIV)/final/inputs.hash: $(ECO2_LAYOUT)/layout.done g150eco2-synth FORCE
-	$(call stamp,$(ECO2_LAYOUT)/6_final.v $(ECO2_EDIT_LIST) $(ECO2_DIR)/src.done scripts/apply_edit_list.py \
+$(ECO2_EQUIV)/final/inputs.hash: $(ECO2_LAYOUT)/layout.done $(ECO2_EQUIV)/synth/passed FORCE
+	$(call stamp,$(ECO2_LAYOUT)/6_final.v $(ECO2_EDIT_LIST) $(ECO2_DIR)/synth/$(TOP).v scripts/apply_edit_list.py \
 	  tools/equiv.sh tools/remove_ports.py,$(TOOL_VERSIONS))
 
 $(ECO2_EQUIV)/final/passed: $(ECO2_EQUIV)/final/inputs.hash
 	rm -f $@
 	$(PYTHON) scripts/apply_edit_list.py $(ECO2_LAYOUT)/6_final.v $(ECO2_EDIT_LIST) --rename-only \
 	  --pair $(ECO2_DIR)/synth/$(TOP).v --out $(@D)/paired.v
-	$(ECO2_EQUIV_RUN) EQUIV_NETLIST=$(@D)/paired.v EQUIV_OUT=$(@D)/run
+	$(ECO2_EQUIV_SYNTH) EQUIV_NETLIST=$(@D)/paired.v EQUIV_OUT=$(@D)/run
 	touch $@
 
 g150eco2-equiv-edited: $(ECO2_EQUIV)/edited/passed
 
-$(ECO2_EQUIV)/edited/inputs.hash: $(SP_STAMPS)/final.done g150eco2-synth FORCE
-	$(call stamp,$(SP_RESULTS)/6_final.v $(ECO2_EDIT_LIST) $(ECO2_DIR)/src.done scripts/apply_edit_list.py \
+$(ECO2_EQUIV)/edited/inputs.hash: $(SP_STAMPS)/final.done $(ECO2_EQUIV)/synth/passed FORCE
+	$(call stamp,$(SP_RESULTS)/6_final.v $(ECO2_EDIT_LIST) $(ECO2_DIR)/synth/$(TOP).v scripts/apply_edit_list.py \
 	  tools/equiv.sh tools/remove_ports.py,$(TOOL_VERSIONS))
 
 $(ECO2_EQUIV)/edited/passed: $(ECO2_EQUIV)/edited/inputs.hash
 	rm -f $@
 	$(PYTHON) scripts/apply_edit_list.py $(SP_RESULTS)/6_final.v $(ECO2_EDIT_LIST) \
 	  --pair $(ECO2_DIR)/synth/$(TOP).v --out $(@D)/edited.v
-	$(ECO2_EQUIV_RUN) EQUIV_NETLIST=$(@D)/edited.v EQUIV_OUT=$(@D)/run
+	$(ECO2_EQUIV_SYNTH) EQUIV_NETLIST=$(@D)/edited.v EQUIV_OUT=$(@D)/run
 	touch $@
 
-g150eco2-equiv-fail: $(SP_STAMPS)/final.done g150eco2-synth
+# Only a found difference passes: an undecided proof does not
+g150eco2-equiv-fail: $(SP_STAMPS)/final.done $(ECO2_EQUIV)/synth/passed
 	@mkdir -p $(ECO2_EQUIV)/fail
 	$(PYTHON) scripts/apply_edit_list.py $(SP_RESULTS)/6_final.v $(ECO2_EDIT_LIST) --rename-only \
 	  --pair $(ECO2_DIR)/synth/$(TOP).v --out $(ECO2_EQUIV)/fail/release_2_3.v
-	@if $(ECO2_EQUIV_RUN) EQUIV_NETLIST=$(ECO2_EQUIV)/fail/release_2_3.v EQUIV_OUT=$(ECO2_EQUIV)/fail/run \
-	     > $(ECO2_EQUIV)/fail/equiv.log 2>&1; then \
-	  echo "FAIL  release 2.3's final netlist passed against release 2.4's RTL"; exit 1; fi
-	@echo "PASS  release 2.3's final netlist fails against release 2.4's RTL ($(ECO2_EQUIV)/fail/equiv.log)"
+	@status=0; $(ECO2_EQUIV_SYNTH) EQUIV_NETLIST=$(ECO2_EQUIV)/fail/release_2_3.v EQUIV_OUT=$(ECO2_EQUIV)/fail/run \
+	  > $(ECO2_EQUIV)/fail/equiv.log 2>&1 || status=$$?; \
+	verdict=$$(grep -h 'Verdict' $(ECO2_EQUIV)/fail/run/run.log | tail -1); \
+	if [[ $$status = 0 ]] || ! grep -q 'NOT.EQUIVALENT\|NOT_EQUIVALENT\|not equivalent' <<< "$$verdict"; then \
+	  echo "FAIL  release 2.3's final netlist against release 2.4: $$verdict"; exit 1; fi; \
+	echo "PASS  release 2.3's final netlist differs from release 2.4's: $$verdict" | cut -c1-240
+
 
 # Scan capture through the used set: every chain is loaded in test mode, one
 # core_clk edge captures, and the spare flop that holds acc_irq_enable and

@@ -30,6 +30,22 @@ xte_150,synth_cells,41815
 xte_150,timed_endpoints,35367
 xte_150,utilization,0.536608
 xte_150,wire_length_um,2.8256e+06
+xte_150eco2,bench_path_cycles,2080
+xte_150eco2,bench_workload_end_ns,161142
+xte_150eco2,cell_area_um2,810830
+xte_150eco2,core_area_um2,2.45935e+06
+xte_150eco2,die_area_um2,2.60833e+06
+xte_150eco2,excepted_endpoints,11816
+xte_150eco2,exceptions,6
+xte_150eco2,hold_slack_ns,0.102631
+xte_150eco2,max_delays_ns,6.6665
+xte_150eco2,period_ns,6.6665
+xte_150eco2,power_mw,28.9483
+xte_150eco2,setup_slack_ns,0.164109
+xte_150eco2,synth_cells,41906
+xte_150eco2,timed_endpoints,35827
+xte_150eco2,utilization,0.541233
+xte_150eco2,wire_length_um,2.87091e+06
 xte_150lp,bench_path_cycles,2080
 xte_150lp,bench_workload_end_ns,161142
 xte_150lp,cell_area_um2,790284
