@@ -385,6 +385,73 @@ The cases are given in the following table with the runs that cover them.
                    reroute can lose the target unseen.           nets unchanged.                               runs, sections 3 and 6).
    ====  ========  ============================================  ============================================  ==============================
 
+1.6 ECO 2 in the metal layers of release 2.3
+--------------------------------------------
+
+The plan of release 2.4 (design plan, section 16) was reviewed in one round
+before any work on it, by two reviewers side by side who had the plan,
+release 2.3's register file, interrupt, flow and spare-cell records, the
+equivalence script and the detour table, each looking for faults in
+ordinary operation, at reset and mode changes and against the budgets.
+They found cases M1 to M9, two of them (M1 and M3) found by both, and the
+plan was corrected. No requirement was eased. The cases are given in the
+following table with the runs and tests that cover them.
+
+.. table:: Cases of the plan of release 2.4
+
+   ====  ========  ============================================  ============================================  ==============================
+   Case  Severity  Failing case                                  Fix                                           Covered by
+   ====  ========  ============================================  ============================================  ==============================
+   M1    high      CTRL's gate also opens while reset_n is low,  The spare gate's enable is the CTRL gate's    Bench test of bit 17's reset
+                   so that gated flops see edges during reset.   enable net (the write or reset_n low), and    from a random start in a
+                   A spare gate enabled by the write alone       D is a multiplexer of access_data[17] and     two-state gate-level run with
+                   leaves the new flop at its random value in a  its own Q on access_strobe[2].                the core reset synchronizer
+                   start where the core reset synchronizer's                                                   low (make g150eco2-gate-reset,
+                   output begins low, which the four-state                                                     on the routed netlist, and its
+                   reset check does not see.                                                                   failing case); equivalence.
+   M2    high      Each set's first flop holds its gate's        The register is the second flop; the gate's   The edit-list check, seen to
+                   enable low, so the register on the first      enable pin moves off the first flop's Q,      fail on a doubly driven net
+                   flop opens its own gate, and a new driver on  which stays on its chain; the edit-list       (make g150eco2-edit-list-fail);
+                   the enable pin without cutting the old one    check fails on a net with two drivers or      scan capture through the used
+                   gives the net two drivers.                    none.                                         set (make
+                                                                                                               g150eco2-scan-capture, and its
+                                                                                                               failing case on release 2.3).
+   M3    medium    Every set's reset buffer hangs on the core    The flop keeps its set's reset net, checked   The edit-list script's reset
+                   register reset root, so moving the flop's     to come from the root that resets CTRL; no    check and the fanout of every
+                   reset pin onto CTRL's reset leaf adds a       reset pin moves and no clock or reset net     edited net in its report;
+                   ninth load to a leaf built to 8, with         gains a load.                                 recovery and removal by
+                   recovery and removal untimed.                                                               sign-off (Release 2.4 runs,
+                                                                                                               section 3).
+   M4    medium    Three paths are new and the lumped 0.721 ns   Each new and changed path is estimated for    The path table before the edit
+                   detour assumes a nand2 source and no skew     candidate sets from the timer on release      (design plan, section 16.3)
+                   between the spare leaf and CTRL's leaf, 0.56  2.3's extraction, with the moved nets         against sign-off's timing
+                   ns more than u_regs' worst path has.          estimated from placement, before any edit.    after (Release 2.4 runs,
+                                                                                                               section 3).
+   M5    medium    Release 2.4 inherits release 2.3's missed     Release 2.4's SRAM count may exceed release   make g150eco2-macro-power-rise
+                   power goal by the own SRAM count with no      2.3's by at most 10 uW, given by group, and   in make signoff; power by group
+                   bound of its own.                             its miss stands in signoff/pending.           in the run record.
+   M6    low       Software that writes all ones to CTRL, or     The specification states that reserved bits   The locked bench's run on
+                   carries a stale 1 in a read-modify-write,     are written as 0, and the integration notes   release 2.4 with its listed
+                   now enables the interrupt on acc_done.        give the change to software.                  failures (make
+                                                                                                               g150eco2-locked).
+   M7    medium    The project's ECO patch step never matches a  The script takes the touched nets as fixed    The edit-list script's table
+                   net that is 1 or 0 in fewer than 1 of 64      sources, each proved equal to its term over   of sources with their proofs
+                   patterns and copies its cells instead, and    every pattern of its cone, and counts the     and its count of spares by
+                   every source of this change is such a net,    spare cells by kind against the chosen sets   kind (make g150eco2-edit-list).
+                   so copied decodes would take 15 to 25 cells   before any edit.
+                   in series over several sets.
+   M8    medium    Equivalence pairs registers by name, so a     The equivalence step renames the used spare   make g150eco2-equiv on the
+                   spare-named flop that drives read-back bit    flop to the RTL register that the edit list   routed netlist, and make
+                   17 and irq_level leaves acc_irq_enable        names, in the checked copy only.              g150eco2-equiv-fail on release
+                   without a partner, and renaming it in the                                                   2.3's netlist.
+                   database breaks the frozen check.
+   M9    medium    A registered term breaks the stated           Only points of insertion that keep the        Bench tests of irq_done's
+                   latency: irq_done a cycle late after          latency: the read-back at a data input of     latency from acc_done and done
+                   acc_done, a CTRL select after the perform     the bit-17 tree, the interrupt ahead of the   and of bit 17's read-back
+                   cycle, or logic on the axi_clk to core_clk    handshake-stop gating, nothing on the         timing (hazards run); the path
+                   crossing.                                     crossing.                                     table.
+   ====  ========  ============================================  ============================================  ==============================
+
 2. Requirements
 ===============
 

@@ -1214,3 +1214,110 @@ release 2.3 will name its cells by them. The insertion delay of core_clk is
 0.079 ns longer at the slow corner, and the top must
 start core_clk that much earlier than for release 2.2 to keep the same port
 timing, or take the delays above.
+
+15. ECO 2 in the metal layers, release 2.4
+==========================================
+
+Release 2.4 is release 2.3 with ECO 2 made on its signal metals alone: the
+interrupt on STATUS.acc_done, enabled by CTRL bit 17 (design plan, section
+16). Eleven spare cells of sets 31, 25 and 30 were reconnected, and no cell
+was added, removed, moved or resized. Its views are built by ``make handoff
+RELEASE=2.4`` into build/handoff-2.4 and passed the view check (195 of 195
+items, section 2). The figures of this section come from its layout and its
+sign-off.
+
+15.1 Software and the top
+-------------------------
+
+The register and interrupt changes that software sees are given in the
+following table. Everything else at the ports and registers is release
+2.3's.
+
+.. table:: Changes of release 2.4 for software
+
+   ============  =====================================  =====================================
+   Item          Release 2.3                            Release 2.4
+   ============  =====================================  =====================================
+   CTRL bit 17   reads 0, writes ignored                acc_irq_enable, RW, reset 0, written
+                                                        with byte 2
+   irq_done      STATUS.done and CTRL.irq_enable        also STATUS.acc_done and
+                                                        CTRL.acc_irq_enable, one cycle after
+                                                        the status bit as for done
+   ID            0x5854_4501                            0x5854_4502
+   ============  =====================================  =====================================
+
+Software that writes all ones to CTRL, or carries a 1 in bit 17 through a
+read-modify-write, enables the interrupt on acc_done in release 2.4.
+Reserved bits must be written as 0 (interface specification, register
+map). Software that reads ID 0x5854_4502 may wait on irq_done for the end
+of the accumulation window instead of polling STATUS.acc_done, and must
+clear acc_done by its W1C write to drop the interrupt. The pins, pin order,
+supply pins, outline, abstract and scan chain order are release 2.3's, so
+the top's wiring and test program need no change.
+
+15.2 Spares used and left
+-------------------------
+
+The spare cells that ECO 2 used are given in the following table, by set.
+Their instance names stay the spare names of section 14.1, and the new
+register acc_irq_enable is spare_31_flop_1.
+
+.. table:: Spare cells used by ECO 2
+
+   ===  ===================================================  =====
+   Set  Cells                                                Count
+   ===  ===================================================  =====
+   31   flop_1, clock_gate, mux2_0, aoi22_0, nor2_0          5
+   25   nand2_0, nor2_0, aoi21_0, inv_0, inv_1               5
+   30   aoi21_0                                              1
+   ===  ===================================================  =====
+
+Forty sets are untouched, and the spare check passes on them. They reach
+every placement site within 328.7 um (x plus y), and 6.6% of the sites,
+around sets 31, 25 and 30, lie beyond 200 um of an untouched set's centre.
+Sets 25 and 30 keep both flops and their gate, so a later fix can still
+take a register from them, and set 31 keeps eleven of its logic and tie
+cells.
+
+15.3 Power, clocks and port slack
+---------------------------------
+
+Sign-off gives 28.948 mW on the sustained run, 3 uW more than release 2.3,
+and 34.893 mW with the SRAMs' states counted, which misses the goal of
+34.10 mW as release 2.3 does. The groups differ from release 2.3's by at
+most 2.2 uW (Release 2.4 runs, section 5). The static IR drop is 0.070%.
+
+The insertion delays are release 2.3's within 1 ps (``make clock-figures
+RELEASE=2.4``: core_clk 1.580 to 1.775 ns to the flops at the slow corner,
+axi_clk 0.668 to 0.693 ns). The port slack of the views and of sign-off is
+release 2.3's within 1 ps at every port group (east_ready +0.191 ns at the
+slow corner, and the views within 12.9 ps of sign-off), so the top's
+timing of release 2.3 holds for release 2.4.
+
+15.4 Changes for the top
+------------------------
+
+The changes that the top sees against release 2.3 are given in the
+following table.
+
+.. table:: Release 2.4 against release 2.3
+
+   ============================  =======================  =======================
+   Item                          Release 2.3              Release 2.4
+   ============================  =======================  =======================
+   ID                            0x5854_4501              0x5854_4502
+   irq_done sources              done                     done, acc_done
+   layers changed                \-                       Metal1 to Metal5, Via1
+                                                          to Via4
+   spare sets untouched          43                       40
+   setup slack, slow corner      +0.164 ns                +0.164 ns
+   hold slack, fast corner       +0.103 ns                +0.103 ns
+   power, sustained run          28.945 mW (34.890        28.948 mW (34.893
+                                 exact)                   exact)
+   ============================  =======================  =======================
+
+A top that is built on release 2.3 takes release 2.4's GDS, LEF and timing
+views in their place. Their pins and outline are unchanged, and the views'
+port slack is release 2.3's within 1 ps. The netlist for the top's
+gate-level runs is release 2.4's, since the register file's read and
+interrupt logic changed.

@@ -1522,3 +1522,207 @@ release 2.3's, with TopMetal1 and TopMetal2 unchanged, and an own check
 holds the wiring of east_ready's cone and of the east leaf clock nets. The
 trial is not released. Its scripts (flow/trial_edit.tcl, trial_route.tcl
 and trial_report.tcl) are the metal-only flow of the next fix.
+
+16. ECO 2 in the metal layers of release 2.3 (release 2.4)
+==========================================================
+
+Software waits on irq_done for STATUS.done and polls STATUS.acc_done to
+learn that the accumulation window has closed. Release 2.4 adds the
+interrupt on acc_done as a change of release 2.3's signal metals alone,
+made from its spare sets. The same change is a patch of the RTL (ECO 2),
+so that the next all-layer release carries it as logic of its own. The
+change at the registers and ports is given in the following table.
+
+.. table:: Change of release 2.4
+
+   ============  =================================  ==============================================
+   Item          Release 2.3                        Release 2.4
+   ============  =================================  ==============================================
+   CTRL bit 17   reads 0, writes ignored            acc_irq_enable, RW, reset 0, written with byte
+                                                    2 of CTRL as irq_enable is
+   irq_done      STATUS.done and CTRL.irq_enable    (STATUS.done and CTRL.irq_enable) or
+                                                    (STATUS.acc_done and CTRL.acc_irq_enable),
+                                                    same latency, same clear on a handshake stop
+   ID            0x5854_4501                        0x5854_4502
+   ============  =================================  ==============================================
+
+Release 2.4's own targets are given in the following table. Every other
+target of the grade stands.
+
+.. table:: Targets of release 2.4
+
+   ===================  =====================================================
+   Item                 Target
+   ===================  =====================================================
+   layers changed       metal and via layers only, by sign-off's [frozen]
+                        table on release 2.3's database
+   nets not edited      release 2.3's wiring kept (own check)
+   function             the routed netlist equal to release 2.4's RTL, and
+                        release 2.3's netlist seen to fail against it
+   setup                at least +0.050 ns at every endpoint at sign-off, in
+                        every mode and corner
+   east_ready paths     at least +0.150 ns at sign-off (own check)
+   hold                 not negative at sign-off, after the flow's 50 ps
+   power                at most 34.10 mW by sign-off; with the SRAMs' states
+                        counted, at most 10 uW above release 2.3's 34.890 mW
+   views at the top     no negative slack at any port, within 20 ps of
+                        sign-off's port slack at every port group
+   spare sets           inventory recorded, and the spare check passing on
+                        every set that the change leaves untouched
+   ===================  =====================================================
+
+16.1 Sources and points of insertion
+------------------------------------
+
+The change is written as a small module between nets of release 2.3's
+final netlist (eco/eco2_change.sv). Each of its source nets is proved equal
+to its term over the registers and ports of the RTL by evaluating its cone
+on every pattern of the cone's inputs, so that rare decode nets (the CTRL
+write enable, the CTRL select) are reused and never rebuilt from spare
+cells. The sources are given in the following table (eco/eco2_map.toml).
+
+.. table:: Fixed sources of ECO 2
+
+   =====================  =========  =====  ======  ===============================================
+   Source                 Net        Cells  Inputs  Term
+   =====================  =========  =====  ======  ===============================================
+   CTRL gate enable       _06450_    72     17      CTRL write performed, or reset_n low
+   access_strobe[2]       _10555_    1      1       the register, through its buffer
+   access_data[17]        register   0      1       the register
+   status_done,           registers  0      1       the registers
+   status_acc_done,
+   irq_enable
+   out_shift[1]           register   0      1       the register
+   CTRL select            _06448_,   19-22  10      address 0x004, and its buffers
+                          net4807
+   CTRL select, inverted  _07661_    20     10      not address 0x004
+   ID select              _08190_    18     10      address 0x000
+   PARAM word bits        _06045_    3      4       address bits 5:2 not 0101
+   upper address          net8660    5      6       address bits 11:6 not zero
+   read completes         net4796    44     15      completion without an error, at the capture
+                                                    of a register or of a result word
+   result or write        _06285_    4      4       result word arriving, or a write
+   result bit 17          _08751_    47     16      bit 17 of a result word read at its arrival
+   =====================  =========  =====  ======  ===============================================
+
+The points of insertion keep the stated latency. The new register is
+written in the same cycle as irq_enable. The read-back of bit 17 enters the
+bit-17 tree as a data input, beside the result word's bit 17, gated by the
+same completion select as CTRL's bit 16, so that a CTRL read returns it in
+the cycle of its capture. The first attempt put it at a data input of the
+pilot words instead, which the tree qualifies with the PILOT decode, and
+sign-off's equivalence check found the difference (Release 2.4 runs,
+section 2). The interrupt term enters irq_level's existing gate ahead of its
+handshake-stop input, so irq_done rises a cycle after either status bit as
+before. No logic goes onto the axi_clk to core_clk crossing. The ID changes
+at two data inputs: bit 0 now comes from the PARAM word alone, and bit 1
+from the ID select. The points are given in the following table.
+
+.. table:: Points of insertion
+
+   ============  ======  ========  ====================================================
+   Cell          Pin     Old net   Served
+   ============  ======  ========  ====================================================
+   _72576_       B, C    _08095_,  irq_level's next state, ahead of the handshake-stop
+                         _08652_   input A
+   _44789_       C1      _08751_   acknowledge_data[17], CTRL bit 17 beside the result
+                                   word's bit 17
+   _43167_       B1      net8775   acknowledge_data[0], ID bit 0 cleared
+   _43687_       C       _07649_   acknowledge_data[1], ID bit 1 set
+   ============  ======  ========  ====================================================
+
+16.2 Mapping
+------------
+
+The module is synthesized onto the spare kinds alone and its cells are
+mapped onto three sets by the output each serves, as given in the following
+table (make g150eco2-edit-list, which writes eco/eco2_edit_list.txt again
+and stops where it differs from the committed list). Every cell is
+reconnected, and none is added, removed, resized or moved.
+
+.. table:: Spare cells used by ECO 2
+
+   ===  ====================  ===================================================
+   Set  Cells                 Function
+   ===  ====================  ===================================================
+   31   second flop, clock    acc_irq_enable, its next-state multiplexer, the
+        gate, mux2, a22oi,    interrupt sources and the PARAM select of ID bit 0
+        nor2
+   25   nand2, nor2, a21oi,   CTRL bit 17 at the bit-17 read tree
+        two inv
+   30   a21oi                 ID bit 1
+   ===  ====================  ===================================================
+
+The register is the set's second flop. Its gate's enable moves from the
+first flop's Q to the CTRL gate's enable net, which also opens while
+reset_n is low, so that the flop sees clock edges during reset. Its D is
+the multiplexer of access_data[17] and its own Q on access_strobe[2]. The
+first flop stays on its chain with only the chain as load. The flop keeps
+its set's reset net, whose buffer hangs on the core register reset root
+that also resets CTRL, so no reset pin moves and no reset or clock net
+gains a load. The list's own check fails on a net with two drivers or none
+and on a net over the fanout limit of 8.
+
+16.3 Paths before the edit
+--------------------------
+
+Each new and changed path was timed before the edit on release 2.3's own
+extraction, with the nets whose pins move taken off their extracted
+parasitics and estimated by the timer from where their cells stand (make
+g150eco2-estimate). The spare leaf clocks the new flop 0.123 ns before
+CTRL's leaf at the slow corner (1.742 against 1.865 ns) and 0.041 ns before
+it at the fast corner. The worst path through each group of pins for sets
+31, 25 and 30 is given in the following table.
+
+.. table:: New and changed paths before the edit, sets 31, 25 and 30
+
+   ==============================================  ===========  ======  ========
+   Path                                            Check        2.3     Estimate
+                                                                (ns)    (ns)
+   ==============================================  ===========  ======  ========
+   strobe and data to the new flop                 slow setup   new     +4.635
+   new flop to itself                              fast hold    new     +0.380
+   CTRL gate enable to the spare gate              slow setup   new     +1.851
+                                                   fast hold    new     +0.578
+   new flop to irq_level                           slow setup   new     +3.389
+                                                   fast hold    new     +0.500
+   status and enable registers to irq_level        slow setup   +3.760  +3.054
+   new flop to acknowledge_data[17]                slow setup   new     +4.291
+                                                   fast hold    new     +0.521
+   address to acknowledge_data[17]                 slow setup   +2.091  +1.476
+   result word to acknowledge_data[17]             fast hold    +0.332  +0.504
+   address to acknowledge_data[0]                  slow setup   +1.856  +1.726
+   address to acknowledge_data[1]                  slow setup   +1.534  +0.683
+   recovery at the new flop                        slow         +1.964  +1.964
+   removal at the new flop                         fast         +1.442  +1.442
+   new flop on its scan chain                      fast hold    +0.111  +0.226
+   ==============================================  ===========  ======  ========
+
+The candidates are given in the following table. Set 31 is the only one
+near both the CTRL decode and irq_level, and set 30 the only one near the
+ID bits' trees, so the choice falls on the read-back set, where sets 25 and
+18 tie and set 25 lies nearer the bit-17 tree.
+
+.. table:: Candidate sets (register, read-back, ID)
+
+   ============  ===========  ==========  ==========
+   Sets          Worst setup  Worst hold  Budgets
+                 (ns)         (ns)
+   ============  ===========  ==========  ==========
+   31, 25, 30    +0.683       +0.226      met
+   31, 18, 30    +0.683       +0.219      met
+   31, 24, 30    +0.537       +0.227      met
+   31, 25, 23    +0.144       +0.226      met
+   25, 25, 30    \-           \-          not mapped
+   ============  ===========  ==========  ==========
+
+16.4 Power
+----------
+
+The change adds a flop, a clock gate opened on CTRL writes and ten logic
+cells, so its own power is a few microwatts. A metal-only change cannot
+remove the spare gates' leaf nets of release 2.3, so release 2.4 misses the
+power goal by the own SRAM count as release 2.3 does. Its count must not
+exceed release 2.3's by more than 10 uW, with the difference given by
+group, and the miss stands in signoff/pending. The next all-layer release
+takes it up.

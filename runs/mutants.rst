@@ -208,6 +208,16 @@ sign-off left the same three survivors: 14 (section 4.1), 17 (the frozen
 draw's mutant 17, section 4.2) and 31 (the frozen draw's mutant 30, BRESP[0]
 set on a read's completion, section 4.3). None is new.
 
+4.5 Release 2.4's draw
+----------------------
+
+Release 2.4's configuration, on release 2.3's RTL with ECO 2's patch, drew
+no mutant in the new logic, and its sign-off left survivors 14, 17, 23 and
+31 (26 of 30). Survivors 14, 17 and 31 are release 2.3's (sections 4.1 to
+4.4). Mutant 23 was proved equivalent in release 2.3's run and stopped at
+its limit in this one (section 5). The control draw caught 20 of 20. No
+test was added.
+
 5. Mutant 23 and the proof's time limit
 =======================================
 

@@ -49,6 +49,11 @@ corners (hold). Area is the standard-cell area at that stage, fill left out.
    32   spares, run F          grt       -0.306      --      +0.104  0         --   --             g150sp
    33   release 2.3            sign-off  +0.164      0       +0.103  0         0    810,830        g150sp
    34   metal-only trial       sign-off  +0.164      0       +0.103  0         0    810,830        g150sp_trial
+   35   ECO 2, run A           estimate  -0.001      --      +0.140  --        --   --             g150eco2
+   36   ECO 2, run B           estimate  +0.252      --      +0.140  --        --   --             g150eco2
+   37   ECO 2, run C           sign-off  --          --      --      0         --   810,830        g150eco2
+   38   ECO 2, run D           sign-off  +0.164      0       +0.103  0         15   810,830        g150eco2
+   39   release 2.4 record     sign-off  +0.164      0       +0.103  0         0    810,830        g150eco2
    ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
 
 The grade's rows 11 to 16 and release 2.1's rows 18 to 22 are at 6.6665
@@ -61,4 +66,10 @@ at 6.6665 ns. Run A's early sign-off failed on unconstrained scan inputs,
 run C2 stopped at placement with too many sets, and runs E and F, the
 second and third attempts at the power goal by the own count, failed
 timing in the router's final and global-route figures. Run D met every
-target of sign-off and missed that power goal (34.890 mW).
+target of sign-off and missed that power goal (34.890 mW). Release 2.4's rows 35
+and 36 are the worst slack of the new and changed paths before the edit,
+on release 2.3's extraction, and their WNS is that of those paths alone.
+Run C's layout failed sign-off's equivalence check (CTRL bit 17 read back
+as 0) and was not timed on, and run D's failed its DRC on 15 fill spacings
+beside the rerouted wires. Row 39 met every target of sign-off and missed
+the power goal by the own count (34.893 mW), as release 2.3 does.

@@ -1,0 +1,273 @@
+.. =============================================================================
+.. g150eco2.rst : release 2.4, ECO 2 in release 2.3's metal layers
+.. =============================================================================
+
+==================================================
+Release 2.4 runs
+==================================================
+
+1. Change and edit list
+=======================
+
+Release 2.4 is release 2.3 (run D, DEF 24f01110009b) with ECO 2 made on
+its signal metals alone: CTRL bit 17 (acc_irq_enable), irq_done on
+STATUS.acc_done, and the ID 0x5854_4502 (design plan, section 16). The RTL
+patch eco/eco2.patch and the bench patch eco/eco2_bench.patch apply to
+release 2.3's sources after the earlier patches. The change between its
+fixed source nets (eco/eco2_change.sv) was synthesized onto the spare kinds
+and mapped by scripts/eco2_edit_list.py onto sets 31, 25 and 30, whose
+spare cells are counted by kind before any edit. The edit list
+(eco/eco2_edit_list.txt) holds 37 pin moves on 15 cells, summarized in the
+following table.
+
+.. table:: Edit list of ECO 2
+
+   ====================  =====  ==========================================================
+   Cells                 Moves  Change
+   ====================  =====  ==========================================================
+   set 31: flop_1,       16     acc_irq_enable: D from the multiplexer of access_data[17]
+   clock_gate, mux2_0,          and its Q on access_strobe[2], the gate's enable from the
+   aoi22_0, nor2_0              CTRL gate's enable net; the interrupt sources; the PARAM
+                                select of ID bit 0
+   set 25: nand2_0,      13     CTRL bit 17 beside the result word's bit 17, gated by the
+   nor2_0, aoi21_0,             completion select
+   inv_0, inv_1
+   set 30: aoi21_0       4      ID bit 1 from the ID select
+   _72576_, _44789_,     5      the inputs of released cells moved to the new nets
+   _43167_, _43687_
+   ====================  =====  ==========================================================
+
+The 20 source nets, of the change's 14 inputs and the CTRL gate's enable,
+were each proved equal to their terms over every pattern of their cones (up to 131,072 patterns over 17 inputs for the CTRL gate's
+enable). Every touched net has one driver and at most 8 loads. The new flop
+keeps its set's reset net, whose 18 buffers and CTRL's 14 lead to the same
+root (_06093_), so no reset pin moved. The list's check rejected a list in
+which the first flop's Q also drove the enable (net _06450_ with two
+drivers, spare_31_hold with none) and a list with an undriven net (make
+g150eco2-edit-list-fail).
+
+2. Attempts
+===========
+
+Three mappings were tried before the list above. Each was judged on the
+path table before the edit (make g150eco2-estimate), and the third also on
+sign-off's equivalence check of its layout. The attempts are given in the
+following table.
+
+.. table:: Attempts of ECO 2
+
+   =====  ==========================================  ==========================================  ============
+   Run    Cause                                       Fix                                         Worst setup
+                                                                                                  (estimate)
+   =====  ==========================================  ==========================================  ============
+   A      ID bit 0 was taken as the ID-or-PARAM net   The PARAM select is made in set 31 from     -0.001 ns,
+          less the ID select in set 30. The ID        two partial decodes beside the address      read bit 0
+          select's nor2_1 then drove two more loads   decode (_06045_, net8660), and the ID
+          100 um away and took 1.418 ns, and          select drives only set 30's a21oi.
+          acknowledge_data[0] fell from +1.856 ns to
+          -0.001 ns.
+   B      Set 30's a21oi took the CTRL select from    A source may name its nets for one set.     +0.252 ns,
+          the nearest driver, the far end of its      Set 30 takes net4807, the net that the      read bit 1
+          buffer chain, and acknowledge_data[1] fell  released cell it replaces read.
+          from +1.534 to +0.252 ns.
+   C      The CTRL read-back entered the bit-17 tree  The read-back enters beside the result      +0.702 ns
+          at a data input of pilot words 32 to 39.    word's bit 17 (_44789_ C1), gated by the    estimated;
+          The tree qualifies those inputs with the    completion select (net4796), in set 25,     rejected by
+          PILOT decode after that point, so a CTRL    with the inverted CTRL select so that the   sign-off's
+          read returned 0. Sign-off's equivalence     decode's own net gains no load.             equivalence
+          check found it (1 of 5,781 registers'
+          next states differ: acknowledge_data[17]).
+   =====  ==========================================  ==========================================  ============
+
+The final list gives +0.683 ns of worst setup and +0.226 ns of worst hold
+among the new and changed paths before the edit (design plan, section
+16.3).
+
+3. Metal-only route
+===================
+
+The list was applied to a copy of release 2.3's final DEF (make
+g150eco2-layout, flow/eco2_edit.tcl), and the 38 nets whose pins moved were
+routed again with every other net's wiring held and their new wiring
+spliced into the DEF (flow/trial_route.tcl). The router ended with no
+violation and no antenna fault. The held-net check gave::
+
+   held nets          250
+     east_ready cone  232
+     east leaf clocks 18
+   held nets changed  0
+   nets rerouted      38
+   layers changed     Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+   PASS: every held net keeps its wiring
+
+and failed on a copy with one held wire moved (make g150eco2-held-fail).
+The final DEF is 1907cf810d08 (first 12 hex digits of its SHA-256). The
+picture shows the part of the layout that the change reached, with the
+cells of the edit list marked and the sets numbered (make
+g150eco2-picture).
+
+.. image:: ../doc/images/g150eco2_used.png
+
+4. Sign-off
+===========
+
+The whole sign-off of signoff/xte_150eco2.toml, with the [frozen] table on
+release 2.3's DEF, first failed only its DRC: 15 spacings of 0.42 um
+between metal fill and the rerouted wires (rules M2Fil.c to M5Fil.c). The
+router keeps only its wire spacing from the fill that it is shown. The
+layout stage now takes out every fill shape closer than the filler spacing
+to a rerouted wire (scripts/trim_fill.py, 18 of 170,624 shapes on Metal2 to
+Metal5), and the run again gave::
+
+   PASS  frozen       5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS xte_150eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures were recorded in runs/signoff.csv (--record). The frozen check
+found 0 cells added, removed, moved or resized, and the base layers, pins,
+outline, TopMetal1 and TopMetal2 unchanged. Sign-off counts 39 nets
+rerouted, the 38 routed again and net _07649_, whose only load moved. The
+main figures against release 2.3 are given in the following table.
+
+.. table:: Release 2.4 against release 2.3 at sign-off
+
+   ==============================  ===============  ===============
+   Figure                          Release 2.3      Release 2.4
+   ==============================  ===============  ===============
+   setup slack, slow corner        +0.164 ns        +0.164 ns
+   hold slack, fast corner         +0.103 ns        +0.103 ns
+   east_ready setup, slow corner   +0.191 ns        +0.191 ns
+   power, sustained run            28.945 mW        28.948 mW
+   power, SRAM states counted      34.890 mW        34.893 mW
+   static IR drop                  0.070%           0.070%
+   utilization                     54.1%            54.1%
+   cells placed                    51,231           51,231
+   coverage, lines and branches    100%, 97.0%      100%, 97.0%
+   mutants caught                  27 of 30         26 of 30
+   control mutants caught          20 of 20         20 of 20
+   ==============================  ===============  ===============
+
+The endpoints of the new and changed paths at sign-off are given in the
+following table, with release 2.3's sign-off and the estimate before the
+edit of the worst path through the change (design plan, section 16.3). An
+endpoint's worst path at sign-off may run elsewhere than through the
+change, and bounds the path through it.
+
+.. table:: New and changed paths, estimate and sign-off
+
+   ==============================  ===========  ======  ========  ========
+   Endpoint                        Check        2.3     Estimate  2.4
+                                                (ns)    (ns)      (ns)
+   ==============================  ===========  ======  ========  ========
+   new flop, D                     slow setup   new     +4.635    +4.643
+                                   fast hold    new     +0.380    +0.368
+   new flop's gate, enable         slow setup   new     +1.851    +1.712
+                                   fast hold    new     +0.578    +0.577
+   new flop, RESET_B               slow         +1.964  +1.964    +2.015
+                                   recovery
+                                   fast         +1.442  +1.442    +1.430
+                                   removal
+   irq_level, D                    slow setup   +3.370  +3.054    +2.928
+                                   fast hold    +0.390  +0.500    +0.620
+   acknowledge_data[17], D         slow setup   +1.137  +1.476    +1.123
+                                   fast hold    +0.311  +0.504    +0.319
+   acknowledge_data[0], D          slow setup   +0.408  +1.726    +0.327
+   acknowledge_data[1], D          slow setup   +0.644  +0.683    +0.516
+   ==============================  ===========  ======  ========  ========
+
+Every new path meets the setup goal of +0.050 ns and holds after the 50 ps
+margin. The read bits 0 and 1 lose 81 and 128 ps at their endpoints,
+whose worst paths come from the address through the decode nets that now
+also feed sets 31 and 30. The spare leaf clocks the new flop 0.113 ns
+before CTRL's leaf at the slow corner (1.621 against 1.733 ns) and 0.040 ns
+before it at the fast corner, against 0.123 and 0.041 ns in the estimate.
+
+5. Power
+========
+
+Release 2.4 draws 28.948 mW by sign-off and 34.893 mW with the SRAMs'
+states counted (make g150eco2-macro-power), 3.3 uW more than release 2.3
+(make g150eco2-macro-power-rise, at most 10 uW), and the goal of 34.10 mW
+is missed as in release 2.3. The miss stands in signoff/pending. The
+difference by group, from sign-off's per-instance power
+(scripts/power_groups.py), is given in the following table.
+
+.. table:: Power by group, release 2.4 against release 2.3
+
+   ==========================  ===========  ===========  ==========
+   Group                       Release 2.3  Release 2.4  Difference
+                               (mW)         (mW)         (uW)
+   ==========================  ===========  ===========  ==========
+   flops                       10.4937      10.4936      -0.09
+   SRAM macros                 5.4384       5.4384       0.00
+   clock tree, root and trunk  1.9709       1.9731       +2.18
+   clock tree, mid-level       1.1579       1.1579       +0.01
+   clock tree, leaf, ungated   0.6334       0.6343       +0.95
+   clock tree, leaf, gated     2.0466       2.0466       +0.01
+   clock gates                 0.4072       0.4072       0.00
+   logic and repair buffers    6.7972       6.7972       +0.03
+   total                       28.945       28.948       +3.1
+   ==========================  ===========  ===========  ==========
+
+The rise lies in the tree's root, trunk and ungated leaves, whose nets
+changed length by the rerouted wires near them, and in the new gate's
+output. The new flop, its gate and the ten logic cells switch only on CTRL
+writes and status changes.
+
+6. Own checks
+=============
+
+Every own check of release 2.4 ran on its routed netlist and layout and
+passed, and each check with a failing case failed on it, as given in the
+following table.
+
+.. table:: Own checks of release 2.4
+
+   ====================================  ====================================  ====================================
+   Check                                 Result                                Failing case
+   ====================================  ====================================  ====================================
+   edit list made again                  equal to eco/eco2_edit_list.txt       two drivers; no driver
+   held nets (east_ready cone, east      250 kept, 38 rerouted                 one held wire moved
+   leaf clocks)
+   spare sets                            9 of 9; 11 cells used in sets 31,     (release 2.3's cases)
+                                         25 and 30; 40 sets untouched
+   equivalence, synthesized netlist      EQUIVALENT                            \-
+   against the RTL
+   equivalence, routed netlist against   EQUIVALENT                            release 2.3's netlist:
+   the synthesized one                                                         NOT-EQUIVALENT
+   gate-level reset of bit 17            PASS, four random starts with the     reset tied high; gate closed in
+   (two-state)                           synchronizer low                      reset
+   scan capture through set 31           19 patterns                           release 2.3's netlist
+   scan shift                            8 chains                              (release 1.0's cases)
+   reset X                               PASS                                  (release 1.0's cases)
+   ECO 2's tests on release 2.3's RTL    11 labels fail as they must           \-
+   release 2.3's bench on release 2.4    fails only where listed               one row taken out
+   east_ready margin                     +0.191 ns, slow corner                (release 2.1's sign-off)
+   views against sign-off                195 of 195, within 12.9 ps            four damaged views
+   ====================================  ====================================  ====================================
+
+The untouched sets reach every site within 328.7 um, and 6.6% of the sites
+lie beyond 200 um of an untouched set's centre, around sets 31, 25 and 30.
+Set 31 keeps its first flop, two nand2, an a21oi, an o21ai, an xor2, two
+inverters and two buffers; set 25 its flops, gate, nand2, a22oi, o21ai,
+mux2, xor2 and two buffers; and set 30 all but its a21oi.
+
+7. Not checked
+==============
+
+- The one-step equivalence of the routed netlist with the RTL ran out of
+  its hour on 25 compare points of the interpolator's multipliers, so the
+  proof is made in two steps through the synthesized netlist. Both steps
+  free the registers (mode replace), as every release's routed checks do.
+- The mutant draw of release 2.4 left survivor 23 (the compare's
+  write_prepare), which release 2.3's run proved equivalent; its proof
+  falls either way from run to run (runs/mutants.rst, section 5).
+- The release run (one make signoff with release 2.4) has not been run.
+- The locked bench's expected failure on a write of 1 to bit 17 followed by
+  irq_done on acc_done does not occur, since no locked run writes bit 17
+  before an acc_done.
+- The capture check exercises the CTRL gate's write term only; its reset
+  term would need core_rst_n low, which also resets the flops.
