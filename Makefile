@@ -2852,13 +2852,18 @@ docs-check-fail:
 # mutant groups on release 2.4's RTL in place of release 2.1's, with ECO 2's
 # new tests on release 2.3's RTL and the locked bench on release 2.4's. The
 # edit list and its equivalence need release 2.3's final netlist, which CI
-# does not build, so they run in make signoff.
+# does not build, so they run in make signoff. With release 2.4's steps CI
+# took 1,729 s on an unloaded machine, so three more left it: release 1.1's
+# groups and ECO 1's tests on release 1.0's RTL, since release 2.4's RTL
+# carries ECO 1 and make signoff runs both in release 1.1's checks, and
+# release 2.1's placement, whose floorplan scripts and constraints release
+# 2.3's placement runs as well.
 CI_LP_STEPS  ?= g150lp-place g150lp-check-floorplan g150lp-early g150lp-equiv-place
 CI_LP2_STEPS ?= g150lp2-place g150lp2-check-floorplan g150lp2-early g150lp2-equiv-place
 CI_SP_STEPS  ?= g150sp-place g150sp-check-floorplan g150sp-spares-place g150sp-early g150sp-equiv-place
 
-CI_STEPS := signoff-ci signoff-ci-eco1 signoff-ci-g150eco2 eco-tests-fail g150eco2-tests-fail g150eco2-locked lint docs-check docs-check-fail test-model cases-check sim-4state synth \
-            reset-xcheck equiv $(CI_FLOW_STEPS) $(CI_LP_STEPS) $(CI_SP_STEPS) checks-fail
+CI_STEPS := signoff-ci signoff-ci-g150eco2 g150eco2-tests-fail g150eco2-locked lint docs-check docs-check-fail test-model cases-check sim-4state synth \
+            reset-xcheck equiv $(CI_FLOW_STEPS) $(CI_SP_STEPS) checks-fail
 CI_DIR   := build/ci
 
 # Every step runs, in order, with its time. A later step that needs a failed
