@@ -2377,12 +2377,12 @@ endef
 # pending_run(key, command): shell code that runs an own check whose miss
 # stands in signoff/pending. A miss with its row there is reported as
 # pending and passes; a pass with a row there fails, since the row must go.
-pending_run = { status=0; $(2) || status=$$?; \
+pending_run = { check=0; $(2) || check=$$?; \
   if grep -q '^$(1) ' signoff/pending; then \
-    if [[ $$status != 0 ]]; then echo "PENDING  $(1): $$(sed -n 's/^$(1)  *//p' signoff/pending | cut -c1-120)"; \
+    if [[ $$check != 0 ]]; then echo "PENDING  $(1): $$(sed -n 's/^$(1)  *//p' signoff/pending | cut -c1-120)"; \
       mkdir -p $(SIGNOFF_STATUS) && touch $(SIGNOFF_STATUS)/pending-$(1); \
     else echo "FAIL  $(1) passes, but stands in signoff/pending"; false; fi; \
-  else test $$status = 0; fi; }
+  else test $$check = 0; fi; }
 
 signoff:
 	@mkdir -p build && rm -rf $(SIGNOFF_STATUS)

@@ -249,6 +249,15 @@ following table.
    views against sign-off                195 of 195, within 12.9 ps            four damaged views
    ====================================  ====================================  ====================================
 
+Both parts of release 2.4 in make signoff ran end to end from make:
+``make g150eco2-checks`` passed, and ``make g150eco2-judge`` gave SIGNOFF
+PASS (31 passed, the record check against the row above included), the
+east_ready margin, the SRAM count within 10 uW of release 2.3's, and the
+SRAM count's goal reported as pending. That judge still ended with a
+failure, because the pending check's shell variable overwrote the judge's
+own status. The check now keeps its own, and was seen to pass a pending
+miss and to fail a pass under a pending row and a miss without one.
+
 The untouched sets reach every site within 328.7 um, and 6.6% of the sites
 lie beyond 200 um of an untouched set's centre, around sets 31, 25 and 30.
 Set 31 keeps its first flop, two nand2, an a21oi, an o21ai, an xor2, two
