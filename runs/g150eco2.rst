@@ -264,7 +264,75 @@ Set 31 keeps its first flop, two nand2, an a21oi, an o21ai, an xor2, two
 inverters and two buffers; set 25 its flops, gate, nand2, a22oi, o21ai,
 mux2, xor2 and two buffers; and set 30 all but its a21oi.
 
-7. Not checked
+7. Release run
+==============
+
+The release run was one ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of main at 31aa888 under /work, with an empty build folder of
+its own and FLOW_THREADS = 8, started at 20:13 UTC on an otherwise idle
+machine. Every recorded row that it reads was committed before the clone.
+The layouts of all seven releases took 1,166 s, and the own checks and
+sign-off runs 13,446 s, 14,616 s (4.1 h) in all, within the five hours
+that keep make signoff's sign-offs one after the other. make signoff ended
+with status 0. Its summary::
+
+   signoff: layouts built in 1166 s
+   signoff: checks-1.0   0
+   signoff: judge-1.0    0
+   ...
+   signoff: checks-2.4   0
+   signoff: judge-2.4    0
+   signoff: g150eco2-macro-power pending, in signoff/pending
+   signoff: g150sp-macro-power pending, in signoff/pending
+   signoff: own checks and sign-off runs took 13446 s
+   make signoff status 0 wall 14616 s end 2026-12-25T00:16:39Z
+
+The final DEFs and the sign-off of each release are given in the
+following table.
+
+.. table:: Final DEFs and sign-off of the release run
+
+   =======  ============  ===========================================
+   Release  DEF (sha256)  Sign-off at the release bars
+   =======  ============  ===========================================
+   1.0      48d519e47af7  SIGNOFF PASS, 30 passed
+   1.1      413b2313e286  SIGNOFF PASS, 31 passed
+   2.0      ba1a9364b9a2  SIGNOFF PASS, 30 passed
+   2.1      7c2830eda67a  SIGNOFF PASS, 30 passed
+   2.2      98c63e51fc95  SIGNOFF PASS, 30 passed
+   2.3      24f01110009b  SIGNOFF PASS, 30 passed
+   2.4      d9c4e71944f9  SIGNOFF PASS, 31 passed
+   =======  ============  ===========================================
+
+The DEFs of releases 1.0 to 2.3 are byte-identical to their references,
+and release 2.4's to that of section 3. Every own check of every release
+passed, except the own SRAM counts of releases 2.3 (34.890 mW) and 2.4
+(34.893 mW), which missed the power goal of 34.10 mW and were reported as
+pending through their rows in signoff/pending. Release 2.4's sign-off
+gave::
+
+   PASS  frozen       5 of 5 items passed, 525 s
+   PASS  power        4 of 4 items passed, 629 s
+   PASS  drc          3 of 3 items passed, 1477 s
+   PASS  lvs          12 of 12 items passed, 1485 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS xte_150eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+with setup +0.164 ns, hold +0.103 ns and 28.95 mW, as in section 4.
+Its own checks around it gave::
+
+   port_margin: setup from east_ready in build/signoff/xte_150eco2, func mode, at least +0.150 ns
+   PASS  slow_1p08V_125C: worst +0.1911 ns at u_out.east_path[1]$_DFFE_PP0P_/D, 56 endpoints (78 s)
+   Against build/g150sp/macro_power.txt: corrected 34.890 mW there, a rise of 3.3 uW (at most 10 uW)
+   PENDING  g150eco2-macro-power: release 2.4 draws 34.893 mW with the SRAMs' states counted (goal 34.10 mW; ...
+
+Release 2.4's own checks took 2,103 s and its sign-off 1,761 s; the
+other releases' parts took 1,100 to 1,770 s each. This run is also the
+first of release 2.4's judge end to end after the change that reports a
+pending own check apart from the judge's status.
+
+8. Not checked
 ==============
 
 - The one-step equivalence of the routed netlist with the RTL ran out of
@@ -274,7 +342,6 @@ mux2, xor2 and two buffers; and set 30 all but its a21oi.
 - The mutant draw of release 2.4 left survivor 23 (the compare's
   write_prepare), which release 2.3's run proved equivalent; its proof
   falls either way from run to run (runs/mutants.rst, section 5).
-- The release run (one make signoff with release 2.4) has not been run.
 - The locked bench's expected failure on a write of 1 to bit 17 followed by
   irq_done on acc_done does not occur, since no locked run writes bit 17
   before an acc_done.

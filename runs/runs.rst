@@ -54,6 +54,7 @@ corners (hold). Area is the standard-cell area at that stage, fill left out.
    37   ECO 2, run C           sign-off  --          --      --      0         --   810,830        g150eco2
    38   ECO 2, run D           sign-off  +0.164      0       +0.103  0         15   810,830        g150eco2
    39   release 2.4 record     sign-off  +0.164      0       +0.103  0         0    810,830        g150eco2
+   40   release run, 7 rel.    sign-off  +0.164      0       +0.103  0         0    810,830        g150eco2
    ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
 
 The grade's rows 11 to 16 and release 2.1's rows 18 to 22 are at 6.6665
@@ -72,4 +73,7 @@ on release 2.3's extraction, and their WNS is that of those paths alone.
 Run C's layout failed sign-off's equivalence check (CTRL bit 17 read back
 as 0) and was not timed on, and run D's failed its DRC on 15 fill spacings
 beside the rerouted wires. Row 39 met every target of sign-off and missed
-the power goal by the own count (34.893 mW), as release 2.3 does.
+the power goal by the own count (34.893 mW), as release 2.3 does. Row 40
+is the release run of make signoff from a clean clone, which gave SIGNOFF
+PASS on all seven releases with their final DEFs byte-identical, in 4.1
+hours; its figures are release 2.4's.
