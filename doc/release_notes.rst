@@ -1,0 +1,522 @@
+.. =============================================================================
+.. release_notes.rst : every release of XTE, its figures and open items
+.. =============================================================================
+
+=====================
+XTE release notes
+=====================
+
+XTE is a flat hard block of a G.fast distribution-point vectoring chip on
+IHP SG13G2 that estimates the crosstalk coupling of a line joining the
+vectored group. It is released in two grades of the same function. The
+137.5 MHz grade holds releases 1.0 and 1.1. The 150 MHz grade holds
+releases 2.0 to 2.4, and from release 2.1 on it is the low-power grade.
+Each release is one layout with its own sign-off configuration, and make
+still rebuilds every one of them.
+
+1. Releases
+===========
+
+The releases are given in the following table, with the commit of each, the
+flow variant that lays it out and its sign-off configuration.
+
+.. table:: Releases
+
+   =======  =========  ====================================  =========  ==========  ========================
+   Release  core_clk   Change                                Commit     Flow        Sign-off configuration
+                                                                        variant
+   =======  =========  ====================================  =========  ==========  ========================
+   1.0      137.5 MHz  frozen RTL and layout                 3477ae9    base        signoff/xte.toml
+   1.1      137.5 MHz  ECO 1, STATUS bit 11 (overflow), on   282c0a5    eco1        signoff/xte_eco1.toml
+                       release 1.0's layout
+   2.0      150 MHz    release 1.1's RTL laid out anew       cfcf211    g150        signoff/xte_150.toml
+   2.1      150 MHz    power patch and power recovery        ad13ddf    g150lp      signoff/xte_150lp.toml
+   2.2      150 MHz    clock tree rebuilt, east_ready        35b9675    g150lp2     signoff/xte_150lp2.toml
+                       margin restored
+   2.3      150 MHz    43 spare cell sets in the base        (14b9e64)  g150sp      signoff/xte_150sp.toml
+                       layers
+   2.4      150 MHz    ECO 2, the interrupt on acc_done, in  (31aa888)  g150sp,     signoff/xte_150eco2.toml
+                       release 2.3's metal layers                       metal-only
+   =======  =========  ====================================  =========  ==========  ========================
+
+No commit was named as release 2.3 or release 2.4, so the table gives in
+parentheses the commit at which each one's release run passed. Release
+2.3's run started at 3bb2929 and its sign-off passed at 14b9e64 (section
+7), and release 2.4's run was made from a clean clone at 31aa888 (section
+8). ``make handoff RELEASE=<release>`` builds a release's hand-off views,
+and ``make handoff`` alone those of release 1.1.
+
+RTL freeze was declared at commit e06eb1a with the outline of section 9.
+The specification's locked limits hold the frozen die area (2,582,000 to
+2,608,328 um2) as a goal, the sign-off configuration adds the utilization
+goal, and the floorplan check holds the die to the outline and to 2:1. A
+later change to the frozen design is made as an ECO.
+
+2. Release 1.0
+==============
+
+Release 1.0 is commit 3477ae9 (Release 1.0 record). Its RTL, bench, model
+and flow scripts are unchanged since, and make still rebuilds its database,
+on which ECO 1's script runs. ``make handoff RELEASE=1.0`` builds its
+views. Its insertion delays differ from release 1.1's by at most 2 ps
+(section 3).
+
+The following items were left open in release 1.0.
+
+- 359 of 19,111 compare points of the RTL check rest on 20,000 random
+  cycles rather than on a proof.
+- Mutants 13, 17 and 30 survive, and the record gives why none of them can
+  reach a port (Mutant survivors at the frozen RTL). Mutant 23 is covered
+  in section 10.
+- The hold margin at the fast corner is 42 ps, and no hold repair was
+  made. Release 1.1 keeps it.
+
+3. Release 1.1
+==============
+
+Release 1.1 is commit 282c0a5. It adds STATUS bit 11, overflow, which flags
+an accumulator that wrapped, and was made as ECO 1 on the layout of release
+1.0. No 1.0 cell moved, 118 cells were added and six replaced ones removed
+(ECO 1: accumulator overflow). On a clean checkout with an empty build
+folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt both releases and
+gave SIGNOFF PASS at the release bars on the block and on the ECO, with the
+project's own checks passing. ``make handoff`` builds its hand-off views.
+
+Release 1.1's layout is release 1.0's with ECO 1's logic patch, 48,929
+routed cells. Its 41,415 synthesized cells are those of its RTL
+resynthesized, the reference of its equivalence, and not the netlist of
+its layout.
+
+The clock figures and port budgets that the chip top needs are in the
+integration notes. In the release 1.1 run, ``make clock-figures`` measured
+the insertion delays given in the following table. Release 1.0's differ by
+at most 2 ps.
+
+.. table:: Insertion delay of release 1.1
+
+   ======  ========  ===========  ==============================
+   Corner  Clock     Sinks        Insertion delay (ns)
+   ======  ========  ===========  ==============================
+   slow    core_clk  flops        1.382 to 1.529, mean 1.468
+   slow    core_clk  SRAM clocks  1.305 to 1.400
+   slow    axi_clk   flops        0.599 to 0.607
+   fast    core_clk  flops        0.602 to 0.665
+   fast    core_clk  SRAM clocks  0.573 to 0.614
+   fast    axi_clk   flops        0.272 to 0.276
+   ======  ========  ===========  ==============================
+
+The following items were left open in release 1.1.
+
+- 359 of 19,162 compare points of the RTL check rest on 20,000 random
+  cycles rather than on a proof.
+- Mutants 13, 17 and 30 survive, as in release 1.0.
+- The worst setup path is the new read-back of STATUS bit 11 into
+  acknowledge_data[11], at +0.467 ns. The router's timer gives it +0.81 ns,
+  0.34 ns more than the sign-off, so the layout's own figures on that path
+  must not be trusted alone.
+- The ECO's logic patch is found by simulating both netlists from their
+  registers' names, and only the equivalence proofs make it exact. The six
+  release 1.0 cells that it removes are named in the ECO's sign-off
+  configuration, which holds only while the 1.0 rebuild gives the same
+  names.
+- The ECO's tests assume that a write and a read of STATUS take effect at
+  the same point, and do not cover a write of 1 with byte lane 1 off or an
+  overflow in a later path of the same bank within one sample (ECO 1:
+  accumulator overflow).
+
+4. Release 2.0
+==============
+
+Release 2.0 is commit cfcf211, the 150 MHz grade. It is release 1.1's RTL
+with core_clk at 150 MHz and axi_clk at 75 MHz, laid out anew on the same
+die and macro arrangement in the flow variant g150, with its own
+constraints (constraints/xte_150.sdc) and sign-off configuration
+(signoff/xte_150.toml), whose limits are the specification's with only the
+two periods changed. No RTL change was needed (The 150 MHz grade, runs). On
+a clean checkout with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt all three releases and gave SIGNOFF PASS
+at the release bars on each, with the project's own checks passing, and
+release 1.0's and ECO 1's final DEFs came out byte-identical to those of
+release 1.1's run. ``make handoff RELEASE=2.0`` builds the grade's views.
+
+In release 2.0 the insertion delay of core_clk at the slow corner is 1.457
+to 1.613 ns (mean 1.551 ns) to the flops and 1.397 to 1.460 ns to the
+SRAMs, and that of axi_clk 0.640 to 0.648 ns, so the top must take the
+grade's clock figures from its own section of the integration notes
+(section 11).
+
+The following items were left open in release 2.0.
+
+- The frozen core is filled to 53.7%, within the project's utilization goal
+  of 51 to 55% but above the 53% that the outline was sized for, because
+  the grade's faster logic is 2% larger.
+- The router's hold at the fast corner was up to 36 ps better than
+  sign-off's, and its timing ECO keeps 40 ps.
+- The per-macro and crossing slacks of the grade's record come from the
+  router's timer on sign-off's parasitics, not from the sign-off command.
+- The keep-outs that cleared the grade's global route have sizes chosen
+  from its runs, not derived.
+
+5. Release 2.1
+==============
+
+Release 2.1 is commit ad13ddf, the 150 MHz grade with its power recovered.
+It is release 2.0's RTL with the power patch (eco/power.patch, fourteen
+register-group clock gates and A_REN following each SRAM's enable), laid
+out in the flow variant g150lp on the grade's floorplan scripts and
+constraints, with power recovery by downsizing before the timing ECO. It is
+signed off by signoff/xte_150lp.toml with a power goal of 34.10 mW (Release
+2.1 runs, design plan section 13). On a clean checkout with an empty build
+folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt all four releases
+and gave SIGNOFF PASS at the release bars on each, with the project's own
+checks and the own count of release 2.1's SRAM power (33.45 mW) passing,
+and the final DEFs of releases 1.0, 1.1 and 2.0 came out byte-identical to
+their references. ``make handoff RELEASE=2.1`` builds its views.
+
+Release 2.1's core_clk tree is 0.31 ns longer at the slow corner than
+release 2.0's, so the top takes its clock figures from section 12 of the
+integration notes.
+
+The following items were left open in release 2.1.
+
+- The power goal of 34.10 mW is met by sign-off's figure (27.51 mW) and by
+  the project's own count of the SRAM clock states (33.45 mW, ``make
+  g150lp-macro-power``). Sign-off weights each SRAM clock state by the
+  product of the pins' duties, and since A_REN follows the enable that
+  counts few of the reads, so sign-off's figure is about 5.9 mW low on the
+  SRAMs (about 1.4 mW low in release 2.0). The own check replaces only
+  those state weights.
+- Branch coverage is 97.0%. Nine of its 14 missed branches are the hold
+  branches behind the new gates, which the gates never clock.
+- No proof of release 2.0's RTL against release 2.1's was made. An
+  independent comparison on 400,000 random cycles found no difference
+  (XTE design plan review, section 1.3).
+- The worst setup paths are east_ready into the east register (+0.035 ns),
+  which the router times up to 58 ps better than sign-off. The first views
+  gave east_ready -0.004 ns at the top, because their constraints folded in
+  a reference register picked before the parasitics were read and their
+  parasitics came from the router's extractor. The rebuilt views read
+  +0.036 ns (integration notes, section 2).
+
+6. Release 2.2
+==============
+
+Release 2.2 is commit 35b9675, release 2.1's RTL and netlist on a new
+layout in the flow variant g150lp2. Its clock tree is built of buffers
+alone at a 60 ps skew bound, sized in its own build and never resized, the
+east_ready capture registers are clocked one buffer later, and recovery and
+the timing ECO keep 70 ps of setup (Release 2.2 runs, Release 2.2 trace,
+design plan section 14). It is signed off by signoff/xte_150lp2.toml,
+which adds a goal of +0.050 ns on setup_slack_ns to the power goal. The
+project's own checks hold its east_ready margin of +0.150 ns (``make
+g150lp2-port-margin``), its SRAM power count and the top's timing of its
+views. With this release, the hand-off views of every release came to be
+made as sign-off reads the layout, and the view check to hold the top's
+timing of them to sign-off's port slack (integration notes, section 2). ``make
+handoff RELEASE=2.2`` builds its views.
+
+The following items were left open in release 2.2.
+
+- The east_ready target is met with 4.6 ps to spare (+0.155 ns against
+  +0.150 ns). The router's timer reads those paths 31 to 40 ps under
+  sign-off since the skew buffers went in, and the flow's repair budget of
+  4.85 ns and the skew cell were set from run B's figures, not derived from
+  a sweep.
+- The west inputs' setup slack is +0.177 ns at the enable of the ingest's
+  clock gate (release 2.1: +0.654 ns), whose clock pin sits near the root of
+  the shorter tree.
+- The configurations of releases 2.2 and 2.3 draw the same 30 mutants,
+  whose survivors 14, 17 and 31 are the frozen draw's 13, 17 and 30. No
+  port can see any of them (Mutant survivors at the frozen RTL, section
+  4.4), so no test was added. The argument for survivor 14 on release
+  2.1's RTL was made from the RTL and not simulated with the mutant.
+- The trace of the release (Release 2.2 trace) covers the slow corner in
+  func mode only.
+
+7. Release 2.3
+==============
+
+Release 2.3 is release 2.2's RTL and netlist in the flow variant g150sp
+with 43 spare cell sets in its base layers (Release 2.3 runs, design plan
+section 15). Each set holds two scan flops behind their own clock gate and
+reset buffer, twelve logic cells and four tie cells, and every placement
+site lies within 200 um (x plus y) of a set's centre. It is signed off by
+signoff/xte_150sp.toml, and an own check holds the sets' mix, share, reach,
+fanouts and connections (``make g150sp-spares``). ``make handoff
+RELEASE=2.3`` builds its views.
+
+A metal-only trial on its routed database reconnects one set on Metal1 to
+Metal4, keeps the base layers, TopMetal1 and TopMetal2 and the east_ready
+paths' wiring as they were, and passes its own sign-off (``make
+g150sp-trial-signoff``, Release 2.3 metal-only trial). The trial is not
+released.
+
+Release 2.3 passes sign-off but misses one target of its own. Its power
+with the SRAMs' states counted is 34.890 mW against the goal of 34.10 mW,
+because the clock tree that reaches the spare gates costs 1.27 mW. The miss
+stands in signoff/pending.
+
+One ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone took 3.2
+hours and rebuilt every release, with the final DEFs of releases 1.0 to 2.2
+byte-identical to their references, and gave SIGNOFF PASS at the release
+bars on releases 1.0 to 2.2 with every own check passing. Release 2.3's
+sign-off in that run failed only its record check, because the clone
+predated the commit of its recorded row. It passed (SIGNOFF PASS, 30
+passed) when run again at the release bars in the same clone once the row
+was in (Release 2.3 runs, section 7).
+
+The following items were left open in release 2.3.
+
+- The power goal is missed by the own count of the SRAM states, 34.890 mW
+  against 34.10 mW (sign-off's own figure, 28.945 mW, meets it). The 43
+  spare clock gates, spread over the die, cost the clock tree 1.27 mW, and
+  two ways of hanging them on the built tree instead failed timing (Release
+  2.3 runs, section 2). The miss stands in signoff/pending.
+- The reach counts to the centre of a set, whose cells all lie within
+  25 um of it, and the sites under placement blockages are not counted.
+- The mix is sized from the register file's cones and ECO 1's patch. At
+  this release no fix had been made through the spares but the trial's.
+- The spare clock gates take their enable from the set's first flop, held
+  low by its tied D and by reset, not from a tie cell, because the timer
+  reads a gate with a tied enable as a constant in both modes.
+- The per-unit detour table (design plan, section 15.5) rests on a lumped
+  estimate of a 400 um detour, and judges each unit by its worst path.
+- The mutant survivors are release 2.2's (section 6).
+
+8. Release 2.4
+==============
+
+Release 2.4 is release 2.3 with ECO 2 made on its signal metals alone:
+CTRL bit 17 (acc_irq_enable), irq_done on STATUS.acc_done, and the ID
+0x5854_4502 (design plan section 16, Release 2.4 runs). The change is a
+patch of the RTL and bench (eco/eco2.patch, eco/eco2_bench.patch). An edit
+list of 37 pin moves (eco/eco2_edit_list.txt) takes eleven spare cells of
+sets 31, 25 and 30 into it. A script makes the list from the change
+synthesized onto the spare kinds, with every source net proved equal to its
+RTL term. Only the 38 nets whose pins moved are routed again, around every
+other net's wiring (``make g150eco2-layout``).
+
+It is signed off by signoff/xte_150eco2.toml, whose [frozen] table holds the
+base layers, pins, outline, TopMetal1 and TopMetal2 to release 2.3's and
+finds no cell added, removed, moved or resized. Sign-off gave SIGNOFF PASS,
+with setup, hold and east_ready as in release 2.3. Its routed netlist is
+proved equal to its RTL through its synthesized netlist (``make
+g150eco2-equiv``). Release 2.4 misses the power goal by the own SRAM count,
+as release 2.3 does, at 34.893 mW, 3.3 uW above release 2.3. The miss
+stands in signoff/pending. ``make handoff RELEASE=2.4`` builds its views.
+
+Release 2.4's layout holds release 2.3's netlist (41,965 cells synthesized,
+51,231 placed) with eleven spare cells reconnected, so its cell count is
+release 2.3's. The 41,906 cells recorded as its synthesized count are the
+netlist of release 2.4's RTL, which is the reference of its equivalence and
+is not laid out.
+
+One ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone at 31aa888
+with an empty build folder took 4.1 hours and rebuilt all seven releases,
+with every final DEF byte-identical to its reference (release 2.4's
+d9c4e71944f9). It gave SIGNOFF PASS at the release bars on all seven, with
+every own check passing except the own SRAM counts of releases 2.3 and 2.4,
+which it reported as pending (Release 2.4 runs, section 7).
+
+The following items were left open in release 2.4.
+
+- The power goal is missed by the own count of the SRAM states, 34.893 mW
+  against 34.10 mW, 3.3 uW above release 2.3, since a metal-only change
+  keeps release 2.3's spare clock tree. The miss stands in signoff/pending.
+- The routed netlist is proved equal to the RTL in two steps through the
+  synthesized netlist, since the one-step proof left 25 points of the
+  interpolator's multipliers undecided after an hour. Both steps free the
+  registers, as the earlier routed checks do.
+- The mutant draw left survivor 23 as well as 14, 17 and 31 (26 of 30,
+  against the bar of 85%). Mutant 23 is equivalent and its proof falls
+  either way from run to run (section 10).
+- After ECO 2, 40 of the 43 spare sets are untouched, and 6.6% of the
+  placement sites lie beyond 200 um of an untouched set's centre, around
+  sets 31, 25 and 30 (worst 328.7 um).
+- The metal-only stage takes out the metal fill within the filler spacing
+  of every rerouted wire, since the router keeps only its wire spacing from
+  the fill. 18 fill shapes went in release 2.4.
+- ECO 2's path table before the edit rests on the router's timer with the
+  moved nets estimated from placement. The read bits 0 and 1 lost 81 and
+  128 ps at sign-off on the decode nets they share with the change.
+- The layout items of release 2.3 hold, since the base layers are release
+  2.3's. What the locked bench and the capture check leave out is in
+  Release 2.4 runs, section 8.
+
+9. Targets and results
+======================
+
+The targets of the specification and the measured results of the seven
+releases are given in the following table. The figures of releases 1.0 and
+1.1 come from release 1.1's run, those of release 2.0 from its own, those
+of release 2.1 from its run D, those of release 2.2 from its run B, those
+of release 2.3 from its run D and those of release 2.4 from its recorded
+run. Each was reproduced byte for byte by its release run (Release 2.1
+runs, Release 2.2 runs, Release 2.3 runs, Release 2.4 runs), and the main
+ones stand in runs/signoff.csv.
+
+.. table:: Targets and results of every release
+
+   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
+   Target                       Specification        Release 1.0          Release 1.1          Release 2.0          Release 2.1          Release 2.2          Release 2.3          Release 2.4
+   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
+   core_clk, setup slack        7.27 ns (2.x:        +0.521 ns, slow      +0.467 ns, slow      +0.209 ns, slow      +0.035 ns, slow      +0.136 ns, slow      +0.164 ns, slow      +0.164 ns, slow
+                                6.667 ns; 2.2 on:    corner               corner               corner               corner               corner               corner               corner
+                                +0.050 ns)
+   hold, every corner and mode  0 ns after 50 ps     +0.042 ns, fast      +0.042 ns, fast      +0.087 ns, fast      +0.100 ns, fast      +0.095 ns, fast      +0.103 ns, fast      +0.103 ns, fast
+                                                     corner               corner               corner               corner               corner               corner               corner
+   reset bound                  one core period      7.27 ns              7.27 ns              6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns
+   throughput                   2,100 cycles a path  2,080                2,080                2,080                2,080                2,080                2,080                2,080
+   utilization                  53%                  52.9%                53.0%                53.7%                53.3%                53.3%                54.1%                54.1%
+   outline                      2,582,000 to         2,284.00 x 1,142.00  unchanged            unchanged            unchanged            unchanged            unchanged            unchanged
+                                2,608,328 um2, 2:1   um, 2,608,328 um2
+   static IR drop               3% a rail            0.092% (VDD)         0.091% (VDD)         0.074% (VSS)         0.067%               0.081%               0.070%               0.070%
+   DRC and LVS                  clean                clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules
+                                                     left out             left out             left out             left out             left out             left out             left out
+   coverage                     90% lines, branches  100%, 98.9%          100%, 98.9%          100%, 98.9%          100%, 97.0%          100%, 97.0%          100%, 97.0%          100%, 97.0%
+   mutants caught               85% of 30            90.0% (27 of 30)     86.7% (26 of 30)     86.7% (26 of 30)     90.0% (27 of 30)     90.0% (27 of 30)     90.0% (27 of 30)     86.7% (26 of 30)
+   control mutants caught       70% of 20            100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)
+   standard cells               about 31,000         41,340 synthesized,  41,415 synthesized,  41,815 synthesized,  41,965 synthesized,  41,965 synthesized,  41,965 synthesized,  41,906 synthesized
+                                                     48,817 routed        48,929 routed        49,909 routed        50,721 routed        50,239 routed        51,231 routed        (reference), 51,231
+                                                                                                                                                                                   routed (2.3's)
+   power, sustained run         2.1 on: 34.10 mW     33.67 mW             33.78 mW             37.06 mW             27.51 mW             27.57 mW             28.95 mW             28.95 mW
+   power, SRAM states counted   2.1 on: 34.10 mW     --                   --                   38.47 mW             33.45 mW             33.52 mW             34.89 mW, missed     34.89 mW, missed
+   east_ready setup, sign-off   2.2 on: +0.150 ns    +0.693 ns, slow      +0.692 ns, slow      +0.209 ns, slow      +0.035 ns, slow      +0.155 ns, slow      +0.191 ns, slow      +0.191 ns, slow
+                                                     corner               corner               corner               corner               corner               corner               corner
+   views against sign-off       20 ps                12.5 ps, least       12.5 ps, least       5.8 ps, least        5.6 ps, least        15.6 ps, least       13.0 ps, least       12.9 ps, least
+                                                     +0.085 ns            +0.086 ns            +0.100 ns            +0.036 ns            +0.092 ns            +0.095 ns            +0.095 ns
+   spare cells                  2.3: 1% to 2% of     --                   --                   --                   --                   --                   1.68%, 860 in 43     11 used in 3 sets,
+                                the cells                                                                                                                     sets                 40 untouched
+   spare reach                  2.3: 200 um, x plus  --                   --                   --                   --                   --                   198.2 um at the      328.7 um, untouched
+                                y                                                                                                                             worst site           sets (recorded)
+   ECO: cells moved, added      ECO 1: 0, at most    --                   0, 118 (6 removed)   --                   --                   --                   --                   0, 0 (37 pin moves)
+                                236; ECO 2: none
+   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
+
+The clock targets of releases 2.0 to 2.4 are the grade's (6.667 and
+13.333 ns). Releases 2.1 to 2.4 add the power goal, releases 2.2 to 2.4
+their setup and east_ready margins, and release 2.3 the spare cells' share
+and reach. Release 2.4 uses 11 of those cells and records the reach of the
+untouched sets. Every other target is the same.
+
+The east_ready row is sign-off's worst setup from that input. The views
+row is the view check after the December 2026 rebuild of the views
+(integration notes, section 2), which gives the largest difference of a
+port group's worst slack, views less sign-off, and the least slack in the
+views, at both corners. The power row is sign-off's figure. The row below
+it counts the SRAMs' clock energy from their exact access states
+(scripts/macro_power.py), because sign-off weights the states by products
+of the pins' duties, which counts few reads once A_REN follows the enable.
+
+The two ECO releases are made on the layout of the release before them.
+Their synthesized counts are those of their own RTL, the reference of their
+equivalence, and their routed counts those of their layouts (sections 3
+and 8).
+
+10. Items open in every release
+===============================
+
+Every check of the sign-off command passed at the release bars. The
+following items hold for every release, or for the stated ones, and are
+written down so that none of them is read as checked.
+
+- The kit's density rules are not met by the block alone (global density of
+  Activ 29.0% and of Metal1 to Metal5 22.7% to 31.4%, against 35%). They
+  are not among the release bars, and the chip's fill must cover the block
+  (Sign-off at the release bars).
+- The kit's extra DRC rules are left out above 10,000 cells, as at every
+  release. The SRAMs are black boxes to DRC and LVS.
+- Two port budgets are the project's own, since the specification leaves
+  them open: west_ready at 3.3 ns, and the scan ports at 2.0 ns in both
+  modes.
+- The cell count is a third over the specification's estimate of about
+  31,000 and within the sign-off's size bar. The outline was fixed from the
+  measured area.
+- The view check compares each port group's worst slack with sign-off's.
+  At one port, west_valid hold at the slow corner, the models of every
+  release read 28 to 45 ps less slack than flat timing, because the
+  router's timer wrote them. The check notes that difference without
+  failing on it, since it costs margin only.
+- Mutant 23 (the compare's write_prepare) is equivalent to the RTL, and
+  its proof either finishes in 8 to 21 s or is stopped at its limit of 19 s
+  of CPU, from run to run with the same RTL. The configuration's patience
+  does not reach that limit, so the mutant figure is 26 or 27 of 30 as the
+  proof falls (Mutant survivors at the frozen RTL, section 5). In the
+  release 2.1 run it was proved on releases 1.0 and 2.1 and stopped on 1.1
+  and 2.0.
+
+11. Sign-off and CI
+===================
+
+``make signoff`` rebuilds every release from a clean checkout. The layouts
+are built first, and the sign-off runs then follow one another while the
+next release's own checks run beside them. ``make signoff
+SIGNOFF_FLAGS=--release`` judges all seven at the release bars, and
+``SIGNOFF_FLAGS=--record`` renews runs/signoff.csv. The steps of each
+release are given in the following table.
+
+.. table:: What make signoff runs for each release
+
+   =======  ========================================  ============================================================
+   Release  Layout and configuration                  Checks
+   =======  ========================================  ============================================================
+   1.0      rebuilt to GDS from a clean checkout,     floorplan, scan shift and reset checks on the routed design,
+            signoff/xte.toml                          the hand-off views (``make handoff``) and their check against
+                                                      the RTL ports and flat timing (``make view-check``, and
+                                                      ``make view-check-fail`` on damaged views, which must fail),
+                                                      the clock figures (``make clock-figures``), then the whole
+                                                      sign-off
+   1.1      ECO 1: the patches in eco/ on a copy of   the same checks, the new tests on the 1.0 RTL (which must
+            the RTL, bench and model, the             fail) and the 1.1 views
+            resynthesis, the logic patch and its
+            layout on the 1.0 database,
+            signoff/xte_eco1.toml
+   2.0      ``make g150-final``, built beside         the grade's checks and sign-off
+            release 1.0's, signoff/xte_150.toml
+   2.1      ``make g150lp-final``, following the      the own count of its SRAM power held to the goal (``make
+            grade's layout, signoff/xte_150lp.toml    g150lp-macro-power``)
+   2.2      ``make g150lp2-final``,                   the east_ready margin (``make g150lp2-port-margin``, which
+            signoff/xte_150lp2.toml                   must fail on release 2.1's sign-off, ``make
+                                                      g150lp2-checks-fail``) and the SRAM count (``make
+                                                      g150lp2-macro-power``)
+   2.3      ``make g150sp-final``,                    the spare check (``make g150sp-spares``, which must fail on
+            signoff/xte_150sp.toml                    release 2.2's layout and on release 2.3's with one set taken
+                                                      out), the east_ready margin and the SRAM count
+   2.4      ``make g150eco2-layout`` on release       the edit list made again and its failing cases, the
+            2.3's layout, signoff/xte_150eco2.toml    held-net check, the spare check on the untouched sets, scan
+                                                      shift and capture, the gate-level reset test, its
+                                                      equivalence, ECO 2's tests on release 2.3's RTL and the
+                                                      locked bench on release 2.4's, the east_ready margin and
+                                                      the SRAM count against release 2.3's
+   =======  ========================================  ============================================================
+
+The own SRAM counts of releases 2.3 and 2.4 miss the power goal, stand in
+signoff/pending, and are reported as pending rather than failed. The view
+check of every release times the views as the top would and holds them to
+sign-off's port slack. ``make g150sp-trial-signoff`` builds release 2.3's
+metal-only trial and runs its whole sign-off (signoff/xte_150sp_trial.toml).
+It stands outside ``make signoff``, since the trial is not released.
+
+CI (``make ci``) runs release 1.0's and release 2.3's flows through
+placement with their gates, early sign-off, floorplan check and
+equivalence, the spare check on release 2.3's placement, the documents'
+check, release 1.0's and release 2.4's lock, design, bench, coverage and
+mutant groups, ECO 2's new tests on release 2.3's RTL (``make
+g150eco2-tests-fail``, which must fail) and release 2.3's bench on release
+2.4's RTL with its listed failures (``make g150eco2-locked``). ECO 2's edit
+list and its equivalence need release 2.3's final netlist, which CI does
+not build. CI took 1,212 s (24 steps passed) from a clean clone on an
+unloaded machine, at commit ceb1b0f.
+
+Earlier steps left CI to keep it near 20 minutes, and ``make signoff``
+still runs each of them. Release 2.0's and release 2.2's placements and
+groups left first, since releases 2.1 and 2.3 place with the same scripts
+and constraints and release 2.0's RTL is release 1.1's. When release 2.4's
+steps joined, CI took 1,729 s on an unloaded machine, and the following
+left it as well.
+
+- Release 1.1's groups and ECO 1's tests on release 1.0's RTL, since
+  release 2.4's RTL carries ECO 1.
+- Release 2.1's groups, since release 2.4's RTL is release 2.1's with ECO 2
+  alone.
+- Release 2.1's placement, whose scripts release 2.3's placement also runs.
