@@ -101,7 +101,10 @@ violation and no antenna fault. The held-net check gave::
    PASS: every held net keeps its wiring
 
 and failed on a copy with one held wire moved (make g150eco2-held-fail).
-The final DEF is 1907cf810d08 (first 12 hex digits of its SHA-256). The
+The DEF that the route writes is not the final one, because the stage then
+takes out the fill beside the rerouted wires (section 4). Release 2.4's
+final DEF, after that trim, is d9c4e71944f9 (first 12 hex digits of the
+SHA-256 of build/g150eco2/layout/6_final.def, as sha256sum prints it). The
 picture shows the part of the layout that the change reached, with the
 cells of the edit list marked and the sets numbered (make
 g150eco2-picture).
@@ -117,7 +120,12 @@ between metal fill and the rerouted wires (rules M2Fil.c to M5Fil.c). The
 router keeps only its wire spacing from the fill that it is shown. The
 layout stage now takes out every fill shape closer than the filler spacing
 to a rerouted wire (scripts/trim_fill.py, 18 of 170,624 shapes on Metal2 to
-Metal5), and the run again gave::
+Metal5). The DEF before the trim was recorded as 1907cf810d08. The trim
+writes the final DEF over it, so it is not kept. Splicing the route's kept
+edited.def and rerouted.def again with the route's own splice gives
+8f4617b614e0, and scripts/trim_fill.py with the stage's arguments turns
+that into d9c4e71944f9 byte for byte. The recorded 1907cf810d08 was not
+reproduced. The sign-off run on the trimmed DEF gave::
 
    PASS  frozen       5 of 5 items passed
    PASS  equiv        6 of 6 items passed
@@ -305,7 +313,8 @@ following table.
    =======  ============  ===========================================
 
 The DEFs of releases 1.0 to 2.3 are byte-identical to their references,
-and release 2.4's to that of section 3. Every own check of every release
+and release 2.4's to its final DEF of section 3 (d9c4e71944f9, after the
+fill trim). Every own check of every release
 passed, except the own SRAM counts of releases 2.3 (34.890 mW) and 2.4
 (34.893 mW), which missed the power goal of 34.10 mW and were reported as
 pending through their rows in signoff/pending. Release 2.4's sign-off
