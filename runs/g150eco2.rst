@@ -172,7 +172,7 @@ change, and bounds the path through it.
    ==============================  ===========  ======  ========  ========
    new flop, D                     slow setup   new     +4.635    +4.643
                                    fast hold    new     +0.380    +0.368
-   new flop's gate, enable         slow setup   new     +1.851    +1.712
+   new flop's gate, enable         slow setup   new     +1.617    +1.712
                                    fast hold    new     +0.578    +0.577
    new flop, RESET_B               slow         +1.964  +1.964    +2.015
                                    recovery
@@ -192,6 +192,61 @@ whose worst paths come from the address through the decode nets that now
 also feed sets 31 and 30. The spare leaf clocks the new flop 0.113 ns
 before CTRL's leaf at the slow corner (1.621 against 1.733 ns) and 0.040 ns
 before it at the fast corner, against 0.123 and 0.041 ns in the estimate.
+
+4.1 Existing paths beside the change
+------------------------------------
+
+The path table before the edit timed the paths through the moved pins
+alone, and the read bits 0 and 1 lost 81 and 128 ps at sign-off unseen.
+It now also times, for every fixed source net that the list gives new
+loads, the worst paths through the loads that the net keeps, as release
+2.3 stands and with the added pins and their estimated wire. With
+ECO2_ROUTED set to the layout folder, flow/eco2_estimate.tcl times the
+routed layout on its own extraction in the same way, and the table then
+lists every endpoint that lost 20 ps or more against release 2.3. Both
+ran on release 2.4's list (make g150eco2-estimate, and the routed pass
+into build/g150eco2/estimate/routed), and the two endpoints are given in
+the following table. The first three columns come from the router's
+timer, on release 2.3's extraction, on the estimate and on the routed
+layout's extraction.
+
+.. table:: Read bits 0 and 1 at the slow corner, path table against sign-off
+
+   ====================  ==========================  ======  ========  ======  ========  ========
+   Endpoint, D           Worst path                  2.3     Estimate  Routed  Sign-off  Sign-off
+                                                     (ns)    (ns)      (ns)    2.3 (ns)  2.4 (ns)
+   ====================  ==========================  ======  ========  ======  ========  ========
+   acknowledge_data[0]   through the moved pin       +1.856  +1.726    +1.598  \-        \-
+                         through a fixed source net  +0.756  +0.671    +0.583  \-        \-
+                         of the endpoint             +0.340  \-        +0.264  +0.408    +0.327
+   acknowledge_data[1]   through the moved pin       +1.534  +0.683    +0.429  \-        \-
+                         through a fixed source net  +0.705  +0.620    +0.429  \-        \-
+                         of the endpoint             +0.561  \-        +0.429  +0.644    +0.516
+   ====================  ==========================  ======  ========  ======  ========  ========
+
+The estimate of the existing paths would not have shown the loss either,
+since neither bit's worst path at sign-off is an existing path through a
+source net. Bit 0's runs from the same register in both releases and
+through no edited net. Its nand3 _43169_ drives net _07132_, beside which
+the rerouted source net _08190_ now runs to set 30, and sign-off's
+slow-corner extraction gives _07132_ 44.3 fF against 37.1 fF (15.4 fF of
+it to _08190_, against 1.8 fF). Bit 1's is the changed path through set
+30. There the routed _08190_ costs its driver 173 ps more than the
+estimate (_44227_, 1.376 against 1.203 ns), and net _07656_ gains 15.3 fF
+beside the new wire of out_shift[1]. Only the routed layout shows this:
+its timing loses 76 and 132 ps at the two endpoints, against sign-off's
+81 and 128 ps, so the routed pass must be read before sign-off.
+
+The worst existing path through a fixed source net for sets 31, 25 and 30
+is net8660's to acknowledge_data[26], +0.468 ns before the edit, +0.427 ns
+estimated and +0.401 ns routed, and every candidate still meets its
+budgets. The table had also read only the first path group of a report
+with several, and the new gate's enable now shows its clock-gating check
+(+1.617 ns estimated) where it showed the reset's maximum delay
+(+1.851 ns). The table fails on a missing block of a source net, an
+unreadable path, a bad block title and a cut source or endpoint list, and
+the timing script stops on a list whose source net is not in the layout
+(FLW-0422). No make target runs these failing cases yet.
 
 5. Power
 ========
