@@ -104,10 +104,12 @@ and failed on a copy with one held wire moved (make g150eco2-held-fail).
 The DEF that the route writes is not the final one, because the stage then
 takes out the fill beside the rerouted wires (section 4). Release 2.4's
 final DEF, after that trim, is d9c4e71944f9 (first 12 hex digits of the
-SHA-256 of build/g150eco2/layout/6_final.def, as sha256sum prints it). The
-picture shows the part of the layout that the change reached, with the
-cells of the edit list marked and the sets numbered (make
-g150eco2-picture).
+SHA-256 of build/g150eco2/layout/6_final.def, as sha256sum prints it).
+The following picture shows the part of the layout that the change
+reached, with the cells of the edit list marked, the list's nets as
+routed in the final DEF in magenta and the sets numbered (make
+g150eco2-picture). Two of the 38 nets, _07649_ and net8775, lost their
+only loads and carry no wiring.
 
 .. image:: ../doc/images/g150eco2_used.png
 
