@@ -27,7 +27,7 @@ ECO2_EDIT_ARGS   = --netlist $(SP_RESULTS)/6_final.v --def $(SP_FINAL_DEF) --lib
                    --map $(ECO2_MAP) --change $(ECO2_CHANGE)
 
 .PHONY: g150eco2-change g150eco2-edit-list g150eco2-edit-list-update g150eco2-edit-list-fail \
-        g150eco2-estimate g150eco2-layout
+        g150eco2-estimate g150eco2-estimate-routed g150eco2-estimate-fail g150eco2-layout
 
 g150eco2-change: $(ECO2_CHANGE)
 
@@ -102,6 +102,43 @@ g150eco2-estimate: $(SP_STAMPS)/final.done $(ECO2_CHANGE)
 	done
 	$(PYTHON) scripts/eco2_estimate_table.py $(ECO2_ESTIMATE_DIR) | tee $(ECO2_ESTIMATE_DIR)/table.txt
 
+# The same table on the metal-only layout as routed, on its own extraction,
+# which alone sees the coupling that rerouted source nets bring to held ones
+ECO2_ESTIMATE_RUN = timeout 1800 $(FLOW) $(ECO2_RUN_BASE) ECO2_ESTIMATE_DIR=$(CURDIR)/$(1) ECO2_LISTS=$(CURDIR)/$(2) \
+                      RESULTS_DIR=$(CURDIR)/$(1) LOG_DIR=$(CURDIR)/$(1)/logs REPORTS_DIR=$(CURDIR)/$(1)/reports \
+                      OBJECTS_DIR=$(CURDIR)/$(1)/objects run RUN_SCRIPT=$(CURDIR)/flow/eco2_estimate.tcl \
+                      RUN_LOG_NAME_STEM=estimate
+
+g150eco2-estimate-routed: $(ECO2_LAYOUT)/layout.done g150eco2-estimate
+	@mkdir -p $(ECO2_ESTIMATE_DIR)/routed
+	$(call ECO2_ESTIMATE_RUN,$(ECO2_ESTIMATE_DIR)/routed,$(ECO2_EDIT_LIST)) ECO2_ROUTED=$(CURDIR)/$(ECO2_LAYOUT) \
+	  > $(ECO2_ESTIMATE_DIR)/routed.flow.log 2>&1 || { tail -20 $(ECO2_ESTIMATE_DIR)/routed.flow.log; exit 1; }
+	$(PYTHON) scripts/eco2_estimate_table.py $(ECO2_ESTIMATE_DIR) | tee $(ECO2_ESTIMATE_DIR)/table.txt
+
+# The path table must stop on a source net missing from the layout, and its
+# table on a report with a net's block dropped or a slack line spoiled
+ECO2_ESTIMATE_FAIL := $(ECO2_ESTIMATE_DIR)/fail
+
+g150eco2-estimate-fail: g150eco2-estimate
+	@rm -rf $(ECO2_ESTIMATE_FAIL) && mkdir -p $(ECO2_ESTIMATE_FAIL)
+	@sed 's/ net4807 / net4807_missing /' $(ECO2_EDIT_LIST) > $(ECO2_ESTIMATE_FAIL)/missing_net.txt
+	@if $(call ECO2_ESTIMATE_RUN,$(ECO2_ESTIMATE_FAIL)/run,$(ECO2_ESTIMATE_FAIL)/missing_net.txt) \
+	     > $(ECO2_ESTIMATE_FAIL)/missing_net.log 2>&1 || ! grep -q FLW-0422 $(ECO2_ESTIMATE_FAIL)/missing_net.log; then \
+	  echo "FAIL  the path table did not stop on a source net that is not in the layout"; exit 1; fi
+	@echo "PASS  missing source net: $$(grep -m1 FLW-0422 $(ECO2_ESTIMATE_FAIL)/missing_net.log)"
+	@for spoil in dropped-net bad-slack; do \
+	  rm -rf $(ECO2_ESTIMATE_FAIL)/$$spoil && mkdir -p $(ECO2_ESTIMATE_FAIL)/$$spoil && \
+	  cp -r $(ECO2_ESTIMATE_DIR)/sets_31_25_30 $(ECO2_ESTIMATE_DIR)/sets_31_25_30.txt $(ECO2_ESTIMATE_FAIL)/$$spoil/ && \
+	  report=$(ECO2_ESTIMATE_FAIL)/$$spoil/sets_31_25_30/sets_31_25_30.sources.rpt; \
+	  case $$spoil in \
+	    dropped-net) awk '/^@@ / { skip = ($$3 == "net4807") } !skip' $$report > $$report.new ;; \
+	    bad-slack) sed '0,/slack (MET)/s//slack (M E T)/' $$report > $$report.new ;; \
+	  esac; mv $$report.new $$report; \
+	  if $(PYTHON) scripts/eco2_estimate_table.py $(ECO2_ESTIMATE_FAIL)/$$spoil > $(ECO2_ESTIMATE_FAIL)/$$spoil.log; then \
+	    echo "FAIL  the path table passed a report with a $$spoil fault"; exit 1; fi; \
+	  echo "PASS  $$spoil: $$(grep -m1 '^eco2 estimate' $(ECO2_ESTIMATE_FAIL)/$$spoil.log)"; \
+	done
+
 # Metal-only stage on a copy of release 2.3's final layout
 ECO2_VARIANT := g150eco2
 ECO2_RUN = $(subst FLOW_VARIANT=$(SP_VARIANT),FLOW_VARIANT=$(ECO2_VARIANT),$(SP_RUN)) \
@@ -151,7 +188,8 @@ g150eco2-picture: $(ECO2_LAYOUT)/layout.done
 	$(PYTHON) scripts/spare_picture.py --def $(ECO2_FINAL_DEF) --lefs $(KIT_LEFS) --macros $(MACROS) \
 	  --mark $$(awk '!/^#/ && $$1 != "cell" { print $$1 }' $(ECO2_EDIT_LIST) | sort -u) \
 	  --expect $$(awk '!/^#/ && $$1 != "cell" { print $$1 }' $(ECO2_EDIT_LIST) | sort -u | wc -l) \
-	  --centres $(SP_RESULTS)/spare_centres.txt --window 640 420 1460 900 --out $(ECO2_PICTURE)
+	  --centres $(SP_RESULTS)/spare_centres.txt --edit-list $(ECO2_EDIT_LIST) --window 680 450 1580 1040 \
+	  --out $(ECO2_PICTURE)
 	cp $(ECO2_PICTURE) doc/images/g150eco2_used.png
 
 # Equivalence of the ECO'd final netlist with release 2.4's RTL, in two
