@@ -1682,7 +1682,7 @@ it at the fast corner. The worst path through each group of pins for sets
    ==============================================  ===========  ======  ========
    strobe and data to the new flop                 slow setup   new     +4.635
    new flop to itself                              fast hold    new     +0.380
-   CTRL gate enable to the spare gate              slow setup   new     +1.851
+   CTRL gate enable to the spare gate              slow setup   new     +1.617
                                                    fast hold    new     +0.578
    new flop to irq_level                           slow setup   new     +3.389
                                                    fast hold    new     +0.500
