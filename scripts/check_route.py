@@ -26,7 +26,7 @@ def read_summary(path):
     return figures
 
 
-def check_global(summary_path, log_path, setup_limit):
+def check_global(summary_path, log_path, setup_limit, allowed_edges=0):
     problems = []
     log = Path(log_path).read_text()
     if not re.search(r"Routed nets: \d+", log):
@@ -38,7 +38,8 @@ def check_global(summary_path, log_path, setup_limit):
     congestion = Path(summary_path).parent / "congestion.rpt"
     if congestion.exists():
         overflow = len(re.findall(r"violation type", congestion.read_text(), re.I)) or "?"
-        problems.append(f"congestion left in {congestion} ({overflow} edges)")
+        if overflow == "?" or overflow > allowed_edges:
+            problems.append(f"congestion left in {congestion} ({overflow} edges)")
 
     figures = read_summary(summary_path)
     rows = []
@@ -98,6 +99,8 @@ def main():
     parser.add_argument("first", help="timing report (placed), summary (global) or log (detail)")
     parser.add_argument("second", nargs="?", help="log (global) or violation report (detail)")
     parser.add_argument("--setup-limit", type=float, default=SETUP_WNS_LIMIT_NS)
+    parser.add_argument("--allowed-edges", type=int, default=0,
+                        help="congested edges that the first global route may leave (global)")
     args = parser.parse_args()
 
     try:
@@ -106,7 +109,7 @@ def main():
         elif args.second is None:
             problems = [f"the {args.stage} check needs two files"]
         elif args.stage == "global":
-            problems = check_global(args.first, args.second, args.setup_limit)
+            problems = check_global(args.first, args.second, args.setup_limit, args.allowed_edges)
         else:
             problems = check_detail(args.first, args.second)
     except OSError as error:
