@@ -48,7 +48,7 @@ help:
 	@echo "make eco-layout        ECO 1 on the routed 1.0 database, to GDS"
 	@echo "make eco-equiv         equivalence of the ECO's netlist with the patched RTL"
 	@echo "make eco-tests-fail    the ECO's bench on the 1.0 RTL, which must fail"
-	@echo "make handoff           views of release 1.1 for the chip top (RELEASE=1.0, 2.0, 2.1, 2.2, 2.3 or 2.4)"
+	@echo "make handoff           views of release 1.1 for the chip top (RELEASE=1.0, 2.0, 2.1, 2.2, 2.3, 2.4 or 2.5)"
 	@echo "make view-check        hand-off views against the RTL ports and flat timing"
 	@echo "make view-check-fail   the view check on a damaged LEF and model, which must fail"
 	@echo "make clock-figures     clock insertion delays and port-register skew, both corners"
@@ -125,10 +125,12 @@ CELL_MODELS := tb/models/sg13g2_slgcp_1.v
 # is rewritten only when that hash changes. Stages depend on stamps rather than
 # on their inputs, so a fresh checkout, whose files all carry new dates, reruns
 # nothing that is already built. A missing input stops the stamp with an error.
+# The new hash goes to a file of the shell's own, because parts of make
+# signoff check the same stamps side by side.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(1)) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(sort $(1)) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 data_files = $(shell find $(1) -type f 2>/dev/null | sort)
@@ -230,6 +232,16 @@ SP_LOGS     := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/$(SP_VARIANT)
 SP_STAMPS   := $(FLOW_DIR)/stamps/$(SP_VARIANT)
 ECO2_BASE   := build/g150eco2
 ECO2_LAYOUT := $(ECO2_BASE)/layout
+
+# Release 2.5, release 2.4's function laid out anew with its spares
+# re-clocked. SP2_TRY names a trial construction, in a variant of its own.
+SP2_DIR      := build/g150sp2
+SP2_TRY      ?=
+SP2_VARIANT  := g150sp2$(if $(SP2_TRY),-$(SP2_TRY))
+SP2_RESULTS  := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(SP2_VARIANT)
+SP2_REPORTS  := $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/$(SP2_VARIANT)
+SP2_LOGS     := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/$(SP2_VARIANT)
+SP2_STAMPS   := $(FLOW_DIR)/stamps/$(SP2_VARIANT)
 
 FLOW = env $(FLOW_TOOL) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
@@ -443,6 +455,9 @@ checks-fail: $(FLOW_STAMPS)/place.done $(SYNTH_NETLIST)
 	printf 'Routed nets: 10\n' > $(FAIL_DIR)/route/grt.log
 	$(call expect_fail,route-congestion,$(PYTHON) scripts/check_route.py global $(FAIL_DIR)/route/grt_summary.txt \
 	  $(FAIL_DIR)/route/grt.log)
+	printf 'violation type: Vertical congestion\n  bbox = ( 5, 6 ) - ( 7, 8 ) on Layer -\n' >> $(FAIL_DIR)/route/congestion.rpt
+	$(call expect_fail,route-congestion-allowed,$(PYTHON) scripts/check_route.py global \
+	  $(FAIL_DIR)/route/grt_summary.txt $(FAIL_DIR)/route/grt.log --allowed-edges 1)
 	printf 'Placed timing at the slow corner\nworst slack max -0.341\n' > $(FAIL_DIR)/route/placed_timing.rpt
 	$(call expect_fail,placement-gate,$(PYTHON) scripts/check_route.py placed $(FAIL_DIR)/route/placed_timing.rpt \
 	  --setup-limit -0.33)
@@ -455,34 +470,36 @@ checks-fail: $(FLOW_STAMPS)/place.done $(SYNTH_NETLIST)
 # layout, unless RELEASE=1.0 names the released 1.0 layout, RELEASE=2.0 the
 # 150 MHz grade, RELEASE=2.1 the grade with its power recovered or
 # RELEASE=2.2 the same RTL with its clock tree rebuilt, RELEASE=2.3 the
-# same with spare cells, or RELEASE=2.4 release 2.3 with ECO 2 in its metal
+# same with spare cells, RELEASE=2.4 release 2.3 with ECO 2 in its metal
 # layers. Their folders then carry the release in their names.
 RELEASE         ?= 1.1
 RELEASE_BASE     = $(filter 1.0,$(RELEASE))
-RELEASE_GRADE    = $(filter 2.0 2.1 2.2 2.3 2.4,$(RELEASE))
-RELEASE_POWER    = $(filter 2.1 2.2 2.3 2.4,$(RELEASE))
+RELEASE_GRADE    = $(filter 2.0 2.1 2.2 2.3 2.4 2.5,$(RELEASE))
+RELEASE_POWER    = $(filter 2.1 2.2 2.3 2.4 2.5,$(RELEASE))
 RELEASE_TREE     = $(filter 2.2,$(RELEASE))
 RELEASE_SPARE    = $(filter 2.3,$(RELEASE))
 RELEASE_METAL    = $(filter 2.4,$(RELEASE))
+RELEASE_LOGIC    = $(filter 2.5,$(RELEASE))
 RELEASE_SUFFIX   = $(if $(filter 1.1,$(RELEASE)),,-$(RELEASE))
-RELEASE_RESULTS  = $(strip $(if $(RELEASE_METAL),$(ECO2_LAYOUT),\
+RELEASE_RESULTS  = $(strip $(if $(RELEASE_LOGIC),$(SP2_RESULTS),$(if $(RELEASE_METAL),$(ECO2_LAYOUT),\
                      $(if $(RELEASE_BASE),$(FLOW_RESULTS),$(if $(RELEASE_SPARE),$(SP_RESULTS),\
                      $(if $(RELEASE_TREE),$(LP2_RESULTS),$(if $(RELEASE_POWER),$(LP_RESULTS),\
-                     $(if $(RELEASE_GRADE),$(G150_RESULTS),$(ECO_RESULTS))))))))
-RELEASE_STAMP    = $(strip $(if $(RELEASE_METAL),$(ECO2_LAYOUT)/layout.done,\
+                     $(if $(RELEASE_GRADE),$(G150_RESULTS),$(ECO_RESULTS)))))))))
+RELEASE_STAMP    = $(strip $(if $(RELEASE_LOGIC),$(SP2_STAMPS)/final.done,$(if $(RELEASE_METAL),$(ECO2_LAYOUT)/layout.done,\
                      $(if $(RELEASE_BASE),$(FLOW_STAMPS)/final.done,$(if $(RELEASE_SPARE),$(SP_STAMPS)/final.done,\
                      $(if $(RELEASE_TREE),$(LP2_STAMPS)/final.done,$(if $(RELEASE_POWER),$(LP_STAMPS)/final.done,\
-                     $(if $(RELEASE_GRADE),$(G150_STAMPS)/final.done,$(FLOW_STAMPS)/eco1.done)))))))
+                     $(if $(RELEASE_GRADE),$(G150_STAMPS)/final.done,$(FLOW_STAMPS)/eco1.done))))))))
 RELEASE_DEF      = $(RELEASE_RESULTS)/6_final.def
 RELEASE_SDC      = $(if $(RELEASE_GRADE),$(G150_SDC),$(SDC))
-RELEASE_DESIGN   = $(if $(RELEASE_METAL),$(ECO2_DESIGN),\
-                     $(if $(RELEASE_POWER),$(LP_DIR)/design.json,$(if $(RELEASE_GRADE),$(G150_DIR)/design.json,design.json)))
-RELEASE_SRC      = $(if $(RELEASE_METAL),$(ECO2_SRC),$(if $(RELEASE_POWER),$(LP_SRC),$(ECO_SRC)))
+RELEASE_DESIGN   = $(if $(RELEASE_LOGIC),$(SP2_DIR)/design.json,$(if $(RELEASE_METAL),$(ECO2_DESIGN),\
+                     $(if $(RELEASE_POWER),$(LP_DIR)/design.json,$(if $(RELEASE_GRADE),$(G150_DIR)/design.json,design.json))))
+RELEASE_SRC      = $(if $(RELEASE_LOGIC),$(SP2_DIR)/eco/src,$(if $(RELEASE_METAL),$(ECO2_SRC),\
+                     $(if $(RELEASE_POWER),$(LP_SRC),$(ECO_SRC))))
 RELEASE_RTL      = $(if $(RELEASE_BASE),$(RTL),$(addprefix $(RELEASE_SRC)/,$(filter-out $(ECO_SRC)/%,$(RTL))) \
                      $(filter $(ECO_SRC)/%,$(RTL)))
 
-ifeq ($(filter $(RELEASE),1.0 1.1 2.0 2.1 2.2 2.3 2.4),)
-  $(error RELEASE is 1.0, 1.1, 2.0, 2.1, 2.2, 2.3 or 2.4, not '$(RELEASE)')
+ifeq ($(filter $(RELEASE),1.0 1.1 2.0 2.1 2.2 2.3 2.4 2.5),)
+  $(error RELEASE is 1.0, 1.1, 2.0, 2.1, 2.2, 2.3, 2.4 or 2.5, not '$(RELEASE)')
 endif
 
 # Insertion delay of both clocks and the clock spread at the port registers
@@ -743,14 +760,23 @@ signoff-ci:
 # floorplan, scan and reset checks on each routed design, each release's
 # views and their check, every check of the sign-off command, and the own
 # checks that read its results. Release 1.0's layout is built beside the
-# grades' layouts, which run one after the other. The sign-off runs then
-# follow one another in release order, while the own checks of the next
-# release run beside them, and every sign-off run takes place even when one
-# before it fails. build/signoff-status holds each part's exit status.
+# grades' layouts, which run one after the other. Each release then has two
+# parts, its own checks and its sign-off run with the own checks that read
+# that run, and the parts run side by side, SIGNOFF_JOBS at once. A part
+# waits only for the parts whose results it reads. Every part runs even when
+# another fails. build/signoff-status holds each part's exit status.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS    ?=
-SIGNOFF_RELEASES := 1.0 1.1 2.0 2.1 2.2 2.3 2.4
+SIGNOFF_RELEASES := 1.0 1.1 2.0 2.1 2.2 2.3 2.4 2.5
 SIGNOFF_STATUS   := build/signoff-status
+
+# A sign-off run of release 2.5 peaked at SIGNOFF_RUN_GB of memory and about
+# nine busy threads, an own-checks part at far less, so three parts at once
+# stay within the machine's 47 GB and its 15 threads most of the time
+SIGNOFF_JOBS     ?= 3
+
+# The longest parts are listed first, so that they start first
+SIGNOFF_PARTS := $(addprefix signoff-judge-,$(SIGNOFF_RELEASES)) $(addprefix signoff-checks-,$(SIGNOFF_RELEASES))
 
 # signoff_part(name, command): runs the command with its log, and records
 # its exit status without stopping the run
@@ -782,12 +808,13 @@ signoff:
 	test $$grade != 0 || $(MAKE) --no-print-directory g150lp2-final || grade=$$?; \
 	test $$grade != 0 || $(MAKE) --no-print-directory g150sp-final || grade=$$?; \
 	test $$grade != 0 || $(MAKE) --no-print-directory g150eco2-layout || grade=$$?; \
+	test $$grade != 0 || $(MAKE) --no-print-directory g150sp2-final || grade=$$?; \
 	status=0; wait $$base || status=$$?; \
 	if [[ $$status != 0 ]]; then tail -30 build/signoff_final.log; echo "signoff: make final failed"; fi; \
 	echo "signoff: layouts built in $$(( $$(date +%s) - start )) s"; \
 	test $$status = 0 && test $$grade = 0
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j2 $(addprefix signoff-judge-,$(SIGNOFF_RELEASES)) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'; \
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(SIGNOFF_PARTS) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'; \
 	failed=0; for part in $(foreach release,$(SIGNOFF_RELEASES),checks-$(release) judge-$(release)); do \
 	  result=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo missing); \
 	  printf 'signoff: %-12s %s\n' $$part $$result; test "$$result" = 0 || failed=1; done; \
@@ -796,39 +823,47 @@ signoff:
 	echo "signoff: own checks and sign-off runs took $$(( $$(date +%s) - start )) s"; \
 	exit $$failed
 
-# Two lanes: the own checks of each release one after the other, and the
-# sign-off runs one after the other, each after its release's own checks
-.PHONY: $(addprefix signoff-checks-,$(SIGNOFF_RELEASES)) $(addprefix signoff-judge-,$(SIGNOFF_RELEASES))
+# Each part runs its own make on one job, so that its steps keep their order.
+# Release 2.2's judge runs a failing case on release 2.1's sign-off folder,
+# which a sign-off run empties when it starts, and release 2.4's judge holds
+# its SRAM count to release 2.3's, which release 2.3's judge writes.
+.PHONY: $(SIGNOFF_PARTS)
+
+PART_MAKE = $(MAKE) --no-print-directory -j1
 
 signoff-checks-1.0:
-	$(call signoff_part,checks-1.0,$(MAKE) --no-print-directory base-checks)
-signoff-checks-1.1: signoff-checks-1.0
-	$(call signoff_part,checks-1.1,$(MAKE) --no-print-directory eco-checks)
-signoff-checks-2.0: signoff-checks-1.1
-	$(call signoff_part,checks-2.0,$(MAKE) --no-print-directory g150-checks)
-signoff-checks-2.1: signoff-checks-2.0
-	$(call signoff_part,checks-2.1,$(MAKE) --no-print-directory g150lp-checks)
-signoff-checks-2.2: signoff-checks-2.1
-	$(call signoff_part,checks-2.2,$(MAKE) --no-print-directory g150lp2-checks)
-signoff-checks-2.3: signoff-checks-2.2
-	$(call signoff_part,checks-2.3,$(MAKE) --no-print-directory g150sp-checks)
-signoff-checks-2.4: signoff-checks-2.3
-	$(call signoff_part,checks-2.4,$(MAKE) --no-print-directory g150eco2-checks)
+	$(call signoff_part,checks-1.0,$(PART_MAKE) base-checks)
+signoff-checks-1.1:
+	$(call signoff_part,checks-1.1,$(PART_MAKE) eco-checks)
+signoff-checks-2.0:
+	$(call signoff_part,checks-2.0,$(PART_MAKE) g150-checks)
+signoff-checks-2.1:
+	$(call signoff_part,checks-2.1,$(PART_MAKE) g150lp-checks)
+signoff-checks-2.2:
+	$(call signoff_part,checks-2.2,$(PART_MAKE) g150lp2-checks)
+signoff-checks-2.3:
+	$(call signoff_part,checks-2.3,$(PART_MAKE) g150sp-checks)
+signoff-checks-2.4:
+	$(call signoff_part,checks-2.4,$(PART_MAKE) g150eco2-checks)
+signoff-checks-2.5:
+	$(call signoff_part,checks-2.5,$(PART_MAKE) g150sp2-checks)
 
-signoff-judge-1.0: signoff-checks-1.0
-	$(call signoff_part,judge-1.0,$(MAKE) --no-print-directory base-judge)
-signoff-judge-1.1: signoff-checks-1.1 signoff-judge-1.0
-	$(call signoff_part,judge-1.1,$(MAKE) --no-print-directory eco-judge)
-signoff-judge-2.0: signoff-checks-2.0 signoff-judge-1.1
-	$(call signoff_part,judge-2.0,$(MAKE) --no-print-directory g150-judge)
-signoff-judge-2.1: signoff-checks-2.1 signoff-judge-2.0
-	$(call signoff_part,judge-2.1,$(MAKE) --no-print-directory g150lp-judge)
-signoff-judge-2.2: signoff-checks-2.2 signoff-judge-2.1
-	$(call signoff_part,judge-2.2,$(MAKE) --no-print-directory g150lp2-judge)
-signoff-judge-2.3: signoff-checks-2.3 signoff-judge-2.2
-	$(call signoff_part,judge-2.3,$(MAKE) --no-print-directory g150sp-judge)
-signoff-judge-2.4: signoff-checks-2.4 signoff-judge-2.3
-	$(call signoff_part,judge-2.4,$(MAKE) --no-print-directory g150eco2-judge)
+signoff-judge-1.0:
+	$(call signoff_part,judge-1.0,$(PART_MAKE) base-judge)
+signoff-judge-1.1:
+	$(call signoff_part,judge-1.1,$(PART_MAKE) eco-judge)
+signoff-judge-2.0:
+	$(call signoff_part,judge-2.0,$(PART_MAKE) g150-judge)
+signoff-judge-2.1:
+	$(call signoff_part,judge-2.1,$(PART_MAKE) g150lp-judge)
+signoff-judge-2.2: signoff-judge-2.1
+	$(call signoff_part,judge-2.2,$(PART_MAKE) g150lp2-judge)
+signoff-judge-2.3:
+	$(call signoff_part,judge-2.3,$(PART_MAKE) g150sp-judge)
+signoff-judge-2.4: signoff-judge-2.3
+	$(call signoff_part,judge-2.4,$(PART_MAKE) g150eco2-judge)
+signoff-judge-2.5:
+	$(call signoff_part,judge-2.5,$(PART_MAKE) g150sp2-judge)
 
 # -----------------------------------------------------------------------------
 # Documents
