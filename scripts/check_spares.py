@@ -247,6 +247,20 @@ class Netlist:
             net = self.net_of(inst, follow)
         return None
 
+    def trace_even(self, net):
+        # Repair puts inverter pairs and hold delay cells on long nets such as
+        # scan_en, so a pin is traced through them with an even count of inverters
+        seen, inverted = set(), False
+        while net is not None and net not in seen and len(self.drivers(net)) == 1:
+            seen.add(net)
+            inst, pin = self.drivers(net)[0]
+            follow = None if inst == "PIN" else self.through(inst, CHAIN_CELLS)
+            if follow is None:
+                return None if inverted else (inst, pin)
+            inverted ^= self.macro(inst).name.startswith("sg13g2_inv")
+            net = self.net_of(inst, follow)
+        return None
+
     def trace_forward(self, net, pattern):
         ends, queue, seen = set(), deque([net]), {net}
         while queue:
@@ -389,7 +403,7 @@ def check_reach(netlist, sites, complete, reach_um, report, recorded=False):
         report.item("reach", not far.any(), detail, holes)
 
 
-def check_extent(netlist, complete, extent_um, report):
+def check_extent(netlist, complete, extent_um, report, which="every cell"):
     units = netlist.design.units
     worst, worst_set, problems = 0.0, None, []
     for number, names in sorted(complete.items()):
@@ -406,7 +420,7 @@ def check_extent(netlist, complete, extent_um, report):
         report.item("extent", False, "no complete set")
         return
     report.item("extent", not problems,
-                f"every cell within {worst:.1f} um of its set's centre (set {worst_set}, limit {extent_um:g} um)",
+                f"{which} within {worst:.1f} um of its set's centre (set {worst_set}, limit {extent_um:g} um)",
                 problems)
 
 
@@ -446,7 +460,7 @@ def check_fanout(netlist, sets, reset_room, before_tree, report, report_file):
             handle.write("\n".join(table) + "\n")
 
 
-def check_connections(netlist, sets, report):
+def check_connections(netlist, sets, report, gate_apart=False, before_tree=False):
     design = netlist.design
     problems = []
 
@@ -479,9 +493,15 @@ def check_connections(netlist, sets, report):
                 source = netlist.trace_back(pins["SCD"], CHAIN_CELLS) or ("PIN", "")
                 sinks = netlist.trace_forward(pins["Q"], CHAIN_CELLS) if pins["Q"] else set()
                 expect(tied(pins["D"], number), name, "D", low)
-                expect(netlist.trace_back(pins["SCE"], BUFFERS) == scan_en, name, "SCE", "scan_en")
-                expect(netlist.drivers(clock) == [(f"spare_{number}_clock_gate", "GCLK")] and pins["CLK"] == clock,
-                       name, "CLK", f"{clock} from its clock gate")
+                expect(netlist.trace_even(pins["SCE"]) == scan_en, name, "SCE", "scan_en")
+                if not gate_apart:
+                    expect(netlist.drivers(clock) == [(f"spare_{number}_clock_gate", "GCLK")] and pins["CLK"] == clock,
+                           name, "CLK", f"{clock} from its clock gate")
+                elif before_tree:
+                    expect(pins["CLK"] is None, name, "CLK", "unconnected until the tree is built")
+                else:
+                    expect(netlist.trace_back(pins["CLK"], BUFFERS) == (f"spare_{number}_clock_gate", "GCLK"),
+                           name, "CLK", f"{clock} from its clock gate, or a buffer of it")
                 expect(netlist.drivers(reset) == [(f"spare_{number}_reset_buffer", "X")] and pins["RESET_B"] == reset,
                        name, "RESET_B", f"{reset} from its reset buffer")
                 expect(source[0] == "PIN" and source[1].startswith("scan_in") or source[0] not in ("PIN", name)
@@ -491,12 +511,17 @@ def check_connections(netlist, sets, report):
                            for inst, pin in sinks), name, "Q", "a chain to another flop's SCD or scan_out")
             elif role == "clock_gate":
                 expect(netlist.trace_back(pins["CLK"], CLOCK_CELLS) == core_clk, name, "CLK", "a buffered core_clk")
-                expect(netlist.trace_back(pins["SCE"], BUFFERS) == scan_en, name, "SCE", "scan_en")
+                expect(netlist.trace_even(pins["SCE"]) == scan_en, name, "SCE", "scan_en")
                 # The enable can instead be held low by a flop of the set whose D is
                 # tied, because the timer takes a gate with a constant enable as a
                 # constant clock and would leave the set's flops untimed.
                 holder = (netlist.drivers(pins["GATE"]) or [("PIN", "")])[0]
-                held = pins["GATE"] == f"spare_{number}_hold" and role_of(holder[0]) == "flop" and \
+                hold = pins["GATE"]
+                if gate_apart:
+                    # The enable runs from the set to the gate, which repair may buffer
+                    holder = netlist.trace_back(pins["GATE"], BUFFERS) or ("PIN", "")
+                    hold = netlist.net_of(*holder) if holder[0] != "PIN" else None
+                held = hold == f"spare_{number}_hold" and role_of(holder[0]) == "flop" and \
                     holder[0].startswith(f"spare_{number}_") and holder[1] == "Q" and \
                     tied(netlist.net_of(holder[0], "D"), number)
                 expect(tied(pins["GATE"], number) or held, name, "GATE", f"{low} or a flop of the set")
@@ -517,6 +542,142 @@ def check_connections(netlist, sets, report):
     report.item("connections", sets and not problems,
                 f"{sum(map(len, sets.values()))} spare cells, {len(problems)} faults, reset root of the core_clk "
                 f"flops {named(reset_root)} ({reset_count} of {sum(roots.values())})", problems)
+
+
+def centre(netlist, inst):
+    x0, y0, x1, y1 = netlist.box(inst)
+    return (x0 + x1) / 2, (y0 + y1) / 2
+
+
+def check_gates_apart(netlist, sets, bodies, sink_um, drive_um, segment_um, before_tree, report):
+    design, units = netlist.design, netlist.design.units
+    core_clk = ("PIN", "core_clk")
+    gates = {number: f"spare_{number}_clock_gate" for number, names in sorted(sets.items())
+             if f"spare_{number}_clock_gate" in names and design.cells[f"spare_{number}_clock_gate"].x is not None}
+    if not gates:
+        for item in ("attach", "gated nets", "gate sinks"):
+            report.item(item, False, "no placed spare clock gate")
+        return
+
+    # Ungated sinks: flops and unit gates that core_clk reaches through
+    # buffers only. SRAMs and the spare cells themselves never count.
+    sources = {}
+
+    def source(net):
+        if net not in sources:
+            sources[net] = netlist.trace_back(net, BUFFERS)
+        return sources[net]
+
+    sinks, group_gates = [], set()
+    for name, cell in design.cells.items():
+        net = netlist.net_of(name, "CLK")
+        if net is None or cell.x is None or SPARE.match(name) or netlist.macro(name).kind == "BLOCK":
+            continue
+        if source(net) == core_clk:
+            sinks.append(name)
+        elif CLOCK_GATES.match(cell.master) and source(net) and CLOCK_GATES.match(netlist.macro(source(net)[0]).name):
+            group_gates.add(name)
+
+    # Attach point of each gate
+    problems, leaves = [], set()
+    for number, gate in gates.items():
+        net = netlist.net_of(gate, "CLK")
+        if net is None:
+            problems.append(f"{gate} CLK is unconnected")
+            continue
+        leaves.add(net)
+        upstream = source(net)
+        if upstream != core_clk:
+            behind = upstream and upstream[0] != "PIN" and CLOCK_GATES.match(netlist.macro(upstream[0]).name)
+            problems.append(f"{gate} CLK is on {net}, " + (f"behind the clock gate {upstream[0]}" if behind
+                                                            else f"which reaches {named(upstream)}, not core_clk"))
+        if before_tree:
+            continue
+        for inst, pin in netlist.loads(net):
+            if netlist.macro(inst).kind == "BLOCK":
+                problems.append(f"{gate} CLK is on {net}, which clocks the SRAM {inst} {pin}")
+            elif inst in group_gates:
+                problems.append(f"{gate} CLK is on {net}, which clocks the register-group gate {inst}")
+    # Before the tree every gate hangs on the clock's root net, which holds
+    # the SRAM clock pins until the tree builder gives the gates their leaves
+    report.item("attach", not problems,
+                f"{len(gates)} gates on {len(leaves)} net{'s' * (len(leaves) != 1)}, each to reach core_clk through "
+                "buffers only" + (", the SRAM and register-group loads left to the tree builder" if before_tree
+                                  else " and clock no SRAM or register-group gate"), problems)
+
+    # Gated net of each gate, walked through the buffers of its own tree.
+    # Each segment's span is the half-perimeter of its cells' centres, with
+    # a shorter bound where the gate itself drives; the flops' clock slew is
+    # left to sign-off's clock slew check.
+    problems, buffers, most = [], 0, 0
+    longest = {True: (0.0, None), False: (0.0, None)}
+    for number, gate in gates.items():
+        flops = {(name, "CLK") for name in sets[number] if role_of(name) == "flop"}
+        ends, queue, seen = set(), deque([(gate, netlist.net_of(gate, "GCLK"))]), set()
+        while queue:
+            driver, net = queue.popleft()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            loads = netlist.loads(net)
+            most = max(most, len(loads))
+            if len(loads) > FANOUT_LIMIT:
+                problems.append(f"set {number}: {net} has {len(loads)} loads, limit {FANOUT_LIMIT}")
+            if len(netlist.drivers(net)) != 1:
+                problems.append(f"set {number}: {net} has {len(netlist.drivers(net))} drivers")
+            points = [centre(netlist, inst) for inst in [driver] + [inst for inst, _ in loads] if inst != "PIN"]
+            length = (max(x for x, _ in points) - min(x for x, _ in points)
+                      + max(y for _, y in points) - min(y for _, y in points)) / units
+            limit = drive_um if driver == gate else segment_um
+            if length > longest[driver == gate][0]:
+                longest[driver == gate] = (length, net)
+            if length > limit:
+                problems.append(f"set {number}: {net} from {driver} spans {length:.1f} um, limit {limit:g} um")
+            for inst, pin in loads:
+                if inst != "PIN" and netlist.through(inst, BUFFERS) == pin and not SPARE.match(inst):
+                    buffers += 1
+                    queue.append((inst, netlist.net_of(inst, netlist.macro(inst).signal_pins("OUTPUT")[0])))
+                else:
+                    ends.add((inst, pin))
+        # Before the tree the flops are off their gated net
+        wanted = set() if before_tree else flops
+        if ends != wanted:
+            problems.append(f"set {number}: the gated net reaches {' '.join(sorted(map(named, ends))) or 'nothing'}"
+                            f", not {' '.join(sorted(map(named, wanted))) or 'nothing'}")
+    if before_tree:
+        detail = f"{len(gates)} gated nets, each to hold its gate only, the flops joining after the tree"
+    else:
+        detail = (f"{len(gates)} gated nets, each to reach exactly its two flops, {buffers} buffers, most loads "
+                  f"{most} (limit {FANOUT_LIMIT}), longest from a gate {longest[True][0]:.1f} um on "
+                  f"{longest[True][1]} (limit {drive_um:g} um), from a buffer {longest[False][0]:.1f} um on "
+                  f"{longest[False][1]} (limit {segment_um:g} um)")
+    report.item("gated nets", not problems, detail, problems)
+
+    # Gap from each gate's box to its nearest ungated sink's, and how far
+    # the gate stands from its set
+    if not sinks:
+        report.item("gate sinks", False, "core_clk reaches no flop or clock gate through buffers only")
+        return
+    boxes = np.array([netlist.box(name) for name in sinks], dtype=float)
+    problems, worst, away = [], (-1.0, None, None), []
+    for number, gate in gates.items():
+        x0, y0, x1, y1 = netlist.box(gate)
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        distance = (np.maximum(0, np.maximum(boxes[:, 0] - x1, x0 - boxes[:, 2]))
+                    + np.maximum(0, np.maximum(boxes[:, 1] - y1, y0 - boxes[:, 3]))) / units
+        nearest = int(np.argmin(distance))
+        if distance[nearest] > worst[0]:
+            worst = (float(distance[nearest]), gate, sinks[nearest])
+        if distance[nearest] > sink_um:
+            problems.append(f"{gate} {distance[nearest]:.1f} um from its nearest ungated sink {sinks[nearest]}")
+        if bodies.get(number):
+            body = np.array([netlist.box(name) for name in bodies[number]])
+            away.append((abs((body[:, 0].min() + body[:, 2].max()) / 2 - x)
+                         + abs((body[:, 1].min() + body[:, 3].max()) / 2 - y)) / units)
+    report.item("gate sinks", not problems,
+                f"worst {worst[1]} {worst[0]:.1f} um from its nearest ungated sink {worst[2]} (limit {sink_um:g} um "
+                f"edge to edge, {len(sinks)} sinks), gates {np.mean(away) if away else 0:.0f} um from their sets' "
+                f"centres on average, at most {max(away, default=0):.0f} um", problems)
 
 
 def used_inventory(netlist, sets, used, report):
@@ -627,6 +788,11 @@ def main():
                         help="sets that a metal-only fix has used, N,N")
     parser.add_argument("--before-tree", action="store_true",
                         help="a placed design: the clock gates still hang on the clock's root net")
+    parser.add_argument("--gate-apart", action="store_true",
+                        help="each set's clock gate beside an ungated sink of core_clk, away from its set")
+    parser.add_argument("--gate-sink-um", type=float, default=25.0)
+    parser.add_argument("--gate-drive-um", type=float, default=200.0, help="longest span a gate drives itself")
+    parser.add_argument("--gate-segment-um", type=float, default=800.0, help="longest span a buffer drives")
     args = parser.parse_args()
 
     report, errors = Report(), []
@@ -650,10 +816,19 @@ def main():
         used_inventory(netlist, sets, args.used, report)
         sets = {number: names for number, names in sets.items() if number not in args.used}
         complete = {number: names for number, names in complete.items() if number not in args.used}
-    check_reach(netlist, sites, complete, args.reach_um, report, recorded=bool(args.used))
-    check_extent(netlist, complete, args.extent_um, report)
+    if args.gate_apart:
+        bodies = {number: [name for name in names if role_of(name) != "clock_gate"] for number, names in sets.items()}
+        placed = {number: bodies[number] for number in complete}
+        check_reach(netlist, sites, placed, args.reach_um, report, recorded=bool(args.used))
+        check_extent(netlist, placed, args.extent_um, report, which="every cell but the clock gate")
+    else:
+        check_reach(netlist, sites, complete, args.reach_um, report, recorded=bool(args.used))
+        check_extent(netlist, complete, args.extent_um, report)
     check_fanout(netlist, sets, args.reset_room, args.before_tree, report, args.report)
-    check_connections(netlist, sets, report)
+    check_connections(netlist, sets, report, args.gate_apart, args.before_tree)
+    if args.gate_apart:
+        check_gates_apart(netlist, sets, bodies, args.gate_sink_um, args.gate_drive_um, args.gate_segment_um,
+                          args.before_tree, report)
     check_cone(netlist, args.cone_clearance_um, report)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
