@@ -17,9 +17,16 @@ foreach inst [$::block getInsts] {
 }
 puts "Spare flops back on their gated nets: $count"
 
-# Long gated nets are buffered so that the flops' clock slew stays within
-# the tree's aim; the tree builder has already balanced the rest
-repair_clock_nets
+# Each gated net gets a tree of its own, built to the same slew aim as the
+# rest, since a net of a few hundred microns to two flops breaks the clock
+# slew limit. The trees above stay as they were built.
+set gated {}
+foreach net [$::block getNets] {
+  if { [regexp {^spare_[0-9]+_clock$} [$net getName]] } {
+    lappend gated [$net getName]
+  }
+}
+clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated
 set buffers 0
 foreach inst [$::block getInsts] {
   set out ""

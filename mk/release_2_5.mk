@@ -94,9 +94,12 @@ $(SP2_STAMPS)/place.hash: g150sp2-synth FORCE
 	$(call stamp,$(SP2_SYNTH) $(SP2_DIR)/synth/cells.txt $(SP2_COMMON) $(PLACE_SCRIPTS),\
 	  $(LP_PLACE_ARGS) $(SP2_SETTINGS) $(TOOL_VERSIONS))
 
+# A new placement removes the later stages' stamps with their results, since
+# a stage whose inputs come out as before would otherwise be taken as built
 $(SP2_STAMPS)/place.done: $(SP2_STAMPS)/place.hash
 	rm -f $@
 	rm -rf $(SP2_RESULTS) $(SP2_REPORTS) $(SP2_LOGS)
+	rm -f $(filter-out $(SP2_STAMPS)/place.%,$(wildcard $(SP2_STAMPS)/*))
 	mkdir -p $(SP2_INPUTS)
 	cp $(SP2_SYNTH) $(SP2_INPUTS)/$(TOP).v
 	cp $(SP2_DIR)/synth/cells.txt $(SP2_INPUTS)/cells.txt
@@ -106,6 +109,28 @@ $(SP2_STAMPS)/place.done: $(SP2_STAMPS)/place.hash
 	  $(SP2_FLOW_LOG)_placed.log)
 	$(PYTHON) scripts/check_route.py placed $(SP2_REPORTS)/3_placed_timing.rpt $(G150_ROUTE_LIMIT)
 	touch $@
+
+.PHONY: g150sp2-check-floorplan g150sp2-early g150sp2-equiv-place signoff-ci-g150sp2
+
+g150sp2-check-floorplan: $(SP2_STAMPS)/place.done
+	$(PYTHON) scripts/check_floorplan.py $(SP2_RESULTS)/placed.def --config flow/config.mk
+
+g150sp2-early: $(SP2_STAMPS)/place.done
+	signoff run signoff/$(TOP)_150sp2.toml --early $(SP2_RESULTS)/placed.def
+
+g150sp2-equiv-place: $(EQUIV_DIR)/g150sp2-place/passed
+
+$(EQUIV_DIR)/g150sp2-place/inputs.hash: $(SP2_STAMPS)/place.done FORCE
+	$(call stamp,$(SP2_RESULTS)/placed.v $(SP2_DIR)/src.done tools/equiv.sh tools/remove_ports.py,$(TOOL_VERSIONS))
+
+$(EQUIV_DIR)/g150sp2-place/passed: $(EQUIV_DIR)/g150sp2-place/inputs.hash
+	rm -f $@
+	$(ECO2_MAKE) DESIGN_JSON=$(SP2_DESIGN) equiv-netlist EQUIV_NETLIST=$(SP2_RESULTS)/placed.v EQUIV_OUT=$(@D) \
+	  EQUIV_HINTS=$(SP2_DIR)/synth/stages
+	touch $@
+
+signoff-ci-g150sp2: g150sp2-src
+	signoff run signoff/$(TOP)_150sp2.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-g150sp2
 
 g150sp2-cts: $(SP2_STAMPS)/cts.done
 
@@ -122,10 +147,12 @@ $(SP2_STAMPS)/cts.done: $(SP2_STAMPS)/cts.hash
 
 	touch $@
 
-# The first global route leaves one vertical edge in u_rotator, 137 um from
-# the nearest set, one track over, which the incremental routes after repair
-# clear; the detailed route's check below still holds every violation
-SP2_ROUTE_EDGES := --allowed-edges 1
+# The first global route leaves one or two edges one track over, none on a
+# spare net and each at a place that moved from layout to layout (u_rotator
+# at (1620, 504) um, then (1238, 641) and (1468, 720) um). The incremental
+# routes after repair clear them, and the detailed route's check below still
+# holds every violation.
+SP2_ROUTE_EDGES := --allowed-edges 2
 
 g150sp2-route: $(SP2_STAMPS)/route.done
 
@@ -351,3 +378,83 @@ g150sp2-trace: $(LP2_STAMPS)/final.done $(SP_STAMPS)/final.done
 	  --release 2.2 $(TRACE_DIR)/release_2_2_cells.tsv build/signoff/$(TOP)_150lp2/power/instances.tsv \
 	  --release 2.3 $(TRACE_DIR)/release_2_3_cells.tsv build/signoff/$(TOP)_150sp/power/instances.tsv \
 	  | tee $(TRACE_DIR)/trace.txt
+
+# -----------------------------------------------------------------------------
+# Own checks
+# -----------------------------------------------------------------------------
+
+# Spare sets with their gates apart: centre, extent and reach are measured
+# on each set without its gate, and every gate must hang on a net that
+# core_clk reaches through buffers only, stand beside an ungated sink and
+# drive its set's two flops alone. A gate is placed one cell width beside its
+# sink at global placement, and repair and legalization then move the sinks,
+# the worst by 77 um (u_rotator's unit gate), so a gate stands up to 87 um
+# from its nearest ungated sink. 100 um edge to edge keeps it within a leaf
+# cluster's span of that sink (the leaves' half-perimeter is 75 to 120 um on
+# the median), where the builder can take both into one leaf. The tree
+# builder gives a gated net a buffer within 176 um of its gate (set 26) and
+# drives the rest from a buffer beside the gate, at most 759 um to one beside
+# the flops (set 7), so a gate may drive 200 um and a buffer 800 um. The
+# flops' clock slew is left to sign-off.
+SP2_SPARE_ARGS = $(SP_SPARE_ARGS) --gate-apart --gate-sink-um 100 --gate-drive-um 200 --gate-segment-um 800
+
+.PHONY: g150sp2-spares g150sp2-spares-place g150sp2-checks-fail
+
+g150sp2-spares: $(SP2_STAMPS)/final.done
+	@mkdir -p $(SP2_DIR)
+	$(PYTHON) scripts/check_spares.py --def $(SP2_FINAL_DEF) $(SP2_SPARE_ARGS) --report $(SP2_DIR)/spare_nets.txt \
+	  --sets $$(wc -l < $(SP2_RESULTS)/spare_centres.txt) | tee $(SP2_DIR)/spares.txt
+
+# The same on the placement, where the gates still hang on the clock's root
+# net and the flops are off their gated nets, for CI
+g150sp2-spares-place: $(SP2_STAMPS)/place.done
+	$(PYTHON) scripts/check_spares.py --def $(SP2_RESULTS)/placed.def $(SP2_SPARE_ARGS) --before-tree \
+	  --sets $$(wc -l < $(SP2_RESULTS)/spare_centres.txt)
+
+# The check must fail on a gate moved onto a leaf behind a unit clock gate or
+# onto an SRAM's leaf, on a set taken out, on a gated net without the buffer
+# beside its gate, with a third load or with that buffer 100 um further out,
+# and on a gate moved 150 um away from its sink
+g150sp2-checks-fail: FAIL_DIR := $(SP2_DIR)/checks-fail
+g150sp2-checks-fail: $(SP2_STAMPS)/final.done
+	@rm -rf $(FAIL_DIR) && mkdir -p $(FAIL_DIR)
+	$(PYTHON) scripts/spoil_spare_gate.py $(SP2_FINAL_DEF) --out $(FAIL_DIR)/gated.def \
+	  --move 'spare_5_clock_gate CLK' --onto 'u_out.u_first_gate.u_cell CLK'
+	$(call expect_fail,spares-gated,$(PYTHON) scripts/check_spares.py --def $(FAIL_DIR)/gated.def $(SP2_SPARE_ARGS))
+	@grep -q '^FAIL  attach' $(FAIL_DIR)/spares-gated.log \
+	  && grep -q '^      spare_5_clock_gate CLK is on .* behind the clock gate' $(FAIL_DIR)/spares-gated.log \
+	  || { echo "FAIL  spares-gated: the check failed, but not on the attach point"; exit 1; }
+	$(PYTHON) scripts/spoil_spare_gate.py $(SP2_FINAL_DEF) --out $(FAIL_DIR)/sram.def \
+	  --move 'spare_5_clock_gate CLK' --onto 'u_bank0.u_sram.u_macro A_CLK'
+	$(call expect_fail,spares-sram,$(PYTHON) scripts/check_spares.py --def $(FAIL_DIR)/sram.def $(SP2_SPARE_ARGS))
+	@grep -q '^FAIL  attach' $(FAIL_DIR)/spares-sram.log \
+	  && grep -q '^      spare_5_clock_gate CLK is on .* which clocks the SRAM' $(FAIL_DIR)/spares-sram.log \
+	  || { echo "FAIL  spares-sram: the check failed, but not on the SRAM's leaf"; exit 1; }
+	$(PYTHON) scripts/drop_spare_set.py $(SP2_FINAL_DEF) --set 20 --out $(FAIL_DIR)/dropped.def
+	$(call expect_fail,spares-dropped,$(PYTHON) scripts/check_spares.py --def $(FAIL_DIR)/dropped.def $(SP2_SPARE_ARGS))
+	@grep -q '^FAIL  reach' $(FAIL_DIR)/spares-dropped.log \
+	  || { echo "FAIL  spares-dropped: the check failed, but not on the reach"; exit 1; }
+	$(PYTHON) scripts/spoil_spare_gate.py $(SP2_FINAL_DEF) --out $(FAIL_DIR)/unbuffered.def \
+	  --unbuffer clkbuf_0_spare_7_clock
+	$(call expect_fail,spares-unbuffered,$(PYTHON) scripts/check_spares.py --def $(FAIL_DIR)/unbuffered.def \
+	  $(SP2_SPARE_ARGS))
+	@grep -q '^FAIL  gated nets' $(FAIL_DIR)/spares-unbuffered.log \
+	  && grep -q '^      set 7: spare_7_clock from spare_7_clock_gate spans' $(FAIL_DIR)/spares-unbuffered.log \
+	  || { echo "FAIL  spares-unbuffered: the check failed, but not on the gate's span"; exit 1; }
+	$(PYTHON) scripts/spoil_spare_gate.py $(SP2_FINAL_DEF) --out $(FAIL_DIR)/third.def \
+	  --move 'u_search.result_write_data[63]$$_DFFE_PP0P_ CLK' --onto 'spare_7_flop_0 CLK'
+	$(call expect_fail,spares-third,$(PYTHON) scripts/check_spares.py --def $(FAIL_DIR)/third.def $(SP2_SPARE_ARGS))
+	@grep -q '^FAIL  gated nets' $(FAIL_DIR)/spares-third.log \
+	  && grep -q '^      set 7: the gated net reaches' $(FAIL_DIR)/spares-third.log \
+	  || { echo "FAIL  spares-third: the check failed, but not on the gated net's loads"; exit 1; }
+	$(PYTHON) scripts/spoil_spare_gate.py $(SP2_FINAL_DEF) --out $(FAIL_DIR)/long.def \
+	  --shift 'clkbuf_0_spare_7_clock -100 0'
+	$(call expect_fail,spares-long,$(PYTHON) scripts/check_spares.py --def $(FAIL_DIR)/long.def $(SP2_SPARE_ARGS))
+	@grep -q '^FAIL  gated nets' $(FAIL_DIR)/spares-long.log \
+	  && grep -q '^      set 7: clknet_0_spare_7_clock from clkbuf_0_spare_7_clock spans' $(FAIL_DIR)/spares-long.log \
+	  || { echo "FAIL  spares-long: the check failed, but not on the buffer's span"; exit 1; }
+	$(PYTHON) scripts/spoil_spare_gate.py $(SP2_FINAL_DEF) --out $(FAIL_DIR)/far.def \
+	  --shift 'spare_19_clock_gate -150 0'
+	$(call expect_fail,spares-far,$(PYTHON) scripts/check_spares.py --def $(FAIL_DIR)/far.def $(SP2_SPARE_ARGS))
+	@grep -q '^FAIL  gate sinks   worst spare_19_clock_gate' $(FAIL_DIR)/spares-far.log \
+	  || { echo "FAIL  spares-far: the check failed, but not on the gate's distance"; exit 1; }
