@@ -770,10 +770,11 @@ SIGNOFF_FLAGS    ?=
 SIGNOFF_RELEASES := 1.0 1.1 2.0 2.1 2.2 2.3 2.4 2.5
 SIGNOFF_STATUS   := build/signoff-status
 
-# A sign-off run of release 2.5 peaked at SIGNOFF_RUN_GB of memory and about
-# nine busy threads, an own-checks part at far less, so three parts at once
-# stay within the machine's 47 GB and its 15 threads most of the time
-SIGNOFF_JOBS     ?= 3
+# A sign-off run of release 2.5 alone peaked at 15.7 GB and 16 busy threads
+# (summed over its processes, sampled every 5 s), and an own-checks part
+# takes far less. Two parts at once stay within the machine's 47 GB even
+# when two sign-off runs peak together, and three could exceed it.
+SIGNOFF_JOBS     ?= 2
 
 # The longest parts are listed first, so that they start first
 SIGNOFF_PARTS := $(addprefix signoff-judge-,$(SIGNOFF_RELEASES)) $(addprefix signoff-checks-,$(SIGNOFF_RELEASES))
@@ -799,7 +800,8 @@ pending_run = { check=0; $(2) || check=$$?; \
   else test $$check = 0; fi; }
 
 signoff:
-	@mkdir -p build && rm -rf $(SIGNOFF_STATUS)
+	@mkdir -p build && rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	@$(PYTHON) scripts/peak_memory.py $$PPID $(SIGNOFF_STATUS)/peak_memory.txt > /dev/null 2>&1 &
 	@echo "signoff: the layouts of release 1.0 and of the grades, side by side (log of 1.0 in build/signoff_final.log)"
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory final > build/signoff_final.log 2>&1 & base=$$!; \
@@ -821,6 +823,7 @@ signoff:
 	for pending in $(SIGNOFF_STATUS)/pending-*; do \
 	  test -e $$pending && printf 'signoff: %-12s pending, in signoff/pending\n' $${pending##*/pending-}; done; \
 	echo "signoff: own checks and sign-off runs took $$(( $$(date +%s) - start )) s"; \
+	echo "signoff: $$(cat $(SIGNOFF_STATUS)/peak_memory.txt 2>/dev/null || echo 'peak memory not measured')"; \
 	exit $$failed
 
 # Each part runs its own make on one job, so that its steps keep their order.
@@ -893,29 +896,32 @@ docs-check-fail:
 # Flow steps that CI runs after synthesis, in order
 CI_FLOW_STEPS ?= place check-floorplan early equiv-place scan-shift
 
-# Release 2.1's and release 2.3's flows run through placement, as release
-# 1.0's does. Release 2.0's placement and its sign-off groups left CI to keep
-# it near 20 minutes: release 2.1 places with the same floorplan scripts and
-# constraints, and release 2.0's RTL is release 1.1's, whose groups
-# signoff-ci-eco1 runs. Release 2.2's placement left CI for the same reason:
-# release 2.3 places the same netlist with the same scripts and settings and
-# adds the spare sets. Their RTL is release 2.1's, which release 2.4's RTL
-# extends by ECO 2 alone, so CI runs the lock, design, bench, coverage and
-# mutant groups on release 2.4's RTL in place of release 2.1's, with ECO 2's
-# new tests on release 2.3's RTL and the locked bench on release 2.4's. The
-# edit list and its equivalence need release 2.3's final netlist, which CI
-# does not build, so they run in make signoff. With release 2.4's steps CI
-# took 1,729 s on an unloaded machine, so three more left it: release 1.1's
-# groups and ECO 1's tests on release 1.0's RTL, since release 2.4's RTL
-# carries ECO 1 and make signoff runs both in release 1.1's checks, and
-# release 2.1's placement, whose floorplan scripts and constraints release
-# 2.3's placement runs as well.
+# Release 2.5's flow runs through placement, as release 1.0's does. Release
+# 2.0's placement and its sign-off groups left CI to keep it near 20 minutes:
+# release 2.1 places with the same floorplan scripts and constraints, and
+# release 2.0's RTL is release 1.1's, whose groups signoff-ci-eco1 runs.
+# Release 2.2's placement left CI for the same reason: release 2.3 places the
+# same netlist with the same scripts and settings and adds the spare sets.
+# Their RTL is release 2.1's, which release 2.4's RTL extends by ECO 2 alone,
+# so CI runs the lock, design, bench, coverage and mutant groups on release
+# 2.4's RTL in place of release 2.1's, with ECO 2's new tests on release 2.3's
+# RTL and the locked bench on release 2.4's. The edit list and its equivalence
+# need release 2.3's final netlist, which CI does not build, so they run in
+# make signoff. With release 2.4's steps CI took 1,729 s on an unloaded
+# machine, so three more left it: release 1.1's groups and ECO 1's tests on
+# release 1.0's RTL, since release 2.4's RTL carries ECO 1 and make signoff
+# runs both in release 1.1's checks, and release 2.1's placement, whose
+# floorplan scripts and constraints release 2.3's placement runs as well.
+# Release 2.5's placement then took release 2.3's place: it runs the same
+# floorplan scripts, constraints and spare sets with the gates apart, on
+# release 2.4's RTL, whose groups CI runs.
 CI_LP_STEPS  ?= g150lp-place g150lp-check-floorplan g150lp-early g150lp-equiv-place
 CI_LP2_STEPS ?= g150lp2-place g150lp2-check-floorplan g150lp2-early g150lp2-equiv-place
 CI_SP_STEPS  ?= g150sp-place g150sp-check-floorplan g150sp-spares-place g150sp-early g150sp-equiv-place
+CI_SP2_STEPS ?= g150sp2-place g150sp2-check-floorplan g150sp2-spares-place g150sp2-early g150sp2-equiv-place
 
 CI_STEPS := signoff-ci signoff-ci-g150eco2 g150eco2-tests-fail g150eco2-locked lint docs-check docs-check-fail test-model cases-check sim-4state synth \
-            reset-xcheck equiv $(CI_FLOW_STEPS) $(CI_SP_STEPS) checks-fail
+            reset-xcheck equiv $(CI_FLOW_STEPS) $(CI_SP2_STEPS) checks-fail
 CI_DIR   := build/ci
 
 # Every step runs, in order, with its time. A later step that needs a failed
