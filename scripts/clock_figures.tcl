@@ -162,6 +162,16 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 
+# Every clock pin's insertion delay, for measures of single registers
+set pin_table [open [file rootname $::env(CLOCK_TABLE)]_pins.tsv w]
+puts $pin_table "pin\tclock\tlatency_ns"
+dict for {pin values} $latency {
+  foreach {clock delay} $values {
+    puts $pin_table [format "%s\t%s\t%.5f" $pin $clock $delay]
+  }
+}
+close $pin_table
+
 set lines {}
 lappend lines "Clock figures of [get_name [sta::top_instance]], $corner corner"
 lappend lines ""
