@@ -355,6 +355,17 @@ g150sp2-macro-power:
 	  --activity build/signoff/$(TOP)_150sp2/activity/activity.tcl --a-ren enable-and-not-write \
 	  --max-mw $(LP_POWER_GOAL) | tee $(SP2_DIR)/macro_power.txt
 
+# Clock arrival of the spare flops of the set nearest CTRL's interrupt
+# enables against those registers and their own neighbours, at both
+# corners, for the next metal fix
+.PHONY: g150sp2-spare-arrival
+
+g150sp2-spare-arrival:
+	$(MAKE) --no-print-directory clock-figures RELEASE=2.5
+	$(PYTHON) scripts/spare_arrival.py --def $(SP2_FINAL_DEF) --reference 'u_regs\.(acc_)?irq_enable' \
+	  --corner slow build/clock_figures-2.5/slow_pins.tsv --corner fast build/clock_figures-2.5/fast_pins.tsv \
+	  | tee $(SP2_DIR)/spare_arrival.txt
+
 # -----------------------------------------------------------------------------
 # Tree trace
 # -----------------------------------------------------------------------------

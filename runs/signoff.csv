@@ -94,6 +94,22 @@ xte_150sp,synth_cells,41965
 xte_150sp,timed_endpoints,35825
 xte_150sp,utilization,0.541233
 xte_150sp,wire_length_um,2.86821e+06
+xte_150sp2,bench_path_cycles,2080
+xte_150sp2,bench_workload_end_ns,161142
+xte_150sp2,cell_area_um2,821577
+xte_150sp2,core_area_um2,2.45935e+06
+xte_150sp2,die_area_um2,2.60833e+06
+xte_150sp2,excepted_endpoints,11808
+xte_150sp2,exceptions,6
+xte_150sp2,hold_slack_ns,0.103202
+xte_150sp2,max_delays_ns,6.6665
+xte_150sp2,period_ns,6.6665
+xte_150sp2,power_mw,28.6018
+xte_150sp2,setup_slack_ns,0.151807
+xte_150sp2,synth_cells,41906
+xte_150sp2,timed_endpoints,35811
+xte_150sp2,utilization,0.545603
+xte_150sp2,wire_length_um,2.91093e+06
 xte_150sp_trial,bench_path_cycles,2080
 xte_150sp_trial,bench_workload_end_ns,161142
 xte_150sp_trial,cell_area_um2,810830
