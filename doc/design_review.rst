@@ -452,6 +452,47 @@ following table with the runs and tests that cover them.
                    crossing.                                     crossing.                                     table.
    ====  ========  ============================================  ============================================  ==============================
 
+1.7 The next all-layer release (release 2.5)
+--------------------------------------------
+
+The plan of release 2.5 (design plan, section 17) was reviewed in one round
+before any work on it, against the requirements, the plan and the records of
+releases 2.2 to 2.4, looking for faults against the budgets, at mode changes
+and in ordinary operation. Cases N1 to N5 were found and the plan was
+corrected. No requirement was eased. The cases are given in the following
+table with the runs and checks that cover them.
+
+.. table:: Cases of the plan of release 2.5
+
+   ====  ========  ============================================  ============================================  ==============================
+   Case  Severity  Failing case                                  Fix                                           Covered by
+   ====  ========  ============================================  ============================================  ==============================
+   N1    high      Release 2.3's whole tree rise of 1.273 mW     The trace splits the rise by clock and        The trace (Release 2.5 runs,
+                   was booked to the spares' branches, with      level; the budget of 0.47 mW covers the       section 2); the tree-stage
+                   0.12 mW kept for a new tree's variation,      whole tree's rise over release 2.2's; the     cost table of the candidates
+                   while 0.59 mW of it lay below the design's    reserve comes from the trace and is at least  (section 3); make
+                   own gates, where no spare sits. A new         0.10 mW; logic measures are planned from      g150sp2-macro-power, which
+                   placement that repeats it misses the goal     the start if the variation is near 0.59 mW.   misses and stands in
+                   even with spares that cost nothing.                                                         signoff/pending.
+   N2    high      Downsizing is already the flow's recovery,    Logic measures are a power patch of their     The power patch's bench,
+                   and register-group gates and A_WEN following  own on top of ECO 2's patch, with its own     lint, synthesis and
+                   the enable change the netlist against         equivalence, bench, mutants and coverage;     equivalence (Release 2.5 runs,
+                   release 2.4's RTL.                            downsizing is no measure.                     section 3); not in the release.
+   N3    medium    Sets sited beside ungated sinks cannot keep   Candidate a is costed with the share and      The candidates' table (section
+                   the share and the reach, and a spare gate on  reach in force; register-group gates count    3: 73 sets, 2.82%, 6,799 of
+                   a gated leaf would lose a fix's writes        as gated sinks; no spare gate takes its       18,458 sample sites out of
+                   outside a job and its clearing in reset.      clock from a gated leaf.                      reach); make g150sp2-spares.
+   N4    medium    Release 2.2's judge reads release 2.1's       Parts that read another release's results     make signoff's parts and their
+                   sign-off folder, which a run empties, and     keep their order; the rest run side by side.  order; the release run with
+                   release 2.4's rise check reads release 2.3's                                                every part's status (not yet
+                   count; side by side both fail.                                                              made).
+   N5    low       A gate placed beside its nearest ungated      A set means its flops and logic; the gate     make g150sp2-spares with
+                   sink moves its set's centre and puts cells    and its buffers are checked apart for         --gate-apart and its six
+                   outside the extent, so the spare check fails  attach point, fanout, span and distance;      failing cases (make
+                   on most sets, and the nearest sink can be an  SRAM clock pins and register-group gates are  g150sp2-checks-fail).
+                   SRAM's clock pin.                             never attach points.
+   ====  ========  ============================================  ============================================  ==============================
+
 2. Requirements
 ===============
 

@@ -1321,3 +1321,157 @@ views in their place. Their pins and outline are unchanged, and the views'
 port slack is release 2.3's within 1 ps. The netlist for the top's
 gate-level runs is release 2.4's, since the register file's read and
 interrupt logic changed.
+
+16. ECO 2 in the logic and the spares re-clocked, release 2.5
+=============================================================
+
+Release 2.5 is release 2.4's function laid out anew, with ECO 2 as ordinary
+logic and a full set of 41 spare cell sets whose clock gates stand beside
+ungated sinks of the tree (design plan, section 17). Its views are built by
+``make handoff RELEASE=2.5`` into build/handoff-2.5 and passed the view
+check (195 of 195 items, section 2). The figures of this section come from
+its layout and its sign-off (Release 2.5 runs, sections 4 to 6).
+
+16.1 Software and the top
+-------------------------
+
+The ports, registers and interrupt are release 2.4's, ID 0x5854_4502
+included, so software needs no change from release 2.4. The pins, pin
+order, supply pins, outline and abstract are those of releases 2.2 to 2.4.
+The layout is new, so the scan chain order and every instance name come
+from release 2.5's routed netlist: seven core_clk chains of 823 or 824
+flops, the 82 spare flops among them, and the axi_clk chain of 98.
+
+16.2 Spare inventory
+--------------------
+
+Every set holds the mix of section 14.1, and the cells of set k keep the
+names ``spare_<k>_``. The 41 sets take 820 cells, 1.57% of the block's
+cells, fill and decap left out. Every placement site lies within 198.2 um
+(x plus y) of a set's centre, and every cell of a set but its clock gate
+within 22.9 um of the centre. The set's clock gate stands beside the
+nearest flop or unit gate that core_clk reaches without a gate, 224 um from
+its set on average and 741 um at most, within 86.6 um of that sink, and
+hangs on one of 19 leaf nets of the tree. Its gated net runs to the set's
+two flops through a tree of its own (51 buffers in all). A fix that uses a
+spare flop drives its D and its gate's enable, which the set's flop_0
+holds low, as in release 2.3. The sets are drawn in yellow over the routed
+layout below, each numbered at its centre, with the gates as the yellow
+marks away from the sets.
+
+.. image:: images/g150sp2_spares.png
+   :width: 600
+
+A spare flop is clocked later than its neighbours: set 24, the one nearest
+CTRL's interrupt enables, by 0.328 ns at the slow corner and 0.159 ns at
+the fast corner against those registers. A fix that puts a register into
+it must time its paths out with that much less setup, and its paths in
+against that much later a capture edge.
+
+16.3 Power, clocks and port slack
+---------------------------------
+
+Sign-off's power by group against release 2.2's and release 2.3's is given
+in the following table.
+
+.. table:: Power of release 2.5 by group (mW)
+
+   ===============================  ===========  ===========  ===========
+   Group                            Release 2.2  Release 2.3  Release 2.5
+   ===============================  ===========  ===========  ===========
+   flops                            10.49        10.49        10.42
+   clock tree                        4.54         5.81         5.36
+   clock gates                       0.31         0.41         0.41
+   logic and repair buffers          6.80         6.80         6.97
+   SRAM macros, exact states        11.38        11.38        11.39
+   total, exact states              33.52        34.89        34.55
+   total, sign-off                  27.57        28.95        28.60
+   ===============================  ===========  ===========  ===========
+
+On the exact count the block draws 34.55 mW, 0.45 mW over the goal of
+34.10 mW, and the count of the SRAM states fails on it. Sign-off's power
+check passes on its own figure. The spare cells draw 0.097 mW, most of it
+in their gates' clock pins. The tree's leaves are larger than release
+2.2's on this placement, as they were on release 2.3's. The supply current
+at 1.2 V is about 28.8 mA on the exact count, and the static IR drop is
+0.079%.
+
+The insertion delays from each clock pin (``make clock-figures
+RELEASE=2.5``) are given in the following table. The flops include the 82
+spare flops, which set the maximum of core_clk.
+
+.. table:: Insertion delay of release 2.5
+
+   ======  ========  ===========  =====  =========  =========  =========
+   Corner  Clock     Sinks        Count  Min (ns)   Mean (ns)  Max (ns)
+   ======  ========  ===========  =====  =========  =========  =========
+   slow    core_clk  flops        5,765  1.585      1.677      2.210
+   slow    core_clk  SRAM clocks  7      1.565      1.607      1.632
+   slow    axi_clk   flops        98     0.621      0.627      0.631
+   fast    core_clk  flops        5,765  0.691      0.732      0.976
+   fast    core_clk  SRAM clocks  7      0.679      0.706      0.736
+   fast    axi_clk   flops        98     0.295      0.297      0.299
+   ======  ========  ===========  =====  =========  =========  =========
+
+The port registers' clock spreads at the slow corner are 0.065 ns (west),
+0.190 ns (east) and 0.009 ns (AXI). The worst slack of each port group, in
+the top's timing of the views and at sign-off, from the view check of
+release 2.5, is given in the following table (slack in ns, difference,
+views less sign-off, in ps).
+
+.. table:: Port slack of release 2.5
+
+   ============================  ======  ========  ========  ======  ========  ========  ======
+   Ports                         Corner  Setup     Setup     Setup   Hold      Hold      Hold
+                                         views     sign-off  diff    views     sign-off  diff
+   ============================  ======  ========  ========  ======  ========  ========  ======
+   west_valid, west_data         slow    +0.456    +0.450    +6.2    +0.349    +0.355    -7.0
+   west_valid, west_data         fast    +2.087    +2.082    +5.1    +0.108    +0.115    -6.9
+   west_ready                    slow    +1.909    +1.917    -8.5    +0.859    +0.852    +6.9
+   west_ready                    fast    +2.677    +2.683    -5.9    +0.305    +0.300    +4.5
+   east_ready                    slow    +0.157    +0.152    +5.6    +0.429    +0.436    -6.5
+   east_ready                    fast    +1.094    +1.089    +4.5    +0.136    +0.142    -5.0
+   east_valid, east_data         slow    +0.849    +0.858    -8.7    +0.557    +0.550    +6.9
+   east_valid, east_data         fast    +1.378    +1.384    -6.1    +0.198    +0.194    +4.4
+   s_axi_* inputs                slow    +4.606    +4.606    -0.3    +0.364    +0.369    -5.5
+   s_axi_* inputs                fast    +6.230    +6.231    -1.3    +0.116    +0.120    -3.8
+   s_axi_* outputs               slow    +6.376    +6.383    -6.8    +0.449    +0.444    +5.2
+   s_axi_* outputs               fast    +6.937    +6.941    -4.1    +0.153    +0.150    +3.2
+   irq_done                      slow    +5.237    +5.244    -6.9    +0.466    +0.461    +5.3
+   irq_done                      fast    +5.580    +5.585    -4.1    +0.159    +0.156    +3.2
+   scan_in                       slow    +1.994    +1.997    -3.1    +0.381    +0.388    -7.4
+   scan_in                       fast    +3.536    +3.538    -2.7    +0.098    +0.103    -5.6
+   scan_out                      slow    +3.202    +3.211    -8.8    +0.481    +0.474    +7.0
+   scan_out                      fast    +3.959    +3.965    -5.9    +0.184    +0.179    +4.5
+   ============================  ======  ========  ========  ======  ========  ========  ======
+
+The east_ready paths keep +0.152 ns at the slow corner, above their target
+of +0.150 ns by 2 ps. Every port group lies within 9 ps of sign-off in the
+views, and no port shows negative slack.
+
+16.4 Changes for the top
+------------------------
+
+The changes that the top sees against release 2.4 are given in the
+following table.
+
+.. table:: Release 2.5 against release 2.4
+
+   ============================  =======================  =======================
+   Item                          Release 2.4              Release 2.5
+   ============================  =======================  =======================
+   core_clk flops, slow corner   1.580 / 1.656 / 1.775    1.585 / 1.677 / 2.210
+   (min / mean / max, ns)
+   axi_clk flops, slow corner    0.667 / 0.682 / 0.693    0.621 / 0.627 / 0.631
+   spare cell sets               40 untouched of 43       41 (820 cells)
+   standard cells, routed        51,231                   52,114
+   setup slack, slow corner      +0.164 ns                +0.152 ns
+   east_ready setup, slow        +0.191 ns                +0.152 ns
+   hold slack, fast corner       +0.103 ns                +0.103 ns
+   power, sustained run          28.95 mW (34.89 exact)   28.60 mW (34.55 exact)
+   ============================  =======================  =======================
+
+The top must take release 2.5's clock figures above, since its core_clk
+flops are clocked 0.021 ns later on the mean and its axi_clk flops 0.055
+ns earlier than release 2.4's at the slow corner. The maximum of core_clk
+is a spare flop's and times no port.

@@ -1726,3 +1726,139 @@ power goal by the own SRAM count as release 2.3 does. Its count must not
 exceed release 2.3's by more than 10 uW, with the difference given by
 group, and the miss stands in signoff/pending. The next all-layer release
 takes it up.
+
+17. ECO 2 in the logic and the spares re-clocked (release 2.5)
+===============================================================
+
+Release 2.5 is release 2.4's function laid out anew: release 2.3's RTL with
+ECO 2's patch as ordinary logic (ID 0x5854_4502), a full set of spare cells,
+and the spares' clock brought to the tree as cheaply as the builder allows.
+The layout is the flow variant g150sp2 on release 2.3's floorplan, tree
+plan, east_ready skew buffers, repair budget and margins. The targets are
+those of the grade with the power goal of 34.10 mW held by sign-off and by
+the own count of the SRAM states, and the setup goal of +0.050 ns.
+
+17.1 Trace
+----------
+
+Release 2.3's tree rise of 1.277 mW over release 2.2's (sign-off's power of
+each tree cell, spare gates apart) splits as given in the following table.
+
+.. table:: Release 2.3's tree rise by level (sign-off, mW)
+
+   =================================  =====  =====  ======
+   Level                              2.2    2.3    Rise
+   =================================  =====  =====  ======
+   axi_clk tree                       0.298  0.294  -0.004
+   core_clk above the gates           1.625  2.311  +0.686
+   buffers that drive spare gates     --     0.118  +0.118
+   only
+   below the design's own gates       2.613  3.204  +0.591
+   unit and register-group gates      0.308  0.312  +0.004
+   =================================  =====  =====  ======
+
+The rise below the gates is in the leaf buffers' sizes, not in wire: the
+leaves of release 2.2 were 485 buffers of size 4 and 414 of size 8, those of
+release 2.3 243 and 746. The router's estimate at the tree stage gives the
+same rise (+1.278 mW), so candidates are costed there. Release 2.5's
+netlist placed without any spare cell costs 1.45 mW more than release 2.2's
+tree, and two of its placements differ by 0.46 mW, so a new placement's
+variation is at least 0.46 mW and may be three times that, all of it in the
+builder's choice of leaf sizes at about the same insertion delay. That is
+above the budget below, so the logic measures of candidate e are planned
+from the start.
+
+17.2 Candidates
+---------------
+
+The candidates were built on release 2.5's netlist and costed at the tree
+stage (router's estimate at the typical corner on the netlist's own
+activity; spare gates' clock pins apart, 0.09 mW in every case), as given in
+the following table. Runs n and off are trials of the trace, not
+constructions. Run c140r's split by level was not kept, and its tree is its
+total of 6.967 mW less the 0.091 mW of its spare gates' pins. Setup is the
+router's worst slack at the slow corner after the tree's repair.
+
+.. table:: Candidates at the tree stage (mW; rise over release 2.2's 5.119 mW)
+
+   =====  ==========================================  ======  ======  ======  ======  ======  =======
+   Run    Construction                                Above   Below   Tree    Rise    Setup   Share
+                                                                                      (ns)
+   =====  ==========================================  ======  ======  ======  ======  ======  =======
+   n      no spares                                   2.179   3.839   6.567   +1.448  -0.029  --
+   off    release 2.3's sets, gates off the clock     2.041   3.430   6.110   +0.991  -0.019  1.6%
+   set    release 2.3's construction                  2.624   3.360   6.625   +1.506  -0.015  1.6%
+   a      sets beside ungated sinks                   --      --      --      --      --      2.82%
+   b      gate beside its nearest ungated sink        2.401   3.407   6.372   +1.253  +0.013  1.6%
+   c      b, spare flops joined after the tree        2.270   3.509   6.343   +1.224  -0.003  1.6%
+   c140   c, leaves aimed at 140 ps                   1.952   3.335   5.898   +0.779  -0.013  1.6%
+   c160   c, leaves aimed at 160 ps                   2.597   3.604   6.809   +1.690  -0.034  1.6%
+   c140r  c140, gates placed again after              --      --      6.876   +1.757  -0.020  1.6%
+          legalization
+   cap    c140r, leaf load derated to 5% of the       2.740   3.944   7.296   +2.177  +0.001  1.6%
+          cells' limit
+   e      c140 with the power patch                   2.554   3.812   6.904   +1.785  -0.013  1.6%
+   =====  ==========================================  ======  ======  ======  ======  ======  =======
+
+Candidate a needs 73 sets (2.82% of the cells) for the 11,659 sample sites
+that lie within reach of a centre beside an ungated sink, and 6,799 sites
+lie out of every such centre's reach, so it fails share and reach before any
+tree is built. Candidate d (spares placed before the design) answers a
+displacement that the trace does not show: the sets with their gates off
+the clock cost less than no sets at all. Every other candidate's own cost is
+small against the variation. The gates beside ungated sinks and the flops
+joined after the tree take the spares' own branches from 0.52 mW (set
+against off, one placement) to 0.02 mW, but any change of the netlist or of
+the cells' places draws the leaf sizes anew. Run c140 is the lowest tree,
+and it is release 2.5.
+
+17.3 Spare clocking
+-------------------
+
+Each set keeps release 2.3's mix and construction: every flop behind its
+set's gate, the gate's enable held low by the set's first flop, reset on the
+core register reset root, scan enable on scan_en and every flop on a chain.
+The gate is placed at the end of global placement beside the nearest flop
+or unit gate that core_clk reaches without a gate (never an SRAM's clock pin
+or a register-group gate), 233 um from its set on average. The spare flops
+leave their gated net for the tree build, so that the builder does not
+balance them, and join it afterwards, when each gated net gets a tree of its
+own built to the same slew aim. A set for the spare check is its flops,
+logic, reset buffer and ties, and the gate and its buffers are checked
+apart: attach point, fanout, span of each segment and distance to an
+ungated sink.
+
+The tree's leaves aim at a slew of 140 ps at the slow corner, where 120 ps
+gave larger leaf buffers on this placement, and sign-off's limit is 150 ps
+at the typical corner.
+
+17.4 Power budget
+-----------------
+
+The budget for the whole tree's rise over release 2.2's is the goal less
+release 2.2's own count less the spare cells' own power, 34.10 - 33.52 -
+0.11 = 0.47 mW, less a reserve for the variation of at least 0.10 mW. No
+candidate met it at the tree stage, and release 2.5 (run c140) draws
+34.547 mW by the own count, 0.45 mW over the goal and 0.34 mW under release
+2.3. The miss stands in signoff/pending. What limits it is the builder's
+leaf sizing on a new placement, which neither the spare construction nor
+the slew aim holds, and which a change of the netlist draws anew.
+
+17.5 Logic measures
+-------------------
+
+The power patch eco/power2.patch, on top of ECO 2's patch, gives three
+registers that change only between paths clock gates of their own, at the
+level of the existing register groups (I4 remaining in u_interp, S5
+remaining in u_search, O8 later_paths in u_out, 32 flops each). Each gate
+opens seven times in the sustained run against 12,386 to 14,472 clocked
+cycles of its unit, which gives 0.424 mW from the flops' 41.7 fJ a clocked
+cycle and their leaf's 11 fJ, less 2.5 uW a gate. Each SRAM's A_WEN follows
+its enable, which takes 9,026 idle edges with A_WEN high off each
+coefficient buffer at 0.527 pJ an edge, 59 uW for the two. The stacked RTL
+passes lint, the locked bench with ECO 2's tests (12 of 12 runs) and
+equivalence of its synthesized netlist (41,903 cells), and the bench fails
+with each new enable cut to job_start alone. Its layout's tree came out
+1.0 mW above run c140's at the tree stage, more than the patch saves, so
+release 2.5 does not carry it. The patch stays in eco/ for a release whose
+tree is held.

@@ -28,17 +28,17 @@ rise is given in the following table.
 
 .. table:: Clock tree by level, sign-off's power (mW, cells)
 
-   ===============================  ============  ============  ========
-   Level                            Release 2.2   Release 2.3   Rise
-   ===============================  ============  ============  ========
-   axi_clk tree                     0.298 (19)    0.294 (18)    -0.004
-   core_clk above the gates         1.625 (78)    2.311 (132)   +0.686
-   of which spare gates only        --            0.118 (8)     +0.118
-   core_clk below the unit gates    2.613 (974)   3.204 (1,043) +0.591
-   unit and register-group gates    0.308 (124)   0.312 (124)   +0.004
-   total, spare gates apart         4.844         6.121         +1.277
-   spare gates' clock pins          --            0.096 (43)    +0.096
-   ===============================  ============  ============  ========
+   ===============================  =============  =============  ========
+   Level                            Release 2.2    Release 2.3    Rise
+   ===============================  =============  =============  ========
+   axi_clk tree                     0.298 (19)     0.294 (18)     -0.004
+   core_clk above the gates         1.625 (78)     2.311 (132)    +0.686
+   of which spare gates only        --             0.118 (8)      +0.118
+   core_clk below the unit gates    2.613 (974)    3.204 (1,043)  +0.591
+   unit and register-group gates    0.308 (124)    0.312 (124)    +0.004
+   total, spare gates apart         4.844          6.121          +1.277
+   spare gates' clock pins          --             0.096 (43)     +0.096
+   ===============================  =============  =============  ========
 
 The axi_clk tree did not change. Below the gates the rise lies in u_out
 (+0.197 mW), u_interp (+0.160), u_ingest (+0.149) and the banks (+0.040),

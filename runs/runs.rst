@@ -55,6 +55,16 @@ corners (hold). Area is the standard-cell area at that stage, fill left out.
    38   ECO 2, run D           sign-off  +0.164      0       +0.103  0         15   810,830        g150eco2
    39   release 2.4 record     sign-off  +0.164      0       +0.103  0         0    810,830        g150eco2
    40   release run, 7 rel.    sign-off  +0.164      0       +0.103  0         0    810,830        g150eco2
+   41   2.5, n (no spares)     tree      -0.029      --      +0.100  --        --   --             g150sp2
+   42   2.5, set               tree      -0.015      --      +0.100  --        --   --             g150sp2
+   43   2.5, b                 tree      +0.013      --      +0.100  --        --   --             g150sp2
+   44   2.5, c                 tree      -0.003      --      +0.100  --        --   --             g150sp2
+   45   2.5, c140, first       sign-off  +0.081      0       +0.098  1         0    804,870        g150sp2
+   46   2.5, c140 (release)    sign-off  +0.152      0       +0.103  2         0    821,577        g150sp2
+   47   2.5, c160              tree      -0.034      --      +0.100  --        --   --             g150sp2
+   48   2.5, c140r             tree      -0.020      --      +0.100  --        --   --             g150sp2
+   49   2.5, cap               tree      +0.001      --      +0.100  --        --   --             g150sp2
+   50   2.5, e (power patch)   final     -0.026      --      +0.106  --        --   --             g150sp2
    ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
 
 The grade's rows 11 to 16 and release 2.1's rows 18 to 22 are at 6.6665
@@ -77,3 +87,15 @@ the power goal by the own count (34.893 mW), as release 2.3 does. Row 40
 is the release run of make signoff from a clean clone, which gave SIGNOFF
 PASS on all seven releases with their final DEFs byte-identical, in 4.1
 hours; its figures are release 2.4's.
+
+Release 2.5's tree rows 41 to 44 and 47 to 49 give the router's worst
+setup and hold after the tree's repair, on the candidates of its record,
+section 3; run off, a trial of the trace, shares row 42's placement. Row 45
+is run c140's first layout, whose gated nets had no tree of their own: it
+failed sign-off's clock slew at the spare flops (475 ps) and ran with its
+GDS removed by a rebuild under it, so its DRC and LVS did not run; its
+overflow is that of its first global route, which the later routes
+cleared. Row 46 is release 2.5, whose first global route left two edges
+one track over, cleared before the detailed route; it met every target of
+sign-off and missed the power goal by the own count (34.547 mW). Row 50 is
+the power patch's layout by the router's final figures, not signed off.
