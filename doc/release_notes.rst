@@ -10,7 +10,7 @@ XTE is a flat hard block of a G.fast distribution-point vectoring chip on
 IHP SG13G2 that estimates the crosstalk coupling of a line joining the
 vectored group. It is released in two grades of the same function. The
 137.5 MHz grade holds releases 1.0 and 1.1. The 150 MHz grade holds
-releases 2.0 to 2.4, and from release 2.1 on it is the low-power grade.
+releases 2.0 to 2.5, and from release 2.1 on it is the low-power grade.
 Each release is one layout with its own sign-off configuration, and make
 still rebuilds every one of them.
 
@@ -37,16 +37,20 @@ flow variant that lays it out and its sign-off configuration.
                        layers
    2.4      150 MHz    ECO 2, the interrupt on acc_done, in  (31aa888)  g150sp,     signoff/xte_150eco2.toml
                        release 2.3's metal layers                       metal-only
+   2.5      150 MHz    release 2.4's function laid out       (54637c0)  g150sp2     signoff/xte_150sp2.toml
+                       anew, spares re-clocked
    =======  =========  ====================================  =========  ==========  ========================
 
-No commit was named as release 2.3 or release 2.4, so the table gives in
-parentheses the commit at which each one's release run passed. Release
+No commit was named as release 2.3, 2.4 or 2.5, so the table gives in
+parentheses the commit at which each one's release run passed, and for
+release 2.5, whose release run is not made yet, the commit of its recorded
+sign-off row. Release
 2.3's run started at 3bb2929 and its sign-off passed at 14b9e64 (section
 7), and release 2.4's run was made from a clean clone at 31aa888 (section
 8). ``make handoff RELEASE=<release>`` builds a release's hand-off views,
 and ``make handoff`` alone those of release 1.1.
 
-RTL freeze was declared at commit e06eb1a with the outline of section 9.
+RTL freeze was declared at commit e06eb1a with the outline of section 10.
 The specification's locked limits hold the frozen die area (2,582,000 to
 2,608,328 um2) as a goal, the sign-off configuration adds the utilization
 goal, and the floorplan check holds the die to the outline and to 2:1. A
@@ -67,7 +71,7 @@ The following items were left open in release 1.0.
   cycles rather than on a proof.
 - Mutants 13, 17 and 30 survive, and the record gives why none of them can
   reach a port (Mutant survivors at the frozen RTL). Mutant 23 is covered
-  in section 10.
+  in section 11.
 - The hold margin at the fast corner is 42 ps, and no hold repair was
   made. Release 1.1 keeps it.
 
@@ -329,7 +333,7 @@ The following items were left open in release 2.4.
   registers, as the earlier routed checks do.
 - The mutant draw left survivor 23 as well as 14, 17 and 31 (26 of 30,
   against the bar of 85%). Mutant 23 is equivalent and its proof falls
-  either way from run to run (section 10).
+  either way from run to run (section 11).
 - After ECO 2, 40 of the 43 spare sets are untouched, and 6.6% of the
   placement sites lie beyond 200 um of an untouched set's centre, around
   sets 31, 25 and 30 (worst 328.7 um).
@@ -343,61 +347,116 @@ The following items were left open in release 2.4.
   2.3's. What the locked bench and the capture check leave out is in
   Release 2.4 runs, section 8.
 
-9. Targets and results
-======================
+9. Release 2.5
+==============
 
-The targets of the specification and the measured results of the seven
+Release 2.5 is release 2.4's function laid out anew in the flow variant
+g150sp2: release 2.3's RTL with ECO 2's patch as ordinary logic (ID
+0x5854_4502), synthesized in a copy of its own, on release 2.3's floorplan,
+tree plan, east_ready skew buffers, repair budget and margins, with 41
+complete spare sets (design plan section 17, Release 2.5 runs). Each set's
+clock gate stands beside the nearest flop or unit gate that core_clk
+reaches without a gate, the spare flops join their gated nets only after
+the tree is built, each gated net gets a tree of its own, and the tree's
+leaves aim at 140 ps. The spare check takes the gates apart from their
+sets (``make g150sp2-spares``, with seven failing cases in ``make
+g150sp2-checks-fail``).
+
+It is signed off by signoff/xte_150sp2.toml, which includes the grade's
+limits file unchanged with the power goal and the setup goal of +0.050 ns.
+Sign-off gave SIGNOFF PASS (29 passed) in its recorded run, with setup
++0.152 ns, hold +0.103 ns, east_ready +0.152 ns and 28.602 mW. Its own
+count of the SRAM states is 34.547 mW, over the goal of 34.10 mW by
+0.447 mW and 0.343 mW under release 2.3, and the miss stands in
+signoff/pending. ``make handoff RELEASE=2.5`` builds its views, and the
+view check passed on them (195 of 195 items).
+
+The trace of release 2.3's tree put its 1.277 mW rise in the builder's
+leaf sizes, above the gates and below the design's own gates, with 0.118
+mW in buffers that drive only spare gates. Release 2.5's spares cost
+0.02 mW of tree, but its netlist placed without any spare already costs
+1.45 mW more than release 2.2's tree, and ten trees of the candidates at
+the tree stage cost 0.78 to 2.18 mW more. The power patch of the logic
+measures (eco/power2.patch, 0.48 mW estimated) drew a tree 1.0 mW dearer
+on its own placement and is not in the release.
+
+The following items are open in release 2.5.
+
+- The power goal is missed by the own count of the SRAM states, 34.547 mW
+  against 34.10 mW. What limits it is the builder's leaf sizing on a new
+  placement, which neither the spare construction nor the slew aim holds
+  and which a change of the netlist draws anew.
+- East_ready keeps +0.152 ns, 2 ps above its target.
+- The release run of make signoff with eight releases is not made yet, and
+  neither is the metal-only trial on release 2.5's layout.
+- A spare flop is clocked 0.33 ns after its neighbours at the slow corner
+  (set 24 against CTRL's interrupt enables), which a metal fix must time
+  with.
+- The first global route leaves two edges one track over, which the later
+  routes clear, and the route check allows two such edges for release 2.5.
+- The spare check's bound on a gate's distance from its sink is 100 um, a
+  leaf's span, since the sinks move after the gates are placed (worst
+  86.6 um).
+- Mutants 14, 17, 23 and 31 survive, as in release 2.4, and 359 of 19,165
+  compare points of the RTL check rest on random cycles.
+
+10. Targets and results
+=======================
+
+The targets of the specification and the measured results of the eight
 releases are given in the following table. The figures of releases 1.0 and
 1.1 come from release 1.1's run, those of release 2.0 from its own, those
 of release 2.1 from its run D, those of release 2.2 from its run B, those
-of release 2.3 from its run D and those of release 2.4 from its recorded
-run. Each was reproduced byte for byte by its release run (Release 2.1
-runs, Release 2.2 runs, Release 2.3 runs, Release 2.4 runs), and the main
-ones stand in runs/signoff.csv.
+of release 2.3 from its run D, those of release 2.4 from its recorded run
+and those of release 2.5 from its recorded run c140. Each up to release
+2.4 was reproduced byte for byte by its release run (Release 2.1 runs,
+Release 2.2 runs, Release 2.3 runs, Release 2.4 runs), and the main ones
+stand in runs/signoff.csv.
 
 .. table:: Targets and results of every release
 
-   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
-   Target                       Specification        Release 1.0          Release 1.1          Release 2.0          Release 2.1          Release 2.2          Release 2.3          Release 2.4
-   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
-   core_clk, setup slack        7.27 ns (2.x:        +0.521 ns, slow      +0.467 ns, slow      +0.209 ns, slow      +0.035 ns, slow      +0.136 ns, slow      +0.164 ns, slow      +0.164 ns, slow
-                                6.667 ns; 2.2 on:    corner               corner               corner               corner               corner               corner               corner
+   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
+   Target                       Specification        Release 1.0          Release 1.1          Release 2.0          Release 2.1          Release 2.2          Release 2.3          Release 2.4          Release 2.5
+   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
+   core_clk, setup slack        7.27 ns (2.x:        +0.521 ns, slow      +0.467 ns, slow      +0.209 ns, slow      +0.035 ns, slow      +0.136 ns, slow      +0.164 ns, slow      +0.164 ns, slow      +0.152 ns, slow
+                                6.667 ns; 2.2 on:    corner               corner               corner               corner               corner               corner               corner               corner
                                 +0.050 ns)
-   hold, every corner and mode  0 ns after 50 ps     +0.042 ns, fast      +0.042 ns, fast      +0.087 ns, fast      +0.100 ns, fast      +0.095 ns, fast      +0.103 ns, fast      +0.103 ns, fast
-                                                     corner               corner               corner               corner               corner               corner               corner
-   reset bound                  one core period      7.27 ns              7.27 ns              6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns
-   throughput                   2,100 cycles a path  2,080                2,080                2,080                2,080                2,080                2,080                2,080
-   utilization                  53%                  52.9%                53.0%                53.7%                53.3%                53.3%                54.1%                54.1%
-   outline                      2,582,000 to         2,284.00 x 1,142.00  unchanged            unchanged            unchanged            unchanged            unchanged            unchanged
+   hold, every corner and mode  0 ns after 50 ps     +0.042 ns, fast      +0.042 ns, fast      +0.087 ns, fast      +0.100 ns, fast      +0.095 ns, fast      +0.103 ns, fast      +0.103 ns, fast      +0.103 ns, fast
+                                                     corner               corner               corner               corner               corner               corner               corner               corner
+   reset bound                  one core period      7.27 ns              7.27 ns              6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns
+   throughput                   2,100 cycles a path  2,080                2,080                2,080                2,080                2,080                2,080                2,080                2,080
+   utilization                  53%                  52.9%                53.0%                53.7%                53.3%                53.3%                54.1%                54.1%                54.6%
+   outline                      2,582,000 to         2,284.00 x 1,142.00  unchanged            unchanged            unchanged            unchanged            unchanged            unchanged            unchanged
                                 2,608,328 um2, 2:1   um, 2,608,328 um2
-   static IR drop               3% a rail            0.092% (VDD)         0.091% (VDD)         0.074% (VSS)         0.067%               0.081%               0.070%               0.070%
-   DRC and LVS                  clean                clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules
-                                                     left out             left out             left out             left out             left out             left out             left out
-   coverage                     90% lines, branches  100%, 98.9%          100%, 98.9%          100%, 98.9%          100%, 97.0%          100%, 97.0%          100%, 97.0%          100%, 97.0%
-   mutants caught               85% of 30            90.0% (27 of 30)     86.7% (26 of 30)     86.7% (26 of 30)     90.0% (27 of 30)     90.0% (27 of 30)     90.0% (27 of 30)     86.7% (26 of 30)
-   control mutants caught       70% of 20            100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)
-   standard cells               about 31,000         41,340 synthesized,  41,415 synthesized,  41,815 synthesized,  41,965 synthesized,  41,965 synthesized,  41,965 synthesized,  41,906 synthesized
-                                                     48,817 routed        48,929 routed        49,909 routed        50,721 routed        50,239 routed        51,231 routed        (reference), 51,231
+   static IR drop               3% a rail            0.092% (VDD)         0.091% (VDD)         0.074% (VSS)         0.067%               0.081%               0.070%               0.070%               0.079%
+   DRC and LVS                  clean                clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules
+                                                     left out             left out             left out             left out             left out             left out             left out             left out
+   coverage                     90% lines, branches  100%, 98.9%          100%, 98.9%          100%, 98.9%          100%, 97.0%          100%, 97.0%          100%, 97.0%          100%, 97.0%          100%, 97.0%
+   mutants caught               85% of 30            90.0% (27 of 30)     86.7% (26 of 30)     86.7% (26 of 30)     90.0% (27 of 30)     90.0% (27 of 30)     90.0% (27 of 30)     86.7% (26 of 30)     86.7% (26 of 30)
+   control mutants caught       70% of 20            100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)
+   standard cells               about 31,000         41,340 synthesized,  41,415 synthesized,  41,815 synthesized,  41,965 synthesized,  41,965 synthesized,  41,965 synthesized,  41,906 synthesized   41,906 synthesized,
+                                                     48,817 routed        48,929 routed        49,909 routed        50,721 routed        50,239 routed        51,231 routed        (reference), 51,231  52,114 routed
                                                                                                                                                                                    routed (2.3's)
-   power, sustained run         2.1 on: 34.10 mW     33.67 mW             33.78 mW             37.06 mW             27.51 mW             27.57 mW             28.95 mW             28.95 mW
-   power, SRAM states counted   2.1 on: 34.10 mW     --                   --                   38.47 mW             33.45 mW             33.52 mW             34.89 mW, missed     34.89 mW, missed
-   east_ready setup, sign-off   2.2 on: +0.150 ns    +0.693 ns, slow      +0.692 ns, slow      +0.209 ns, slow      +0.035 ns, slow      +0.155 ns, slow      +0.191 ns, slow      +0.191 ns, slow
-                                                     corner               corner               corner               corner               corner               corner               corner
-   views against sign-off       20 ps                12.5 ps, least       12.5 ps, least       5.8 ps, least        5.6 ps, least        15.6 ps, least       13.0 ps, least       12.9 ps, least
-                                                     +0.085 ns            +0.086 ns            +0.100 ns            +0.036 ns            +0.092 ns            +0.095 ns            +0.095 ns
-   spare cells                  2.3: 1% to 2% of     --                   --                   --                   --                   --                   1.68%, 860 in 43     11 used in 3 sets,
-                                the cells                                                                                                                     sets                 40 untouched
-   spare reach                  2.3: 200 um, x plus  --                   --                   --                   --                   --                   198.2 um at the      328.7 um, untouched
-                                y                                                                                                                             worst site           sets (recorded)
-   ECO: cells moved, added      ECO 1: 0, at most    --                   0, 118 (6 removed)   --                   --                   --                   --                   0, 0 (37 pin moves)
+   power, sustained run         2.1 on: 34.10 mW     33.67 mW             33.78 mW             37.06 mW             27.51 mW             27.57 mW             28.95 mW             28.95 mW             28.60 mW
+   power, SRAM states counted   2.1 on: 34.10 mW     --                   --                   38.47 mW             33.45 mW             33.52 mW             34.89 mW, missed     34.89 mW, missed     34.55 mW, missed
+   east_ready setup, sign-off   2.2 on: +0.150 ns    +0.693 ns, slow      +0.692 ns, slow      +0.209 ns, slow      +0.035 ns, slow      +0.155 ns, slow      +0.191 ns, slow      +0.191 ns, slow      +0.152 ns, slow
+                                                     corner               corner               corner               corner               corner               corner               corner               corner
+   views against sign-off       20 ps                12.5 ps, least       12.5 ps, least       5.8 ps, least        5.6 ps, least        15.6 ps, least       13.0 ps, least       12.9 ps, least       8.8 ps, least
+                                                     +0.085 ns            +0.086 ns            +0.100 ns            +0.036 ns            +0.092 ns            +0.095 ns            +0.095 ns            +0.098 ns
+   spare cells                  2.3: 1% to 2% of     --                   --                   --                   --                   --                   1.68%, 860 in 43     11 used in 3 sets,   1.57%, 820 in 41
+                                the cells                                                                                                                     sets                 40 untouched         sets
+   spare reach                  2.3: 200 um, x plus  --                   --                   --                   --                   --                   198.2 um at the      328.7 um, untouched  198.2 um at the
+                                y                                                                                                                             worst site           sets (recorded)      worst site
+   ECO: cells moved, added      ECO 1: 0, at most    --                   0, 118 (6 removed)   --                   --                   --                   --                   0, 0 (37 pin moves)  --
                                 236; ECO 2: none
-   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
+   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
 
-The clock targets of releases 2.0 to 2.4 are the grade's (6.667 and
-13.333 ns). Releases 2.1 to 2.4 add the power goal, releases 2.2 to 2.4
-their setup and east_ready margins, and release 2.3 the spare cells' share
-and reach. Release 2.4 uses 11 of those cells and records the reach of the
-untouched sets. Every other target is the same.
+The clock targets of releases 2.0 to 2.5 are the grade's (6.667 and
+13.333 ns). Releases 2.1 to 2.5 add the power goal, releases 2.2 to 2.5
+their setup and east_ready margins, and releases 2.3 and 2.5 the spare
+cells' share and reach. Release 2.4 uses 11 of release 2.3's spare cells
+and records the reach of the untouched sets. Every other target is the
+same.
 
 The east_ready row is sign-off's worst setup from that input. The views
 row is the view check after the December 2026 rebuild of the views
@@ -413,7 +472,7 @@ Their synthesized counts are those of their own RTL, the reference of their
 equivalence, and their routed counts those of their layouts (sections 3
 and 8).
 
-10. Items open in every release
+11. Items open in every release
 ===============================
 
 Every check of the sign-off command passed at the release bars. The
@@ -445,14 +504,19 @@ written down so that none of them is read as checked.
   release 2.1 run it was proved on releases 1.0 and 2.1 and stopped on 1.1
   and 2.0.
 
-11. Sign-off and CI
+12. Sign-off and CI
 ===================
 
 ``make signoff`` rebuilds every release from a clean checkout. The layouts
-are built first, and the sign-off runs then follow one another while the
-next release's own checks run beside them. ``make signoff
-SIGNOFF_FLAGS=--release`` judges all seven at the release bars, and
-``SIGNOFF_FLAGS=--record`` renews runs/signoff.csv. The steps of each
+are built first. Each release's own checks and its sign-off run with the
+own checks that read it are then parts of their own, which run two at once
+(SIGNOFF_JOBS), since one sign-off run of release 2.5 peaked at 15.7 GB and
+16 busy threads. Release 2.2's judge waits for release 2.1's, whose
+sign-off folder its failing case reads, and release 2.4's for release
+2.3's, whose SRAM count its rise check reads. ``make signoff
+SIGNOFF_FLAGS=--release`` judges all eight at the release bars, and
+``SIGNOFF_FLAGS=--record`` renews runs/signoff.csv. The run reports each
+part's status and the whole run's peak memory and busy threads. The steps of each
 release are given in the following table.
 
 .. table:: What make signoff runs for each release
@@ -488,10 +552,13 @@ release are given in the following table.
                                                       equivalence, ECO 2's tests on release 2.3's RTL and the
                                                       locked bench on release 2.4's, the east_ready margin and
                                                       the SRAM count against release 2.3's
+   2.5      ``make g150sp2-final``,                   the spare check with the gates apart (``make
+            signoff/xte_150sp2.toml                   g150sp2-spares``) and its seven failing cases, the east_ready
+                                                      margin and the SRAM count
    =======  ========================================  ============================================================
 
-The own SRAM counts of releases 2.3 and 2.4 miss the power goal, stand in
-signoff/pending, and are reported as pending rather than failed. The view
+The own SRAM counts of releases 2.3, 2.4 and 2.5 miss the power goal,
+stand in signoff/pending, and are reported as pending rather than failed. The view
 check of every release times the views as the top would and holds them to
 sign-off's port slack. ``make g150sp-trial-signoff`` builds release 2.3's
 metal-only trial and runs its whole sign-off (signoff/xte_150sp_trial.toml).
