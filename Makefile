@@ -87,7 +87,13 @@ help:
 	@echo "make g150eco2-layout   ECO 2 in the metal layers of release 2.3's layout, to GDS"
 	@echo "make g150eco2-equiv    equivalence of release 2.4's routed netlist with its RTL"
 	@echo "make g150eco2-signoff  release 2.4's own checks and its whole sign-off"
-	@echo "make signoff           full sign-off of releases 1.0, 1.1, 2.0, 2.1, 2.2, 2.3 and 2.4"
+	@echo "make g150sp2-final     release 2.5's layout, to GDS (SP2_TRY=name for a trial construction)"
+	@echo "make g150sp2-tree      release 2.5's tree by clock, level and owner, against release 2.2's"
+	@echo "make g150sp2-trace     release 2.3's tree against release 2.2's, with sign-off's power"
+	@echo "make g150sp2-spares    release 2.5's spare check, with the gates apart from their sets"
+	@echo "make g150sp2-signoff   release 2.5's own checks and its whole sign-off"
+	@echo "make g150sp2-trial-signoff  the metal-only trial on release 2.5's layout and its sign-off"
+	@echo "make signoff           full sign-off of releases 1.0, 1.1, 2.0, 2.1, 2.2, 2.3, 2.4 and 2.5"
 	@echo "make ci                every CI step, in order"
 
 # -----------------------------------------------------------------------------

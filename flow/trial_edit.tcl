@@ -341,10 +341,31 @@ proc connect_source { pin sources taken } {
     if { [ample $endpoint $::pin_floor] } {
       return [list $net $slack $endpoint]
     }
+    lappend ::tried [list [plain_name $net] {*}$endpoint]
     $pin disconnect
     $pin connect $old
   }
   return ""
+}
+
+# Where the gate stands apart from its set, the flop's D takes its source
+# near the flop instead (TRIAL_DATA_NEAR=flop)
+set data_sources $sources
+if { [info exists ::env(TRIAL_DATA_NEAR)] && $::env(TRIAL_DATA_NEAR) eq "flop" } {
+  set flop_here [centre_of $flop]
+  set data_sources {}
+  foreach inst [$::block getInsts] {
+    if { ![dict exists $core_registers [plain_name $inst]] || [regexp {^spare_} [plain_name $inst]] } {
+      continue
+    }
+    set gap [distance [centre_of $inst] $flop_here]
+    set q [$inst findITerm Q]
+    if { $gap > $reach_um || $q == "NULL" || [$q getNet] == "NULL" || [$q getNet] == $target } {
+      continue
+    }
+    lappend data_sources [list $gap [$q getNet]]
+  }
+  set data_sources [lsort -real -index 0 $data_sources]
 }
 
 set enable_choice [connect_source $gate_input $sources {}]
@@ -352,8 +373,12 @@ if { $enable_choice == "" } {
   utl::error FLW 403 "No register output within $reach_um um of spare set $index gives its clock gate ample slack."
 }
 lassign $enable_choice enable enable_slack enable_endpoint
-set data_choice [connect_source $flop_input $sources [list $enable]]
+set ::tried {}
+set data_choice [connect_source $flop_input $data_sources [list $enable]]
 if { $data_choice == "" } {
+  foreach item [lrange $::tried 0 7] {
+    puts [format "Tried %s: setup %s, hold %s ns at flop_1 D" {*}$item]
+  }
   utl::error FLW 405 "No register output within $reach_um um of spare set $index gives flop_1 ample slack."
 }
 lassign $data_choice data data_slack data_endpoint

@@ -367,6 +367,67 @@ g150sp2-spare-arrival:
 	  | tee $(SP2_DIR)/spare_arrival.txt
 
 # -----------------------------------------------------------------------------
+# Metal-only trial
+# -----------------------------------------------------------------------------
+
+# Release 2.3's trial made again on release 2.5's routed layout, with the
+# spares' new clocking: a spare buffer into a net with slack, and a set's
+# gate enable, which now runs to the gate beside its sink, and its second
+# flop's D on register outputs. It is not released.
+TRIAL2_DIR      := build/g150sp2-trial
+# The flop's D takes a register output near the flop, since its gate stands
+# apart. The flop is clocked about 0.15 ns after its neighbours at the fast
+# corner, so no such output keeps release 2.3's pin floor of 0.15 ns of hold
+# (0.007 to 0.039 ns on the nearest eight), and its pins keep 0.05 ns, the
+# sign-off margin, instead.
+TRIAL2_SETTINGS := $(subst TRIAL_PIN_HOLD_NS=0.15,TRIAL_PIN_HOLD_NS=0.05,\
+                     $(subst $(CURDIR)/$(SP_RESULTS),$(CURDIR)/$(SP2_RESULTS),\
+                     $(subst $(CURDIR)/$(TRIAL_DIR),$(CURDIR)/$(TRIAL2_DIR),$(TRIAL_SETTINGS)))) TRIAL_DATA_NEAR=flop
+TRIAL2_RUN = $(subst FLOW_VARIANT=$(SP2_VARIANT),FLOW_VARIANT=g150sp2-trial,$(SP2_RUN)) \
+               RESULTS_DIR=$(CURDIR)/$(TRIAL2_DIR) LOG_DIR=$(CURDIR)/$(TRIAL2_DIR)/logs \
+               REPORTS_DIR=$(CURDIR)/$(TRIAL2_DIR)/reports OBJECTS_DIR=$(CURDIR)/$(TRIAL2_DIR)/objects \
+               $(TRIAL2_SETTINGS)
+
+.PHONY: g150sp2-trial g150sp2-trial-check-fail g150sp2-trial-signoff
+
+g150sp2-trial: $(TRIAL2_DIR)/trial.done
+
+$(TRIAL2_DIR)/trial.hash: $(SP2_STAMPS)/final.done FORCE
+	$(call stamp,$(SP2_FINAL_DEF) $(SP2_RESULTS)/6_final.sdc $(SP2_RESULTS)/final_slow.spef \
+	  $(SP2_RESULTS)/final_fast.spef $(SP2_RESULTS)/spare_centres.txt $(SP2_COMMON) $(TRIAL_SCRIPTS),\
+	  $(TRIAL2_SETTINGS) $(TOOL_VERSIONS))
+
+$(TRIAL2_DIR)/trial.done: $(TRIAL2_DIR)/trial.hash
+	rm -f $@ $(TRIAL2_DIR)/6_final.def $(TRIAL2_DIR)/6_final.gds $(TRIAL2_DIR)/6_final.v
+	mkdir -p $(TRIAL2_DIR)/logs
+	$(call flow_run,$(TRIAL2_RUN) run RUN_SCRIPT=$(CURDIR)/flow/trial_edit.tcl RUN_LOG_NAME_STEM=trial_edit,\
+	  $(TRIAL2_DIR)/trial_edit.log)
+	$(call flow_run,$(TRIAL2_RUN) run RUN_SCRIPT=$(CURDIR)/flow/trial_route.tcl RUN_LOG_NAME_STEM=trial_route,\
+	  $(TRIAL2_DIR)/trial_route.log)
+	$(call flow_run,$(TRIAL2_RUN) do-gds,$(TRIAL2_DIR)/trial_gds.log)
+	$(call flow_run,$(TRIAL2_RUN) run RUN_SCRIPT=$(CURDIR)/flow/trial_report.tcl RUN_LOG_NAME_STEM=trial_report,\
+	  $(TRIAL2_DIR)/trial_report.log)
+	$(PYTHON) scripts/check_held_nets.py $(SP2_FINAL_DEF) $(TRIAL2_DIR)/6_final.def --lef $(KIT_LEFS) \
+	  | tee $(TRIAL2_DIR)/held_nets.txt
+	@test -s $(TRIAL2_DIR)/6_final.def && test -s $(TRIAL2_DIR)/6_final.gds && test -s $(TRIAL2_DIR)/6_final.v
+	touch $@
+
+g150sp2-trial-check-fail: $(TRIAL2_DIR)/trial.done
+	$(PYTHON) scripts/check_held_nets.py $(SP2_FINAL_DEF) $(TRIAL2_DIR)/6_final.def --lef $(KIT_LEFS) \
+	  --write-spoiled $(TRIAL2_DIR)/spoiled.def
+	if $(PYTHON) scripts/check_held_nets.py $(SP2_FINAL_DEF) $(TRIAL2_DIR)/spoiled.def --lef $(KIT_LEFS); then \
+	  echo "held-net check passed a moved held wire"; exit 1; fi
+
+# The trial's whole sign-off, held to release 2.5's base layers by its own
+# [frozen] table, and the east_ready margin on its timing
+g150sp2-trial-signoff: g150sp2-trial g150sp2-trial-check-fail g150sp2-src
+	@status=0; \
+	signoff run signoff/$(TOP)_150sp2_trial.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(PYTHON) scripts/port_margin.py --signoff build/signoff/$(TOP)_150sp2_trial $(LP2_PORT_MARGIN) \
+	  --work $(TRIAL2_DIR)/port_margin | tee $(TRIAL2_DIR)/port_margin.txt || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
 # Tree trace
 # -----------------------------------------------------------------------------
 

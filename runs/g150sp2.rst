@@ -111,6 +111,8 @@ figures are given in the following table, spare gates' clock pins apart
    c140r   c140, gates placed again after legalization   1,367   --      --      6.876  +1.757
    cap     c140r, leaf load derated to 5%                1,424   2.740   3.944   7.296  +2.177
    e       c140 with the power patch                     1,442   2.554   3.812   6.904  +1.785
+   diam    c140, sink clusters at most 100 um wide       2,149   1.945   3.074   5.617  +0.498
+   ediam   e, sink clusters at most 100 um wide          2,271   2.104   3.320   5.962  +0.843
    ======  ===========================================  ======  ======  ======  ======  ======
 
 Runs set and off share one placement, and runs b, c and c140 another, so
@@ -122,6 +124,21 @@ changed one thing against c140 and drew a tree 0.9 to 1.4 mW dearer: a
 higher slew aim, the 41 gates moved 16 um on average, a load derate meant
 to favour smaller leaf buffers, and the power patch's new netlist. Run c140
 stays the release, and none of these changes is taken into it.
+
+Runs diam and ediam came after release 2.5 was signed off. Run c140's leaf
+buffers of size 8 span 173 um on the median, against 74 um for release
+2.2's leaves of size 4, so the sink clusters were held to 100 um. The bound
+cut the tree by 0.28 mW on run c140's placement and by 0.94 mW on the
+power patch's, and the two placements then differ by 0.35 mW instead of
+1.0 mW. By the router's groups at the tree stage, run diam would draw about
+0.38 mW less than release 2.5 and run ediam about 0.27 mW less, so neither
+reaches the goal alone. Run diam, laid out to the end, came out at -0.069 ns
+of setup in the router's final figures (release 2.5: -0.012 ns), and its
+power recovery, as release 2.5's, resized no cell: the router took back
+each recovery (2,231 cells on release 2.5) because it cost 2 ps of the
+worst setup, an east_ready path under the margin of 70 ps, where release
+2.3's recovery started above that margin and resized 2,749 cells. Neither
+run was signed off.
 
 Candidate a was costed on run c's placement by ``scripts/spare_near_sinks.py``
 with centres allowed within 25 um of one of the 300 ungated sinks: 6,799 of
