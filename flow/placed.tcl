@@ -4,6 +4,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
+if { [info exists ::env(PLACED_VIEW_TCL)] && $::env(PLACED_VIEW_TCL) ne "" } {
+  source $::env(PLACED_VIEW_TCL)
+}
 estimate_parasitics -placement
 
 set report $::env(REPORTS_DIR)/3_placed_timing.rpt

@@ -75,7 +75,7 @@ SP2_SETTINGS  = $(if $(filter yes,$(SP2_SPARES)),\
                   $(subst flow/spares.tcl,flow/spare_gates.tcl,$(SP_SETTINGS)) SPARE_CLOCKING=$(SP2_CLOCKING))\
                 $(if $(filter off,$(SP2_CLOCKING)),POST_DETAIL_PLACE_TCL=$(CURDIR)/flow/spare_gates_off.tcl)\
                 $(if $(filter late,$(SP2_CLOCKING)),POST_DETAIL_PLACE_TCL=$(CURDIR)/flow/spare_flops_off.tcl \
-                  POST_CTS_TCL=$(CURDIR)/flow/post_cts_spare_gates.tcl)
+                  POST_CTS_TCL=$(CURDIR)/flow/post_cts_spare_gates.tcl PLACED_VIEW_TCL=$(CURDIR)/flow/placed_spares.tcl)
 
 SP2_BASE_RUN = $(if $(filter yes,$(SP2_SPARES)),$(subst $(SP_SETTINGS),,$(SP_RUN)),$(LP2_RUN))
 SP2_RUN = $(subst FLOW_VARIANT=$(LP2_VARIANT),FLOW_VARIANT=$(SP2_VARIANT),\
@@ -84,7 +84,7 @@ SP2_RUN = $(subst FLOW_VARIANT=$(LP2_VARIANT),FLOW_VARIANT=$(SP2_VARIANT),\
           CTS_ARGS="$(SP2_CTS_ARGS)"
 
 SP2_COMMON := $(SP_COMMON) flow/spare_gates.tcl flow/spare_gates_off.tcl flow/spare_flops_off.tcl \
-              flow/post_cts_spare_gates.tcl flow/tree_cells.tcl
+              flow/post_cts_spare_gates.tcl flow/placed_spares.tcl flow/tree_cells.tcl
 
 .PHONY: g150sp2-place g150sp2-cts g150sp2-tree
 

@@ -272,11 +272,33 @@ slew aim (c140, c160), the gates placed again (c140r), a leaf load derate
 (cap) and the logic measures of the power patch (e). What limits it is the
 builder's leaf sizing on a new placement.
 
-7. Not checked
+7. Metal-only trial
+===================
+
+Release 2.3's trial was made again on release 2.5's routed layout (``make
+g150sp2-trial-signoff``), held to its base layers by its own [frozen] table
+(signoff/xte_150sp2_trial.toml). It takes set 23, at (955, 638) um::
+
+   buffered net     net3842 (setup +2.899 ns, hold +0.914 ns), load fanout13187/A moved to spare_23_buffered, detour 7.7 um
+   gate enable      u_regs.g_pilot[8].chips[3] (...), at GATE setup +5.458 ns, hold +0.130 ns
+   flop_1 data      u_regs.g_pilot[13].chips[13] (...), at D setup +5.611 ns, hold +0.056 ns
+
+The gate enable now runs to the gate beside its sink and the data to the
+flop in its set, so the flop's D takes a register output near the flop.
+No register output within 150 um of the flop met release 2.3's trial floor
+of 0.15 ns of hold at the flop's D (0.007 to 0.039 ns on the nearest
+eight), because the flop is clocked about 0.15 ns after them at the fast
+corner, so release 2.5's trial holds its pins to the sign-off margin of
+0.05 ns instead. The held-net check passed, and its failing case failed as
+it must. Sign-off gave 30 items passed with frozen 5 of 5, setup +0.152 ns,
+hold +0.070 ns (the new D at +0.062 ns after routing) and 28.624 mW, and
+failed only its record check, since no row of the trial stood in
+runs/signoff.csv. The trial is not released and stands outside make
+signoff.
+
+8. Not checked
 ==============
 
-- The metal-only trial on release 2.5's layout (design plan, section 17) is
-  not made yet, so the new spare clocking is not yet proved in use.
 - The release run of make signoff with eight releases is not made yet, so
   the parts side by side, their order and the byte-identical DEFs of the
   earlier releases are not yet shown by one run.

@@ -498,7 +498,8 @@ def check_connections(netlist, sets, report, gate_apart=False, before_tree=False
                     expect(netlist.drivers(clock) == [(f"spare_{number}_clock_gate", "GCLK")] and pins["CLK"] == clock,
                            name, "CLK", f"{clock} from its clock gate")
                 elif before_tree:
-                    expect(pins["CLK"] is None, name, "CLK", "unconnected until the tree is built")
+                    expect(netlist.drivers(clock) == [(f"spare_{number}_clock_gate", "GCLK")] and pins["CLK"] == clock,
+                           name, "CLK", f"{clock} from its clock gate, unbuffered until the tree is built")
                 else:
                     expect(netlist.trace_back(pins["CLK"], BUFFERS) == (f"spare_{number}_clock_gate", "GCLK"),
                            name, "CLK", f"{clock} from its clock gate, or a buffer of it")
@@ -631,7 +632,9 @@ def check_gates_apart(netlist, sets, bodies, sink_um, drive_um, segment_um, befo
             limit = drive_um if driver == gate else segment_um
             if length > longest[driver == gate][0]:
                 longest[driver == gate] = (length, net)
-            if length > limit:
+            # Before the tree the gated net runs unbuffered, and its own tree
+            # bounds its spans
+            if length > limit and not before_tree:
                 problems.append(f"set {number}: {net} from {driver} spans {length:.1f} um, limit {limit:g} um")
             for inst, pin in loads:
                 if inst != "PIN" and netlist.through(inst, BUFFERS) == pin and not SPARE.match(inst):
@@ -639,13 +642,15 @@ def check_gates_apart(netlist, sets, bodies, sink_um, drive_um, segment_um, befo
                     queue.append((inst, netlist.net_of(inst, netlist.macro(inst).signal_pins("OUTPUT")[0])))
                 else:
                     ends.add((inst, pin))
-        # Before the tree the flops are off their gated net
-        wanted = set() if before_tree else flops
+        wanted = flops
+        if before_tree and buffers:
+            problems.append(f"set {number}: the gated net holds buffers before the tree")
         if ends != wanted:
             problems.append(f"set {number}: the gated net reaches {' '.join(sorted(map(named, ends))) or 'nothing'}"
                             f", not {' '.join(sorted(map(named, wanted))) or 'nothing'}")
     if before_tree:
-        detail = f"{len(gates)} gated nets, each to hold its gate only, the flops joining after the tree"
+        detail = (f"{len(gates)} gated nets, each to reach exactly its two flops, unbuffered until the tree, "
+                  f"longest {longest[True][0]:.1f} um on {longest[True][1]}")
     else:
         detail = (f"{len(gates)} gated nets, each to reach exactly its two flops, {buffers} buffers, most loads "
                   f"{most} (limit {FANOUT_LIMIT}), longest from a gate {longest[True][0]:.1f} um on "
