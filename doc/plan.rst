@@ -1832,6 +1832,14 @@ The tree's leaves aim at a slew of 140 ps at the slow corner, where 120 ps
 gave larger leaf buffers on this placement, and sign-off's limit is 150 ps
 at the typical corner.
 
+A spare flop is clocked about 0.3 ns after its neighbours at the slow corner
+and 0.15 ns at the fast corner, since its gate hangs on a leaf and its
+gated net has a tree of its own. A fix that uses it loses that much setup
+on its paths out, and its D needs a source whose shortest path covers the
+late capture edge: release 2.3's metal-only trial, made again on release
+2.5's layout, found no register output near the flop with 0.15 ns of hold
+and kept the sign-off margin of 0.05 ns, and it passed its sign-off.
+
 17.4 Power budget
 -----------------
 

@@ -387,8 +387,9 @@ The following items are open in release 2.5.
   placement, which neither the spare construction nor the slew aim holds
   and which a change of the netlist draws anew.
 - East_ready keeps +0.152 ns, 2 ps above its target.
-- The release run of make signoff with eight releases is not made yet, and
-  neither is the metal-only trial on release 2.5's layout.
+- The release run of make signoff with eight releases is not made yet. The
+  metal-only trial on release 2.5's layout passed its own sign-off
+  (Release 2.5 runs, section 7) and stands outside make signoff.
 - A spare flop is clocked 0.33 ns after its neighbours at the slow corner
   (set 24 against CTRL's interrupt enables), which a metal fix must time
   with.
@@ -564,16 +565,17 @@ sign-off's port slack. ``make g150sp-trial-signoff`` builds release 2.3's
 metal-only trial and runs its whole sign-off (signoff/xte_150sp_trial.toml).
 It stands outside ``make signoff``, since the trial is not released.
 
-CI (``make ci``) runs release 1.0's and release 2.3's flows through
+CI (``make ci``) runs release 1.0's and release 2.5's flows through
 placement with their gates, early sign-off, floorplan check and
-equivalence, the spare check on release 2.3's placement, the documents'
+equivalence, the spare check on release 2.5's placement, the documents'
 check, release 1.0's and release 2.4's lock, design, bench, coverage and
-mutant groups, ECO 2's new tests on release 2.3's RTL (``make
-g150eco2-tests-fail``, which must fail) and release 2.3's bench on release
-2.4's RTL with its listed failures (``make g150eco2-locked``). ECO 2's edit
-list and its equivalence need release 2.3's final netlist, which CI does
-not build. CI took 1,212 s (24 steps passed) from a clean clone on an
-unloaded machine, at commit ceb1b0f.
+mutant groups (release 2.5's RTL is release 2.4's), ECO 2's new tests on
+release 2.3's RTL (``make g150eco2-tests-fail``, which must fail) and
+release 2.3's bench on release 2.4's RTL with its listed failures (``make
+g150eco2-locked``). ECO 2's edit list and its equivalence need release
+2.3's final netlist, which CI does not build. CI took 1,212 s (24 steps
+passed) from a clean clone on an unloaded machine at commit ceb1b0f, and
+1,391 s at cdafd75 with a sign-off run beside it.
 
 Earlier steps left CI to keep it near 20 minutes, and ``make signoff``
 still runs each of them. Release 2.0's and release 2.2's placements and
@@ -587,3 +589,5 @@ left it as well.
 - Release 2.1's groups, since release 2.4's RTL is release 2.1's with ECO 2
   alone.
 - Release 2.1's placement, whose scripts release 2.3's placement also runs.
+- Release 2.3's placement, when release 2.5's joined, since release 2.5
+  places with the same scripts, constraints and spare sets.

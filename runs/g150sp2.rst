@@ -290,11 +290,17 @@ of 0.15 ns of hold at the flop's D (0.007 to 0.039 ns on the nearest
 eight), because the flop is clocked about 0.15 ns after them at the fast
 corner, so release 2.5's trial holds its pins to the sign-off margin of
 0.05 ns instead. The held-net check passed, and its failing case failed as
-it must. Sign-off gave 30 items passed with frozen 5 of 5, setup +0.152 ns,
-hold +0.070 ns (the new D at +0.062 ns after routing) and 28.624 mW, and
-failed only its record check, since no row of the trial stood in
-runs/signoff.csv. The trial is not released and stands outside make
-signoff.
+it must. Its first sign-off passed 30 items with frozen 5 of 5 and failed
+only its record check, since no row of the trial stood in runs/signoff.csv.
+Run again with ``SIGNOFF_FLAGS=--record`` it gave::
+
+   PASS  frozen       5 of 5 items passed, 687 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS xte_150sp2_trial: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with setup +0.152 ns, hold +0.070 ns (the new D at +0.062 ns after routing),
+east_ready +0.152 ns and 28.624 mW. The trial is not released and stands
+outside make signoff.
 
 8. Not checked
 ==============

@@ -65,6 +65,9 @@ corners (hold). Area is the standard-cell area at that stage, fill left out.
    48   2.5, c140r             tree      -0.020      --      +0.100  --        --   --             g150sp2
    49   2.5, cap               tree      +0.001      --      +0.100  --        --   --             g150sp2
    50   2.5, e (power patch)   final     -0.026      --      +0.106  --        --   --             g150sp2
+   51   2.5, diam              final     -0.069      --      +0.103  --        --   --             g150sp2
+   52   2.5, ediam             tree      +0.006      --      +0.100  --        --   --             g150sp2
+   53   2.5, metal-only trial  sign-off  +0.152      0       +0.070  0         0    821,577        g150sp2
    ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
 
 The grade's rows 11 to 16 and release 2.1's rows 18 to 22 are at 6.6665
@@ -98,4 +101,8 @@ overflow is that of its first global route, which the later routes
 cleared. Row 46 is release 2.5, whose first global route left two edges
 one track over, cleared before the detailed route; it met every target of
 sign-off and missed the power goal by the own count (34.547 mW). Row 50 is
-the power patch's layout by the router's final figures, not signed off.
+the power patch's layout by the router's final figures, not signed off,
+and so are row 51, the sink clusters held to 100 um on release 2.5's
+placement, and row 52, the same on the power patch's placement at the tree
+stage. Row 53 is the metal-only trial on release 2.5's layout, whose
+sign-off passed once its row was written.

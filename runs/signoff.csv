@@ -110,6 +110,22 @@ xte_150sp2,synth_cells,41906
 xte_150sp2,timed_endpoints,35811
 xte_150sp2,utilization,0.545603
 xte_150sp2,wire_length_um,2.91093e+06
+xte_150sp2_trial,bench_path_cycles,2080
+xte_150sp2_trial,bench_workload_end_ns,161142
+xte_150sp2_trial,cell_area_um2,821577
+xte_150sp2_trial,core_area_um2,2.45935e+06
+xte_150sp2_trial,die_area_um2,2.60833e+06
+xte_150sp2_trial,excepted_endpoints,11808
+xte_150sp2_trial,exceptions,6
+xte_150sp2_trial,hold_slack_ns,0.069511
+xte_150sp2_trial,max_delays_ns,6.6665
+xte_150sp2_trial,period_ns,6.6665
+xte_150sp2_trial,power_mw,28.6243
+xte_150sp2_trial,setup_slack_ns,0.151807
+xte_150sp2_trial,synth_cells,41906
+xte_150sp2_trial,timed_endpoints,35813
+xte_150sp2_trial,utilization,0.545603
+xte_150sp2_trial,wire_length_um,2.91092e+06
 xte_150sp_trial,bench_path_cycles,2080
 xte_150sp_trial,bench_workload_end_ns,161142
 xte_150sp_trial,cell_area_um2,810830
