@@ -126,16 +126,18 @@ to favour smaller leaf buffers, and the power patch's new netlist. Run c140
 stays the release, and none of these changes is taken into it.
 
 Runs diam and ediam came after release 2.5 was signed off. Run c140's leaf
-buffers of size 8 span 173 um on the median, against 74 um for release
-2.2's leaves of size 4, so the sink clusters were held to 100 um. The bound
-cut the tree by 0.28 mW on run c140's placement and by 0.94 mW on the
-power patch's, and the two placements then differ by 0.35 mW instead of
-1.0 mW. By the router's groups at the tree stage, run diam would draw about
-0.38 mW less than release 2.5 and run ediam about 0.27 mW less, so neither
-reaches the goal alone. Run diam, laid out to the end, came out at -0.069 ns
-of setup in the router's final figures (release 2.5: -0.012 ns), and its
-power recovery, as release 2.5's, resized no cell: the router took back
-each recovery (2,231 cells on release 2.5) because it cost 2 ps of the
+buffers of size 8 span 173 um on the median, against 74 um for release 2.2's
+leaves of size 4, so the sink clusters were held to 100 um. The bound cut
+the tree by 0.28 mW on run c140's placement and by 0.94 mW on the power
+patch's, and the two placements then differ by 0.35 mW instead of 1.0 mW. By
+the router's groups at the tree stage, run diam would draw about 0.38 mW
+less than release 2.5 and run ediam about 0.27 mW less, so neither reaches
+the goal alone. Run diam, laid out to the end, came out at -0.069 ns of
+setup in the router's final figures (release 2.5: -0.012 ns) and at 24.900
+mW by the router's final estimate against release 2.5's 25.258 mW, 0.358 mW
+less, which would leave it about 0.09 mW over the goal by the own count. Its
+power recovery, as release 2.5's, resized no cell: the router took back each
+recovery (on release 2.5, 2,231 cells resized) because it cost 2 ps of the
 worst setup, an east_ready path under the margin of 70 ps, where release
 2.3's recovery started above that margin and resized 2,749 cells. Neither
 run was signed off.
