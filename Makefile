@@ -141,6 +141,11 @@ endef
 
 data_files = $(shell find $(1) -type f 2>/dev/null | sort)
 
+# later_stamps_off(folder): a new placement takes the later stages' stamps
+# in its folder with its results, since a stage whose inputs come out as
+# before would otherwise be taken as built while its results are gone
+later_stamps_off = find $(1) -maxdepth 1 -type f ! -name 'place.*' -delete
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------

@@ -21,6 +21,7 @@ $(FLOW_STAMPS)/place.hash: $(SYNTH_NETLIST) FORCE
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash
 	rm -f $@
 	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
+	$(call later_stamps_off,$(FLOW_STAMPS))
 	mkdir -p $(FLOW_INPUTS)
 	cp $(SYNTH_NETLIST) $(FLOW_INPUTS)/$(TOP).v
 	cp $(SYNTH_DIR)/cells.txt $(FLOW_INPUTS)/cells.txt

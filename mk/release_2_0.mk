@@ -63,6 +63,7 @@ $(G150_STAMPS)/place.hash: g150-synth FORCE
 $(G150_STAMPS)/place.done: $(G150_STAMPS)/place.hash
 	rm -f $@
 	rm -rf $(G150_RESULTS) $(G150_REPORTS) $(G150_LOGS)
+	$(call later_stamps_off,$(G150_STAMPS))
 	mkdir -p $(G150_INPUTS)
 	cp $(G150_SYNTH) $(G150_INPUTS)/$(TOP).v
 	cp $(G150_DIR)/synth/cells.txt $(G150_INPUTS)/cells.txt

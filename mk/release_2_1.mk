@@ -63,6 +63,7 @@ $(LP_STAMPS)/place.hash: g150lp-synth FORCE
 $(LP_STAMPS)/place.done: $(LP_STAMPS)/place.hash
 	rm -f $@
 	rm -rf $(LP_RESULTS) $(LP_REPORTS) $(LP_LOGS)
+	$(call later_stamps_off,$(LP_STAMPS))
 	mkdir -p $(LP_INPUTS)
 	cp $(LP_SYNTH) $(LP_INPUTS)/$(TOP).v
 	cp $(LP_DIR)/synth/cells.txt $(LP_INPUTS)/cells.txt

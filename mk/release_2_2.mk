@@ -46,6 +46,7 @@ $(LP2_STAMPS)/place.hash: g150lp-synth FORCE
 $(LP2_STAMPS)/place.done: $(LP2_STAMPS)/place.hash
 	rm -f $@
 	rm -rf $(LP2_RESULTS) $(LP2_REPORTS) $(LP2_LOGS)
+	$(call later_stamps_off,$(LP2_STAMPS))
 	mkdir -p $(LP2_INPUTS)
 	cp $(LP_SYNTH) $(LP2_INPUTS)/$(TOP).v
 	cp $(LP_DIR)/synth/cells.txt $(LP2_INPUTS)/cells.txt

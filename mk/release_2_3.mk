@@ -43,6 +43,7 @@ $(SP_STAMPS)/place.hash: g150lp-synth FORCE
 $(SP_STAMPS)/place.done: $(SP_STAMPS)/place.hash
 	rm -f $@
 	rm -rf $(SP_RESULTS) $(SP_REPORTS) $(SP_LOGS)
+	$(call later_stamps_off,$(SP_STAMPS))
 	mkdir -p $(SP_INPUTS)
 	cp $(LP_SYNTH) $(SP_INPUTS)/$(TOP).v
 	cp $(LP_DIR)/synth/cells.txt $(SP_INPUTS)/cells.txt

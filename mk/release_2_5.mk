@@ -94,12 +94,10 @@ $(SP2_STAMPS)/place.hash: g150sp2-synth FORCE
 	$(call stamp,$(SP2_SYNTH) $(SP2_DIR)/synth/cells.txt $(SP2_COMMON) $(PLACE_SCRIPTS),\
 	  $(LP_PLACE_ARGS) $(SP2_SETTINGS) $(TOOL_VERSIONS))
 
-# A new placement removes the later stages' stamps with their results, since
-# a stage whose inputs come out as before would otherwise be taken as built
 $(SP2_STAMPS)/place.done: $(SP2_STAMPS)/place.hash
 	rm -f $@
 	rm -rf $(SP2_RESULTS) $(SP2_REPORTS) $(SP2_LOGS)
-	rm -f $(filter-out $(SP2_STAMPS)/place.%,$(wildcard $(SP2_STAMPS)/*))
+	$(call later_stamps_off,$(SP2_STAMPS))
 	mkdir -p $(SP2_INPUTS)
 	cp $(SP2_SYNTH) $(SP2_INPUTS)/$(TOP).v
 	cp $(SP2_DIR)/synth/cells.txt $(SP2_INPUTS)/cells.txt
