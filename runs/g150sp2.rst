@@ -311,9 +311,9 @@ outside make signoff.
   the parts side by side and their order are not yet shown by one run from
   a clean clone. After the changes to the shared flow and check scripts the
   earlier releases were rebuilt in the working build, and their final DEFs
-  came out byte-identical: 1.0 48d519e47af7, 2.0 ba1a9364b9a2, 2.1
-  7c2830eda67a, 2.2 98c63e51fc95, 2.3 24f01110009b and 2.4 d9c4e71944f9
-  (release 1.1's ECO layout was not rebuilt).
+  came out byte-identical: 1.0 48d519e47af7, 1.1 413b2313e286, 2.0
+  ba1a9364b9a2, 2.1 7c2830eda67a, 2.2 98c63e51fc95, 2.3 24f01110009b and
+  2.4 d9c4e71944f9.
 - The power patch is not laid out to sign-off. Its figures are those of the
   tree stage and of its bench, lint, synthesis and equivalence.
 - The tree builder's leaf sizing was judged by its results alone; why one
