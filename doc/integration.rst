@@ -1241,8 +1241,9 @@ following table. Everything else at the ports and registers is release
    CTRL bit 17   reads 0, writes ignored                acc_irq_enable, RW, reset 0, written
                                                         with byte 2
    irq_done      STATUS.done and CTRL.irq_enable        also STATUS.acc_done and
-                                                        CTRL.acc_irq_enable, one cycle after
-                                                        the status bit as for done
+                                                        CTRL.acc_irq_enable, with the timing
+                                                        of STATUS.done (interface
+                                                        specification, section 4.3)
    ID            0x5854_4501                            0x5854_4502
    ============  =====================================  =====================================
 

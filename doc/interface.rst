@@ -141,14 +141,16 @@ The effect of each reset alone is given in the following table.
    Item                            core_rst_n low, axi_rst_n high             axi_rst_n low, core_rst_n high
    ==============================  =========================================  =========================================
    west_ready, east_valid          low                                        unchanged, the core keeps running
-   AXI ready and valid outputs     low                                        low
-   access in flight                not performed, answered SLVERR             abandoned, no response
+   AXI ready and valid outputs     ready low, and a response already          low
+                                   presented is held until taken
+   access in flight                not performed, answered SLVERR during      abandoned, no response
+                                   the reset or after it
    configuration, status, RESULT   return to reset values                     kept
    STATUS.overflow (release 1.1)   0, also in the first read after release    kept
    accumulators                    undefined until the next clear             kept
    job in progress                 abandoned                                  continues
-   irq_done                        low                                        low, and high again after release if
-                                                                              an enabled STATUS bit is set (section 4.3)
+   irq_done                        low from at most three core_clk cycles     low, and high again after release if
+                                   after core_rst_n falls                     an enabled STATUS bit is set (section 4.3)
    ==============================  =========================================  =========================================
 
 An access in flight is one whose address has been accepted and whose
@@ -168,16 +170,23 @@ cycles. After axi_rst_n rises it accepts one within 8 axi_clk cycles.
 ----------------
 
 Registers are 32 bits wide at word addresses. Addresses are byte addresses
-with bits 1:0 ignored. Byte strobes are honoured on read-write registers. A
-write to a read-only register, or any access to an unmapped address, is
+with bits 1:0 ignored. Byte strobes are honoured on every writable register
+except DROPPED, which any write clears. A write to a read-only register, or any access to an unmapped address, is
 answered with SLVERR, writes nothing and reads zero. Reserved bits read zero
 and must be written as 0, since a later release may give them a meaning, as
 release 2.4 did with CTRL bit 17.
 
 Writes and reads are performed one at a time in the order in which the slave
-accepts them. When a read and a write are both waiting, the slave takes the
-one of the kind that it did not take last, and the write after reset. A read
-that follows a write to the same register returns the written value.
+accepts them. A write waits once AWVALID and WVALID are both high. The slave
+chooses between the kinds waiting on one axi_clk edge and accepts on the
+next, and takes the write first after an axi reset. A core reset alone does
+not change the order. A read that follows a write to the same register
+returns the written value.
+
+An access is performed on the second core_clk edge after the one on which
+the slave accepts it. A read returns the values held before that edge, and a
+write or command takes effect on it. The response follows within 64 axi_clk
+cycles.
 
 4.2 Register map
 ----------------
@@ -249,7 +258,7 @@ table.
    Release       ID
    ============  ============
    1.0 to 2.3    0x5854_4501
-   2.4           0x5854_4502
+   2.4 and 2.5   0x5854_4502
    ============  ============
 
 4.3 Interrupt
@@ -264,9 +273,9 @@ follows a change of either STATUS bit or either enable two or three core_clk
 cycles later, by the phase of axi_clk. Both terms take the same path, and
 irq_done follows STATUS.acc_done with exactly the timing that it follows
 STATUS.done. A write of 1 that clears the last enabled bit that is set
-lowers irq_done 5 core_clk cycles after the AXI slave accepts the write's
-address. A CTRL write that sets an enable while its bit is set raises
-irq_done after the same 5 cycles. CTRL.irq_enable and CTRL.acc_irq_enable
+changes irq_done on the axi_clk edge 4 core_clk cycles after the one on
+which the slave accepts the write, and so does a CTRL write that sets an
+enable while its bit is set. CTRL.irq_enable and CTRL.acc_irq_enable
 are written with byte 2 of CTRL and read back with the same timing.
 
 irq_done is low while axi_rst_n is low. After its release irq_done follows
@@ -303,7 +312,8 @@ p at index count modulo 32 is not 0. With k = tone / 64 and chip c, the
 accumulator of path p at decimated tone k grows by c x error in each
 component. Other samples in the window are accepted and dropped without
 count. Samples outside the window are accepted, dropped and counted in
-DROPPED.
+DROPPED. A read accepted 48 core_clk cycles or more after a sample's
+transfer sees its effect on STATUS and DROPPED.
 
 Accumulators are 24-bit two's complement values for each component. With
 acc_periods at most 127 and each line reporting each tone at most once a
@@ -356,28 +366,33 @@ sets STATUS.refused and changes nothing else.
    ==================  ================================  ===============================  ================================
    idle                clearing                          armed                            estimating
    clearing            refused                           held until the clear ends,       refused
-                                                         then armed
+                                                         then taken as in idle (idle
+                                                         with pending set until armed)
    armed               window abandoned, clearing        refused                          refused
    accumulating        window abandoned, clearing        refused                          refused
    estimating          refused                           refused                          refused
    ==================  ================================  ===============================  ================================
 
 A command that is taken waits until the ingest has drained, with west_ready
-low meanwhile, so that no sample is half accumulated. STATUS.pending is high
-while a command waits. A second command while one waits, or while a
-start_acc is held, is refused.
+low meanwhile, so that no sample is half accumulated. The ingest drains
+within 64 cycles. STATUS.pending is high while a command waits. A second
+command while one waits, or while a start_acc is held, is refused.
 
 A clear sets every accumulator to zero and takes 256 cycles. From release
 1.1 it also clears STATUS.overflow in its first cycle, once the ingest has
 drained. A refused clear leaves the bit as it is. start_acc takes
-acc_periods at the moment it is taken. start_est copies the 32 path enables
+acc_periods at the moment it is taken. A start_acc held during a clear takes
+acc_periods when it is written. start_est copies the 32 path enables
 and out_shift at the moment it is taken, and the job uses only these copies.
 Later writes to PATH and CTRL apply to the next job. PATH and PILOT writes
 during the window apply from the next sample.
 
 A job ends, sets STATUS.done and returns to idle when the east port has
 accepted the last coefficient of the last enabled path. A job with no path
-enabled ends at once.
+enabled ends at once. The first coefficient of a job is offered within
+32 x ceil(64 / L) + 100 cycles of the acceptance of the start_est write. A
+read accepted 16 cycles or more after the last coefficient's transfer sees
+done and idle.
 
 5.4 Concurrent requests
 -----------------------
@@ -390,7 +405,8 @@ the following table.
    ==========================================  ==============================================================
    Case                                        Outcome
    ==========================================  ==============================================================
-   AXI read and write waiting together         alternated, write first after reset (section 4.1)
+   AXI read and write waiting together         alternated, write first after an axi reset but not
+                                               after a core reset alone (section 4.1)
    read of a register being written            the value before or after the write, by acceptance order
    write of STATUS while an event sets a bit   the event wins: the bit is set
    overflow in the cycle of a STATUS write     the overflow wins: bit 11 stays set (release 1.1)
@@ -460,10 +476,10 @@ tones ends every 2,100 cycles or fewer in a sustained run with east_ready
 held high, measured between the last coefficients of consecutive paths.
 
 The search of a path takes 32 x ceil(64 / L) cycles, with L the number of
-search lanes in PARAM. Where that exceeds 2,048 (L = 1), the interpolator
-waits for the next path's search after each path, and east_valid falls
-between the last coefficient of one path and the first of the next for the
-difference, about 40 cycles. With L of 2 or more there is no such pause.
+search lanes in PARAM. At L = 1 the search of a path loses 32 cycles to the
+interpolator where the path before it shares its bank (equal slot bits 1:0),
+and east_valid then falls for 32 cycles between the two paths. Otherwise
+there is no pause.
 
 7. Releases
 ===========
@@ -489,4 +505,6 @@ table.
    2.4      CTRL.acc_irq_enable (bit 17), with which STATUS.acc_done raises
             irq_done, and ID 0x5854_4502, made in the metal layers of release
             2.3
+   2.5      release 2.4's ports, registers, clocks and cycle behaviour on a new
+            layout
    =======  ====================================================================

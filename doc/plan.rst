@@ -268,8 +268,11 @@ being interpolated have equal slot bits 1:0 (slots 0 and 4, for example).
 Each zero row is a requirement on the design, not an estimate. At L of 2 or
 more the interpolator sets the period, so the sustained testbench run must
 measure 2,048 cycles per path, and a cycle lost in any zero row shows there.
-At L = 1 the search sets the period, and the interpolator waits for it. The
-east stream then pauses between paths for the difference, about 40 cycles.
+At L = 1 the search sets the period where the path being searched shares its
+bank with the path before it, and the interpolator waits for it. Such a path
+takes 2,080 cycles, and the east stream pauses for 32 cycles before it. Any
+other path takes 2,048 cycles with no pause. The 2,090 cycles of the table
+stay the budget.
 
 The period for each accepted lane count is given in the following table.
 
@@ -278,7 +281,7 @@ The period for each accepted lane count is given in the following table.
    ===  =============  ===========  ======  ================
    L    Search reads   Search side  Period  East idle cycles
    ===  =============  ===========  ======  ================
-   1    2,048          2,090        2,090   42
+   1    2,048          2,090        2,080   32
    2    1,024          1,066        2,048   0
    3    704            746          2,048   0
    4    512            554          2,048   0
