@@ -48,7 +48,7 @@ help:
 	@echo "make eco-layout        ECO 1 on the routed 1.0 database, to GDS"
 	@echo "make eco-equiv         equivalence of the ECO's netlist with the patched RTL"
 	@echo "make eco-tests-fail    the ECO's bench on the 1.0 RTL, which must fail"
-	@echo "make handoff           views of release 1.1 for the chip top (RELEASE=1.0, 2.0, 2.1, 2.2, 2.3, 2.4 or 2.5)"
+	@echo "make handoff           views of release 1.1 for the chip top (RELEASE=1.0, 1.2, 2.0 to 2.6)"
 	@echo "make view-check        hand-off views against the RTL ports and flat timing"
 	@echo "make view-check-fail   the view check on a damaged LEF and model, which must fail"
 	@echo "make clock-figures     clock insertion delays and port-register skew, both corners"
@@ -93,7 +93,17 @@ help:
 	@echo "make g150sp2-spares    release 2.5's spare check, with the gates apart from their sets"
 	@echo "make g150sp2-signoff   release 2.5's own checks and its whole sign-off"
 	@echo "make g150sp2-trial-signoff  the metal-only trial on release 2.5's layout and its sign-off"
-	@echo "make signoff           full sign-off of releases 1.0, 1.1, 2.0, 2.1, 2.2, 2.3, 2.4 and 2.5"
+	@echo "make eco3-src          release 1.2: ECO 3's patches on a copy of release 1.1's sources"
+	@echo "make eco3-tests-fail   ECO 3's tests on release 1.1's RTL, which must fail"
+	@echo "make eco3-layout       ECO 3 in the metal layers of release 1.1's layout, to GDS"
+	@echo "make eco3-equiv        equivalence of release 1.2's routed netlist with its RTL"
+	@echo "make eco3-signoff      release 1.2's own checks and its whole sign-off"
+	@echo "make g150eco3-src      release 2.6: ECO 3's patches on a copy of release 2.5's sources"
+	@echo "make g150eco3-tests-fail  ECO 3's tests on release 2.5's RTL, which must fail"
+	@echo "make g150eco3-layout   ECO 3 in the metal layers of release 2.5's layout, to GDS"
+	@echo "make g150eco3-equiv    equivalence of release 2.6's routed netlist with its RTL"
+	@echo "make g150eco3-signoff  release 2.6's own checks and its whole sign-off"
+	@echo "make signoff           full sign-off of releases 1.0 to 1.2 and 2.0 to 2.6"
 	@echo "make ci                every CI step, in order"
 
 # -----------------------------------------------------------------------------
@@ -253,6 +263,16 @@ SP2_RESULTS  := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(SP2_VARIANT)
 SP2_REPORTS  := $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/$(SP2_VARIANT)
 SP2_LOGS     := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/$(SP2_VARIANT)
 SP2_STAMPS   := $(FLOW_DIR)/stamps/$(SP2_VARIANT)
+
+# Releases 1.2 and 2.6, ECO 3 in the metal layers of releases 1.1 and 2.5
+R12_DIR      := build/eco3
+R12_SRC      := $(R12_DIR)/eco/src
+R12_DESIGN   := $(R12_SRC)/design.json
+R12_LAYOUT   := $(R12_DIR)/layout
+R26_DIR      := build/g150eco3
+R26_SRC      := $(R26_DIR)/eco/src
+R26_DESIGN   := $(R26_DIR)/design.json
+R26_LAYOUT   := $(R26_DIR)/layout
 
 FLOW = env $(FLOW_TOOL) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
@@ -482,35 +502,40 @@ checks-fail: $(FLOW_STAMPS)/place.done $(SYNTH_NETLIST)
 # 150 MHz grade, RELEASE=2.1 the grade with its power recovered or
 # RELEASE=2.2 the same RTL with its clock tree rebuilt, RELEASE=2.3 the
 # same with spare cells, RELEASE=2.4 release 2.3 with ECO 2 in its metal
-# layers. Their folders then carry the release in their names.
+# layers, RELEASE=2.5 release 2.4's function laid out anew, and RELEASE=1.2
+# and RELEASE=2.6 releases 1.1 and 2.5 with ECO 3 in their metal layers.
+# Their folders then carry the release in their names.
 RELEASE         ?= 1.1
 RELEASE_BASE     = $(filter 1.0,$(RELEASE))
-RELEASE_GRADE    = $(filter 2.0 2.1 2.2 2.3 2.4 2.5,$(RELEASE))
-RELEASE_POWER    = $(filter 2.1 2.2 2.3 2.4 2.5,$(RELEASE))
+RELEASE_GRADE    = $(filter 2.0 2.1 2.2 2.3 2.4 2.5 2.6,$(RELEASE))
+RELEASE_POWER    = $(filter 2.1 2.2 2.3 2.4 2.5 2.6,$(RELEASE))
 RELEASE_TREE     = $(filter 2.2,$(RELEASE))
 RELEASE_SPARE    = $(filter 2.3,$(RELEASE))
 RELEASE_METAL    = $(filter 2.4,$(RELEASE))
 RELEASE_LOGIC    = $(filter 2.5,$(RELEASE))
+RELEASE_RESET_1  = $(filter 1.2,$(RELEASE))
+RELEASE_RESET_2  = $(filter 2.6,$(RELEASE))
 RELEASE_SUFFIX   = $(if $(filter 1.1,$(RELEASE)),,-$(RELEASE))
-RELEASE_RESULTS  = $(strip $(if $(RELEASE_LOGIC),$(SP2_RESULTS),$(if $(RELEASE_METAL),$(ECO2_LAYOUT),\
+RELEASE_RESULTS  = $(strip $(if $(RELEASE_RESET_1),$(R12_LAYOUT),$(if $(RELEASE_RESET_2),$(R26_LAYOUT),$(if $(RELEASE_LOGIC),$(SP2_RESULTS),$(if $(RELEASE_METAL),$(ECO2_LAYOUT),\
                      $(if $(RELEASE_BASE),$(FLOW_RESULTS),$(if $(RELEASE_SPARE),$(SP_RESULTS),\
                      $(if $(RELEASE_TREE),$(LP2_RESULTS),$(if $(RELEASE_POWER),$(LP_RESULTS),\
-                     $(if $(RELEASE_GRADE),$(G150_RESULTS),$(ECO_RESULTS)))))))))
-RELEASE_STAMP    = $(strip $(if $(RELEASE_LOGIC),$(SP2_STAMPS)/final.done,$(if $(RELEASE_METAL),$(ECO2_LAYOUT)/layout.done,\
+                     $(if $(RELEASE_GRADE),$(G150_RESULTS),$(ECO_RESULTS)))))))))))
+RELEASE_STAMP    = $(strip $(if $(RELEASE_RESET_1),$(R12_LAYOUT)/layout.done,\
+                     $(if $(RELEASE_RESET_2),$(R26_LAYOUT)/layout.done,$(if $(RELEASE_LOGIC),$(SP2_STAMPS)/final.done,$(if $(RELEASE_METAL),$(ECO2_LAYOUT)/layout.done,\
                      $(if $(RELEASE_BASE),$(FLOW_STAMPS)/final.done,$(if $(RELEASE_SPARE),$(SP_STAMPS)/final.done,\
                      $(if $(RELEASE_TREE),$(LP2_STAMPS)/final.done,$(if $(RELEASE_POWER),$(LP_STAMPS)/final.done,\
-                     $(if $(RELEASE_GRADE),$(G150_STAMPS)/final.done,$(FLOW_STAMPS)/eco1.done))))))))
+                     $(if $(RELEASE_GRADE),$(G150_STAMPS)/final.done,$(FLOW_STAMPS)/eco1.done))))))))))
 RELEASE_DEF      = $(RELEASE_RESULTS)/6_final.def
 RELEASE_SDC      = $(if $(RELEASE_GRADE),$(G150_SDC),$(SDC))
-RELEASE_DESIGN   = $(if $(RELEASE_LOGIC),$(SP2_DIR)/design.json,$(if $(RELEASE_METAL),$(ECO2_DESIGN),\
-                     $(if $(RELEASE_POWER),$(LP_DIR)/design.json,$(if $(RELEASE_GRADE),$(G150_DIR)/design.json,design.json))))
-RELEASE_SRC      = $(if $(RELEASE_LOGIC),$(SP2_DIR)/eco/src,$(if $(RELEASE_METAL),$(ECO2_SRC),\
-                     $(if $(RELEASE_POWER),$(LP_SRC),$(ECO_SRC))))
+RELEASE_DESIGN   = $(if $(RELEASE_RESET_1),$(R12_DESIGN),$(if $(RELEASE_RESET_2),$(R26_DESIGN),$(if $(RELEASE_LOGIC),$(SP2_DIR)/design.json,$(if $(RELEASE_METAL),$(ECO2_DESIGN),\
+                     $(if $(RELEASE_POWER),$(LP_DIR)/design.json,$(if $(RELEASE_GRADE),$(G150_DIR)/design.json,design.json))))))
+RELEASE_SRC      = $(if $(RELEASE_RESET_1),$(R12_SRC),$(if $(RELEASE_RESET_2),$(R26_SRC),$(if $(RELEASE_LOGIC),$(SP2_DIR)/eco/src,$(if $(RELEASE_METAL),$(ECO2_SRC),\
+                     $(if $(RELEASE_POWER),$(LP_SRC),$(ECO_SRC))))))
 RELEASE_RTL      = $(if $(RELEASE_BASE),$(RTL),$(addprefix $(RELEASE_SRC)/,$(filter-out $(ECO_SRC)/%,$(RTL))) \
                      $(filter $(ECO_SRC)/%,$(RTL)))
 
-ifeq ($(filter $(RELEASE),1.0 1.1 2.0 2.1 2.2 2.3 2.4 2.5),)
-  $(error RELEASE is 1.0, 1.1, 2.0, 2.1, 2.2, 2.3, 2.4 or 2.5, not '$(RELEASE)')
+ifeq ($(filter $(RELEASE),1.0 1.1 1.2 2.0 2.1 2.2 2.3 2.4 2.5 2.6),)
+  $(error RELEASE is 1.0, 1.1, 1.2, 2.0, 2.1, 2.2, 2.3, 2.4, 2.5 or 2.6, not '$(RELEASE)')
 endif
 
 # Insertion delay of both clocks and the clock spread at the port registers
@@ -759,6 +784,8 @@ include mk/release_2_2.mk
 include mk/release_2_3.mk
 include mk/release_2_4.mk
 -include mk/release_2_5.mk
+include mk/release_1_2.mk
+include mk/release_2_6.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -770,15 +797,16 @@ signoff-ci:
 # The whole sign-off: every release's layout to GDS, the project's own
 # floorplan, scan and reset checks on each routed design, each release's
 # views and their check, every check of the sign-off command, and the own
-# checks that read its results. Release 1.0's layout is built beside the
-# grades' layouts, which run one after the other. Each release then has two
+# checks that read its results. The layouts of the 137.5 MHz grade (release
+# 1.0 and the ECOs on it) are built beside those of the 150 MHz grade, and
+# each grade's run one after the other. Each release then has two
 # parts, its own checks and its sign-off run with the own checks that read
 # that run, and the parts run side by side, SIGNOFF_JOBS at once. A part
 # waits only for the parts whose results it reads. Every part runs even when
 # another fails. build/signoff-status holds each part's exit status.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS    ?=
-SIGNOFF_RELEASES := 1.0 1.1 2.0 2.1 2.2 2.3 2.4 2.5
+SIGNOFF_RELEASES := 1.0 1.1 1.2 2.0 2.1 2.2 2.3 2.4 2.5 2.6
 SIGNOFF_STATUS   := build/signoff-status
 
 # A sign-off run of release 2.5 alone peaked at 15.7 GB and 16 busy threads
@@ -813,17 +841,19 @@ pending_run = { check=0; $(2) || check=$$?; \
 signoff:
 	@mkdir -p build && rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	@$(PYTHON) scripts/peak_memory.py $$PPID $(SIGNOFF_STATUS)/peak_memory.txt > /dev/null 2>&1 &
-	@echo "signoff: the layouts of release 1.0 and of the grades, side by side (log of 1.0 in build/signoff_final.log)"
+	@echo "signoff: the layouts of the two grades, side by side (log of the 137.5 MHz grade in build/signoff_final.log)"
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory final > build/signoff_final.log 2>&1 & base=$$!; \
+	{ $(MAKE) --no-print-directory final && $(MAKE) --no-print-directory eco-layout \
+	  && $(MAKE) --no-print-directory eco3-layout; } > build/signoff_final.log 2>&1 & base=$$!; \
 	grade=0; $(MAKE) --no-print-directory g150-final || grade=$$?; \
 	test $$grade != 0 || $(MAKE) --no-print-directory g150lp-final || grade=$$?; \
 	test $$grade != 0 || $(MAKE) --no-print-directory g150lp2-final || grade=$$?; \
 	test $$grade != 0 || $(MAKE) --no-print-directory g150sp-final || grade=$$?; \
 	test $$grade != 0 || $(MAKE) --no-print-directory g150eco2-layout || grade=$$?; \
 	test $$grade != 0 || $(MAKE) --no-print-directory g150sp2-final || grade=$$?; \
+	test $$grade != 0 || $(MAKE) --no-print-directory g150eco3-layout || grade=$$?; \
 	status=0; wait $$base || status=$$?; \
-	if [[ $$status != 0 ]]; then tail -30 build/signoff_final.log; echo "signoff: make final failed"; fi; \
+	if [[ $$status != 0 ]]; then tail -30 build/signoff_final.log; echo "signoff: the 137.5 MHz layouts failed"; fi; \
 	echo "signoff: layouts built in $$(( $$(date +%s) - start )) s"; \
 	test $$status = 0 && test $$grade = 0
 	@start=$$(date +%s); \
@@ -839,8 +869,9 @@ signoff:
 
 # Each part runs its own make on one job, so that its steps keep their order.
 # Release 2.2's judge runs a failing case on release 2.1's sign-off folder,
-# which a sign-off run empties when it starts, and release 2.4's judge holds
-# its SRAM count to release 2.3's, which release 2.3's judge writes.
+# which a sign-off run empties when it starts, and the judges of releases
+# 2.4 and 2.6 hold their SRAM counts to those of releases 2.3 and 2.5, which
+# those releases' judges write.
 .PHONY: $(SIGNOFF_PARTS)
 
 PART_MAKE = $(MAKE) --no-print-directory -j1
@@ -861,6 +892,10 @@ signoff-checks-2.4:
 	$(call signoff_part,checks-2.4,$(PART_MAKE) g150eco2-checks)
 signoff-checks-2.5:
 	$(call signoff_part,checks-2.5,$(PART_MAKE) g150sp2-checks)
+signoff-checks-1.2:
+	$(call signoff_part,checks-1.2,$(PART_MAKE) eco3-checks)
+signoff-checks-2.6:
+	$(call signoff_part,checks-2.6,$(PART_MAKE) g150eco3-checks)
 
 signoff-judge-1.0:
 	$(call signoff_part,judge-1.0,$(PART_MAKE) base-judge)
@@ -878,6 +913,10 @@ signoff-judge-2.4: signoff-judge-2.3
 	$(call signoff_part,judge-2.4,$(PART_MAKE) g150eco2-judge)
 signoff-judge-2.5:
 	$(call signoff_part,judge-2.5,$(PART_MAKE) g150sp2-judge)
+signoff-judge-1.2:
+	$(call signoff_part,judge-1.2,$(PART_MAKE) eco3-judge)
+signoff-judge-2.6: signoff-judge-2.5
+	$(call signoff_part,judge-2.6,$(PART_MAKE) g150eco3-judge)
 
 # -----------------------------------------------------------------------------
 # Documents
@@ -925,13 +964,19 @@ CI_FLOW_STEPS ?= place check-floorplan early equiv-place scan-shift
 # floorplan scripts and constraints release 2.3's placement runs as well.
 # Release 2.5's placement then took release 2.3's place: it runs the same
 # floorplan scripts, constraints and spare sets with the gates apart, on
-# release 2.4's RTL, whose groups CI runs.
+# release 2.4's RTL, whose groups CI runs. Release 2.6's RTL and bench are
+# release 2.5's with ECO 3's patches, so CI runs the groups on them in place
+# of release 2.4's, with ECO 3's new tests on release 2.5's RTL and release
+# 2.5's bench on release 2.6's RTL. ECO 3's edit lists, layouts and
+# equivalence need the final netlists of releases 1.1 and 2.5, which CI does
+# not build, so they run in make signoff, as do ECO 3's tests on release
+# 1.1's RTL.
 CI_LP_STEPS  ?= g150lp-place g150lp-check-floorplan g150lp-early g150lp-equiv-place
 CI_LP2_STEPS ?= g150lp2-place g150lp2-check-floorplan g150lp2-early g150lp2-equiv-place
 CI_SP_STEPS  ?= g150sp-place g150sp-check-floorplan g150sp-spares-place g150sp-early g150sp-equiv-place
 CI_SP2_STEPS ?= g150sp2-place g150sp2-check-floorplan g150sp2-spares-place g150sp2-early g150sp2-equiv-place
 
-CI_STEPS := signoff-ci signoff-ci-g150eco2 g150eco2-tests-fail g150eco2-locked lint docs-check docs-check-fail test-model cases-check sim-4state synth \
+CI_STEPS := signoff-ci signoff-ci-g150eco3 g150eco3-tests-fail g150eco3-locked lint docs-check docs-check-fail test-model cases-check sim-4state synth \
             reset-xcheck equiv $(CI_FLOW_STEPS) $(CI_SP2_STEPS) checks-fail
 CI_DIR   := build/ci
 

@@ -1,5 +1,5 @@
 .. =============================================================================
-.. README.rst : ECO 1 patches against release 1.0
+.. README.rst : ECO patches and edit lists
 .. =============================================================================
 
 =============================
@@ -67,3 +67,32 @@ on the same clock, just ahead of it. Released cells that drove only the
 replaced register input are removed, and filler cells take their sites. The
 nets whose pins changed are routed again incrementally, judged at global
 route, and then routed in detail.
+
+==================================
+ECO 3: core reset seen at once
+==================================
+
+Releases 1.2 and 2.6 make the AXI side see a core reset as soon as
+core_rst_n falls (interface specification, section 3.2). The change is made
+in the metal layers of releases 1.1 and 2.5, and its files are given in the
+following table.
+
+.. table:: ECO 3 files
+
+   ======================  ==========================================================
+   File                    Contents
+   ======================  ==========================================================
+   reset.patch             u_core_seen built as a reset synchronizer on axi_clk,
+                           cleared by core_rst_n
+   reset_bench.patch       the bench's accesses of CTRL against a core reset, in the
+                           core_reset run
+   eco3_edit_list_1_2.txt  three pin moves on release 1.1's layout
+   eco3_edit_list_2_6.txt  three pin moves on release 2.5's layout
+   ======================  ==========================================================
+
+Both patches apply after each release's own, and the bench patch touches
+tb/ alone. scripts/reset_edit_list.py writes each edit list from the final
+netlist of the release below it, and make stops where a list made again
+differs from the committed one. The targets of release 1.2 are named
+eco3-* and those of release 2.6 g150eco3-* (make help).
+
