@@ -203,13 +203,20 @@ Every path between the domains is timed at one core_clk period.
 The reset of one domain must not disturb the other. Registers that the other
 domain samples therefore have no asynchronous reset. These are the request,
 address, data and strobes on the AXI side, and the acknowledge, read data,
-response and interrupt level on the core side. Each domain learns of the
-other's reset through a plain two-stage synchronizer of the other reset pin,
-and from then on ignores the handshake. Its own crossing registers are cleared
-synchronously only after a longer chain (three axi_clk stages on the AXI side,
-six core_clk stages on the core side), by which time the other domain has
-stopped sampling them. The handshake is cleared on both sides by either reset,
-so no access is replayed, lost unanswered or invented.
+response and interrupt level on the core side. The core side learns of an
+AXI reset through a plain two-stage synchronizer of axi_rst_n, and from then
+on ignores the handshake. The AXI side learns of a core reset as soon as
+core_rst_n falls. The pin clears a two-stage chain on axi_clk (u_core_seen),
+built as a reset synchronizer and released through both stages once the pin
+rises. From the fall the slave's ready outputs are low, an access that waits
+for its acknowledge is answered SLVERR at the next axi_clk edge whatever the
+acknowledge shows, and irq_done falls at that edge. Releases 1.0, 1.1 and 2.0
+to 2.5 have a plain synchronizer there as well (section 18). Each domain
+clears its own crossing registers synchronously only after a longer chain
+(three axi_clk stages on the AXI side, six core_clk stages on the core side),
+by which time the other domain has stopped sampling them. The handshake is
+cleared on both sides by either reset, so no access is replayed, lost
+unanswered or invented.
 
 5. Clocks and modes
 ===================
@@ -1873,3 +1880,62 @@ with each new enable cut to job_start alone. Its layout's tree came out
 1.0 mW above run c140's at the tree stage, more than the patch saves, so
 release 2.5 does not carry it. The patch stays in eco/ for a release whose
 tree is held.
+
+18. ECO 3 in the metal layers (releases 1.2 and 2.6)
+=====================================================
+
+Release 1.2 is release 1.1 and release 2.6 is release 2.5, each with ECO 3
+made in its signal metals. ECO 3 makes the AXI side see a core reset at
+once (interface specification, section 3.2). With the plain synchronizer of
+the earlier releases the slave took the fall two or three axi_clk edges
+late. Until then it kept its ready outputs high, so it could accept an
+access during the reset, and it took an acknowledge that the core had given
+before the fall as an OKAY answer to an access whose response had not been
+given. The RTL change (eco/reset.patch) builds u_core_seen as the block's
+reset synchronizer, clocked by axi_clk with core_rst_n on its clear and
+test_mode held low, since its output is data and its clear comes straight
+from the pin. The slave itself is unchanged.
+
+18.1 Points of change
+---------------------
+
+The chain keeps its two flops and adds no cell. Three pins move, as given in
+the following table, and only the nets whose pins moved are routed again,
+around every other net's wiring, with the stage of release 2.4. The edit
+lists are written from each release's final netlist (scripts/reset_edit_list.py,
+eco/eco3_edit_list_1_2.txt and eco/eco3_edit_list_2_6.txt), and make stops
+where a list made again differs from the committed one.
+
+.. table:: Pin moves of ECO 3
+
+   =========  =======  =====================  =====================
+   Flop       Pin      Before                 After
+   =========  =======  =====================  =====================
+   stage 0    D        core_rst_n, buffered   the tie-high of its
+                                              reset pin
+   stage 0    RESET_B  tie-high               core_rst_n, buffered
+   stage 1    RESET_B  tie-high               core_rst_n, buffered
+   =========  =======  =====================  =====================
+
+The buffered core_rst_n net is the one that stage 0's D was on, ten buffers
+from the pin in release 1.1 and three in release 2.5. The list's own check
+fails where that net passes anything but a buffer or where a reset pin is
+not on a tie-high.
+
+18.2 Timing
+-----------
+
+The chain's reset pins are held to the reset bound of one core period, as
+every pin that a reset port reaches. Their recovery slack is +5.155 ns in
+release 1.2 and +5.921 ns in release 2.6 at the slow corner, where core_rst_n
+reaches them 1.78 ns and 0.52 ns after the pin. The timer does not time
+through a clear pin to the flop's output, so the time from the fall of
+core_rst_n to the fall of the ready outputs is not timed. It is that arrival,
+the flop's clear delay and one gate.
+
+The chain's output changes asynchronously to axi_clk when core_rst_n falls.
+A fall that reaches the slave's registers inside the setup window of an
+axi_clk edge can be taken by some of them at that edge and by others one
+edge later, and the access accepted or answered at that edge can then be
+lost or answered twice. No check covers this window.
+
