@@ -224,3 +224,17 @@ eco3-locked:
 	  > $(R12_LOCKED_DIR)/sim.log 2>&1 || true
 	$(call eco2_judge,$(R12_LOCKED_DIR),ECO3_LOCKED_FAILS,1.2,strict)
 	@echo "PASS  release 1.1's bench passes every run on release 1.2's RTL"
+
+# The part of release 1.2's layout that ECO 3 changed, with the chain's two
+# flops marked and the rerouted nets drawn. Its copy in doc/images is
+# committed.
+R12_PICTURE        := $(R12_DIR)/eco3_changed.png
+R12_PICTURE_WINDOW := 1000 560 1760 1130
+
+.PHONY: eco3-picture
+
+eco3-picture: $(R12_LAYOUT)/layout.done
+	$(PYTHON) scripts/spare_picture.py --def $(R12_FINAL_DEF) --lefs $(KIT_LEFS) --macros $(MACROS) \
+	  --mark 'u_core_seen.stages*_DFF_P_' --expect 2 --edit-list $(R12_EDIT_LIST) --window $(R12_PICTURE_WINDOW) \
+	  --out $(R12_PICTURE)
+	cp $(R12_PICTURE) doc/images/eco3_changed.png

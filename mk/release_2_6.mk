@@ -230,3 +230,16 @@ g150eco3-locked:
 	  > $(R26_LOCKED_DIR)/sim.log 2>&1 || true
 	$(call eco2_judge,$(R26_LOCKED_DIR),ECO3_LOCKED_FAILS,2.6,strict)
 	@echo "PASS  release 2.5's bench passes every run on release 2.6's RTL"
+
+# The part of release 2.6's layout that ECO 3 changed, as for release 1.2.
+# Its copy in doc/images is committed.
+R26_PICTURE        := $(R26_DIR)/g150eco3_changed.png
+R26_PICTURE_WINDOW := 1000 560 1760 1130
+
+.PHONY: g150eco3-picture
+
+g150eco3-picture: $(R26_LAYOUT)/layout.done
+	$(PYTHON) scripts/spare_picture.py --def $(R26_FINAL_DEF) --lefs $(KIT_LEFS) --macros $(MACROS) \
+	  --mark 'u_core_seen.stages*_DFF_P_' --expect 2 --edit-list $(R26_EDIT_LIST) --window $(R26_PICTURE_WINDOW) \
+	  --out $(R26_PICTURE)
+	cp $(R26_PICTURE) doc/images/g150eco3_changed.png

@@ -46,6 +46,22 @@ xte_150eco2,synth_cells,41906
 xte_150eco2,timed_endpoints,35827
 xte_150eco2,utilization,0.541233
 xte_150eco2,wire_length_um,2.87091e+06
+xte_150eco3,bench_path_cycles,2080
+xte_150eco3,bench_workload_end_ns,161142
+xte_150eco3,cell_area_um2,821577
+xte_150eco3,core_area_um2,2.45935e+06
+xte_150eco3,die_area_um2,2.60833e+06
+xte_150eco3,excepted_endpoints,11812
+xte_150eco3,exceptions,6
+xte_150eco3,hold_slack_ns,0.103202
+xte_150eco3,max_delays_ns,6.6665
+xte_150eco3,period_ns,6.6665
+xte_150eco3,power_mw,28.6018
+xte_150eco3,setup_slack_ns,0.151807
+xte_150eco3,synth_cells,41891
+xte_150eco3,timed_endpoints,35813
+xte_150eco3,utilization,0.545603
+xte_150eco3,wire_length_um,2.91094e+06
 xte_150lp,bench_path_cycles,2080
 xte_150lp,bench_workload_end_ns,161142
 xte_150lp,cell_area_um2,790284
@@ -158,3 +174,19 @@ xte_eco1,synth_cells,41415
 xte_eco1,timed_endpoints,35367
 xte_eco1,utilization,0.529982
 xte_eco1,wire_length_um,2.74892e+06
+xte_eco3,bench_path_cycles,2080
+xte_eco3,bench_workload_end_ns,175691
+xte_eco3,cell_area_um2,783160
+xte_eco3,core_area_um2,2.45935e+06
+xte_eco3,die_area_um2,2.60833e+06
+xte_eco3,excepted_endpoints,11618
+xte_eco3,exceptions,6
+xte_eco3,hold_slack_ns,0.04203
+xte_eco3,max_delays_ns,7.27
+xte_eco3,period_ns,7.27
+xte_eco3,power_mw,33.7797
+xte_eco3,setup_slack_ns,0.468871
+xte_eco3,synth_cells,41418
+xte_eco3,timed_endpoints,35369
+xte_eco3,utilization,0.529982
+xte_eco3,wire_length_um,2.74907e+06
