@@ -20,7 +20,9 @@ the grade with its power recovered, is a new layout again, and section 12
 gives its figures. Release 2.2, release 2.1 with its clock tree rebuilt, is
 another new layout, and section 13 gives its figures. Release 2.3, release
 2.2 with spare cells in its base layers, is laid out anew again, and section
-14 gives its figures.
+14 gives its figures. Releases 2.4 and 2.5 follow in sections 15 and 16,
+and releases 1.2 and 2.6, the current releases of the two grades, in
+section 17.
 
 1. Block
 ========
@@ -1476,3 +1478,58 @@ The top must take release 2.5's clock figures above, since its core_clk
 flops are clocked 0.021 ns later on the mean and its axi_clk flops 0.055
 ns earlier than release 2.4's at the slow corner. The maximum of core_clk
 is a spare flop's and times no port.
+
+17. ECO 3 in the metal layers, releases 1.2 and 2.6
+====================================================
+
+Releases 1.2 and 2.6 are releases 1.1 and 2.5 with ECO 3 made in their
+signal metals (design plan, section 18). The AXI slave sees a core reset
+as soon as core_rst_n falls. Their views are built by ``make handoff
+RELEASE=1.2`` and ``make handoff RELEASE=2.6`` into build/handoff-1.2 and
+build/handoff-2.6, and each passed the view check (195 of 195 items,
+section 2).
+
+17.1 Software and the top
+-------------------------
+
+The ports, registers, ID and interrupt are those of releases 1.1 and 2.5,
+and so are the pins, pin order, supply pins, outline, abstract, scan chain
+order and instance names. Only the behaviour of the AXI slave in a core
+reset changes, as given in the following table.
+
+.. table:: Core reset seen by the AXI slave
+
+   ================================  =================================  =================================
+   Item                              Releases 1.1 and 2.5               Releases 1.2 and 2.6
+   ================================  =================================  =================================
+   AXI ready outputs                 high for up to four core_clk       low from the fall of core_rst_n
+                                     cycles after the fall
+   access offered at the fall        can be accepted in the reset and   accepted after the release
+                                     answered SLVERR
+   access in flight, no response     OKAY where the core acknowledged   SLVERR
+   yet                               before the fall
+   irq_done                          low two or three axi_clk edges     low from the first axi_clk edge
+                                     after the fall                     after the fall
+   ================================  =================================  =================================
+
+The ready outputs fall with core_rst_n through the clear of the chain's
+flops and one gate, a path that the timer does not time. A fall of
+core_rst_n that reaches the slave's registers inside the setup window of
+an axi_clk edge can be taken by some of them at that edge and by others
+one edge later. The top keeps away from that window when its reset
+controller changes core_rst_n on a core_clk rising edge that is not an
+axi_clk rising edge, which leaves the fall one core_clk period to reach
+those registers. That path is not timed, in the block or at the top.
+
+17.2 Timing and power
+---------------------
+
+The chain's reset pins are held to the reset bound of section 5, with
++5.155 ns (release 1.2) and +5.921 ns (release 2.6) of recovery slack at
+the slow corner. Every other figure that the top takes is that of release
+1.1 (section 10) or release 2.5 (section 16): the clock insertion delays
+and port-register spreads are the same to the picosecond, and the view
+check's port slack differs from theirs by at most 0.1 ps. Sign-off's power
+is 33.78 mW and 28.60 mW, and release 2.6 draws 34.55 mW on the exact
+count of the SRAM states, as release 2.5 does.
+

@@ -257,8 +257,9 @@ table.
    ============  ============
    Release       ID
    ============  ============
-   1.0 to 2.3    0x5854_4501
-   2.4 and 2.5   0x5854_4502
+   1.0 to 1.2    0x5854_4501
+   2.0 to 2.3    0x5854_4501
+   2.4 to 2.6    0x5854_4502
    ============  ============
 
 4.3 Interrupt
@@ -507,4 +508,8 @@ table.
             2.3
    2.5      release 2.4's ports, registers, clocks and cycle behaviour on a new
             layout
+   1.2      release 1.1 with the AXI slave seeing a core reset at once: ready
+            low from the fall of core_rst_n, and an access in flight answered
+            SLVERR (section 3.2)
+   2.6      release 2.5 with the same change as release 1.2
    =======  ====================================================================

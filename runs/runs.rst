@@ -68,6 +68,8 @@ corners (hold). Area is the standard-cell area at that stage, fill left out.
    51   2.5, diam              final     -0.069      --      +0.103  --        --   --             g150sp2
    52   2.5, ediam             tree      +0.006      --      +0.100  --        --   --             g150sp2
    53   2.5, metal-only trial  sign-off  +0.152      0       +0.070  0         0    821,577        g150sp2
+   54   release 1.2 record     sign-off  +0.469      0       +0.042  0         0    783,160        eco3
+   55   release 2.6 record     sign-off  +0.152      0       +0.103  0         0    821,577        eco3
    ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
 
 The grade's rows 11 to 16 and release 2.1's rows 18 to 22 are at 6.6665
@@ -106,3 +108,10 @@ and so are row 51, the sink clusters held to 100 um on release 2.5's
 placement, and row 52, the same on the power patch's placement at the tree
 stage. Row 53 is the metal-only trial on release 2.5's layout, whose
 sign-off passed once its row was written.
+
+Rows 54 and 55 are releases 1.2 and 2.6, ECO 3 in the metal layers of
+releases 1.1 and 2.5, each with three pins moved and only the nets whose
+pins moved routed again. Both met every target of sign-off, and release
+2.6 missed the power goal by the own count (34.547 mW), as release 2.5
+does.
+
