@@ -799,7 +799,8 @@ signoff-ci:
 # views and their check, every check of the sign-off command, and the own
 # checks that read its results. The layouts of the 137.5 MHz grade (release
 # 1.0 and the ECOs on it) are built beside those of the 150 MHz grade, and
-# each grade's run one after the other. Each release then has two
+# each grade's run one after the other, with the synthesized netlists of the
+# metal-only releases, which their judges read. Each release then has two
 # parts, its own checks and its sign-off run with the own checks that read
 # that run, and the parts run side by side, SIGNOFF_JOBS at once. A part
 # waits only for the parts whose results it reads. Every part runs even when
@@ -844,14 +845,14 @@ signoff:
 	@echo "signoff: the layouts of the two grades, side by side (log of the 137.5 MHz grade in build/signoff_final.log)"
 	@start=$$(date +%s); \
 	{ $(MAKE) --no-print-directory final && $(MAKE) --no-print-directory eco-layout \
-	  && $(MAKE) --no-print-directory eco3-layout; } > build/signoff_final.log 2>&1 & base=$$!; \
+	  && $(MAKE) --no-print-directory eco3-layout eco3-synth; } > build/signoff_final.log 2>&1 & base=$$!; \
 	grade=0; $(MAKE) --no-print-directory g150-final || grade=$$?; \
 	test $$grade != 0 || $(MAKE) --no-print-directory g150lp-final || grade=$$?; \
 	test $$grade != 0 || $(MAKE) --no-print-directory g150lp2-final || grade=$$?; \
 	test $$grade != 0 || $(MAKE) --no-print-directory g150sp-final || grade=$$?; \
 	test $$grade != 0 || $(MAKE) --no-print-directory g150eco2-layout || grade=$$?; \
 	test $$grade != 0 || $(MAKE) --no-print-directory g150sp2-final || grade=$$?; \
-	test $$grade != 0 || $(MAKE) --no-print-directory g150eco3-layout || grade=$$?; \
+	test $$grade != 0 || $(MAKE) --no-print-directory g150eco3-layout g150eco2-synth g150eco3-synth || grade=$$?; \
 	status=0; wait $$base || status=$$?; \
 	if [[ $$status != 0 ]]; then tail -30 build/signoff_final.log; echo "signoff: the 137.5 MHz layouts failed"; fi; \
 	echo "signoff: layouts built in $$(( $$(date +%s) - start )) s"; \

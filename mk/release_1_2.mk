@@ -159,7 +159,8 @@ eco3-checks: eco3-layout eco3-src
 	$(MAKE) eco3-tests-fail eco3-locked
 	$(MAKE) handoff view-check view-check-fail clock-figures RELEASE=1.2
 
-eco3-judge:
+# The judge reads the patched copy's design file and synthesized netlist
+eco3-judge: eco3-synth
 	signoff run signoff/$(TOP)_eco3.toml $(SIGNOFF_FLAGS)
 
 # The held-net check on a copy of the ECO's DEF with one held wire moved,

@@ -162,7 +162,8 @@ g150eco3-checks: g150eco3-layout g150eco3-src
 	$(MAKE) g150eco3-tests-fail g150eco3-locked
 	$(MAKE) handoff view-check view-check-fail clock-figures RELEASE=2.6
 
-g150eco3-judge:
+# The judge reads the patched copy's design file and synthesized netlist
+g150eco3-judge: g150eco3-synth
 	@status=0; \
 	signoff run signoff/$(TOP)_150eco3.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) g150eco3-port-margin || status=1; \
