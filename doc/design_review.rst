@@ -484,8 +484,8 @@ table with the runs and checks that cover them.
                    outside a job and its clearing in reset.      clock from a gated leaf.                      reach); make g150sp2-spares.
    N4    medium    Release 2.2's judge reads release 2.1's       Parts that read another release's results     make signoff's parts and their
                    sign-off folder, which a run empties, and     keep their order; the rest run side by side.  order; the release run with
-                   release 2.4's rise check reads release 2.3's                                                every part's status (not yet
-                   count; side by side both fail.                                                              made).
+                   release 2.4's rise check reads release 2.3's                                                every part's status (Release
+                   count; side by side both fail.                                                              1.2 and 2.6 runs, section 5).
    N5    low       A gate placed beside its nearest ungated      A set means its flops and logic; the gate     make g150sp2-spares with
                    sink moves its set's centre and puts cells    and its buffers are checked apart for         --gate-apart and its six
                    outside the extent, so the spare check fails  attach point, fanout, span and distance;      failing cases (make

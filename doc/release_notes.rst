@@ -9,8 +9,8 @@ XTE release notes
 XTE is a flat hard block of a G.fast distribution-point vectoring chip on
 IHP SG13G2 that estimates the crosstalk coupling of a line joining the
 vectored group. It is released in two grades of the same function. The
-137.5 MHz grade holds releases 1.0 and 1.1. The 150 MHz grade holds
-releases 2.0 to 2.5, and from release 2.1 on it is the low-power grade.
+137.5 MHz grade holds releases 1.0 to 1.2. The 150 MHz grade holds
+releases 2.0 to 2.6, and from release 2.1 on it is the low-power grade.
 Each release is one layout with its own sign-off configuration, and make
 still rebuilds every one of them.
 
@@ -37,20 +37,24 @@ flow variant that lays it out and its sign-off configuration.
                        layers
    2.4      150 MHz    ECO 2, the interrupt on acc_done, in  (31aa888)  g150sp,     signoff/xte_150eco2.toml
                        release 2.3's metal layers                       metal-only
-   2.5      150 MHz    release 2.4's function laid out       (54637c0)  g150sp2     signoff/xte_150sp2.toml
+   2.5      150 MHz    release 2.4's function laid out       (18285ff)  g150sp2     signoff/xte_150sp2.toml
                        anew, spares re-clocked
+   1.2      137.5 MHz  ECO 3, the core reset seen at once    (18285ff)  eco1,       signoff/xte_eco3.toml
+                       by the AXI side, in release 1.1's                metal-only
+                       metal layers
+   2.6      150 MHz    ECO 3 in release 2.5's metal layers   (18285ff)  g150sp2,    signoff/xte_150eco3.toml
+                                                                        metal-only
    =======  =========  ====================================  =========  ==========  ========================
 
-No commit was named as release 2.3, 2.4 or 2.5, so the table gives in
-parentheses the commit at which each one's release run passed, and for
-release 2.5, whose release run is not made yet, the commit of its recorded
-sign-off row. Release
-2.3's run started at 3bb2929 and its sign-off passed at 14b9e64 (section
-7), and release 2.4's run was made from a clean clone at 31aa888 (section
-8). ``make handoff RELEASE=<release>`` builds a release's hand-off views,
+No commit was named as release 2.3 or any later release, so the table
+gives in parentheses the commit at which each one's release run passed.
+Release 2.3's run started at 3bb2929 and its sign-off passed at 14b9e64
+(section 7), release 2.4's run was made from a clean clone at 31aa888
+(section 8), and the run of all ten releases from a clean clone at 18285ff
+(section 14). ``make handoff RELEASE=<release>`` builds a release's hand-off views,
 and ``make handoff`` alone those of release 1.1.
 
-RTL freeze was declared at commit e06eb1a with the outline of section 10.
+RTL freeze was declared at commit e06eb1a with the outline of section 12.
 The specification's locked limits hold the frozen die area (2,582,000 to
 2,608,328 um2) as a goal, the sign-off configuration adds the utilization
 goal, and the floorplan check holds the die to the outline and to 2:1. A
@@ -71,7 +75,7 @@ The following items were left open in release 1.0.
   cycles rather than on a proof.
 - Mutants 13, 17 and 30 survive, and the record gives why none of them can
   reach a port (Mutant survivors at the frozen RTL). Mutant 23 is covered
-  in section 11.
+  in section 13.
 - The hold margin at the fast corner is 42 ps, and no hold repair was
   made. Release 1.1 keeps it.
 
@@ -333,7 +337,7 @@ The following items were left open in release 2.4.
   registers, as the earlier routed checks do.
 - The mutant draw left survivor 23 as well as 14, 17 and 31 (26 of 30,
   against the bar of 85%). Mutant 23 is equivalent and its proof falls
-  either way from run to run (section 11).
+  either way from run to run (section 13).
 - After ECO 2, 40 of the 43 spare sets are untouched, and 6.6% of the
   placement sites lie beyond 200 um of an untouched set's centre, around
   sets 31, 25 and 30 (worst 328.7 um).
@@ -387,8 +391,7 @@ The following items are open in release 2.5.
   placement, which neither the spare construction nor the slew aim holds
   and which a change of the netlist draws anew.
 - East_ready keeps +0.152 ns, 2 ps above its target.
-- The release run of make signoff with eight releases is not made yet. The
-  metal-only trial on release 2.5's layout passed its own sign-off
+- The metal-only trial on release 2.5's layout passed its own sign-off
   (Release 2.5 runs, section 7) and stands outside make signoff.
 - A spare flop is clocked 0.33 ns after its neighbours at the slow corner
   (set 24 against CTRL's interrupt enables), which a metal fix must time
@@ -401,63 +404,139 @@ The following items are open in release 2.5.
 - Mutants 14, 17, 23 and 31 survive, as in release 2.4, and 359 of 19,165
   compare points of the RTL check rest on random cycles.
 
-10. Targets and results
+10. Release 1.2
+===============
+
+Release 1.2 is release 1.1 with ECO 3 made in its signal metals. The AXI
+side sees a core reset as soon as core_rst_n falls: from the fall the
+slave's ready outputs are low, an access in flight is answered SLVERR and
+irq_done falls at the next axi_clk edge (interface specification, section
+3.2; design plan, section 18; Release 1.2 and 2.6 runs). In releases 1.0
+and 1.1 the slave took the fall two or three axi_clk edges late, so it
+could accept an access during a core reset and answer OKAY for an access
+whose register the reset cleared. The ports, registers, ID and the rest of
+the cycle behaviour are release 1.1's.
+
+The change is a patch of the RTL and bench (eco/reset.patch,
+eco/reset_bench.patch). Its edit list (eco/eco3_edit_list_1_2.txt) moves
+three pins of the two flops of the AXI side's core-reset chain and adds no
+cell, and only the three nets whose pins moved are routed again (``make
+eco3-layout``). The new tests fail on release 1.1's RTL with 14 errors and
+pass on release 1.2's, and release 1.1's bench passes on release 1.2's RTL.
+
+It is signed off by signoff/xte_eco3.toml, whose [frozen] table holds the
+base layers, pins, outline, TopMetal1 and TopMetal2 to release 1.1's.
+Sign-off gave SIGNOFF PASS (30 passed) in its recorded run, with setup
++0.469 ns, hold +0.042 ns and 33.78 mW, and at the release bars in the
+release run of all ten releases (section 14). Its routed netlist is proved equal
+to its RTL (``make eco3-equiv``), and release 1.1's is found to differ.
+``make handoff RELEASE=1.2`` builds its views, and the view check passed
+on them (195 of 195 items).
+
+The following items are open in release 1.2.
+
+- The time from the fall of core_rst_n to the fall of the ready outputs
+  is not timed, since the timer does not time through a clear pin.
+- A fall of core_rst_n that reaches the slave's registers inside the setup
+  window of an axi_clk edge can be taken by some of them at that edge and
+  by others one edge later, and the access at that edge can then be lost
+  or answered twice. No check or test covers it (design plan, section
+  18.2).
+- The items of release 1.1 stay open: mutants 13, 17 and 30 survive, 359
+  compare points of the RTL check rest on random cycles, the hold margin is
+  42 ps, and ECO 1's logic patch is made exact only by the equivalence
+  proofs.
+
+11. Release 2.6
+===============
+
+Release 2.6 is release 2.5 with ECO 3 made in its signal metals, as
+release 1.2 is release 1.1 with it (section 10). Its edit list
+(eco/eco3_edit_list_2_6.txt) moves the same three pins, only two nets are
+routed again, and no spare cell is used. The ports, registers, ID
+(0x5854_4502) and the rest of the cycle behaviour are release 2.5's.
+
+It is signed off by signoff/xte_150eco3.toml, whose [frozen] table holds
+the base layers, pins, outline, TopMetal1 and TopMetal2 to release 2.5's.
+Sign-off gave SIGNOFF PASS (30 passed) in its recorded run, with setup
++0.152 ns, hold +0.103 ns, east_ready +0.152 ns and 28.602 mW, and at the
+release bars in the release run (section 14). Its own
+count of the SRAM states is 34.547 mW, release 2.5's, and the miss stands
+in signoff/pending. Its routed netlist is proved equal to its RTL through
+its synthesized netlist (``make g150eco3-equiv``), and release 2.5's is
+found to differ. ``make handoff RELEASE=2.6`` builds its views, and the
+view check passed on them (195 of 195 items).
+
+The following items are open in release 2.6.
+
+- The power goal is missed by the own count of the SRAM states, 34.547 mW
+  against 34.10 mW, as in release 2.5.
+- East_ready keeps +0.152 ns, 2 ps above its target.
+- The untimed fall of the ready outputs and the asynchronous window of
+  release 1.2 hold here as well (section 10).
+- The other items of release 2.5 stay open (section 9): the spare flop
+  clocked 0.33 ns late, the route check's two allowed edges, the gate
+  distance bound, mutants 14, 17 and 31, and the compare points on random
+  cycles.
+
+12. Targets and results
 =======================
 
-The targets of the specification and the measured results of the eight
+The targets of the specification and the measured results of the ten
 releases are given in the following table. The figures of releases 1.0 and
 1.1 come from release 1.1's run, those of release 2.0 from its own, those
 of release 2.1 from its run D, those of release 2.2 from its run B, those
-of release 2.3 from its run D, those of release 2.4 from its recorded run
-and those of release 2.5 from its recorded run c140. Each up to release
-2.4 was reproduced byte for byte by its release run (Release 2.1 runs,
-Release 2.2 runs, Release 2.3 runs, Release 2.4 runs), and the main ones
-stand in runs/signoff.csv.
+of release 2.3 from its run D, those of release 2.4 from its recorded run,
+those of release 2.5 from its recorded run c140, and those of releases 1.2
+and 2.6 from their recorded runs. Each was reproduced byte for byte by a
+release run (Release 2.1 runs, Release 2.2 runs, Release 2.3 runs, Release
+2.4 runs, Release 1.2 and 2.6 runs), and the main ones stand in
+runs/signoff.csv.
 
 .. table:: Targets and results of every release
 
-   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
-   Target                       Specification        Release 1.0          Release 1.1          Release 2.0          Release 2.1          Release 2.2          Release 2.3          Release 2.4          Release 2.5
-   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
-   core_clk, setup slack        7.27 ns (2.x:        +0.521 ns, slow      +0.467 ns, slow      +0.209 ns, slow      +0.035 ns, slow      +0.136 ns, slow      +0.164 ns, slow      +0.164 ns, slow      +0.152 ns, slow
-                                6.667 ns; 2.2 on:    corner               corner               corner               corner               corner               corner               corner               corner
+   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
+   Target                       Specification        Release 1.0          Release 1.1          Release 1.2          Release 2.0          Release 2.1          Release 2.2          Release 2.3          Release 2.4          Release 2.5          Release 2.6
+   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
+   core_clk, setup slack        7.27 ns (2.x:        +0.521 ns, slow      +0.467 ns, slow      +0.469 ns, slow      +0.209 ns, slow      +0.035 ns, slow      +0.136 ns, slow      +0.164 ns, slow      +0.164 ns, slow      +0.152 ns, slow      +0.152 ns, slow
+                                6.667 ns; 2.2 on:    corner               corner               corner               corner               corner               corner               corner               corner               corner               corner
                                 +0.050 ns)
-   hold, every corner and mode  0 ns after 50 ps     +0.042 ns, fast      +0.042 ns, fast      +0.087 ns, fast      +0.100 ns, fast      +0.095 ns, fast      +0.103 ns, fast      +0.103 ns, fast      +0.103 ns, fast
-                                                     corner               corner               corner               corner               corner               corner               corner               corner
-   reset bound                  one core period      7.27 ns              7.27 ns              6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns
-   throughput                   2,100 cycles a path  2,080                2,080                2,080                2,080                2,080                2,080                2,080                2,080
-   utilization                  53%                  52.9%                53.0%                53.7%                53.3%                53.3%                54.1%                54.1%                54.6%
-   outline                      2,582,000 to         2,284.00 x 1,142.00  unchanged            unchanged            unchanged            unchanged            unchanged            unchanged            unchanged
+   hold, every corner and mode  0 ns after 50 ps     +0.042 ns, fast      +0.042 ns, fast      +0.042 ns, fast      +0.087 ns, fast      +0.100 ns, fast      +0.095 ns, fast      +0.103 ns, fast      +0.103 ns, fast      +0.103 ns, fast      +0.103 ns, fast
+                                                     corner               corner               corner               corner               corner               corner               corner               corner               corner               corner
+   reset bound                  one core period      7.27 ns              7.27 ns              7.27 ns              6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns
+   throughput                   2,100 cycles a path  2,080                2,080                2,080                2,080                2,080                2,080                2,080                2,080                2,080                2,080
+   utilization                  53%                  52.9%                53.0%                53.0%                53.7%                53.3%                53.3%                54.1%                54.1%                54.6%                54.6%
+   outline                      2,582,000 to         2,284.00 x 1,142.00  unchanged            unchanged            unchanged            unchanged            unchanged            unchanged            unchanged            unchanged            unchanged
                                 2,608,328 um2, 2:1   um, 2,608,328 um2
-   static IR drop               3% a rail            0.092% (VDD)         0.091% (VDD)         0.074% (VSS)         0.067%               0.081%               0.070%               0.070%               0.079%
-   DRC and LVS                  clean                clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules
-                                                     left out             left out             left out             left out             left out             left out             left out             left out
-   coverage                     90% lines, branches  100%, 98.9%          100%, 98.9%          100%, 98.9%          100%, 97.0%          100%, 97.0%          100%, 97.0%          100%, 97.0%          100%, 97.0%
-   mutants caught               85% of 30            90.0% (27 of 30)     86.7% (26 of 30)     86.7% (26 of 30)     90.0% (27 of 30)     90.0% (27 of 30)     90.0% (27 of 30)     86.7% (26 of 30)     86.7% (26 of 30)
-   control mutants caught       70% of 20            100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)
-   standard cells               about 31,000         41,340 synthesized,  41,415 synthesized,  41,815 synthesized,  41,965 synthesized,  41,965 synthesized,  41,965 synthesized,  41,906 synthesized   41,906 synthesized,
-                                                     48,817 routed        48,929 routed        49,909 routed        50,721 routed        50,239 routed        51,231 routed        (reference), 51,231  52,114 routed
-                                                                                                                                                                                   routed (2.3's)
-   power, sustained run         2.1 on: 34.10 mW     33.67 mW             33.78 mW             37.06 mW             27.51 mW             27.57 mW             28.95 mW             28.95 mW             28.60 mW
-   power, SRAM states counted   2.1 on: 34.10 mW     --                   --                   38.47 mW             33.45 mW             33.52 mW             34.89 mW, missed     34.89 mW, missed     34.55 mW, missed
-   east_ready setup, sign-off   2.2 on: +0.150 ns    +0.693 ns, slow      +0.692 ns, slow      +0.209 ns, slow      +0.035 ns, slow      +0.155 ns, slow      +0.191 ns, slow      +0.191 ns, slow      +0.152 ns, slow
-                                                     corner               corner               corner               corner               corner               corner               corner               corner
-   views against sign-off       20 ps                12.5 ps, least       12.5 ps, least       5.8 ps, least        5.6 ps, least        15.6 ps, least       13.0 ps, least       12.9 ps, least       8.8 ps, least
-                                                     +0.085 ns            +0.086 ns            +0.100 ns            +0.036 ns            +0.092 ns            +0.095 ns            +0.095 ns            +0.098 ns
-   spare cells                  2.3: 1% to 2% of     --                   --                   --                   --                   --                   1.68%, 860 in 43     11 used in 3 sets,   1.57%, 820 in 41
-                                the cells                                                                                                                     sets                 40 untouched         sets
-   spare reach                  2.3: 200 um, x plus  --                   --                   --                   --                   --                   198.2 um at the      328.7 um, untouched  198.2 um at the
-                                y                                                                                                                             worst site           sets (recorded)      worst site
-   ECO: cells moved, added      ECO 1: 0, at most    --                   0, 118 (6 removed)   --                   --                   --                   --                   0, 0 (37 pin moves)  --
+   static IR drop               3% a rail            0.092% (VDD)         0.091% (VDD)         0.091% (VDD)         0.074% (VSS)         0.067%               0.081%               0.070%               0.070%               0.079%               0.079%
+   DRC and LVS                  clean                clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules
+                                                     left out             left out             left out             left out             left out             left out             left out             left out             left out             left out
+   coverage                     90% lines, branches  100%, 98.9%          100%, 98.9%          100%, 98.9%          100%, 98.9%          100%, 97.0%          100%, 97.0%          100%, 97.0%          100%, 97.0%          100%, 97.0%          100%, 97.0%
+   mutants caught               85% of 30            90.0% (27 of 30)     86.7% (26 of 30)     90.0% (27 of 30)     86.7% (26 of 30)     90.0% (27 of 30)     90.0% (27 of 30)     90.0% (27 of 30)     86.7% (26 of 30)     86.7% (26 of 30)     90.0% (27 of 30)
+   control mutants caught       70% of 20            100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)
+   standard cells               about 31,000         41,340 synthesized,  41,415 synthesized,  41,418 synthesized   41,815 synthesized,  41,965 synthesized,  41,965 synthesized,  41,965 synthesized,  41,906 synthesized   41,906 synthesized,  41,891 synthesized
+                                                     48,817 routed        48,929 routed        (reference), 48,929  49,909 routed        50,721 routed        50,239 routed        51,231 routed        (reference), 51,231  52,114 routed        (reference), 52,114
+                                                                                               routed (1.1's)                                                                                           routed (2.3's)                            routed (2.5's)
+   power, sustained run         2.1 on: 34.10 mW     33.67 mW             33.78 mW             33.78 mW             37.06 mW             27.51 mW             27.57 mW             28.95 mW             28.95 mW             28.60 mW             28.60 mW
+   power, SRAM states counted   2.1 on: 34.10 mW     --                   --                   --                   38.47 mW             33.45 mW             33.52 mW             34.89 mW, missed     34.89 mW, missed     34.55 mW, missed     34.55 mW, missed
+   east_ready setup, sign-off   2.2 on: +0.150 ns    +0.693 ns, slow      +0.692 ns, slow      +0.692 ns, slow      +0.209 ns, slow      +0.035 ns, slow      +0.155 ns, slow      +0.191 ns, slow      +0.191 ns, slow      +0.152 ns, slow      +0.152 ns, slow
+                                                     corner               corner               corner               corner               corner               corner               corner               corner               corner               corner
+   views against sign-off       20 ps                12.5 ps, least       12.5 ps, least       12.5 ps, least       5.8 ps, least        5.6 ps, least        15.6 ps, least       13.0 ps, least       12.9 ps, least       8.8 ps, least        8.8 ps, least
+                                                     +0.085 ns            +0.086 ns            +0.086 ns            +0.100 ns            +0.036 ns            +0.092 ns            +0.095 ns            +0.095 ns            +0.098 ns            +0.098 ns
+   spare cells                  2.3: 1% to 2% of     --                   --                   --                   --                   --                   --                   1.68%, 860 in 43     11 used in 3 sets,   1.57%, 820 in 41     1.57%, 820 in 41
+                                the cells                                                                                                                                          sets                 40 untouched         sets                 sets, none used
+   spare reach                  2.3: 200 um, x plus  --                   --                   --                   --                   --                   --                   198.2 um at the      328.7 um, untouched  198.2 um at the      198.2 um at the
+                                y                                                                                                                                                  worst site           sets (recorded)      worst site           worst site
+   ECO: cells moved, added      ECO 1: 0, at most    --                   0, 118 (6 removed)   0, 0 (3 pin moves)   --                   --                   --                   --                   0, 0 (37 pin moves)  --                   0, 0 (3 pin moves)
                                 236; ECO 2: none
-   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
+   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
 
-The clock targets of releases 2.0 to 2.5 are the grade's (6.667 and
-13.333 ns). Releases 2.1 to 2.5 add the power goal, releases 2.2 to 2.5
-their setup and east_ready margins, and releases 2.3 and 2.5 the spare
+The clock targets of releases 2.0 to 2.6 are the grade's (6.667 and
+13.333 ns). Releases 2.1 to 2.6 add the power goal, releases 2.2 to 2.6
+their setup and east_ready margins, and releases 2.3, 2.5 and 2.6 the spare
 cells' share and reach. Release 2.4 uses 11 of release 2.3's spare cells
-and records the reach of the untouched sets. Every other target is the
-same.
+and records the reach of the untouched sets, and release 2.6 uses none.
+Every other target is the same.
 
 The east_ready row is sign-off's worst setup from that input. The views
 row is the view check after the December 2026 rebuild of the views
@@ -468,12 +547,14 @@ it counts the SRAMs' clock energy from their exact access states
 (scripts/macro_power.py), because sign-off weights the states by products
 of the pins' duties, which counts few reads once A_REN follows the enable.
 
-The two ECO releases are made on the layout of the release before them.
-Their synthesized counts are those of their own RTL, the reference of their
-equivalence, and their routed counts those of their layouts (sections 3
-and 8).
+The four ECO releases (1.1, 1.2, 2.4 and 2.6) are made on the layout of
+the release before them. Their synthesized counts are those of their own
+RTL, the reference of their equivalence, and their routed counts those of
+their layouts (sections 3, 8, 10 and 11). Mutant 23 was proved equivalent
+in the recorded runs of releases 1.2 and 2.6 and counted as a survivor in
+those of releases 1.1, 2.4 and 2.5 (section 13).
 
-11. Items open in every release
+13. Items open in every release
 ===============================
 
 Every check of the sign-off command passed at the release bars. The
@@ -505,7 +586,7 @@ written down so that none of them is read as checked.
   release 2.1 run it was proved on releases 1.0 and 2.1 and stopped on 1.1
   and 2.0.
 
-12. Sign-off and CI
+14. Sign-off and CI
 ===================
 
 ``make signoff`` rebuilds every release from a clean checkout. The layouts
@@ -513,9 +594,10 @@ are built first. Each release's own checks and its sign-off run with the
 own checks that read it are then parts of their own, which run two at once
 (SIGNOFF_JOBS), since one sign-off run of release 2.5 peaked at 15.7 GB and
 16 busy threads. Release 2.2's judge waits for release 2.1's, whose
-sign-off folder its failing case reads, and release 2.4's for release
-2.3's, whose SRAM count its rise check reads. ``make signoff
-SIGNOFF_FLAGS=--release`` judges all eight at the release bars, and
+sign-off folder its failing case reads, and the judges of releases 2.4 and
+2.6 for those of releases 2.3 and 2.5, whose SRAM counts their rise checks
+read. ``make signoff SIGNOFF_FLAGS=--release`` judges all ten at the
+release bars, and
 ``SIGNOFF_FLAGS=--record`` renews runs/signoff.csv. The run reports each
 part's status and the whole run's peak memory and busy threads. The steps of each
 release are given in the following table.
@@ -556,9 +638,25 @@ release are given in the following table.
    2.5      ``make g150sp2-final``,                   the spare check with the gates apart (``make
             signoff/xte_150sp2.toml                   g150sp2-spares``) and its seven failing cases, the east_ready
                                                       margin and the SRAM count
+   1.2      ``make eco3-layout`` on release 1.1's     the edit list made again and its failing cases, the
+            layout, built after it beside the         held-net check, scan shift and reset checks, its
+            grade's layouts, signoff/xte_eco3.toml    equivalence and release 1.1's netlist found to differ,
+                                                      ECO 3's tests on release 1.1's RTL and the locked bench on
+                                                      release 1.2's, the views and their check
+   2.6      ``make g150eco3-layout`` on release       the same checks as release 1.2 on release 2.5's layout,
+            2.5's layout, signoff/xte_150eco3.toml    the spare check, the east_ready margin and the SRAM count
+                                                      against release 2.5's
    =======  ========================================  ============================================================
 
-The own SRAM counts of releases 2.3, 2.4 and 2.5 miss the power goal,
+One ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone at 18285ff
+with an empty build folder took 3.2 hours and rebuilt all ten releases, with
+every final DEF byte-identical to its reference (release 1.2's
+65131a176705, release 2.5's 40eb502e62d8 and release 2.6's 002f0aafbe07).
+It gave SIGNOFF PASS at the release bars on all ten, and every own check
+passed but the own SRAM counts of releases 2.3 to 2.6, which it reported
+as pending. It peaked at 32.1 GB and 15 busy threads (Release 1.2 and 2.6 runs, section 5).
+
+The own SRAM counts of releases 2.3 to 2.6 miss the power goal,
 stand in signoff/pending, and are reported as pending rather than failed. The view
 check of every release times the views as the top would and holds them to
 sign-off's port slack. ``make g150sp-trial-signoff`` builds release 2.3's
@@ -568,14 +666,14 @@ It stands outside ``make signoff``, since the trial is not released.
 CI (``make ci``) runs release 1.0's and release 2.5's flows through
 placement with their gates, early sign-off, floorplan check and
 equivalence, the spare check on release 2.5's placement, the documents'
-check, release 1.0's and release 2.4's lock, design, bench, coverage and
-mutant groups (release 2.5's RTL is release 2.4's), ECO 2's new tests on
-release 2.3's RTL (``make g150eco2-tests-fail``, which must fail) and
-release 2.3's bench on release 2.4's RTL with its listed failures (``make
-g150eco2-locked``). ECO 2's edit list and its equivalence need release
-2.3's final netlist, which CI does not build. CI took 1,212 s (24 steps
-passed) from a clean clone on an unloaded machine at commit ceb1b0f, and
-1,391 s at cdafd75 with a sign-off run beside it.
+check, release 1.0's and release 2.6's lock, design, bench, coverage and
+mutant groups, ECO 3's new tests on release 2.5's RTL (``make
+g150eco3-tests-fail``, which must fail) and release 2.5's bench on release
+2.6's RTL (``make g150eco3-locked``). ECO 3's edit lists, layouts and
+equivalence need the final netlists of releases 1.1 and 2.5, which CI does
+not build. CI took 737 s (24 steps passed) from a clean clone at commit
+ef0b258 with an empty HOME, with the release run of make signoff beside it
+on the same machine, so that is no unloaded figure.
 
 Earlier steps left CI to keep it near 20 minutes, and ``make signoff``
 still runs each of them. Release 2.0's and release 2.2's placements and
@@ -591,3 +689,7 @@ left it as well.
 - Release 2.1's placement, whose scripts release 2.3's placement also runs.
 - Release 2.3's placement, when release 2.5's joined, since release 2.5
   places with the same scripts, constraints and spare sets.
+- Release 2.4's groups, ECO 2's tests on release 2.3's RTL and release
+  2.3's bench on release 2.4's RTL, when release 2.6's joined, since
+  release 2.6's RTL and bench carry ECO 2's patches.
+

@@ -151,7 +151,48 @@ the old RTL and the locked benches, and the views with their check (195 of
 195 items each). Release 2.6's spare check found all 41 sets as in release
 2.5.
 
-5. Open items
+5. Release run
+==============
+
+The first release run with ten releases, from a clean clone at ef0b258,
+was stopped after its layouts: release 1.2's judge started before anything
+had built release 1.2's patched copy and synthesized netlist, and failed on
+the missing design file. make signoff now builds the synthesized netlists
+of releases 1.2, 2.4 and 2.6 with the layouts, and the judges of releases
+1.2 and 2.6 name theirs as prerequisites.
+
+One ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone at 18285ff
+with an empty build folder then took 11,511 s (3.2 hours): 836 s for the
+layouts and 10,673 s for the parts, two at once. Every final DEF came out
+byte-identical to its reference, as given in the following table, and all
+20 parts ended with status 0::
+
+   signoff: judge-1.2    0
+   signoff: judge-2.6    0
+   signoff: g150eco3-macro-power pending, in signoff/pending
+   signoff: peak memory 32.1 GB, peak busy threads 15.0 of 15 (machine), 2292 samples every 5 s
+
+.. table:: Final DEFs of the release run
+
+   =======  ============  =======  ============
+   Release  DEF           Release  DEF
+   =======  ============  =======  ============
+   1.0      48d519e47af7  2.2      98c63e51fc95
+   1.1      413b2313e286  2.3      24f01110009b
+   1.2      65131a176705  2.4      d9c4e71944f9
+   2.0      ba1a9364b9a2  2.5      40eb502e62d8
+   2.1      7c2830eda67a  2.6      002f0aafbe07
+   =======  ============  =======  ============
+
+Sign-off gave SIGNOFF PASS at the release bars on all ten releases, 31
+checks passed on the four ECO releases (their frozen checks included) and
+30 on the others. The own SRAM counts of releases 2.3 to 2.6 were reported
+as pending, and release 2.6's count came out 0.2 uW under release 2.5's in
+its rise check. Judges 2.2, 2.4 and 2.6, which wait for the judges before
+them, ran last, after every own-checks part, since make starts the parts
+in the order given once their prerequisites allow.
+
+6. Open items
 =============
 
 - The time from the fall of core_rst_n to the fall of the ready outputs is
@@ -166,6 +207,3 @@ the old RTL and the locked benches, and the views with their check (195 of
 - The bench's older monitor of the ready outputs in a core reset still
   allows three axi_clk samples. The new trials hold the ready outputs low
   at every sample, but only for CTRL accesses.
-- Release 2.6's rise check of the SRAM count against release 2.5's reads
-  release 2.5's count from its own sign-off, which make signoff runs first.
-  It did not run in the recorded run.

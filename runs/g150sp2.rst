@@ -307,9 +307,8 @@ outside make signoff.
 8. Not checked
 ==============
 
-- The release run of make signoff with eight releases is not made yet, so
-  the parts side by side and their order are not yet shown by one run from
-  a clean clone. After the changes to the shared flow and check scripts the
+- The release run of make signoff was made later with ten releases, from
+  a clean clone at 18285ff (Release 1.2 and 2.6 runs, section 5). After the changes to the shared flow and check scripts the
   earlier releases were rebuilt in the working build, and their final DEFs
   came out byte-identical: 1.0 48d519e47af7, 1.1 413b2313e286, 2.0
   ba1a9364b9a2, 2.1 7c2830eda67a, 2.2 98c63e51fc95, 2.3 24f01110009b and

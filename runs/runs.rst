@@ -70,6 +70,7 @@ corners (hold). Area is the standard-cell area at that stage, fill left out.
    53   2.5, metal-only trial  sign-off  +0.152      0       +0.070  0         0    821,577        g150sp2
    54   release 1.2 record     sign-off  +0.469      0       +0.042  0         0    783,160        eco3
    55   release 2.6 record     sign-off  +0.152      0       +0.103  0         0    821,577        eco3
+   56   release run, 10 rel.   sign-off  +0.152      0       +0.103  0         0    821,577        eco3
    ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
 
 The grade's rows 11 to 16 and release 2.1's rows 18 to 22 are at 6.6665
@@ -113,5 +114,7 @@ Rows 54 and 55 are releases 1.2 and 2.6, ECO 3 in the metal layers of
 releases 1.1 and 2.5, each with three pins moved and only the nets whose
 pins moved routed again. Both met every target of sign-off, and release
 2.6 missed the power goal by the own count (34.547 mW), as release 2.5
-does.
+does. Row 56 is the release run of make signoff from a clean clone at
+18285ff, which gave SIGNOFF PASS on all ten releases with their final DEFs
+byte-identical, in 3.2 hours; its figures are release 2.6's.
 
