@@ -45,6 +45,10 @@ CTS_SKEW_OPTION := -max_skew
 CTS_SLEW_OPTION := -max_slew
 FLOW_TOOL = OPENROAD_EXE=$(LAYPNR) CTS_SKEW_OPTION=$(CTS_SKEW_OPTION)
 
+# A timer session that reads a check's script and exits, for the own timing
+# checks that sign-off does not make
+TIMER_SESSION = $(LAYPNR) -no_init -no_splash -threads 4 -exit
+
 # -----------------------------------------------------------------------------
 # Four-state simulation
 # -----------------------------------------------------------------------------
