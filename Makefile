@@ -51,6 +51,8 @@ help:
 	@echo "make handoff           views of release 1.1 for the chip top (RELEASE=1.0, 1.2, 2.0 to 2.6)"
 	@echo "make view-check        hand-off views against the RTL ports and flat timing"
 	@echo "make view-check-fail   the view check on a damaged LEF and model, which must fail"
+	@echo "make reset-fall        fall of core_rst_n at its phase of axi_clk (RELEASE=1.2 or 2.6)"
+	@echo "make reset-fall-fail   that check at a late phase and without clear arcs, which must fail"
 	@echo "make clock-figures     clock insertion delays and port-register skew, both corners"
 	@echo "make readme-picture    labelled layout picture for the README"
 	@echo "make eco-picture       layout with the ECO's cells marked"
@@ -776,6 +778,54 @@ view-check-fail: $(HANDOFF_DIR)/written
 	$(call view_fail,sdc-late-reference,signoff slow setup east_ready,--lef $(HANDOFF_DIR)/$(TOP).lef \
 	  $(call view_sdc,func,slow,$(VIEW_FAIL_DIR)/late_reference_slow.sdc) $(call view_sdc,shift,slow) \
 	  $(call view_sdc,func,fast) $(call view_sdc,shift,fast) $(VIEW_CORNERS))
+
+# Fall of core_rst_n in releases 1.2 and 2.6, which take it through the
+# clear pins of u_core_seen to the AXI slave's ready outputs and registers.
+# The fall is timed at its stated phase of axi_clk against the AXI output
+# budget and the registers' setup and hold, on the views' netlist and
+# parasitics, one corner a session.
+RESET_FALL_DIR  = build/reset-fall$(RELEASE_SUFFIX)
+RESET_FALL_SDC := constraints/$(TOP)_core_reset.sdc
+RESET_FALL_ARGS = --timer '$(TIMER_SESSION)' --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP)_timing.v --sdc $(RELEASE_SDC) \
+  --corner slow $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_slow).spef $(call corner_liberty,slow_1p08V_125C,slow_1p08V_125C) \
+  --corner fast $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_fast).spef $(call corner_liberty,fast_1p32V_m40C,fast_1p32V_m55C)
+
+.PHONY: reset-fall reset-fall-fail
+
+reset-fall: $(RESET_FALL_DIR)/passed
+
+$(RESET_FALL_DIR)/inputs.hash: $(HANDOFF_DIR)/written FORCE
+	@test -n "$(RELEASE_RESET_1)$(RELEASE_RESET_2)" \
+	  || { echo "reset-fall: release $(RELEASE) has no clear from core_rst_n on the AXI side"; exit 1; }
+	$(call stamp,$(HANDOFF_DIR)/$(TOP)_timing.v $(HANDOFF_DIR)/$(TOP)_*.spef $(RELEASE_SDC) $(RESET_FALL_SDC) \
+	  /opt/signoff/sdc.tcl scripts/check_reset_fall.py scripts/check_reset_fall.tcl,$(RESET_FALL_ARGS))
+
+$(RESET_FALL_DIR)/passed: $(RESET_FALL_DIR)/inputs.hash
+	rm -f $@
+	$(PYTHON) scripts/check_reset_fall.py $(RESET_FALL_ARGS) --phase-sdc $(RESET_FALL_SDC) --work $(RESET_FALL_DIR) \
+	  | tee $(RESET_FALL_DIR)/result.txt
+	touch $@
+
+# The check must fail where the fall comes one core_clk period after the
+# axi_clk edge, on a core_clk edge that is not an axi_clk edge, and where
+# the timer does not follow the clear pins
+RESET_FALL_FAIL_DIR   = build/reset-fall-fail$(RELEASE_SUFFIX)
+RESET_FALL_LATE_PHASE = $(if $(RELEASE_GRADE),6.6665,7.27)
+
+# reset_fall_fail(name, expected FAIL line, options)
+define reset_fall_fail
+	$(call expect_fail,$(1),$(PYTHON) scripts/check_reset_fall.py $(RESET_FALL_ARGS) $(3) --work $(RESET_FALL_FAIL_DIR)/$(1))
+	@grep -q '^FAIL  $(2)' $(RESET_FALL_FAIL_DIR)/$(1).log \
+	  || { echo "FAIL  $(1): the check failed, but not at $(2) ($(RESET_FALL_FAIL_DIR)/$(1).log)"; exit 1; }
+endef
+
+reset-fall-fail: FAIL_DIR := $(RESET_FALL_FAIL_DIR)
+reset-fall-fail: $(RESET_FALL_DIR)/inputs.hash
+	@rm -rf $(RESET_FALL_FAIL_DIR) && mkdir -p $(RESET_FALL_FAIL_DIR)
+	sed 's/-max 4.0 -fall/-max $(RESET_FALL_LATE_PHASE) -fall/' $(RESET_FALL_SDC) > $(RESET_FALL_FAIL_DIR)/late_phase.sdc
+	@! cmp -s $(RESET_FALL_SDC) $(RESET_FALL_FAIL_DIR)/late_phase.sdc
+	$(call reset_fall_fail,late-phase,slow setup s_axi_awready: slack,--phase-sdc $(RESET_FALL_FAIL_DIR)/late_phase.sdc)
+	$(call reset_fall_fail,no-clear-arcs,slow setup: no path,--phase-sdc $(RESET_FALL_SDC) --no-clear-arcs)
 
 include mk/release_1_1.mk
 include mk/release_2_0.mk

@@ -157,7 +157,7 @@ eco3-checks: eco3-layout eco3-src
 	$(MAKE) scan-shift SCAN_NETLIST=$(R12_LAYOUT)/6_final.v SCAN_DIR=$(R12_DIR)/scan
 	$(MAKE) eco3-equiv eco3-equiv-fail
 	$(MAKE) eco3-tests-fail eco3-locked
-	$(MAKE) handoff view-check view-check-fail clock-figures RELEASE=1.2
+	$(MAKE) handoff view-check view-check-fail clock-figures reset-fall reset-fall-fail RELEASE=1.2
 
 # The judge reads the patched copy's design file and synthesized netlist
 eco3-judge: eco3-synth

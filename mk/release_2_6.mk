@@ -160,7 +160,7 @@ g150eco3-checks: g150eco3-layout g150eco3-src
 	$(MAKE) scan-shift SCAN_NETLIST=$(R26_LAYOUT)/6_final.v SCAN_DIR=$(R26_DIR)/scan
 	$(MAKE) g150eco3-equiv g150eco3-equiv-fail
 	$(MAKE) g150eco3-tests-fail g150eco3-locked
-	$(MAKE) handoff view-check view-check-fail clock-figures RELEASE=2.6
+	$(MAKE) handoff view-check view-check-fail clock-figures reset-fall reset-fall-fail RELEASE=2.6
 
 # The judge reads the patched copy's design file and synthesized netlist
 g150eco3-judge: g150eco3-synth

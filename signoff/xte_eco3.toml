@@ -93,7 +93,7 @@ scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["u_core_reset.stages", "u_core_late.stages", "u_core_seen.stages"]
 modes  = ["func"]
-reason = "the core reset pin is asynchronous; it clears its own synchronizer and the AXI side's chain, and feeds the chain that delays the core's crossing clear"
+reason = "the core reset pin is released asynchronously, and its fall comes at a stated phase of axi_clk that the core reset timing check holds; it clears its own synchronizer and the AXI side's chain, and feeds the chain that delays the core's crossing clear"
 
 [[crossing]]
 scheme = "reset"
