@@ -783,7 +783,8 @@ view-check-fail: $(HANDOFF_DIR)/written
 # clear pins of u_core_seen to the AXI slave's ready outputs and registers.
 # The fall is timed at its stated phase of axi_clk against the AXI output
 # budget and the registers' setup and hold, on the views' netlist and
-# parasitics, one corner a session.
+# parasitics, one corner a session. The stream outputs, which fall through
+# the core's reset tree and carry no response, are reported and not judged.
 RESET_FALL_DIR  = build/reset-fall$(RELEASE_SUFFIX)
 RESET_FALL_SDC := constraints/$(TOP)_core_reset.sdc
 RESET_FALL_ARGS = --timer '$(TIMER_SESSION)' --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP)_timing.v --sdc $(RELEASE_SDC) \

@@ -31,7 +31,8 @@ def run_corner(arguments, corner, spef, liberty, log):
                        CHECK_TOP=arguments.top, CHECK_SPEF=spef, CHECK_SDC=arguments.sdc,
                        CHECK_PHASE_SDC=arguments.phase_sdc, CHECK_RESET=arguments.reset,
                        CHECK_CLOCK=arguments.clock, CHECK_OUTPUTS=" ".join(arguments.outputs),
-                       CHECK_CHAIN=arguments.chain, CHECK_CLEAR_ARCS="0" if arguments.no_clear_arcs else "1")
+                       CHECK_CHAIN=arguments.chain, CHECK_CLEAR_ARCS="0" if arguments.no_clear_arcs else "1",
+                       CHECK_NOTE_OUTPUTS=" ".join(arguments.note_outputs))
     command = shlex.split(arguments.timer) + [str(TCL)]
     start = time.time()
     try:
@@ -58,11 +59,14 @@ def judge_corner(report, arguments, corner, fields):
     """Checks one corner's paths; gives rows of worst slack for the table."""
     counts = {}
     paths = {"max": [], "min": []}
+    notes = {"max": [], "min": []}
     for words in fields:
         if words[0] == "PATHS" and len(words) == 3 and words[1] in paths:
             counts[words[1]] = int(words[2])
         elif words[0] == "PATH" and len(words) == 5 and words[1] in paths:
             paths[words[1]].append((words[2], float(words[3]), words[4]))
+        elif words[0] == "NOTE" and len(words) == 4 and words[1] in notes:
+            notes[words[1]].append((words[2], float(words[3])))
         elif words[0] in ("REGISTER_PINS", "OUTPUTS") and len(words) == 2:
             report.item(int(words[1]) > 0, f"{corner} {words[0].lower()}", f"{words[1]} in the check")
         else:
@@ -96,6 +100,11 @@ def judge_corner(report, arguments, corner, fields):
             if group:
                 least = min(group, key=lambda path: path[1])
                 rows.append((corner, check, label, len(group), least[1], least[0]))
+    for delay, check in (("max", "setup"), ("min", "hold")):
+        if notes[delay]:
+            endpoint, slack = min(notes[delay], key=lambda note: note[1])
+            print(f"NOTE  {corner} {check} stream outputs, not judged: worst {slack:+.3f} ns at {endpoint}, "
+                  f"{len(notes[delay])} outputs", flush=True)
     return rows
 
 
@@ -113,6 +122,8 @@ def main():
     parser.add_argument("--outputs", nargs="+", default=["s_axi_*", "irq_done"])
     parser.add_argument("--chain", default="u_core_seen.", help="instance prefix of the chain that it clears")
     parser.add_argument("--require", nargs="+", default=["s_axi_awready", "s_axi_wready", "s_axi_arready"])
+    parser.add_argument("--note-outputs", nargs="*", default=["west_ready", "east_valid", "east_data*"],
+                        help="outputs whose paths are reported and not judged")
     parser.add_argument("--no-clear-arcs", action="store_true", help="leave the timer's clear arcs off")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()

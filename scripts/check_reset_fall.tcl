@@ -77,4 +77,19 @@ foreach delay {max min} {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Stream outputs, reported and not judged
+# -----------------------------------------------------------------------------
+
+# They fall through the core's reset tree and carry no response
+if { $::env(CHECK_NOTE_OUTPUTS) ne "" } {
+  set noted [get_ports $::env(CHECK_NOTE_OUTPUTS) -filter "direction == output"]
+  foreach delay {max min} {
+    foreach path [find_timing_paths -fall_from $reset_port -to $noted -path_delay $delay \
+                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      emit NOTE $delay [get_full_name [get_property $path endpoint]] [format %.4f [get_property $path slack]]
+    }
+  }
+}
+
 puts "CHECK DONE"
