@@ -366,7 +366,9 @@ and high in shift.
 Both resets are active low and asserted asynchronously. Each must be held for
 at least 16 core_clk cycles with both clocks running, and they may be
 released in either order. The release is synchronized inside the block, so
-neither reset pin is timed to a clock at the top. The effect of each reset
+neither release is timed to a clock at the top. In releases 1.2 and 2.6 the
+fall of core_rst_n is timed to axi_clk while axi_rst_n is high (section
+17.1), and in the earlier releases it may come at any time. The effect of each reset
 alone, and the time until the slave accepts an access after release, are
 given in the XTE interface specification, section 3.2.
 
@@ -1494,8 +1496,9 @@ section 2).
 
 The ports, registers, ID and interrupt are those of releases 1.1 and 2.5,
 and so are the pins, pin order, supply pins, outline, abstract, scan chain
-order and instance names. Only the behaviour of the AXI slave in a core
-reset changes, as given in the following table.
+order and instance names. The behaviour of the AXI slave in a core reset
+changes, as given in the following table, and with it the timing that the
+top must give the fall of core_rst_n.
 
 .. table:: Core reset seen by the AXI slave
 
@@ -1513,20 +1516,56 @@ reset changes, as given in the following table.
    ================================  =================================  =================================
 
 The ready outputs fall with core_rst_n through the clear of the chain's
-flops and one gate, a path that the timer does not time. A fall of
-core_rst_n that reaches the slave's registers inside the setup window of
-an axi_clk edge can be taken by some of them at that edge and by others
-one edge later. The top keeps away from that window when its reset
-controller changes core_rst_n on a core_clk rising edge that is not an
-axi_clk rising edge, which leaves the fall one core_clk period to reach
-those registers. That path is not timed, in the block or at the top.
+flops and a few gates, so the fall must be timed to axi_clk as an AXI
+input is. While axi_rst_n is high the top must launch it on a rising edge
+of axi_clk, from a register on that clock or on core_clk at an axi_clk
+edge, and must present it at the pin within the budget of the following
+table. The release of core_rst_n, and a fall together with axi_rst_n or
+while axi_rst_n is low, need no timing. The budget counts, as the port
+budgets of section 4 do, from the mean clock arrival at the block's
+registers, and every minimum delay is zero.
+
+.. table:: Budget of the fall of core_rst_n
+
+   ================  =====  ========  ===========  ===========================
+   Port              Dir    Clock     Top budget   Launched on
+   ================  =====  ========  ===========  ===========================
+   core_rst_n, fall  in     axi_clk   4.0 ns       a rising edge of axi_clk
+   ================  =====  ========  ===========  ===========================
+
+A fall later in the cycle reaches the slave's registers before the next
+edge but the ready outputs after the master has sampled them, and an access
+is then lost. A fall launched one core_clk period after the axi_clk edge,
+on a core_clk edge that is not an axi_clk edge, misses the AXI output
+budget by 1.73 ns in release 1.2 and 0.67 ns in release 2.6 (``make
+reset-fall-fail`` at commit dfd0026). The timing
+models carry no arc for this fall, since the timer does not follow a clear
+pin to the flop's output, so the top must hold its own path to the pin to
+the budget.
 
 17.2 Timing and power
 ---------------------
 
 The chain's reset pins are held to the reset bound of section 5, with
 +5.155 ns (release 1.2) and +5.921 ns (release 2.6) of recovery slack at
-the slow corner. Every other figure that the top takes is that of release
+the slow corner. The fall of core_rst_n at its budget is timed by ``make
+reset-fall`` from the hand-off netlist and parasitics, with the timer's
+clear arcs enabled, against the AXI output budget at the ready outputs and
+setup and hold at every register on axi_clk that it reaches. Its worst
+slack in that check at commit dfd0026 is given in the following table.
+
+.. table:: Slack of the fall of core_rst_n
+
+   =======  ======  ==========================  ==========================
+   Release  Corner  Setup, worst endpoint       Hold, worst endpoint
+   =======  ======  ==========================  ==========================
+   1.2      slow    +1.543 ns, s_axi_wready     +2.210 ns, the chain
+   1.2      fast    +3.375 ns, s_axi_wready     +0.801 ns, the chain
+   2.6      slow    +1.999 ns, s_axi_wready     +0.789 ns, the chain
+   2.6      fast    +2.786 ns, s_axi_wready     +0.287 ns, the chain
+   =======  ======  ==========================  ==========================
+
+Every other figure that the top takes is that of release
 1.1 (section 10) or release 2.5 (section 16): the clock insertion delays
 and port-register spreads are the same to the picosecond, and the view
 check's port slack differs from theirs by at most 0.1 ps. Sign-off's power

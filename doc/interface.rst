@@ -28,7 +28,8 @@ the clock in the clock column, and each interface sits on one edge of the die.
    =================  ====  =====  =========  =====  ==========================================
    core_clk           in    1                 south  core clock, 137.5 MHz
    axi_clk            in    1                 south  register clock, core_clk divided by two
-   core_rst_n         in    1                 south  core reset, asynchronous, active low
+   core_rst_n         in    1                 south  core reset, active low, its fall timed to
+                                                     axi_clk (section 3.2)
    axi_rst_n          in    1                 south  register interface reset, asynchronous, active low
    scan_en            in    1                 south  scan shift enable
    test_mode          in    1                 south  test mode, bypasses the reset synchronizers
@@ -129,9 +130,18 @@ edge an axi_clk edge falls on.
 3.2 Resets
 ----------
 
-Each reset is asserted asynchronously and released synchronously to its own
-clock through a two-stage synchronizer. When test_mode is high the
-synchronizers are bypassed.
+Each reset is released synchronously to its own clock through a two-stage
+synchronizer, and the release may come at any time. When test_mode is high
+the synchronizers are bypassed. axi_rst_n may be asserted at any time, and
+so may core_rst_n where axi_rst_n falls with it or is already low.
+
+While axi_rst_n is high, core_rst_n must fall within 4.0 ns after a rising
+edge of axi_clk, counted as the AXI input budgets are, from the mean clock
+arrival at the block's registers. The AXI slave takes that fall on the next
+rising edge of axi_clk, and its ready outputs are low by then within the
+AXI output budget. A fall at any other time can be taken by the master and
+by the slave on different edges, so that an access is lost or answered
+twice.
 
 The effect of each reset alone is given in the following table.
 
@@ -510,6 +520,7 @@ table.
             layout
    1.2      release 1.1 with the AXI slave seeing a core reset at once: ready
             low from the fall of core_rst_n, and an access in flight answered
-            SLVERR (section 3.2)
+            SLVERR, with that fall launched on a rising edge of axi_clk while
+            axi_rst_n is high (section 3.2)
    2.6      release 2.5 with the same change as release 1.2
    =======  ====================================================================

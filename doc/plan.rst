@@ -210,8 +210,13 @@ core_rst_n falls. The pin clears a two-stage chain on axi_clk (u_core_seen),
 built as a reset synchronizer and released through both stages once the pin
 rises. From the fall the slave's ready outputs are low, an access that waits
 for its acknowledge is answered SLVERR at the next axi_clk edge whatever the
-acknowledge shows, and irq_done falls at that edge. Releases 1.0, 1.1 and 2.0
-to 2.5 have a plain synchronizer there as well (section 18). Each domain
+acknowledge shows, and irq_done falls at that edge. The chain's output is
+data on the AXI side, so the fall is timed to axi_clk: while axi_rst_n is
+high it is launched on an axi_clk rising edge (interface specification,
+section 3.2), and reaches the ready outputs within the AXI output budget
+and the slave's registers before the next edge (section 18.2). Releases
+1.0, 1.1 and 2.0 to 2.5 have a plain synchronizer there as well (section
+18). Each domain
 clears its own crossing registers synchronously only after a longer chain
 (three axi_clk stages on the AXI side, six core_clk stages on the core side),
 by which time the other domain has stopped sampling them. The handshake is
@@ -1928,14 +1933,38 @@ not on a tie-high.
 The chain's reset pins are held to the reset bound of one core period, as
 every pin that a reset port reaches. Their recovery slack is +5.155 ns in
 release 1.2 and +5.921 ns in release 2.6 at the slow corner, where core_rst_n
-reaches them 1.78 ns and 0.52 ns after the pin. The timer does not time
-through a clear pin to the flop's output, so the time from the fall of
-core_rst_n to the fall of the ready outputs is not timed. It is that arrival,
-the flop's clear delay and one gate.
+reaches them 1.78 ns and 0.52 ns after the pin.
 
-The chain's output changes asynchronously to axi_clk when core_rst_n falls.
-A fall that reaches the slave's registers inside the setup window of an
-axi_clk edge can be taken by some of them at that edge and by others one
-edge later, and the access accepted or answered at that edge can then be
-lost or answered twice. No check covers this window.
+The chain's output falls with core_rst_n, at the time of the pin and not of
+an axi_clk edge, and it gates the ready outputs and the slave's accept
+logic. A fall must therefore reach the ready outputs within the AXI output
+budget and every register that samples it within the same axi_clk cycle,
+or the master and the slave can take the handshake on different edges. The
+fall is given as an input on axi_clk with a budget of 4.0 ns
+(constraints/xte_core_reset.sdc), read after the mode's SDC in place of its
+reset bound. Sign-off's timer does not follow a clear pin to the flop's
+output, so ``make reset-fall`` times these paths with the timer's clear
+arcs enabled, one corner a session, on the views' netlist and parasitics.
+It judges the three ready outputs against the 5.8 ns output budget and
+every functional data pin of the registers on axi_clk for setup and hold,
+and fails where a ready output is not reached. The release stays
+asynchronous, since both chains take it through their stages.
 
+The worst slack of the fall in that check at commit dfd0026 is given in
+the following table. Every path passes through the chain.
+
+.. table:: Slack of the fall of core_rst_n at 4.0 ns
+
+   =======  ==============  ==============  ==============  ==============
+   Release  Setup, slow     Setup, fast     Hold, slow      Hold, fast
+   =======  ==============  ==============  ==============  ==============
+   1.2      +1.543 ns       +3.375 ns       +2.210 ns       +0.801 ns
+   2.6      +1.999 ns       +2.786 ns       +0.789 ns       +0.287 ns
+   =======  ==============  ==============  ==============  ==============
+
+The worst setup is at s_axi_wready, and the path runs from the pin through
+the reset buffers, the clear of the chain's second flop, two inverters, an
+AND gate and the output buffer. The budget therefore keeps 1.5 ns of
+margin in release 1.2 and 2.0 ns in release 2.6. A fall launched one core period after the edge, on
+a core_clk edge that is not an axi_clk edge, fails the check, as does the
+check with the clear arcs off (``make reset-fall-fail``).

@@ -41,7 +41,8 @@ flow variant that lays it out and its sign-off configuration.
                        anew, spares re-clocked
    1.2      137.5 MHz  ECO 3, the core reset seen at once    (18285ff)  eco1,       signoff/xte_eco3.toml
                        by the AXI side, in release 1.1's                metal-only
-                       metal layers
+                       metal layers, with the fall of
+                       core_rst_n timed to axi_clk
    2.6      150 MHz    ECO 3 in release 2.5's metal layers   (18285ff)  g150sp2,    signoff/xte_150eco3.toml
                                                                         metal-only
    =======  =========  ====================================  =========  ==========  ========================
@@ -51,7 +52,9 @@ gives in parentheses the commit at which each one's release run passed.
 Release 2.3's run started at 3bb2929 and its sign-off passed at 14b9e64
 (section 7), release 2.4's run was made from a clean clone at 31aa888
 (section 8), and the run of all ten releases from a clean clone at 18285ff
-(section 14). ``make handoff RELEASE=<release>`` builds a release's hand-off views,
+(section 14). Releases 1.2 and 2.6 were signed off again at the release
+bars at dfd0026, with their layouts unchanged, once the fall of core_rst_n
+had its phase (Core reset fall runs). ``make handoff RELEASE=<release>`` builds a release's hand-off views,
 and ``make handoff`` alone those of release 1.1.
 
 RTL freeze was declared at commit e06eb1a with the outline of section 12.
@@ -415,7 +418,10 @@ irq_done falls at the next axi_clk edge (interface specification, section
 and 1.1 the slave took the fall two or three axi_clk edges late, so it
 could accept an access during a core reset and answer OKAY for an access
 whose register the reset cleared. The ports, registers, ID and the rest of
-the cycle behaviour are release 1.1's.
+the cycle behaviour are release 1.1's. While axi_rst_n is high, the top
+must launch the fall of core_rst_n on a rising edge of axi_clk and present
+it within 4.0 ns (interface specification, section 3.2; integration notes,
+section 17.1).
 
 The change is a patch of the RTL and bench (eco/reset.patch,
 eco/reset_bench.patch). Its edit list (eco/eco3_edit_list_1_2.txt) moves
@@ -433,15 +439,17 @@ to its RTL (``make eco3-equiv``), and release 1.1's is found to differ.
 ``make handoff RELEASE=1.2`` builds its views, and the view check passed
 on them (195 of 195 items).
 
+Sign-off's timer does not follow a clear pin to the flop's output, so the
+fall of core_rst_n at its phase is timed by ``make reset-fall``, with the
+timer's clear arcs enabled (design plan, section 18.2; Core reset fall
+runs). Its worst slack is +1.543 ns at s_axi_wready for setup at the slow
+corner and +0.801 ns for hold at the fast corner. The same check fails on a
+fall launched one core_clk period after the axi_clk edge.
+
 The following items are open in release 1.2.
 
-- The time from the fall of core_rst_n to the fall of the ready outputs
-  is not timed, since the timer does not time through a clear pin.
-- A fall of core_rst_n that reaches the slave's registers inside the setup
-  window of an axi_clk edge can be taken by some of them at that edge and
-  by others one edge later, and the access at that edge can then be lost
-  or answered twice. No check or test covers it (design plan, section
-  18.2).
+- The timing models carry no arc for the fall of core_rst_n, so the top
+  must hold its own path to the pin to the 4.0 ns budget.
 - The items of release 1.1 stay open: mutants 13, 17 and 30 survive, 359
   compare points of the RTL check rest on random cycles, the hold margin is
   42 ps, and ECO 1's logic patch is made exact only by the equivalence
@@ -465,15 +473,17 @@ count of the SRAM states is 34.547 mW, release 2.5's, and the miss stands
 in signoff/pending. Its routed netlist is proved equal to its RTL through
 its synthesized netlist (``make g150eco3-equiv``), and release 2.5's is
 found to differ. ``make handoff RELEASE=2.6`` builds its views, and the
-view check passed on them (195 of 195 items).
+view check passed on them (195 of 195 items). The fall of core_rst_n is
+timed as in release 1.2, with +1.999 ns at s_axi_wready for setup at the
+slow corner and +0.287 ns for hold at the fast corner.
 
 The following items are open in release 2.6.
 
 - The power goal is missed by the own count of the SRAM states, 34.547 mW
   against 34.10 mW, as in release 2.5.
 - East_ready keeps +0.152 ns, 2 ps above its target.
-- The untimed fall of the ready outputs and the asynchronous window of
-  release 1.2 hold here as well (section 10).
+- The timing models carry no arc for the fall of core_rst_n, as in
+  release 1.2 (section 10).
 - The other items of release 2.5 stay open (section 9): the spare flop
   clocked 0.33 ns late, the route check's two allowed edges, the gate
   distance bound, mutants 14, 17 and 31, and the compare points on random
@@ -573,6 +583,15 @@ written down so that none of them is read as checked.
 - The cell count is a third over the specification's estimate of about
   31,000 and within the sign-off's size bar. The outline was fixed from the
   measured area.
+- West_ready, east_valid and east_data fall with core_rst_n through the
+  core's reset tree and the clear pins of their flops, at a time unrelated
+  to core_clk. A neighbour can therefore take one more beat on the next
+  core_clk edge, and on the east side that beat can carry partly cleared
+  fields. The streams carry no response, so nothing waits for one, and the
+  job is abandoned by the reset in any case. ``make reset-fall`` reports
+  these paths without judging them: at the phase of core_rst_n of releases
+  1.2 and 2.6 they miss the next edge's budget by up to 6.696 ns and
+  6.370 ns at the slow corner (Core reset fall runs).
 - The view check compares each port group's worst slack with sign-off's.
   At one port, west_valid hold at the slow corner, the models of every
   release read 28 to 45 ps less slack than flat timing, because the
@@ -642,7 +661,10 @@ release are given in the following table.
             layout, built after it beside the         held-net check, scan shift and reset checks, its
             grade's layouts, signoff/xte_eco3.toml    equivalence and release 1.1's netlist found to differ,
                                                       ECO 3's tests on release 1.1's RTL and the locked bench on
-                                                      release 1.2's, the views and their check
+                                                      release 1.2's, the views and their check, and the fall of
+                                                      core_rst_n at its phase (``make reset-fall``, and ``make
+                                                      reset-fall-fail`` at a late phase and without clear arcs,
+                                                      which must fail)
    2.6      ``make g150eco3-layout`` on release       the same checks as release 1.2 on release 2.5's layout,
             2.5's layout, signoff/xte_150eco3.toml    the spare check, the east_ready margin and the SRAM count
                                                       against release 2.5's

@@ -94,5 +94,7 @@ Both patches apply after each release's own, and the bench patch touches
 tb/ alone. scripts/reset_edit_list.py writes each edit list from the final
 netlist of the release below it, and make stops where a list made again
 differs from the committed one. The targets of release 1.2 are named
-eco3-* and those of release 2.6 g150eco3-* (make help).
+eco3-* and those of release 2.6 g150eco3-* (make help). The chain's output
+falls with the pin, so the fall of core_rst_n is given a phase of axi_clk
+(constraints/xte_core_reset.sdc), and ``make reset-fall`` times it.
 

@@ -195,15 +195,10 @@ in the order given once their prerequisites allow.
 6. Open items
 =============
 
-- The time from the fall of core_rst_n to the fall of the ready outputs is
-  not timed, since the timer does not time through a clear pin to the
-  flop's output. The reset pins themselves are reached 1.78 ns (release
-  1.2) and 0.52 ns (release 2.6) after the pin at the slow corner.
-- The chain's output changes asynchronously to axi_clk. A fall that reaches
-  the slave's registers inside the setup window of an axi_clk edge can be
-  taken by some of them at that edge and by others one edge later, and the
-  access accepted or answered at that edge can then be lost or answered
-  twice. No check or test covers this window.
+- The fall of core_rst_n reached the ready outputs and the slave's
+  registers at a time unrelated to axi_clk, on paths that no check timed.
+  It was later given a phase of axi_clk and timed by an own check (Core
+  reset fall runs).
 - The bench's older monitor of the ready outputs in a core reset still
   allows three axi_clk samples. The new trials hold the ready outputs low
   at every sample, but only for CTRL accesses.
