@@ -39,11 +39,11 @@ flow variant that lays it out and its sign-off configuration.
                        release 2.3's metal layers                       metal-only
    2.5      150 MHz    release 2.4's function laid out       (18285ff)  g150sp2     signoff/xte_150sp2.toml
                        anew, spares re-clocked
-   1.2      137.5 MHz  ECO 3, the core reset seen at once    (18285ff)  eco1,       signoff/xte_eco3.toml
+   1.2      137.5 MHz  ECO 3, the core reset seen at once    (1e53f25)  eco1,       signoff/xte_eco3.toml
                        by the AXI side, in release 1.1's                metal-only
                        metal layers, with the fall of
                        core_rst_n timed to axi_clk
-   2.6      150 MHz    ECO 3 in release 2.5's metal layers   (18285ff)  g150sp2,    signoff/xte_150eco3.toml
+   2.6      150 MHz    ECO 3 in release 2.5's metal layers   (1e53f25)  g150sp2,    signoff/xte_150eco3.toml
                                                                         metal-only
    =======  =========  ====================================  =========  ==========  ========================
 
@@ -54,7 +54,8 @@ Release 2.3's run started at 3bb2929 and its sign-off passed at 14b9e64
 (section 8), and the run of all ten releases from a clean clone at 18285ff
 (section 14). Releases 1.2 and 2.6 were signed off again at the release
 bars at dfd0026, with their layouts unchanged, once the fall of core_rst_n
-had its phase (Core reset fall runs). ``make handoff RELEASE=<release>`` builds a release's hand-off views,
+had its phase, and the run of all ten from a clean clone at 1e53f25 passed
+with them (Core reset fall runs). ``make handoff RELEASE=<release>`` builds a release's hand-off views,
 and ``make handoff`` alone those of release 1.1.
 
 RTL freeze was declared at commit e06eb1a with the outline of section 12.
@@ -670,13 +671,16 @@ release are given in the following table.
                                                       against release 2.5's
    =======  ========================================  ============================================================
 
-One ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone at 18285ff
-with an empty build folder took 3.2 hours and rebuilt all ten releases, with
+One ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone at 1e53f25
+with an empty build folder took 2.6 hours and rebuilt all ten releases, with
 every final DEF byte-identical to its reference (release 1.2's
 65131a176705, release 2.5's 40eb502e62d8 and release 2.6's 002f0aafbe07).
 It gave SIGNOFF PASS at the release bars on all ten, and every own check
 passed but the own SRAM counts of releases 2.3 to 2.6, which it reported
-as pending. It peaked at 32.1 GB and 15 busy threads (Release 1.2 and 2.6 runs, section 5).
+as pending. The clone had no lock folder beside it, so sign-off's lock
+check had nothing to compare there. It peaked at 32.2 GB and 15 busy
+threads (Core reset fall runs, section 4). The run before it, at 18285ff,
+took 3.2 hours with the same results.
 
 The own SRAM counts of releases 2.3 to 2.6 miss the power goal,
 stand in signoff/pending, and are reported as pending rather than failed. The view

@@ -107,7 +107,32 @@ of 34.10 mW (pending). Its rise check against release 2.5's count did not
 run, since it reads release 2.5's sign-off, which only make signoff builds
 before it, so it failed.
 
-4. Open items
+4. Release run
+==============
+
+One ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone at commit
+1e53f25, with an empty build folder, took 9,403 s: 909 s for the layouts of
+both grades side by side and 8,493 s for the 20 parts, two at once. Every
+part ended with status 0, and it peaked at 32.2 GB and 15 of 15 busy
+threads. All ten final DEFs came out byte-identical to their references,
+release 1.2's 65131a176705 and release 2.6's 002f0aafbe07 among them.
+Sign-off gave SIGNOFF PASS at the release bars on all ten, with 30 checks
+passed on each ECO release and 29 on the others. The clone had no lock
+folder beside it, so the lock check had nothing to compare (N/A), where it
+passed in the runs of section 3. The own checks passed on every release
+but the SRAM counts of releases 2.3 to 2.6, reported as pending, and
+release 2.6's count rose by -0.2 uW against release 2.5's. The core reset
+timing check read the figures of section 2 again on both releases.
+
+.. code-block:: text
+
+   signoff: layouts built in 909 s
+   signoff: own checks and sign-off runs took 8493 s
+   signoff: peak memory 32.2 GB, peak busy threads 15.0 of 15 (machine), 1873 samples every 5 s
+   SIGNOFF PASS xte_eco3: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS xte_150eco3: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+5. Open items
 =============
 
 - The timing models carry no arc for the fall of core_rst_n, so the top

@@ -73,6 +73,7 @@ corners (hold). Area is the standard-cell area at that stage, fill left out.
    56   release run, 10 rel.   sign-off  +0.152      0       +0.103  0         0    821,577        eco3
    57   1.2, fall of reset     sign-off  +0.469      0       +0.042  0         0    783,160        reset_fall
    58   2.6, fall of reset     sign-off  +0.152      0       +0.103  0         0    821,577        reset_fall
+   59   release run, 10 rel.   sign-off  +0.152      0       +0.103  0         0    821,577        reset_fall
    ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
 
 The grade's rows 11 to 16 and release 2.1's rows 18 to 22 are at 6.6665
@@ -123,5 +124,8 @@ byte-identical, in 3.2 hours; its figures are release 2.6's.
 Rows 57 and 58 are releases 1.2 and 2.6 signed off again at the release
 bars once the fall of core_rst_n was given its phase of axi_clk and timed
 by its own check. Their layouts are unchanged, and the release bars held
-every figure to rows 54 and 55.
+every figure to rows 54 and 55. Row 59 is the release run of make signoff
+from a clean clone at 1e53f25, which gave SIGNOFF PASS on all ten releases
+with their final DEFs byte-identical, in 2.6 hours; its figures are
+release 2.6's.
 
