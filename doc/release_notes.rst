@@ -697,10 +697,9 @@ mutant groups, ECO 3's new tests on release 2.5's RTL (``make
 g150eco3-tests-fail``, which must fail) and release 2.5's bench on release
 2.6's RTL (``make g150eco3-locked``). ECO 3's edit lists, layouts and
 equivalence need the final netlists of releases 1.1 and 2.5, which CI does
-not build. CI took 737 s (24 steps passed) from a clean clone at commit
-ef0b258 with an empty HOME, with the release run of make signoff beside it
-on the same machine, so that is no unloaded figure. At 63340e4, with
-nothing beside it, it took 789 s (24 steps passed).
+not build, and so does the core reset timing check. CI took 565 s (24
+steps passed) from a clean clone at commit bd70369 with an empty HOME and
+nothing beside it.
 
 Earlier steps left CI to keep it near 20 minutes, and ``make signoff``
 still runs each of them. Release 2.0's and release 2.2's placements and
