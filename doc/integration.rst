@@ -1538,10 +1538,10 @@ edge but the ready outputs after the master has sampled them, and an access
 is then lost. A fall launched one core_clk period after the axi_clk edge,
 on a core_clk edge that is not an axi_clk edge, misses the AXI output
 budget by 1.73 ns in release 1.2 and 0.67 ns in release 2.6 (``make
-reset-fall-fail`` at commit dfd0026). The timing
-models carry no arc for this fall, since the timer does not follow a clear
-pin to the flop's output, so the top must hold its own path to the pin to
-the budget.
+reset-fall-fail`` at commit dfd0026). Neither the
+timing models nor the hand-off SDCs carry this budget, since the timer does
+not follow a clear pin to the flop's output, so the top must hold its own
+path to the pin to it.
 
 17.2 Timing and power
 ---------------------
