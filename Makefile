@@ -51,7 +51,7 @@ help:
 	@echo "make handoff           views of release 1.1 for the chip top (RELEASE=1.0, 1.2, 2.0 to 2.6)"
 	@echo "make view-check        hand-off views against the RTL ports and flat timing"
 	@echo "make view-check-fail   the view check on a damaged LEF and model, which must fail"
-	@echo "make reset-fall        fall of core_rst_n at its phase of axi_clk (RELEASE=1.2 or 2.6)"
+	@echo "make reset-fall        fall of core_rst_n at its phase of axi_clk (RELEASE=1.2, 1.3, 2.6 or 2.7)"
 	@echo "make reset-fall-fail   that check at a late phase and without clear arcs, which must fail"
 	@echo "make clock-figures     clock insertion delays and port-register skew, both corners"
 	@echo "make readme-picture    labelled layout picture for the README"
@@ -275,6 +275,16 @@ R26_DIR      := build/g150eco3
 R26_SRC      := $(R26_DIR)/eco/src
 R26_DESIGN   := $(R26_DIR)/design.json
 R26_LAYOUT   := $(R26_DIR)/layout
+
+# Releases 1.3 and 2.7, ECO 4 in the metal layers of releases 1.2 and 2.6
+R13_DIR      := build/eco4
+R13_SRC      := $(R13_DIR)/eco/src
+R13_DESIGN   := $(R13_SRC)/design.json
+R13_LAYOUT   := $(R13_DIR)/layout
+R27_DIR      := build/g150eco4
+R27_SRC      := $(R27_DIR)/eco/src
+R27_DESIGN   := $(R27_DIR)/design.json
+R27_LAYOUT   := $(R27_DIR)/layout
 
 FLOW = env $(FLOW_TOOL) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
@@ -504,40 +514,44 @@ checks-fail: $(FLOW_STAMPS)/place.done $(SYNTH_NETLIST)
 # 150 MHz grade, RELEASE=2.1 the grade with its power recovered or
 # RELEASE=2.2 the same RTL with its clock tree rebuilt, RELEASE=2.3 the
 # same with spare cells, RELEASE=2.4 release 2.3 with ECO 2 in its metal
-# layers, RELEASE=2.5 release 2.4's function laid out anew, and RELEASE=1.2
-# and RELEASE=2.6 releases 1.1 and 2.5 with ECO 3 in their metal layers.
+# layers, RELEASE=2.5 release 2.4's function laid out anew, RELEASE=1.2
+# and RELEASE=2.6 releases 1.1 and 2.5 with ECO 3 in their metal layers, and
+# RELEASE=1.3 and RELEASE=2.7 releases 1.2 and 2.6 with ECO 4 in theirs.
 # Their folders then carry the release in their names.
 RELEASE         ?= 1.1
 RELEASE_BASE     = $(filter 1.0,$(RELEASE))
-RELEASE_GRADE    = $(filter 2.0 2.1 2.2 2.3 2.4 2.5 2.6,$(RELEASE))
-RELEASE_POWER    = $(filter 2.1 2.2 2.3 2.4 2.5 2.6,$(RELEASE))
+RELEASE_GRADE    = $(filter 2.0 2.1 2.2 2.3 2.4 2.5 2.6 2.7,$(RELEASE))
+RELEASE_POWER    = $(filter 2.1 2.2 2.3 2.4 2.5 2.6 2.7,$(RELEASE))
 RELEASE_TREE     = $(filter 2.2,$(RELEASE))
 RELEASE_SPARE    = $(filter 2.3,$(RELEASE))
 RELEASE_METAL    = $(filter 2.4,$(RELEASE))
 RELEASE_LOGIC    = $(filter 2.5,$(RELEASE))
 RELEASE_RESET_1  = $(filter 1.2,$(RELEASE))
 RELEASE_RESET_2  = $(filter 2.6,$(RELEASE))
+RELEASE_CORE_1   = $(filter 1.3,$(RELEASE))
+RELEASE_CORE_2   = $(filter 2.7,$(RELEASE))
 RELEASE_SUFFIX   = $(if $(filter 1.1,$(RELEASE)),,-$(RELEASE))
-RELEASE_RESULTS  = $(strip $(if $(RELEASE_RESET_1),$(R12_LAYOUT),$(if $(RELEASE_RESET_2),$(R26_LAYOUT),$(if $(RELEASE_LOGIC),$(SP2_RESULTS),$(if $(RELEASE_METAL),$(ECO2_LAYOUT),\
+RELEASE_RESULTS  = $(strip $(if $(RELEASE_CORE_1),$(R13_LAYOUT),$(if $(RELEASE_CORE_2),$(R27_LAYOUT),$(if $(RELEASE_RESET_1),$(R12_LAYOUT),$(if $(RELEASE_RESET_2),$(R26_LAYOUT),$(if $(RELEASE_LOGIC),$(SP2_RESULTS),$(if $(RELEASE_METAL),$(ECO2_LAYOUT),\
                      $(if $(RELEASE_BASE),$(FLOW_RESULTS),$(if $(RELEASE_SPARE),$(SP_RESULTS),\
                      $(if $(RELEASE_TREE),$(LP2_RESULTS),$(if $(RELEASE_POWER),$(LP_RESULTS),\
-                     $(if $(RELEASE_GRADE),$(G150_RESULTS),$(ECO_RESULTS)))))))))))
-RELEASE_STAMP    = $(strip $(if $(RELEASE_RESET_1),$(R12_LAYOUT)/layout.done,\
+                     $(if $(RELEASE_GRADE),$(G150_RESULTS),$(ECO_RESULTS)))))))))))))
+RELEASE_STAMP    = $(strip $(if $(RELEASE_CORE_1),$(R13_LAYOUT)/layout.done,$(if $(RELEASE_CORE_2),$(R27_LAYOUT)/layout.done,\
+                     $(if $(RELEASE_RESET_1),$(R12_LAYOUT)/layout.done,\
                      $(if $(RELEASE_RESET_2),$(R26_LAYOUT)/layout.done,$(if $(RELEASE_LOGIC),$(SP2_STAMPS)/final.done,$(if $(RELEASE_METAL),$(ECO2_LAYOUT)/layout.done,\
                      $(if $(RELEASE_BASE),$(FLOW_STAMPS)/final.done,$(if $(RELEASE_SPARE),$(SP_STAMPS)/final.done,\
                      $(if $(RELEASE_TREE),$(LP2_STAMPS)/final.done,$(if $(RELEASE_POWER),$(LP_STAMPS)/final.done,\
-                     $(if $(RELEASE_GRADE),$(G150_STAMPS)/final.done,$(FLOW_STAMPS)/eco1.done))))))))))
+                     $(if $(RELEASE_GRADE),$(G150_STAMPS)/final.done,$(FLOW_STAMPS)/eco1.done))))))))))))
 RELEASE_DEF      = $(RELEASE_RESULTS)/6_final.def
 RELEASE_SDC      = $(if $(RELEASE_GRADE),$(G150_SDC),$(SDC))
-RELEASE_DESIGN   = $(if $(RELEASE_RESET_1),$(R12_DESIGN),$(if $(RELEASE_RESET_2),$(R26_DESIGN),$(if $(RELEASE_LOGIC),$(SP2_DIR)/design.json,$(if $(RELEASE_METAL),$(ECO2_DESIGN),\
-                     $(if $(RELEASE_POWER),$(LP_DIR)/design.json,$(if $(RELEASE_GRADE),$(G150_DIR)/design.json,design.json))))))
-RELEASE_SRC      = $(if $(RELEASE_RESET_1),$(R12_SRC),$(if $(RELEASE_RESET_2),$(R26_SRC),$(if $(RELEASE_LOGIC),$(SP2_DIR)/eco/src,$(if $(RELEASE_METAL),$(ECO2_SRC),\
-                     $(if $(RELEASE_POWER),$(LP_SRC),$(ECO_SRC))))))
+RELEASE_DESIGN   = $(if $(RELEASE_CORE_1),$(R13_DESIGN),$(if $(RELEASE_CORE_2),$(R27_DESIGN),$(if $(RELEASE_RESET_1),$(R12_DESIGN),$(if $(RELEASE_RESET_2),$(R26_DESIGN),$(if $(RELEASE_LOGIC),$(SP2_DIR)/design.json,$(if $(RELEASE_METAL),$(ECO2_DESIGN),\
+                     $(if $(RELEASE_POWER),$(LP_DIR)/design.json,$(if $(RELEASE_GRADE),$(G150_DIR)/design.json,design.json))))))))
+RELEASE_SRC      = $(if $(RELEASE_CORE_1),$(R13_SRC),$(if $(RELEASE_CORE_2),$(R27_SRC),$(if $(RELEASE_RESET_1),$(R12_SRC),$(if $(RELEASE_RESET_2),$(R26_SRC),$(if $(RELEASE_LOGIC),$(SP2_DIR)/eco/src,$(if $(RELEASE_METAL),$(ECO2_SRC),\
+                     $(if $(RELEASE_POWER),$(LP_SRC),$(ECO_SRC))))))))
 RELEASE_RTL      = $(if $(RELEASE_BASE),$(RTL),$(addprefix $(RELEASE_SRC)/,$(filter-out $(ECO_SRC)/%,$(RTL))) \
                      $(filter $(ECO_SRC)/%,$(RTL)))
 
-ifeq ($(filter $(RELEASE),1.0 1.1 1.2 2.0 2.1 2.2 2.3 2.4 2.5 2.6),)
-  $(error RELEASE is 1.0, 1.1, 1.2, 2.0, 2.1, 2.2, 2.3, 2.4, 2.5 or 2.6, not '$(RELEASE)')
+ifeq ($(filter $(RELEASE),1.0 1.1 1.2 1.3 2.0 2.1 2.2 2.3 2.4 2.5 2.6 2.7),)
+  $(error RELEASE is 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 2.2, 2.3, 2.4, 2.5, 2.6 or 2.7, not '$(RELEASE)')
 endif
 
 # Insertion delay of both clocks and the clock spread at the port registers
@@ -779,24 +793,38 @@ view-check-fail: $(HANDOFF_DIR)/written
 	  $(call view_sdc,func,slow,$(VIEW_FAIL_DIR)/late_reference_slow.sdc) $(call view_sdc,shift,slow) \
 	  $(call view_sdc,func,fast) $(call view_sdc,shift,fast) $(VIEW_CORNERS))
 
-# Fall of core_rst_n in releases 1.2 and 2.6, which take it through the
-# clear pins of u_core_seen to the AXI slave's ready outputs and registers.
-# The fall is timed at its stated phase of axi_clk against the AXI output
-# budget and the registers' setup and hold, on the views' netlist and
-# parasitics, one corner a session. The stream outputs, which fall through
-# the core's reset tree and carry no response, are reported and not judged.
+# Fall of core_rst_n in releases 1.2, 1.3, 2.6 and 2.7, which take it
+# through the clear pins of u_core_seen to the AXI slave's ready outputs and
+# registers. The fall is timed at its stated phase of axi_clk against the AXI
+# output budget and the registers' setup and hold, on the views' netlist and
+# parasitics, one corner a session. Releases 1.3 and 2.7 take it into the
+# core through the data pin of its reset synchronizer, whose first stage is
+# judged with the AXI side, and the stream outputs are judged from the
+# chain's last stage, which launches the core's clear. In releases 1.2 and
+# 2.6 the stream outputs fall through the core's reset tree straight from
+# the pin; they are reported there and not judged.
 RESET_FALL_DIR  = build/reset-fall$(RELEASE_SUFFIX)
 RESET_FALL_SDC := constraints/$(TOP)_core_reset.sdc
-RESET_FALL_ARGS = --timer '$(TIMER_SESSION)' --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP)_timing.v --sdc $(RELEASE_SDC) \
-  --corner slow $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_slow).spef $(call corner_liberty,slow_1p08V_125C,slow_1p08V_125C) \
-  --corner fast $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER_fast).spef $(call corner_liberty,fast_1p32V_m40C,fast_1p32V_m55C)
+RESET_FALL_CORE = $(RELEASE_CORE_1)$(RELEASE_CORE_2)
+RESET_FALL_BASE = $(if $(RELEASE_CORE_1),1.2,$(if $(RELEASE_CORE_2),2.6))
+
+# reset_fall_files(hand-off folder): the netlist and each corner's parasitics
+reset_fall_files = --netlist $(1)/$(TOP)_timing.v \
+  --corner slow $(1)/$(TOP)_$(HANDOFF_CORNER_slow).spef $(call corner_liberty,slow_1p08V_125C,slow_1p08V_125C) \
+  --corner fast $(1)/$(TOP)_$(HANDOFF_CORNER_fast).spef $(call corner_liberty,fast_1p32V_m40C,fast_1p32V_m55C)
+
+RESET_FALL_OPTIONS = --timer '$(TIMER_SESSION)' --top $(TOP) --sdc $(RELEASE_SDC) \
+  $(if $(RESET_FALL_CORE),--clocks axi_clk core_clk --core-chain 'u_core_reset.stages[1]' --note-outputs \
+    --sync-stages 'u_core_reset.stages[0]' 'u_core_late.stages[0]' \
+    $(if $(RELEASE_CORE_2),--fall-through east_valid=$(R27_EAST_GATE)/A))
+RESET_FALL_ARGS = $(RESET_FALL_OPTIONS) $(call reset_fall_files,$(HANDOFF_DIR))
 
 .PHONY: reset-fall reset-fall-fail
 
 reset-fall: $(RESET_FALL_DIR)/passed
 
 $(RESET_FALL_DIR)/inputs.hash: $(HANDOFF_DIR)/written FORCE
-	@test -n "$(RELEASE_RESET_1)$(RELEASE_RESET_2)" \
+	@test -n "$(RELEASE_RESET_1)$(RELEASE_RESET_2)$(RESET_FALL_CORE)" \
 	  || { echo "reset-fall: release $(RELEASE) has no clear from core_rst_n on the AXI side"; exit 1; }
 	$(call stamp,$(HANDOFF_DIR)/$(TOP)_timing.v $(HANDOFF_DIR)/$(TOP)_*.spef $(RELEASE_SDC) $(RESET_FALL_SDC) \
 	  /opt/signoff/sdc.tcl scripts/check_reset_fall.py scripts/check_reset_fall.tcl,$(RESET_FALL_ARGS))
@@ -809,13 +837,16 @@ $(RESET_FALL_DIR)/passed: $(RESET_FALL_DIR)/inputs.hash
 
 # The check must fail where the fall comes one core_clk period after the
 # axi_clk edge, on a core_clk edge that is not an axi_clk edge, and where
-# the timer does not follow the clear pins
+# the timer does not follow the clear pins. In releases 1.3 and 2.7 it must
+# also fail on the views of the release below, whose stream outputs fall
+# straight from the pin.
 RESET_FALL_FAIL_DIR   = build/reset-fall-fail$(RELEASE_SUFFIX)
 RESET_FALL_LATE_PHASE = $(if $(RELEASE_GRADE),6.6665,7.27)
 
-# reset_fall_fail(name, expected FAIL line, options)
+# reset_fall_fail(name, expected FAIL line, options, arguments)
 define reset_fall_fail
-	$(call expect_fail,$(1),$(PYTHON) scripts/check_reset_fall.py $(RESET_FALL_ARGS) $(3) --work $(RESET_FALL_FAIL_DIR)/$(1))
+	$(call expect_fail,$(1),$(PYTHON) scripts/check_reset_fall.py $(if $(4),$(4),$(RESET_FALL_ARGS)) $(3) \
+	  --work $(RESET_FALL_FAIL_DIR)/$(1))
 	@grep -q '^FAIL  $(2)' $(RESET_FALL_FAIL_DIR)/$(1).log \
 	  || { echo "FAIL  $(1): the check failed, but not at $(2) ($(RESET_FALL_FAIL_DIR)/$(1).log)"; exit 1; }
 endef
@@ -826,7 +857,13 @@ reset-fall-fail: $(RESET_FALL_DIR)/inputs.hash
 	sed 's/-max 4.0 -fall/-max $(RESET_FALL_LATE_PHASE) -fall/' $(RESET_FALL_SDC) > $(RESET_FALL_FAIL_DIR)/late_phase.sdc
 	@! cmp -s $(RESET_FALL_SDC) $(RESET_FALL_FAIL_DIR)/late_phase.sdc
 	$(call reset_fall_fail,late-phase,slow setup s_axi_awready: slack,--phase-sdc $(RESET_FALL_FAIL_DIR)/late_phase.sdc)
-	$(call reset_fall_fail,no-clear-arcs,slow setup: no path,--phase-sdc $(RESET_FALL_SDC) --no-clear-arcs)
+	$(call reset_fall_fail,no-clear-arcs,slow setup$(if $(RESET_FALL_CORE), s_axi_awready): no path,\
+	  --phase-sdc $(RESET_FALL_SDC) --no-clear-arcs)
+ifneq ($(RESET_FALL_CORE),)
+	$(MAKE) --no-print-directory handoff RELEASE=$(RESET_FALL_BASE)
+	$(call reset_fall_fail,before-eco4,slow setup stream outputs from core_rst_n,--phase-sdc $(RESET_FALL_SDC),\
+	  $(RESET_FALL_OPTIONS) $(call reset_fall_files,build/handoff-$(RESET_FALL_BASE)))
+endif
 
 include mk/release_1_1.mk
 include mk/release_2_0.mk
@@ -837,6 +874,8 @@ include mk/release_2_4.mk
 -include mk/release_2_5.mk
 include mk/release_1_2.mk
 include mk/release_2_6.mk
+include mk/release_1_3.mk
+include mk/release_2_7.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -858,7 +897,7 @@ signoff-ci:
 # another fails. build/signoff-status holds each part's exit status.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS    ?=
-SIGNOFF_RELEASES := 1.0 1.1 1.2 2.0 2.1 2.2 2.3 2.4 2.5 2.6
+SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 2.0 2.1 2.2 2.3 2.4 2.5 2.6 2.7
 SIGNOFF_STATUS   := build/signoff-status
 
 # A sign-off run of release 2.5 alone peaked at 15.7 GB and 16 busy threads
@@ -896,7 +935,8 @@ signoff:
 	@echo "signoff: the layouts of the two grades, side by side (log of the 137.5 MHz grade in build/signoff_final.log)"
 	@start=$$(date +%s); \
 	{ $(MAKE) --no-print-directory final && $(MAKE) --no-print-directory eco-layout \
-	  && $(MAKE) --no-print-directory eco3-layout eco3-synth; } > build/signoff_final.log 2>&1 & base=$$!; \
+	  && $(MAKE) --no-print-directory eco3-layout eco3-synth \
+	  && $(MAKE) --no-print-directory eco4-layout eco4-synth; } > build/signoff_final.log 2>&1 & base=$$!; \
 	grade=0; $(MAKE) --no-print-directory g150-final || grade=$$?; \
 	test $$grade != 0 || $(MAKE) --no-print-directory g150lp-final || grade=$$?; \
 	test $$grade != 0 || $(MAKE) --no-print-directory g150lp2-final || grade=$$?; \
@@ -904,6 +944,7 @@ signoff:
 	test $$grade != 0 || $(MAKE) --no-print-directory g150eco2-layout || grade=$$?; \
 	test $$grade != 0 || $(MAKE) --no-print-directory g150sp2-final || grade=$$?; \
 	test $$grade != 0 || $(MAKE) --no-print-directory g150eco3-layout g150eco2-synth g150eco3-synth || grade=$$?; \
+	test $$grade != 0 || $(MAKE) --no-print-directory g150eco4-layout g150eco4-synth || grade=$$?; \
 	status=0; wait $$base || status=$$?; \
 	if [[ $$status != 0 ]]; then tail -30 build/signoff_final.log; echo "signoff: the 137.5 MHz layouts failed"; fi; \
 	echo "signoff: layouts built in $$(( $$(date +%s) - start )) s"; \
@@ -922,8 +963,8 @@ signoff:
 # Each part runs its own make on one job, so that its steps keep their order.
 # Release 2.2's judge runs a failing case on release 2.1's sign-off folder,
 # which a sign-off run empties when it starts, and the judges of releases
-# 2.4 and 2.6 hold their SRAM counts to those of releases 2.3 and 2.5, which
-# those releases' judges write.
+# 2.4, 2.6 and 2.7 hold their SRAM counts to those of releases 2.3, 2.5 and
+# 2.6, which those releases' judges write.
 .PHONY: $(SIGNOFF_PARTS)
 
 PART_MAKE = $(MAKE) --no-print-directory -j1
@@ -948,6 +989,10 @@ signoff-checks-1.2:
 	$(call signoff_part,checks-1.2,$(PART_MAKE) eco3-checks)
 signoff-checks-2.6:
 	$(call signoff_part,checks-2.6,$(PART_MAKE) g150eco3-checks)
+signoff-checks-1.3:
+	$(call signoff_part,checks-1.3,$(PART_MAKE) eco4-checks)
+signoff-checks-2.7:
+	$(call signoff_part,checks-2.7,$(PART_MAKE) g150eco4-checks)
 
 signoff-judge-1.0:
 	$(call signoff_part,judge-1.0,$(PART_MAKE) base-judge)
@@ -969,6 +1014,10 @@ signoff-judge-1.2:
 	$(call signoff_part,judge-1.2,$(PART_MAKE) eco3-judge)
 signoff-judge-2.6: signoff-judge-2.5
 	$(call signoff_part,judge-2.6,$(PART_MAKE) g150eco3-judge)
+signoff-judge-1.3:
+	$(call signoff_part,judge-1.3,$(PART_MAKE) eco4-judge)
+signoff-judge-2.7: signoff-judge-2.6
+	$(call signoff_part,judge-2.7,$(PART_MAKE) g150eco4-judge)
 
 # -----------------------------------------------------------------------------
 # Documents
@@ -1028,7 +1077,7 @@ CI_LP2_STEPS ?= g150lp2-place g150lp2-check-floorplan g150lp2-early g150lp2-equi
 CI_SP_STEPS  ?= g150sp-place g150sp-check-floorplan g150sp-spares-place g150sp-early g150sp-equiv-place
 CI_SP2_STEPS ?= g150sp2-place g150sp2-check-floorplan g150sp2-spares-place g150sp2-early g150sp2-equiv-place
 
-CI_STEPS := signoff-ci signoff-ci-g150eco3 g150eco3-tests-fail g150eco3-locked lint docs-check docs-check-fail test-model cases-check sim-4state synth \
+CI_STEPS := signoff-ci signoff-ci-g150eco4 g150eco4-tests-fail g150eco4-locked lint docs-check docs-check-fail test-model cases-check sim-4state synth \
             reset-xcheck equiv $(CI_FLOW_STEPS) $(CI_SP2_STEPS) checks-fail
 CI_DIR   := build/ci
 

@@ -30,7 +30,11 @@ def run_corner(arguments, corner, spef, liberty, log):
     environment = dict(os.environ, CHECK_LIBERTY=" ".join(liberty), CHECK_NETLIST=arguments.netlist,
                        CHECK_TOP=arguments.top, CHECK_SPEF=spef, CHECK_SDC=arguments.sdc,
                        CHECK_PHASE_SDC=arguments.phase_sdc, CHECK_RESET=arguments.reset,
-                       CHECK_CLOCK=arguments.clock, CHECK_OUTPUTS=" ".join(arguments.outputs),
+                       CHECK_CLOCKS=" ".join(arguments.clocks), CHECK_OUTPUTS=" ".join(arguments.outputs),
+                       CHECK_STREAM_OUTPUTS=" ".join(arguments.stream_outputs) if arguments.core_chain else "",
+                       CHECK_FALL_OUTPUTS=" ".join(arguments.fall_outputs), CHECK_CORE_CHAIN=arguments.core_chain or "",
+                       CHECK_CORE_CLOCK=arguments.core_clock,
+                       CHECK_FALL_THROUGH=" ".join(entry.replace("=", " ", 1) for entry in arguments.fall_through),
                        CHECK_CHAIN=arguments.chain, CHECK_CLEAR_ARCS="0" if arguments.no_clear_arcs else "1",
                        CHECK_NOTE_OUTPUTS=" ".join(arguments.note_outputs))
     command = shlex.split(arguments.timer) + [str(TCL)]
@@ -60,8 +64,22 @@ def judge_corner(report, arguments, corner, fields):
     counts = {}
     paths = {"max": [], "min": []}
     notes = {"max": [], "min": []}
+    stream = {"outputs": None, "stage": None, "pin": {"max": [], "min": []}, "pin_counts": {},
+              "chain": {}, "chain_counts": {}}
     for words in fields:
-        if words[0] == "PATHS" and len(words) == 3 and words[1] in paths:
+        if words[0] == "STREAM_OUTPUTS" and len(words) == 3:
+            stream["outputs"] = (int(words[1]), int(words[2]))
+        elif words[0] == "FROM_PIN" and len(words) == 3 and words[1] in paths:
+            stream["pin_counts"][words[1]] = int(words[2])
+        elif words[0] == "PIN_PATH" and len(words) == 4 and words[1] in paths:
+            stream["pin"][words[1]].append((words[2], float(words[3])))
+        elif words[0] == "CORE_STAGE" and len(words) in (2, 3):
+            stream["stage"] = (int(words[1]), words[2] if len(words) == 3 else "")
+        elif words[0] == "FROM_CHAIN" and len(words) == 4 and words[1] in CHAIN_KINDS:
+            stream["chain_counts"][(words[1], words[2])] = int(words[3])
+        elif words[0] == "CHAIN_PATH" and len(words) == 6 and words[1] in CHAIN_KINDS:
+            stream["chain"].setdefault((words[1], words[2]), []).append((words[3], float(words[4]), float(words[5])))
+        elif words[0] == "PATHS" and len(words) == 3 and words[1] in paths:
             counts[words[1]] = int(words[2])
         elif words[0] == "PATH" and len(words) == 5 and words[1] in paths:
             paths[words[1]].append((words[2], float(words[3]), words[4]))
@@ -86,6 +104,14 @@ def judge_corner(report, arguments, corner, fields):
         for port in arguments.require:
             report.item(port in reached, f"{name} {port}",
                         "reached" if port in reached else f"no path from the fall of {arguments.reset}")
+        if check == "hold":
+            # A first synchronizer stage that sees the fall before its own
+            # clock edge takes it one edge early, which the release allows
+            early = [path for path in found if path[0].startswith(tuple(arguments.sync_stages))]
+            for endpoint, slack, _ in early:
+                print(f"NOTE  {name} {endpoint}, not judged: the first stage of a synchronizer, {slack:+.3f} ns",
+                      flush=True)
+            found = [path for path in found if path not in early]
         registers = [path for path in found if "/" in path[0]]
         outputs = [path for path in found if "/" not in path[0]]
         report.item(bool(registers), f"{name} registers", f"{len(registers)} register pins reached")
@@ -100,11 +126,73 @@ def judge_corner(report, arguments, corner, fields):
             if group:
                 least = min(group, key=lambda path: path[1])
                 rows.append((corner, check, label, len(group), least[1], least[0]))
+    if arguments.core_chain:
+        rows += judge_stream(report, arguments, corner, stream)
     for delay, check in (("max", "setup"), ("min", "hold")):
         if notes[delay]:
             endpoint, slack = min(notes[delay], key=lambda note: note[1])
             print(f"NOTE  {corner} {check} stream outputs, not judged: worst {slack:+.3f} ns at {endpoint}, "
                   f"{len(notes[delay])} outputs", flush=True)
+    return rows
+
+
+CHAIN_KINDS = ("fall", "any", "data")
+
+
+def judge_stream(report, arguments, corner, stream):
+    """Checks the stream outputs: none reached from the pin, and from the
+    core's chain the fall of the handshake outputs within their budgets and
+    every output held past the launching edge."""
+    rows = []
+    if stream["outputs"] is None or min(stream["outputs"]) == 0:
+        report.item(False, f"{corner} stream outputs", f"none found for {' '.join(arguments.stream_outputs)} "
+                    f"and {' '.join(arguments.fall_outputs)}: {stream['outputs']}")
+        return rows
+    for delay, check in (("max", "setup"), ("min", "hold")):
+        found = stream["pin"][delay]
+        name = f"{corner} {check} stream outputs from {arguments.reset}"
+        if stream["pin_counts"].get(delay) != len(found):
+            report.item(False, name, f"{len(found)} paths read, the session counted {stream['pin_counts'].get(delay)}")
+        elif found:
+            endpoint, slack = min(found, key=lambda path: path[1])
+            report.item(False, name, f"{len(found)} reached from the fall of the pin, which must reach them only "
+                        f"through {arguments.core_chain}; worst {slack:+.3f} ns at {endpoint}")
+        else:
+            report.item(True, name, f"none reached from the fall of the pin")
+    count, names = stream["stage"] or (0, "")
+    if count != 1:
+        report.item(False, f"{corner} core chain", f"{count} registers on {arguments.core_clock} named "
+                    f"{arguments.core_chain}*, not one: {names}")
+        return rows
+    for kind, delay in (("fall", "max"), ("any", "min"), ("data", "max")):
+        found = stream["chain"].get((kind, delay), [])
+        if stream["chain_counts"].get((kind, delay)) != len(found):
+            report.item(False, f"{corner} {kind} from {names}",
+                        f"{len(found)} paths read, the session counted {stream['chain_counts'].get((kind, delay))}")
+            continue
+        reached = {endpoint for endpoint, _, _ in found}
+        if kind == "fall":
+            for port in arguments.fall_outputs:
+                if port not in reached:
+                    report.item(False, f"{corner} setup fall of {port}", f"no path from {names}")
+            gates = dict(entry.split("=", 1) for entry in arguments.fall_through)
+            for endpoint, slack, arrival in sorted(found):
+                via = f" through {gates[endpoint]}" if endpoint in gates else ""
+                report.item(slack >= 0, f"{corner} setup fall of {endpoint}",
+                            f"slack {slack:+.3f} ns, arrival {arrival:.3f} ns from {names}{via}")
+                rows.append((corner, "setup", f"fall of {endpoint}", 1, slack, endpoint))
+        elif kind == "any":
+            if not found:
+                report.item(False, f"{corner} hold stream outputs", f"no path from {names}")
+                continue
+            endpoint, slack, _ = min(found, key=lambda path: path[1])
+            report.item(slack >= 0, f"{corner} hold stream outputs",
+                        f"worst {slack:+.3f} ns at {endpoint}, {len(found)} outputs from {names}")
+            rows.append((corner, "hold", "stream outputs", len(found), slack, endpoint))
+        elif found:
+            endpoint, slack, _ = min(found, key=lambda path: path[1])
+            print(f"NOTE  {corner} setup of the stream outputs from {names}, not judged since east_valid and "
+                  f"west_ready are low by then: worst {slack:+.3f} ns at {endpoint}, {len(found)} outputs", flush=True)
     return rows
 
 
@@ -118,12 +206,23 @@ def main():
     parser.add_argument("--corner", nargs="+", action="append", required=True,
                         metavar="NAME SPEF LIBERTY", help="a corner, its parasitics and its Liberty files")
     parser.add_argument("--reset", default="core_rst_n")
-    parser.add_argument("--clock", default="axi_clk")
+    parser.add_argument("--clocks", nargs="+", default=["axi_clk"], help="clocks of the registers judged")
     parser.add_argument("--outputs", nargs="+", default=["s_axi_*", "irq_done"])
     parser.add_argument("--chain", default="u_core_seen.", help="instance prefix of the chain that it clears")
     parser.add_argument("--require", nargs="+", default=["s_axi_awready", "s_axi_wready", "s_axi_arready"])
     parser.add_argument("--note-outputs", nargs="*", default=["west_ready", "east_valid", "east_data*"],
                         help="outputs whose paths are reported and not judged")
+    parser.add_argument("--core-chain", help="instance prefix of the last stage of the core's chain, whose "
+                        "output clears the core; with it the stream outputs are judged")
+    parser.add_argument("--core-clock", default="core_clk")
+    parser.add_argument("--sync-stages", nargs="*", default=[],
+                        help="first stages of synchronizers on the core clock, whose hold is reported and not "
+                        "judged, since a fall before their edge is taken one edge early")
+    parser.add_argument("--stream-outputs", nargs="+", default=["west_ready", "east_valid", "east_data*"])
+    parser.add_argument("--fall-outputs", nargs="+", default=["west_ready", "east_valid"],
+                        help="stream outputs that must fall within their budgets at the next edge")
+    parser.add_argument("--fall-through", nargs="*", default=[], metavar="PORT=PIN",
+                        help="the input of a gate that holds the port low, through which its fall is timed")
     parser.add_argument("--no-clear-arcs", action="store_true", help="leave the timer's clear arcs off")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()

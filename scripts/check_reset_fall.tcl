@@ -40,12 +40,14 @@ if { $::env(CHECK_CLEAR_ARCS) } {
 # Endpoints on the AXI side
 # -----------------------------------------------------------------------------
 
-# Functional data pins of the registers on axi_clk. Scan pins are held by
-# scan_en in this mode, and a clear pin has no check on its fall.
+# Functional data pins of the registers on the named clocks. Scan pins are
+# held by scan_en in this mode, and a clear pin has no check on its fall.
 set endpoints {}
-foreach pin [all_registers -clock $::env(CHECK_CLOCK) -edge_triggered -data_pins] {
-  if { [get_property $pin lib_pin_name] ni {SCD SCE RESET_B SET_B} } {
-    lappend endpoints $pin
+foreach clock $::env(CHECK_CLOCKS) {
+  foreach pin [all_registers -clock $clock -edge_triggered -data_pins] {
+    if { [get_property $pin lib_pin_name] ni {SCD SCE RESET_B SET_B} } {
+      lappend endpoints $pin
+    }
   }
 }
 emit REGISTER_PINS [llength $endpoints]
@@ -74,6 +76,62 @@ foreach delay {max min} {
     }
     emit PATH $delay [get_full_name [get_property $path endpoint]] \
       [format %.4f [get_property $path slack]] $chain
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Stream outputs, from the pin and from the core's chain
+# -----------------------------------------------------------------------------
+
+# Where the core takes the fall on its own clock, no stream output may be
+# reached from the pin. From the last stage of the core's chain, whose output
+# clears the core, the outputs that must fall are timed against their
+# budgets at the next edge, and every stream output must hold its value past
+# the edge that launches the clear.
+if { $::env(CHECK_STREAM_OUTPUTS) ne "" } {
+  set stream [get_ports $::env(CHECK_STREAM_OUTPUTS) -filter "direction == output"]
+  set falling [get_ports $::env(CHECK_FALL_OUTPUTS) -filter "direction == output"]
+  emit STREAM_OUTPUTS [llength $stream] [llength $falling]
+  foreach delay {max min} {
+    set paths [find_timing_paths -fall_from $reset_port -to $stream -path_delay $delay \
+                 -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    emit FROM_PIN $delay [llength $paths]
+    foreach path $paths {
+      emit PIN_PATH $delay [get_full_name [get_property $path endpoint]] [format %.4f [get_property $path slack]]
+    }
+  }
+  set stage {}
+  foreach cell [all_registers -cells -clock $::env(CHECK_CORE_CLOCK)] {
+    if { [string first $::env(CHECK_CORE_CHAIN) [get_full_name $cell]] == 0 } {
+      lappend stage $cell
+    }
+  }
+  emit CORE_STAGE [llength $stage] [join [lmap cell $stage {get_full_name $cell}] ,]
+  if { [llength $stage] == 1 } {
+    set launch [get_pins -of_objects $stage -filter "lib_pin_name == CLK"]
+    # A port held low by a gate falls when the gate's holding input arrives,
+    # whatever its other inputs do later, so its fall is timed through that
+    # input
+    set through [dict create {*}$::env(CHECK_FALL_THROUGH)]
+    foreach {kind delay targets} [list fall max $falling any min $stream data max $stream] {
+      set paths {}
+      if { $kind eq "fall" } {
+        foreach port $targets {
+          set name [get_full_name $port]
+          set via [expr { [dict exists $through $name] ? [list -through [get_pins [dict get $through $name]]] : {} }]
+          lappend paths {*}[find_timing_paths -from $launch {*}$via -fall_to $port -path_delay $delay \
+                              -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        }
+      } else {
+        set paths [find_timing_paths -from $launch -to $targets -path_delay $delay \
+                     -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+      }
+      emit FROM_CHAIN $kind $delay [llength $paths]
+      foreach path $paths {
+        emit CHAIN_PATH $kind $delay [get_full_name [get_property $path endpoint]] \
+          [format %.4f [get_property $path slack]] [format %.4f [get_property $path arrival]]
+      }
+    }
   }
 }
 
