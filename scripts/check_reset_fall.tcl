@@ -113,7 +113,15 @@ if { $::env(CHECK_STREAM_OUTPUTS) ne "" } {
     # whatever its other inputs do later, so its fall is timed through that
     # input
     set through [dict create {*}$::env(CHECK_FALL_THROUGH)]
-    foreach {kind delay targets} [list fall max $falling any min $stream data max $stream] {
+    # The data outputs beside them are not judged for setup, since the
+    # handshake outputs are low by then
+    set data {}
+    foreach port $stream {
+      if { [lsearch -exact [lmap held $falling {get_full_name $held}] [get_full_name $port]] < 0 } {
+        lappend data $port
+      }
+    }
+    foreach {kind delay targets} [list fall max $falling any min $stream data max $data] {
       set paths {}
       if { $kind eq "fall" } {
         foreach port $targets {
