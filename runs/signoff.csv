@@ -62,6 +62,22 @@ xte_150eco3,synth_cells,41891
 xte_150eco3,timed_endpoints,35813
 xte_150eco3,utilization,0.545603
 xte_150eco3,wire_length_um,2.91094e+06
+xte_150eco4,bench_path_cycles,2080
+xte_150eco4,bench_workload_end_ns,161142
+xte_150eco4,cell_area_um2,821577
+xte_150eco4,core_area_um2,2.45935e+06
+xte_150eco4,die_area_um2,2.60833e+06
+xte_150eco4,excepted_endpoints,11808
+xte_150eco4,exceptions,6
+xte_150eco4,hold_slack_ns,0.103216
+xte_150eco4,max_delays_ns,6.6665
+xte_150eco4,period_ns,6.6665
+xte_150eco4,power_mw,28.6025
+xte_150eco4,setup_slack_ns,0.152303
+xte_150eco4,synth_cells,41933
+xte_150eco4,timed_endpoints,35811
+xte_150eco4,utilization,0.545603
+xte_150eco4,wire_length_um,2.91324e+06
 xte_150lp,bench_path_cycles,2080
 xte_150lp,bench_workload_end_ns,161142
 xte_150lp,cell_area_um2,790284
@@ -190,3 +206,19 @@ xte_eco3,synth_cells,41418
 xte_eco3,timed_endpoints,35369
 xte_eco3,utilization,0.529982
 xte_eco3,wire_length_um,2.74907e+06
+xte_eco4,bench_path_cycles,2080
+xte_eco4,bench_workload_end_ns,175691
+xte_eco4,cell_area_um2,783160
+xte_eco4,core_area_um2,2.45935e+06
+xte_eco4,die_area_um2,2.60833e+06
+xte_eco4,excepted_endpoints,11614
+xte_eco4,exceptions,6
+xte_eco4,hold_slack_ns,0.042033
+xte_eco4,max_delays_ns,7.27
+xte_eco4,period_ns,7.27
+xte_eco4,power_mw,33.7805
+xte_eco4,setup_slack_ns,0.468543
+xte_eco4,synth_cells,41346
+xte_eco4,timed_endpoints,35367
+xte_eco4,utilization,0.529982
+xte_eco4,wire_length_um,2.75054e+06
