@@ -21,8 +21,8 @@ gives its figures. Release 2.2, release 2.1 with its clock tree rebuilt, is
 another new layout, and section 13 gives its figures. Release 2.3, release
 2.2 with spare cells in its base layers, is laid out anew again, and section
 14 gives its figures. Releases 2.4 and 2.5 follow in sections 15 and 16,
-and releases 1.2 and 2.6, the current releases of the two grades, in
-section 17.
+releases 1.2 and 2.6 in section 17, and releases 1.3 and 2.7, the current
+releases of the two grades, in section 18.
 
 1. Block
 ========
@@ -366,9 +366,11 @@ and high in shift.
 Both resets are active low and asserted asynchronously. Each must be held for
 at least 16 core_clk cycles with both clocks running, and they may be
 released in either order. The release is synchronized inside the block, so
-neither release is timed to a clock at the top. In releases 1.2 and 2.6 the
-fall of core_rst_n is timed to axi_clk while axi_rst_n is high (section
-17.1), and in the earlier releases it may come at any time. The effect of each reset
+neither release is timed to a clock at the top. In releases 1.2, 1.3, 2.6
+and 2.7 the fall of core_rst_n is timed to axi_clk while axi_rst_n is high
+(section 17.1), and in the earlier releases it may come at any time. From
+releases 1.3 and 2.7 the core takes that fall on core_clk, and the stream
+ports stop from the third core_clk edge after it (section 18.1). The effect of each reset
 alone, and the time until the slave accepts an access after release, are
 given in the XTE interface specification, section 3.2.
 
@@ -1572,3 +1574,61 @@ check's port slack differs from theirs by at most 0.1 ps. Sign-off's power
 is 33.78 mW and 28.60 mW, and release 2.6 draws 34.55 mW on the exact
 count of the SRAM states, as release 2.5 does.
 
+
+18. ECO 4 in the metal layers, releases 1.3 and 2.7
+====================================================
+
+Releases 1.3 and 2.7 are releases 1.2 and 2.6 with ECO 4 made in their
+signal metals (design plan, section 19). The core takes the fall of
+core_rst_n on core_clk, through its reset synchronizer, and west_ready and
+east_valid fall from a core_clk edge. Their views are built by ``make
+handoff RELEASE=1.3`` and ``make handoff RELEASE=2.7`` into
+build/handoff-1.3 and build/handoff-2.7, and each passed the view check (195
+of 195 items, section 2).
+
+18.1 Software and the top
+-------------------------
+
+The ports, registers, ID and interrupt are those of releases 1.2 and 2.6,
+and so are the pins, pin order, supply pins, outline, abstract, scan chain
+order and instance names. The AXI slave's behaviour in a core reset and the
+budget of the fall of core_rst_n are those of section 17.1. The stream
+ports in a core reset change as given in the following table.
+
+.. table:: Stream ports in a core reset
+
+   ==============================  ===================================  ===================================
+   Item                            Releases 1.2 and 2.6                 Releases 1.3 and 2.7
+   ==============================  ===================================  ===================================
+   west_ready, east_valid          fall with core_rst_n, at a time      fall after the second core_clk edge
+                                   unrelated to core_clk                at which the core sees the fall, E2,
+                                                                        within their output budgets
+   transfers                       one more can be taken on the next    can take place on E1 and E2, as
+                                   edge, an east one with fields        presented, and on no edge from E3
+                                   partly cleared
+   east_data                       cleared with core_rst_n              cleared after E2, while east_valid
+                                                                        is low
+   ==============================  ===================================  ===================================
+
+With the fall at its phase, E1 is the axi_clk edge that launches it or the
+core_clk edge after it, so a neighbour sees no transfer from the third
+core_clk edge after the launching edge. A neighbour that counts on the
+ports stopping at the fall itself must allow for these two edges; the job
+in progress is abandoned in any case (interface specification, section
+3.2). In test mode release 2.7's east_valid also follows the scan-loaded
+second flop of the synchronizer.
+
+18.2 Timing and power
+---------------------
+
+The clear paths from the synchronizer's second flop to the stream outputs
+are timed by ``make reset-fall`` with the timer's clear arcs enabled (design
+plan, section 19.2), and none of them is in the timing models, which carry
+the ports' ordinary paths. Release 2.7's east_valid port now passes a
+spare inverter and NOR before its buffer, and the east group's worst
+setup in the view check is +0.550 ns at the slow corner and +1.276 ns at
+the fast corner, against release 2.6's +0.849 ns and +1.378 ns. The
+synchronizer's flop joins the east port registers, whose spread at the
+slow corner becomes 0.229 ns from 0.190 ns. Every other figure that the top
+takes is that of release 1.2 or 2.6: the clock insertion delays differ by
+at most 1 ps, and the view check's other port slack by at most 0.1 ps.

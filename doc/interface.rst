@@ -143,6 +143,19 @@ AXI output budget. A fall at any other time can be taken by the master and
 by the slave on different edges, so that an access is lost or answered
 twice.
 
+From releases 1.3 and 2.7 the core takes the fall of core_rst_n, as it
+takes the release, through its two-stage synchronizer on core_clk. Let E1
+be the first rising edge of core_clk at which the synchronizer's first
+stage sees core_rst_n low. The core's registers are cleared after the next
+edge, E2, and west_ready and east_valid fall after E2 within their output
+budgets. Each stream port can therefore still transfer on E1 and on E2, a
+sample that the ingest takes or a coefficient exactly as presented, and
+transfers on no edge from E3 until after the release. A fall at its stated
+phase makes E1 the axi_clk edge that launches it or the core_clk edge after
+that, so that neither stream port transfers from the third core_clk edge
+after the launching edge. In the earlier releases west_ready and east_valid
+fall with core_rst_n at a time unrelated to core_clk.
+
 The effect of each reset alone is given in the following table.
 
 .. table:: Effect of each reset alone
@@ -150,7 +163,7 @@ The effect of each reset alone is given in the following table.
    ==============================  =========================================  =========================================
    Item                            core_rst_n low, axi_rst_n high             axi_rst_n low, core_rst_n high
    ==============================  =========================================  =========================================
-   west_ready, east_valid          low                                        unchanged, the core keeps running
+   west_ready, east_valid          low, from release 1.3 and 2.7 from E3      unchanged, the core keeps running
    AXI ready and valid outputs     ready low, and a response already          low
                                    presented is held until taken
    access in flight                not performed, answered SLVERR during      abandoned, no response
@@ -267,9 +280,9 @@ table.
    ============  ============
    Release       ID
    ============  ============
-   1.0 to 1.2    0x5854_4501
+   1.0 to 1.3    0x5854_4501
    2.0 to 2.3    0x5854_4501
-   2.4 to 2.6    0x5854_4502
+   2.4 to 2.7    0x5854_4502
    ============  ============
 
 4.3 Interrupt
@@ -523,4 +536,8 @@ table.
             SLVERR, with that fall launched on a rising edge of axi_clk while
             axi_rst_n is high (section 3.2)
    2.6      release 2.5 with the same change as release 1.2
+   1.3      release 1.2 with the core taking the fall of core_rst_n on
+            core_clk: west_ready and east_valid fall from a core_clk edge,
+            and the stream ports transfer on no edge from E3 (section 3.2)
+   2.7      release 2.6 with the same change as release 1.3
    =======  ====================================================================

@@ -216,7 +216,12 @@ high it is launched on an axi_clk rising edge (interface specification,
 section 3.2), and reaches the ready outputs within the AXI output budget
 and the slave's registers before the next edge (section 18.2). Releases
 1.0, 1.1 and 2.0 to 2.5 have a plain synchronizer there as well (section
-18). Each domain
+18). The core takes its own reset through its two-stage synchronizer
+(u_core_reset) on core_clk, the fall as well as the release, so that the
+clear of its registers starts from a core_clk edge and west_ready and
+east_valid fall on paths timed from that edge (section 19). Releases 1.0 to
+1.2 and 2.0 to 2.6 clear that synchronizer, and with it the core, as soon as
+core_rst_n falls. Each domain
 clears its own crossing registers synchronously only after a longer chain
 (three axi_clk stages on the AXI side, six core_clk stages on the core side),
 by which time the other domain has stopped sampling them. The handshake is
@@ -1968,3 +1973,117 @@ AND gate and the output buffer. The budget therefore keeps 1.5 ns of
 margin in release 1.2 and 2.0 ns in release 2.6. A fall launched one core period after the edge, on
 a core_clk edge that is not an axi_clk edge, fails the check, as does the
 check with the clear arcs off (``make reset-fall-fail``).
+
+19. ECO 4 in the metal layers (releases 1.3 and 2.7)
+=====================================================
+
+Release 1.3 is release 1.2 and release 2.7 is release 2.6, each with ECO 4
+made in its signal metals. In the earlier releases the core's reset
+synchronizer (u_core_reset) is cleared by core_rst_n, so the core's reset
+tree clears the flops of west_ready and east_valid at the time of the pin
+and not of a core_clk edge. With the fall at its stated phase of axi_clk,
+those outputs then changed while a neighbour was sampling them for the next
+edge: a neighbour could take one more sample that the ingest, already in
+reset, never took, and on the east side a coefficient with some fields
+cleared. ECO 4 makes the core take the fall, as it takes the release,
+through both stages of its synchronizer on core_clk (eco/core_reset.patch),
+so that every change of the stream outputs starts from a core_clk edge.
+The core's registers are then cleared after the second edge at which the
+synchronizer holds the fall, E2, and the ports transfer on no edge from E3
+(interface specification, section 3.2). The AXI slave, which sees the
+reset at once through u_core_seen, and its timing are unchanged.
+
+19.1 Points of change
+---------------------
+
+The synchronizer keeps its two flops. Its first flop takes core_rst_n on D
+in place of a tie-high, and both take that tie-high on their reset pins. The
+reset tree from the synchronizer through the test-mode multiplexer is
+several buffers deep and reaches the port flops late, so the flops of
+west_ready and east_valid take their clear from its root instead of their
+leaves, as given in the following table. Each edit list is written from the
+release's final netlist (scripts/core_reset_edit_list.py), which checks
+that core_rst_n reaches the moved net through buffers alone, that each tie
+is a tie cell, that a moved leaf and its new net have the same polarity
+below the multiplexer, and that each spare cell is unused; make stops where
+a list made again differs from the committed one.
+
+.. table:: Pin moves of ECO 4
+
+   =======  ===================================  ====================================================
+   Release  Cells                                Change
+   =======  ===================================  ====================================================
+   both     u_core_reset, both flops             stage 0 D to core_rst_n, both reset pins to the tie
+                                                 that stage 0's D was on
+   1.3      flops of west_ready and east_valid   reset pins from their leaves to the tree's root, an
+                                                 inverter of size 4
+   2.7      flop of west_ready                   reset pin through spare buffer spare_24_buffer_0 from
+                                                 the tree's root
+   2.7      east_valid's port buffer             input from a spare NOR (spare_33_nor2_0) of the
+                                                 flop's output, through spare_33_inv_0, and of the
+                                                 synchronizer's output inverted, through
+                                                 spare_31_buffer_0
+   =======  ===================================  ====================================================
+
+In release 2.6 the tree's root is an inverter of size 2 that also drives
+the reset into the data of the bank read registers at 0.72 ns of slack. A
+trial that hung both port flops' wires on it overran those paths by 0.454
+ns, and one on the first buffer of its other branch left east_valid 0.928
+ns late, so the flop of west_ready takes the root through a spare buffer of
+size 4. East_valid cannot be met by a clear at 150 MHz at all: its flop's
+clear and the port's buffer take 0.76 ns of the 1.97 ns that the 4.7 ns
+budget leaves, and with the synchronizer and multiplexer before them a
+buffered clear from the root reached the port 0.287 ns late. Release 2.7's
+RTL therefore also holds the port low with the synchronizer's own output
+(eco/core_reset_gate.patch), taken before the test-mode bypass where it is
+earliest, and the flop keeps its leaf. A spare multiplexer as that gate,
+on the test-mode multiplexer's output, left the port 0.139 ns late in the
+router's timing, so the gate is a spare NOR fed through a spare inverter
+and a spare buffer. In test mode the port then follows the flop and the
+synchronizer's scan-loaded output. Spare sets 24, 31 and 33 give the five
+cells, and the other 38 sets stay untouched.
+
+19.2 Timing
+-----------
+
+Sign-off times the new data paths: core_rst_n to the first stage under the
+reset bound, and in release 2.7 the synchronizer through the NOR to
+east_valid against its output budget. The clear paths from the
+synchronizer's second flop through the clear pins to the stream outputs
+are timed by ``make reset-fall``, with the timer's clear arcs enabled, one
+corner a session, on the views' netlist and parasitics. For releases 1.3
+and 2.7 the check judges, beside the AXI side of section 18.2:
+
+- setup of the fall at the first stage of both core_clk synchronizers
+  (u_core_reset and u_core_late), so that the core takes a fall at its
+  phase on the next core_clk edge at the latest. A first stage that sees the
+  fall before its own clock edge takes it one edge early, which section 3.2
+  of the interface specification allows, so their hold is reported and not
+  judged;
+- that the fall of the pin reaches no stream output;
+- the fall of west_ready and east_valid from the synchronizer's second flop
+  against their output budgets at the next edge, east_valid in release 2.7
+  through its gate's input, which holds the port low from its arrival;
+- hold at every stream output from that flop, so that a coefficient taken
+  on E2 is as presented.
+
+The data outputs are reported and not judged for setup, since the
+handshake outputs are low by then. The worst slack in that check is given
+in the following table.
+
+.. table:: Slack of the stream outputs from the core's synchronizer
+
+   =======  ======  ================  ================  ======================
+   Release  Corner  Fall, west_ready  Fall, east_valid  Hold, stream outputs
+   =======  ======  ================  ================  ======================
+   1.3      slow    +1.278 ns         +0.395 ns         +1.492 ns
+   1.3      fast    +2.833 ns         +1.600 ns         +0.569 ns
+   2.7      slow    +0.901 ns         +0.558 ns         +0.869 ns
+   2.7      fast    +2.227 ns         +1.247 ns         +0.286 ns
+   =======  ======  ================  ================  ======================
+
+On releases 1.2 and 2.6 the same check fails (``make reset-fall-fail``):
+the pin reaches all 51 stream outputs, worst by -6.696 ns and -6.370 ns at
+the slow corner, and from the synchronizer's flop the fall of east_valid
+misses by 2.100 ns in release 1.2. The
+AXI side's figures of section 18.2 hold within 0.03 ns in both releases.

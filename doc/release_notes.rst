@@ -9,8 +9,8 @@ XTE release notes
 XTE is a flat hard block of a G.fast distribution-point vectoring chip on
 IHP SG13G2 that estimates the crosstalk coupling of a line joining the
 vectored group. It is released in two grades of the same function. The
-137.5 MHz grade holds releases 1.0 to 1.2. The 150 MHz grade holds
-releases 2.0 to 2.6, and from release 2.1 on it is the low-power grade.
+137.5 MHz grade holds releases 1.0 to 1.3. The 150 MHz grade holds
+releases 2.0 to 2.7, and from release 2.1 on it is the low-power grade.
 Each release is one layout with its own sign-off configuration, and make
 still rebuilds every one of them.
 
@@ -45,6 +45,12 @@ flow variant that lays it out and its sign-off configuration.
                        core_rst_n timed to axi_clk
    2.6      150 MHz    ECO 3 in release 2.5's metal layers   (1e53f25)  g150sp2,    signoff/xte_150eco3.toml
                                                                         metal-only
+   1.3      137.5 MHz  ECO 4, the core reset taken on        (dfb9894)  eco1,       signoff/xte_eco4.toml
+                       core_clk, in release 1.2's metal                 metal-only
+                       layers
+   2.7      150 MHz    ECO 4 in release 2.6's metal          (dfb9894)  g150sp2,    signoff/xte_150eco4.toml
+                       layers, with east_valid gated by                 metal-only
+                       spare cells
    =======  =========  ====================================  =========  ==========  ========================
 
 No commit was named as release 2.3 or any later release, so the table
@@ -55,7 +61,9 @@ Release 2.3's run started at 3bb2929 and its sign-off passed at 14b9e64
 (section 14). Releases 1.2 and 2.6 were signed off again at the release
 bars at dfd0026, with their layouts unchanged, once the fall of core_rst_n
 had its phase, and the run of all ten from a clean clone at 1e53f25 passed
-with them (Core reset fall runs). ``make handoff RELEASE=<release>`` builds a release's hand-off views,
+with them (Core reset fall runs). Releases 1.3 and 2.7 were signed off at
+the release bars at dfb9894, each on its own, and no release run of all twelve
+has been made yet (Release 1.3 and 2.7 runs). ``make handoff RELEASE=<release>`` builds a release's hand-off views,
 and ``make handoff`` alone those of release 1.1.
 
 RTL freeze was declared at commit e06eb1a with the outline of section 12.
@@ -493,60 +501,61 @@ The following items are open in release 2.6.
 12. Targets and results
 =======================
 
-The targets of the specification and the measured results of the ten
+The targets of the specification and the measured results of the twelve
 releases are given in the following table. The figures of releases 1.0 and
 1.1 come from release 1.1's run, those of release 2.0 from its own, those
 of release 2.1 from its run D, those of release 2.2 from its run B, those
 of release 2.3 from its run D, those of release 2.4 from its recorded run,
-those of release 2.5 from its recorded run c140, and those of releases 1.2
-and 2.6 from their recorded runs. Each was reproduced byte for byte by a
-release run (Release 2.1 runs, Release 2.2 runs, Release 2.3 runs, Release
-2.4 runs, Release 1.2 and 2.6 runs), and the main ones stand in
-runs/signoff.csv.
+those of release 2.5 from its recorded run c140, and those of releases 1.2,
+1.3, 2.6 and 2.7 from their recorded runs. Each but those of releases 1.3
+and 2.7 was reproduced byte for byte by a release run (Release 2.1 runs,
+Release 2.2 runs, Release 2.3 runs, Release 2.4 runs, Release 1.2 and 2.6
+runs), and the main ones stand in runs/signoff.csv.
 
 .. table:: Targets and results of every release
 
-   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
-   Target                       Specification        Release 1.0          Release 1.1          Release 1.2          Release 2.0          Release 2.1          Release 2.2          Release 2.3          Release 2.4          Release 2.5          Release 2.6
-   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
-   core_clk, setup slack        7.27 ns (2.x:        +0.521 ns, slow      +0.467 ns, slow      +0.469 ns, slow      +0.209 ns, slow      +0.035 ns, slow      +0.136 ns, slow      +0.164 ns, slow      +0.164 ns, slow      +0.152 ns, slow      +0.152 ns, slow
-                                6.667 ns; 2.2 on:    corner               corner               corner               corner               corner               corner               corner               corner               corner               corner
+   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
+   Target                       Specification        Release 1.0          Release 1.1          Release 1.2          Release 2.0          Release 2.1          Release 2.2          Release 2.3          Release 2.4          Release 2.5          Release 2.6          Release 1.3          Release 2.7
+   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
+   core_clk, setup slack        7.27 ns (2.x:        +0.521 ns, slow      +0.467 ns, slow      +0.469 ns, slow      +0.209 ns, slow      +0.035 ns, slow      +0.136 ns, slow      +0.164 ns, slow      +0.164 ns, slow      +0.152 ns, slow      +0.152 ns, slow      +0.469 ns, slow      +0.152 ns, slow
+                                6.667 ns; 2.2 on:    corner               corner               corner               corner               corner               corner               corner               corner               corner               corner               corner               corner
                                 +0.050 ns)
-   hold, every corner and mode  0 ns after 50 ps     +0.042 ns, fast      +0.042 ns, fast      +0.042 ns, fast      +0.087 ns, fast      +0.100 ns, fast      +0.095 ns, fast      +0.103 ns, fast      +0.103 ns, fast      +0.103 ns, fast      +0.103 ns, fast
-                                                     corner               corner               corner               corner               corner               corner               corner               corner               corner               corner
-   reset bound                  one core period      7.27 ns              7.27 ns              7.27 ns              6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns
-   throughput                   2,100 cycles a path  2,080                2,080                2,080                2,080                2,080                2,080                2,080                2,080                2,080                2,080
-   utilization                  53%                  52.9%                53.0%                53.0%                53.7%                53.3%                53.3%                54.1%                54.1%                54.6%                54.6%
-   outline                      2,582,000 to         2,284.00 x 1,142.00  unchanged            unchanged            unchanged            unchanged            unchanged            unchanged            unchanged            unchanged            unchanged
+   hold, every corner and mode  0 ns after 50 ps     +0.042 ns, fast      +0.042 ns, fast      +0.042 ns, fast      +0.087 ns, fast      +0.100 ns, fast      +0.095 ns, fast      +0.103 ns, fast      +0.103 ns, fast      +0.103 ns, fast      +0.103 ns, fast      +0.042 ns, fast      +0.103 ns, fast
+                                                     corner               corner               corner               corner               corner               corner               corner               corner               corner               corner               corner               corner
+   reset bound                  one core period      7.27 ns              7.27 ns              7.27 ns              6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns            6.6665 ns            7.27 ns              6.6665 ns
+   throughput                   2,100 cycles a path  2,080                2,080                2,080                2,080                2,080                2,080                2,080                2,080                2,080                2,080                2,080                2,080
+   utilization                  53%                  52.9%                53.0%                53.0%                53.7%                53.3%                53.3%                54.1%                54.1%                54.6%                54.6%                53.0%                54.6%
+   outline                      2,582,000 to         2,284.00 x 1,142.00  unchanged            unchanged            unchanged            unchanged            unchanged            unchanged            unchanged            unchanged            unchanged            unchanged            unchanged
                                 2,608,328 um2, 2:1   um, 2,608,328 um2
-   static IR drop               3% a rail            0.092% (VDD)         0.091% (VDD)         0.091% (VDD)         0.074% (VSS)         0.067%               0.081%               0.070%               0.070%               0.079%               0.079%
-   DRC and LVS                  clean                clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules
-                                                     left out             left out             left out             left out             left out             left out             left out             left out             left out             left out
-   coverage                     90% lines, branches  100%, 98.9%          100%, 98.9%          100%, 98.9%          100%, 98.9%          100%, 97.0%          100%, 97.0%          100%, 97.0%          100%, 97.0%          100%, 97.0%          100%, 97.0%
-   mutants caught               85% of 30            90.0% (27 of 30)     86.7% (26 of 30)     90.0% (27 of 30)     86.7% (26 of 30)     90.0% (27 of 30)     90.0% (27 of 30)     90.0% (27 of 30)     86.7% (26 of 30)     86.7% (26 of 30)     90.0% (27 of 30)
-   control mutants caught       70% of 20            100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)
-   standard cells               about 31,000         41,340 synthesized,  41,415 synthesized,  41,418 synthesized   41,815 synthesized,  41,965 synthesized,  41,965 synthesized,  41,965 synthesized,  41,906 synthesized   41,906 synthesized,  41,891 synthesized
-                                                     48,817 routed        48,929 routed        (reference), 48,929  49,909 routed        50,721 routed        50,239 routed        51,231 routed        (reference), 51,231  52,114 routed        (reference), 52,114
-                                                                                               routed (1.1's)                                                                                           routed (2.3's)                            routed (2.5's)
-   power, sustained run         2.1 on: 34.10 mW     33.67 mW             33.78 mW             33.78 mW             37.06 mW             27.51 mW             27.57 mW             28.95 mW             28.95 mW             28.60 mW             28.60 mW
-   power, SRAM states counted   2.1 on: 34.10 mW     --                   --                   --                   38.47 mW             33.45 mW             33.52 mW             34.89 mW, missed     34.89 mW, missed     34.55 mW, missed     34.55 mW, missed
-   east_ready setup, sign-off   2.2 on: +0.150 ns    +0.693 ns, slow      +0.692 ns, slow      +0.692 ns, slow      +0.209 ns, slow      +0.035 ns, slow      +0.155 ns, slow      +0.191 ns, slow      +0.191 ns, slow      +0.152 ns, slow      +0.152 ns, slow
-                                                     corner               corner               corner               corner               corner               corner               corner               corner               corner               corner
-   views against sign-off       20 ps                12.5 ps, least       12.5 ps, least       12.5 ps, least       5.8 ps, least        5.6 ps, least        15.6 ps, least       13.0 ps, least       12.9 ps, least       8.8 ps, least        8.8 ps, least
-                                                     +0.085 ns            +0.086 ns            +0.086 ns            +0.100 ns            +0.036 ns            +0.092 ns            +0.095 ns            +0.095 ns            +0.098 ns            +0.098 ns
-   spare cells                  2.3: 1% to 2% of     --                   --                   --                   --                   --                   --                   1.68%, 860 in 43     11 used in 3 sets,   1.57%, 820 in 41     1.57%, 820 in 41
-                                the cells                                                                                                                                          sets                 40 untouched         sets                 sets, none used
-   spare reach                  2.3: 200 um, x plus  --                   --                   --                   --                   --                   --                   198.2 um at the      328.7 um, untouched  198.2 um at the      198.2 um at the
-                                y                                                                                                                                                  worst site           sets (recorded)      worst site           worst site
-   ECO: cells moved, added      ECO 1: 0, at most    --                   0, 118 (6 removed)   0, 0 (3 pin moves)   --                   --                   --                   --                   0, 0 (37 pin moves)  --                   0, 0 (3 pin moves)
+   static IR drop               3% a rail            0.092% (VDD)         0.091% (VDD)         0.091% (VDD)         0.074% (VSS)         0.067%               0.081%               0.070%               0.070%               0.079%               0.079%               0.091% (VDD)         0.079%
+   DRC and LVS                  clean                clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules   clean, extra rules
+                                                     left out             left out             left out             left out             left out             left out             left out             left out             left out             left out             left out             left out
+   coverage                     90% lines, branches  100%, 98.9%          100%, 98.9%          100%, 98.9%          100%, 98.9%          100%, 97.0%          100%, 97.0%          100%, 97.0%          100%, 97.0%          100%, 97.0%          100%, 97.0%          100%, 98.9%          100%, 97.0%
+   mutants caught               85% of 30            90.0% (27 of 30)     86.7% (26 of 30)     90.0% (27 of 30)     86.7% (26 of 30)     90.0% (27 of 30)     90.0% (27 of 30)     90.0% (27 of 30)     86.7% (26 of 30)     86.7% (26 of 30)     90.0% (27 of 30)     90.0% (27 of 30)     90.0% (27 of 30)
+   control mutants caught       70% of 20            100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)      100% (20 of 20)
+   standard cells               about 31,000         41,340 synthesized,  41,415 synthesized,  41,418 synthesized   41,815 synthesized,  41,965 synthesized,  41,965 synthesized,  41,965 synthesized,  41,906 synthesized   41,906 synthesized,  41,891 synthesized   41,346 synthesized   41,933 synthesized
+                                                     48,817 routed        48,929 routed        (reference), 48,929  49,909 routed        50,721 routed        50,239 routed        51,231 routed        (reference), 51,231  52,114 routed        (reference), 52,114  (reference), 48,929  (reference), 52,114
+                                                                                               routed (1.1's)                                                                                           routed (2.3's)                            routed (2.5's)       routed (1.2's)       routed (2.5's)
+   power, sustained run         2.1 on: 34.10 mW     33.67 mW             33.78 mW             33.78 mW             37.06 mW             27.51 mW             27.57 mW             28.95 mW             28.95 mW             28.60 mW             28.60 mW             33.78 mW             28.60 mW
+   power, SRAM states counted   2.1 on: 34.10 mW     --                   --                   --                   38.47 mW             33.45 mW             33.52 mW             34.89 mW, missed     34.89 mW, missed     34.55 mW, missed     34.55 mW, missed     --                   34.55 mW, missed
+   east_ready setup, sign-off   2.2 on: +0.150 ns    +0.693 ns, slow      +0.692 ns, slow      +0.692 ns, slow      +0.209 ns, slow      +0.035 ns, slow      +0.155 ns, slow      +0.191 ns, slow      +0.191 ns, slow      +0.152 ns, slow      +0.152 ns, slow      +0.692 ns, slow      +0.153 ns, slow
+                                                     corner               corner               corner               corner               corner               corner               corner               corner               corner               corner               corner               corner
+   views against sign-off       20 ps                12.5 ps, least       12.5 ps, least       12.5 ps, least       5.8 ps, least        5.6 ps, least        15.6 ps, least       13.0 ps, least       12.9 ps, least       8.8 ps, least        8.8 ps, least        13.1 ps, least       9.9 ps, least
+                                                     +0.085 ns            +0.086 ns            +0.086 ns            +0.100 ns            +0.036 ns            +0.092 ns            +0.095 ns            +0.095 ns            +0.098 ns            +0.098 ns            +0.086 ns            +0.098 ns
+   spare cells                  2.3: 1% to 2% of     --                   --                   --                   --                   --                   --                   1.68%, 860 in 43     11 used in 3 sets,   1.57%, 820 in 41     1.57%, 820 in 41     --                   5 used in 3 sets,
+                                the cells                                                                                                                                          sets                 40 untouched         sets                 sets, none used                           38 untouched
+   spare reach                  2.3: 200 um, x plus  --                   --                   --                   --                   --                   --                   198.2 um at the      328.7 um, untouched  198.2 um at the      198.2 um at the      --                   344.2 um, untouched
+                                y                                                                                                                                                  worst site           sets (recorded)      worst site           worst site                                sets (recorded)
+   ECO: cells moved, added      ECO 1: 0, at most    --                   0, 118 (6 removed)   0, 0 (3 pin moves)   --                   --                   --                   --                   0, 0 (37 pin moves)  --                   0, 0 (3 pin moves)   0, 0 (5 pin moves)   0, 0 (14 pin moves)
                                 236; ECO 2: none
-   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
+   ===========================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
 
-The clock targets of releases 2.0 to 2.6 are the grade's (6.667 and
-13.333 ns). Releases 2.1 to 2.6 add the power goal, releases 2.2 to 2.6
-their setup and east_ready margins, and releases 2.3, 2.5 and 2.6 the spare
-cells' share and reach. Release 2.4 uses 11 of release 2.3's spare cells
-and records the reach of the untouched sets, and release 2.6 uses none.
+The clock targets of releases 2.0 to 2.7 are the grade's (6.667 and
+13.333 ns). Releases 2.1 to 2.7 add the power goal, releases 2.2 to 2.7
+their setup and east_ready margins, and releases 2.3, 2.5, 2.6 and 2.7 the
+spare cells' share and reach. Releases 2.4 and 2.7 use 11 and 5 spare
+cells and record the reach of the untouched sets, and release 2.6 uses
+none.
 Every other target is the same.
 
 The east_ready row is sign-off's worst setup from that input. The views
@@ -558,10 +567,10 @@ it counts the SRAMs' clock energy from their exact access states
 (scripts/macro_power.py), because sign-off weights the states by products
 of the pins' duties, which counts few reads once A_REN follows the enable.
 
-The four ECO releases (1.1, 1.2, 2.4 and 2.6) are made on the layout of
-the release before them. Their synthesized counts are those of their own
-RTL, the reference of their equivalence, and their routed counts those of
-their layouts (sections 3, 8, 10 and 11). Mutant 23 was proved equivalent
+The six ECO releases (1.1, 1.2, 1.3, 2.4, 2.6 and 2.7) are made on the
+layout of the release before them. Their synthesized counts are those of
+their own RTL, the reference of their equivalence, and their routed counts
+those of their layouts (sections 3, 8, 10, 11, 15 and 16). Mutant 23 was proved equivalent
 in the recorded runs of releases 1.2 and 2.6 and counted as a survivor in
 those of releases 1.1, 2.4 and 2.5 (section 13).
 
@@ -584,15 +593,14 @@ written down so that none of them is read as checked.
 - The cell count is a third over the specification's estimate of about
   31,000 and within the sign-off's size bar. The outline was fixed from the
   measured area.
-- West_ready, east_valid and east_data fall with core_rst_n through the
-  core's reset tree and the clear pins of their flops, at a time unrelated
-  to core_clk. A neighbour can therefore take one more beat on the next
-  core_clk edge, and on the east side that beat can carry partly cleared
-  fields. The streams carry no response, so nothing waits for one, and the
-  job is abandoned by the reset in any case. ``make reset-fall`` reports
-  these paths without judging them: at the phase of core_rst_n of releases
-  1.2 and 2.6 they miss the next edge's budget by up to 6.696 ns and
-  6.370 ns at the slow corner (Core reset fall runs).
+- In releases 1.0 to 1.2 and 2.0 to 2.6, west_ready, east_valid and
+  east_data fall with core_rst_n through the core's reset tree and the
+  clear pins of their flops, at a time unrelated to core_clk. A neighbour
+  can therefore take one more beat on the next core_clk edge, and on the
+  east side that beat can carry partly cleared fields. At the phase of
+  core_rst_n of releases 1.2 and 2.6 they miss the next edge's budget by up
+  to 6.696 ns and 6.370 ns at the slow corner (Core reset fall runs).
+  Releases 1.3 and 2.7 mend it (sections 15 and 16).
 - The view check compares each port group's worst slack with sign-off's.
   At one port, west_valid hold at the slow corner, the models of every
   release read 28 to 45 ps less slack than flat timing, because the
@@ -614,9 +622,9 @@ are built first. Each release's own checks and its sign-off run with the
 own checks that read it are then parts of their own, which run two at once
 (SIGNOFF_JOBS), since one sign-off run of release 2.5 peaked at 15.7 GB and
 16 busy threads. Release 2.2's judge waits for release 2.1's, whose
-sign-off folder its failing case reads, and the judges of releases 2.4 and
-2.6 for those of releases 2.3 and 2.5, whose SRAM counts their rise checks
-read. ``make signoff SIGNOFF_FLAGS=--release`` judges all ten at the
+sign-off folder its failing case reads, and the judges of releases 2.4,
+2.6 and 2.7 for those of releases 2.3, 2.5 and 2.6, whose SRAM counts their
+rise checks read. ``make signoff SIGNOFF_FLAGS=--release`` judges all twelve at the
 release bars, and
 ``SIGNOFF_FLAGS=--record`` renews runs/signoff.csv. The run reports each
 part's status and the whole run's peak memory and busy threads. The steps of each
@@ -669,6 +677,14 @@ release are given in the following table.
    2.6      ``make g150eco3-layout`` on release       the same checks as release 1.2 on release 2.5's layout,
             2.5's layout, signoff/xte_150eco3.toml    the spare check, the east_ready margin and the SRAM count
                                                       against release 2.5's
+   1.3      ``make eco4-layout`` on release 1.2's     the checks of release 1.2 with ECO 4's edit list and its
+            layout, built after it beside the         failing cases, ECO 4's tests on release 1.2's RTL and the
+            grade's layouts, signoff/xte_eco4.toml    locked bench on release 1.3's, and the core reset timing
+                                                      check with the stream outputs judged, which must also
+                                                      fail on release 1.2's views
+   2.7      ``make g150eco4-layout`` on release       the same checks as release 1.3 on release 2.6's layout,
+            2.6's layout, signoff/xte_150eco4.toml    the spare check on the untouched sets, the east_ready
+                                                      margin and the SRAM count against release 2.6's
    =======  ========================================  ============================================================
 
 One ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone at 1e53f25
@@ -682,7 +698,12 @@ check had nothing to compare there. It peaked at 32.2 GB and 15 busy
 threads (Core reset fall runs, section 4). The run before it, at 18285ff,
 took 3.2 hours with the same results.
 
-The own SRAM counts of releases 2.3 to 2.6 miss the power goal,
+Releases 1.3 and 2.7 joined ``make signoff`` after that run. Their own
+checks passed, and each gave SIGNOFF PASS in its recorded run and at the
+release bars at dfb9894, on its own (Release 1.3 and 2.7 runs); no release
+run of all twelve releases has been made.
+
+The own SRAM counts of releases 2.3 to 2.7 miss the power goal,
 stand in signoff/pending, and are reported as pending rather than failed. The view
 check of every release times the views as the top would and holds them to
 sign-off's port slack. ``make g150sp-trial-signoff`` builds release 2.3's
@@ -692,12 +713,13 @@ It stands outside ``make signoff``, since the trial is not released.
 CI (``make ci``) runs release 1.0's and release 2.5's flows through
 placement with their gates, early sign-off, floorplan check and
 equivalence, the spare check on release 2.5's placement, the documents'
-check, release 1.0's and release 2.6's lock, design, bench, coverage and
-mutant groups, ECO 3's new tests on release 2.5's RTL (``make
-g150eco3-tests-fail``, which must fail) and release 2.5's bench on release
-2.6's RTL (``make g150eco3-locked``). ECO 3's edit lists, layouts and
-equivalence need the final netlists of releases 1.1 and 2.5, which CI does
-not build, and so does the core reset timing check. CI took 565 s (24
+check, release 1.0's and release 2.7's lock, design, bench, coverage and
+mutant groups, ECO 4's new tests on release 2.6's RTL (``make
+g150eco4-tests-fail``, which must fail) and release 2.6's bench on release
+2.7's RTL (``make g150eco4-locked``, which must fail only as listed). The
+edit lists, layouts and equivalence of ECOs 3 and 4 need the final
+netlists of the releases below them, which CI does not build, and so does
+the core reset timing check. With release 2.6's steps in place of release 2.7's, CI took 565 s (24
 steps passed) from a clean clone at commit bd70369 with an empty HOME and
 nothing beside it.
 
@@ -718,4 +740,101 @@ left it as well.
 - Release 2.4's groups, ECO 2's tests on release 2.3's RTL and release
   2.3's bench on release 2.4's RTL, when release 2.6's joined, since
   release 2.6's RTL and bench carry ECO 2's patches.
+- Release 2.6's groups, ECO 3's tests on release 2.5's RTL and release
+  2.5's bench on release 2.6's RTL, when release 2.7's joined, since
+  release 2.7's RTL and bench carry ECO 3's patches.
 
+15. Release 1.3
+===============
+
+Release 1.3 is release 1.2 with ECO 4 made in its signal metals. The core
+takes the fall of core_rst_n on core_clk, through both stages of its reset
+synchronizer, as it takes the release, so west_ready and east_valid fall
+from a core_clk edge within their output budgets. The stream ports can
+transfer on the first two core_clk edges at which the synchronizer holds
+the fall, a coefficient exactly as presented, and on none from the third
+(interface specification, section 3.2; design plan, section 19; Release
+1.3 and 2.7 runs). In the earlier releases those outputs fell with the pin,
+so a neighbour could take one more sample that the ingest never took, or a
+coefficient with some fields cleared. The AXI slave's behaviour in a core
+reset, the ports, registers, ID and the rest of the cycle behaviour are
+release 1.2's.
+
+The change is a patch of the RTL and bench (eco/core_reset.patch,
+eco/core_reset_bench.patch). Its edit list (eco/eco4_edit_list_1_3.txt)
+moves five pins and adds no cell: three of the synchronizer's two flops, and
+the reset pins of the flops of west_ready and east_valid, which take the
+root of the core's reset tree in place of their leaves. Only the five nets
+whose pins moved are routed again (``make eco4-layout``). The new bench
+fails on release 1.2's RTL in the three runs with a core reset and passes
+on release 1.3's, and release 1.2's bench fails on release 1.3's RTL only
+at its rule that the ports are low from the second edge of a core reset.
+
+It is signed off by signoff/xte_eco4.toml, whose [frozen] table holds the
+base layers, pins, outline, TopMetal1 and TopMetal2 to release 1.2's.
+Sign-off gave SIGNOFF PASS in its recorded run, with setup +0.469 ns, hold
++0.042 ns and 33.78 mW, and at the release bars. Its routed netlist is proved
+equal to its RTL (``make eco4-equiv``), and release 1.2's is found to
+differ. ``make handoff RELEASE=1.3`` builds its views, and the view check
+passed on them (195 of 195 items).
+
+``make reset-fall`` judges the stream outputs from the synchronizer's
+second flop, with the timer's clear arcs enabled: the fall of west_ready
+has +1.278 ns and that of east_valid +0.395 ns at the slow corner, and
+every stream output holds with +0.569 ns at the fast corner. The same
+check fails on release 1.2's views, where the pin reaches every stream
+output.
+
+The following items are open in release 1.3.
+
+- The timing models carry no arc for the fall of core_rst_n or for the
+  clear paths to the stream outputs, so the top must hold its own path to
+  the pin to the 4.0 ns budget, as in release 1.2.
+- A fall of core_rst_n that reaches the synchronizer's first stage before
+  that stage's own clock edge is taken one edge early. The check reports
+  the first stages' hold (+0.090 ns at the fast corner) and does not judge
+  it, since the interface specification allows either edge.
+- No simulation with delays was run; the timing check and the bench's
+  zero-delay runs stand for it.
+- The items of release 1.2 stay open (section 10).
+
+16. Release 2.7
+===============
+
+Release 2.7 is release 2.6 with ECO 4 made in its signal metals, as
+release 1.3 is release 1.2 with it (section 15), and with one more RTL
+change: east_valid at the port is also held low by the synchronizer's
+output (eco/core_reset_gate.patch), since at 150 MHz no clear of its flop
+can meet the port's 4.7 ns budget. Its edit list
+(eco/eco4_edit_list_2_7.txt) moves 14 pins: the synchronizer's three, the
+reset pin of west_ready's flop, which takes the tree's root through a
+spare buffer, and ten on east_valid's port buffer and four spare cells (a
+buffer, an inverter and a NOR). Twelve nets are routed again, and spare
+sets 24, 31 and 33 are used. The ports, registers, ID (0x5854_4502) and the
+rest of the cycle behaviour are release 2.6's, and in test mode east_valid
+also follows the synchronizer's scan-loaded flop.
+
+It is signed off by signoff/xte_150eco4.toml, whose [frozen] table holds
+the base layers, pins, outline, TopMetal1 and TopMetal2 to release 2.6's.
+Sign-off gave SIGNOFF PASS in its recorded run, with setup +0.152 ns, hold
++0.103 ns, east_ready +0.153 ns and 28.602 mW, and at the release bars. Its own count
+of the SRAM states is 34.547 mW, release 2.6's, and the miss stands in signoff/pending. Its
+routed netlist is proved equal to its RTL through its synthesized netlist
+(``make g150eco4-equiv``), and release 2.6's is found to differ. ``make
+handoff RELEASE=2.7`` builds its views, and the view check passed on them
+(195 of 195 items). In the check of the stream outputs the fall of
+west_ready has +0.901 ns and that of east_valid, through the NOR, +0.558 ns
+at the slow corner, and every stream output holds with +0.286 ns at the
+fast corner.
+
+The following items are open in release 2.7.
+
+- The power goal is missed by the own count of the SRAM states, as in
+  release 2.6.
+- The first stages of the core's synchronizers see a fall of core_rst_n at
+  its earliest phase before their own clock edge (hold -0.492 ns at the
+  slow corner, reported and not judged), so such a fall is taken one edge
+  early, which the interface specification allows.
+- The east port registers' spread at the slow corner is 0.229 ns, with the
+  synchronizer's flop among them (integration notes, section 18.2).
+- The other items of release 2.6 stay open (section 11).

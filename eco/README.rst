@@ -98,3 +98,37 @@ eco3-* and those of release 2.6 g150eco3-* (make help). The chain's output
 falls with the pin, so the fall of core_rst_n is given a phase of axi_clk
 (constraints/xte_core_reset.sdc), and ``make reset-fall`` times it.
 
+
+===========================================
+ECO 4: core reset taken on core_clk
+===========================================
+
+Releases 1.3 and 2.7 make the core take the fall of core_rst_n on core_clk
+edges, through its reset synchronizer, so that west_ready and east_valid
+fall on paths timed from a core_clk edge (interface specification, section
+3.2). The change is made in the metal layers of releases 1.2 and 2.6, and
+its files are given in the following table.
+
+.. table:: ECO 4 files
+
+   ======================  ==========================================================
+   File                    Contents
+   ======================  ==========================================================
+   core_reset.patch        u_core_reset takes core_rst_n on its first stage's data
+                           input, with no clear, so that the fall passes both stages
+   core_reset_gate.patch   release 2.7 alone: east_valid at the port is also held low
+                           by the synchronizer's output
+   core_reset_bench.patch  the bench's stream monitor: the outputs change only on a
+                           rising edge of core_clk, and are low from the third edge
+                           of a core reset
+   eco4_edit_list_1_3.txt  five pin moves on release 1.2's layout
+   eco4_edit_list_2_7.txt  fourteen pin moves on release 2.6's layout, on the
+                           synchronizer, one flop and five spare cells
+   ======================  ==========================================================
+
+The patches apply after each release's own, and the bench patch touches
+tb/ alone. scripts/core_reset_edit_list.py writes each edit list from the
+final netlist of the release below it, and make stops where a list made
+again differs from the committed one. The targets of release 1.3 are named
+eco4-* and those of release 2.7 g150eco4-* (make help), and ``make
+reset-fall`` judges the stream outputs of both.

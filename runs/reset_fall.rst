@@ -149,4 +149,5 @@ timing check read the figures of section 2 again on both releases.
   corner. A neighbour can take one more beat on that edge, and on the east
   side the beat can carry partly cleared fields. The streams carry no
   response, and the reset abandons the job in any case. This was found by
-  reasoning and left alone.
+  reasoning and left alone here; releases 1.3 and 2.7 mend it (Release 1.3
+  and 2.7 runs).

@@ -74,6 +74,10 @@ corners (hold). Area is the standard-cell area at that stage, fill left out.
    57   1.2, fall of reset     sign-off  +0.469      0       +0.042  0         0    783,160        reset_fall
    58   2.6, fall of reset     sign-off  +0.152      0       +0.103  0         0    821,577        reset_fall
    59   release run, 10 rel.   sign-off  +0.152      0       +0.103  0         0    821,577        reset_fall
+   60   release 1.3 record     sign-off  +0.469      0       +0.042  0         0    783,160        core_reset
+   61   release 2.7 record     sign-off  +0.152      0       +0.103  0         0    821,577        core_reset
+   62   1.3, release bars      sign-off  +0.469      0       +0.042  0         0    783,160        core_reset
+   63   2.7, release bars      sign-off  +0.152      0       +0.103  0         0    821,577        core_reset
    ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
 
 The grade's rows 11 to 16 and release 2.1's rows 18 to 22 are at 6.6665
@@ -128,4 +132,10 @@ every figure to rows 54 and 55. Row 59 is the release run of make signoff
 from a clean clone at 1e53f25, which gave SIGNOFF PASS on all ten releases
 with their final DEFs byte-identical, in 2.6 hours; its figures are
 release 2.6's.
+
+Rows 60 and 61 are the recorded runs of releases 1.3 and 2.7, ECO 4 in the
+metal layers of releases 1.2 and 2.6, and rows 62 and 63 the same layouts
+at the release bars, which hold every figure to rows 60 and 61. Their
+trials of the port flops' clear were judged by the router's final stage
+and the core reset timing check alone, and are given in the record.
 
