@@ -719,9 +719,8 @@ g150eco4-tests-fail``, which must fail) and release 2.6's bench on release
 2.7's RTL (``make g150eco4-locked``, which must fail only as listed). The
 edit lists, layouts and equivalence of ECOs 3 and 4 need the final
 netlists of the releases below them, which CI does not build, and so does
-the core reset timing check. With release 2.6's steps in place of release 2.7's, CI took 565 s (24
-steps passed) from a clean clone at commit bd70369 with an empty HOME and
-nothing beside it.
+the core reset timing check. CI took 694 s (24 steps passed) from a clean clone at commit 379a886
+with an empty HOME and nothing beside it.
 
 Earlier steps left CI to keep it near 20 minutes, and ``make signoff``
 still runs each of them. Release 2.0's and release 2.2's placements and
