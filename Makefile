@@ -971,6 +971,9 @@ signoff:
 	exit $$failed
 
 # Each part runs its own make on one job, so that its steps keep their order.
+# The own checks of releases 1.3 and 2.7 wait for those of releases 1.2 and
+# 2.6, whose hand-off views their core reset timing check fails on, so that
+# no two parts write one release's views at once.
 # Release 2.2's judge runs a failing case on release 2.1's sign-off folder,
 # which a sign-off run empties when it starts, and the judges of releases
 # 2.4, 2.6 and 2.7 hold their SRAM counts to those of releases 2.3, 2.5 and
@@ -999,9 +1002,9 @@ signoff-checks-1.2:
 	$(call signoff_part,checks-1.2,$(PART_MAKE) eco3-checks)
 signoff-checks-2.6:
 	$(call signoff_part,checks-2.6,$(PART_MAKE) g150eco3-checks)
-signoff-checks-1.3:
+signoff-checks-1.3: signoff-checks-1.2
 	$(call signoff_part,checks-1.3,$(PART_MAKE) eco4-checks)
-signoff-checks-2.7:
+signoff-checks-2.7: signoff-checks-2.6
 	$(call signoff_part,checks-2.7,$(PART_MAKE) g150eco4-checks)
 
 signoff-judge-1.0:
