@@ -163,7 +163,7 @@ The effect of each reset alone is given in the following table.
    ==============================  =========================================  =========================================
    Item                            core_rst_n low, axi_rst_n high             axi_rst_n low, core_rst_n high
    ==============================  =========================================  =========================================
-   west_ready, east_valid          low, from release 1.3 and 2.7 from E3      unchanged, the core keeps running
+   west_ready, east_valid          low, in releases 1.3 and 2.7 from E3       unchanged, the core keeps running
    AXI ready and valid outputs     ready low, and a response already          low
                                    presented is held until taken
    access in flight                not performed, answered SLVERR during      abandoned, no response
