@@ -63,7 +63,7 @@ bars at dfd0026, with their layouts unchanged, once the fall of core_rst_n
 had its phase, and the run of all ten from a clean clone at 1e53f25 passed
 with them (Core reset fall runs). Releases 1.3 and 2.7 were signed off at
 the release bars at dfb9894, each on its own, and no release run of all twelve
-has been made yet (Release 1.3 and 2.7 runs). ``make handoff RELEASE=<release>`` builds a release's hand-off views,
+has finished yet (Release 1.3 and 2.7 runs). ``make handoff RELEASE=<release>`` builds a release's hand-off views,
 and ``make handoff`` alone those of release 1.1.
 
 RTL freeze was declared at commit e06eb1a with the outline of section 12.
@@ -700,8 +700,18 @@ took 3.2 hours with the same results.
 
 Releases 1.3 and 2.7 joined ``make signoff`` after that run. Their own
 checks passed, and each gave SIGNOFF PASS in its recorded run and at the
-release bars at dfb9894, on its own (Release 1.3 and 2.7 runs); no release
-run of all twelve releases has been made.
+release bars at dfb9894, on its own. Then a release run of all twelve releases, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone at 2d79014 beside the lock
+folder, with an empty build folder, built the layouts of all twelve in 960
+s, every final DEF byte-identical to its reference (release 1.3's
+acc55859c6a5 and release 2.7's a6b0b8b6f710 among them). The judges of
+releases 1.0 to 1.3, 2.0 to 2.3 and 2.5 gave SIGNOFF PASS at the release
+bars with the lock check passing, and the own checks of releases 1.0 to
+1.2 and 2.0 to 2.6 passed, the SRAM counts reported as pending. The run
+was stopped after 3.1 hours, before the judges of releases 2.4, 2.6 and
+2.7 and the own checks of releases 1.3 and 2.7 had ended, so that the
+session could land; it peaked at 31.6 GB and 15 of 15 busy threads. No release run of all twelve has yet finished (Release 1.3 and 2.7 runs,
+section 4).
 
 The own SRAM counts of releases 2.3 to 2.7 miss the power goal,
 stand in signoff/pending, and are reported as pending rather than failed. The view
@@ -764,7 +774,8 @@ eco/core_reset_bench.patch). Its edit list (eco/eco4_edit_list_1_3.txt)
 moves five pins and adds no cell: three of the synchronizer's two flops, and
 the reset pins of the flops of west_ready and east_valid, which take the
 root of the core's reset tree in place of their leaves. Only the five nets
-whose pins moved are routed again (``make eco4-layout``). The new bench
+whose pins moved are routed again (``make eco4-layout``), and its final DEF
+is acc55859c6a5. The new bench
 fails on release 1.2's RTL in the three runs with a core reset and passes
 on release 1.3's, and release 1.2's bench fails on release 1.3's RTL only
 at its rule that the ports are low from the second edge of a core reset.
@@ -808,8 +819,8 @@ can meet the port's 4.7 ns budget. Its edit list
 (eco/eco4_edit_list_2_7.txt) moves 14 pins: the synchronizer's three, the
 reset pin of west_ready's flop, which takes the tree's root through a
 spare buffer, and ten on east_valid's port buffer and four spare cells (a
-buffer, an inverter and a NOR). Twelve nets are routed again, and spare
-sets 24, 31 and 33 are used. The ports, registers, ID (0x5854_4502) and the
+buffer, an inverter and a NOR). Twelve nets are routed again, spare
+sets 24, 31 and 33 are used, and its final DEF is a6b0b8b6f710. The ports, registers, ID (0x5854_4502) and the
 rest of the cycle behaviour are release 2.6's, and in test mode east_valid
 also follows the synchronizer's scan-loaded flop.
 

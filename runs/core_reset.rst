@@ -159,8 +159,19 @@ The own checks of both releases first failed at the core reset timing
 check's case without clear arcs, which looked for the line of releases 1.2
 and 2.6. On releases 1.3 and 2.7 the check also reaches the synchronizers'
 data pins without clear arcs, so the case now looks for the unreached
-ready outputs, and it passed when run again. No release run of all twelve
-releases was made.
+ready outputs, and it passed when run again.
+
+A release run of all twelve releases, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone at 2d79014 beside the lock
+folder, with an empty build folder, built the layouts of all twelve in 960
+s, every final DEF byte-identical to its reference (release 1.3's
+acc55859c6a5 and release 2.7's a6b0b8b6f710 among them). The judges of
+releases 1.0 to 1.3, 2.0 to 2.3 and 2.5 gave SIGNOFF PASS at the release
+bars with the lock check passing, and the own checks of releases 1.0 to
+1.2 and 2.0 to 2.6 passed, the SRAM counts reported as pending. The run
+was stopped after 3.1 hours, before the judges of releases 2.4, 2.6 and
+2.7 and the own checks of releases 1.3 and 2.7 had ended, so that the
+session could land; it peaked at 31.6 GB and 15 of 15 busy threads.
 
 5. Open items
 =============
@@ -179,5 +190,7 @@ releases was made.
 - In release 2.7 east_valid's port follows the synchronizer's scan-loaded
   second flop in test mode, and the east port registers' spread grows to
   0.229 ns at the slow corner with that flop among them.
-- Releases 1.3 and 2.7 have not been through a release run of all twelve
-  releases from a clean clone.
+- The release run of all twelve releases was stopped before the judges of
+  releases 2.4, 2.6 and 2.7 and the own checks of releases 1.3 and 2.7
+  ended (section 4); those parts passed in this record's own runs at the
+  working checkout, and no release run has yet finished with all twelve.

@@ -78,6 +78,7 @@ corners (hold). Area is the standard-cell area at that stage, fill left out.
    61   release 2.7 record     sign-off  +0.152      0       +0.103  0         0    821,577        core_reset
    62   1.3, release bars      sign-off  +0.469      0       +0.042  0         0    783,160        core_reset
    63   2.7, release bars      sign-off  +0.152      0       +0.103  0         0    821,577        core_reset
+   64   release run, stopped   sign-off  +0.469      0       +0.042  0         0    783,160        core_reset
    ===  =====================  ========  ==========  ======  ======  ========  ===  =============  ==================
 
 The grade's rows 11 to 16 and release 2.1's rows 18 to 22 are at 6.6665
@@ -135,7 +136,10 @@ release 2.6's.
 
 Rows 60 and 61 are the recorded runs of releases 1.3 and 2.7, ECO 4 in the
 metal layers of releases 1.2 and 2.6, and rows 62 and 63 the same layouts
-at the release bars, which hold every figure to rows 60 and 61. Their
+at the release bars, which hold every figure to rows 60 and 61. Row 64 is
+the release run of all twelve from a clean clone at 2d79014, stopped after
+3.1 hours with nine judges and ten own checks passed and every final DEF
+byte-identical; its figures are release 1.3's, whose judge it ran. Their
 trials of the port flops' clear were judged by the router's final stage
 and the core reset timing check alone, and are given in the record.
 
