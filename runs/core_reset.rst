@@ -192,5 +192,8 @@ session could land; it peaked at 31.6 GB and 15 of 15 busy threads.
   0.229 ns at the slow corner with that flop among them.
 - The release run of all twelve releases was stopped before the judges of
   releases 2.4, 2.6 and 2.7 and the own checks of releases 1.3 and 2.7
-  ended (section 4); those parts passed in this record's own runs at the
-  working checkout, and no release run has yet finished with all twelve.
+  ended (section 4). Release 2.7's judge and the own checks of releases 1.3
+  and 2.7 passed in this record's own runs at the working checkout, the
+  judges of releases 2.4 and 2.6, which did not change, last passed in the
+  release run at 1e53f25, and no release run has yet finished with all
+  twelve.
