@@ -159,7 +159,11 @@ The own checks of both releases first failed at the core reset timing
 check's case without clear arcs, which looked for the line of releases 1.2
 and 2.6. On releases 1.3 and 2.7 the check also reaches the synchronizers'
 data pins without clear arcs, so the case now looks for the unreached
-ready outputs, and it passed when run again.
+ready outputs, and it passed when run again. The last change to the check,
+which leaves the two handshake outputs out of the data outputs that it
+notes, came after the own checks: ``make reset-fall`` passed again on both
+releases with it, and its failing cases were not run again at the working
+checkout.
 
 A release run of all twelve releases, ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean clone at 2d79014 beside the lock
