@@ -162,8 +162,8 @@ data pins without clear arcs, so the case now looks for the unreached
 ready outputs, and it passed when run again. The last change to the check,
 which leaves the two handshake outputs out of the data outputs that it
 notes, came after the own checks: ``make reset-fall`` passed again on both
-releases with it, and its failing cases were not run again at the working
-checkout.
+releases with it, and ``make reset-fall-fail`` failed in all three cases
+on both, as it must.
 
 A release run of all twelve releases, ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean clone at 2d79014 beside the lock
